@@ -1,0 +1,374 @@
+Lemvig-TF specification
+=======================
+
+Lemvig-TF is the backup track finder of the barrel muon trigger. When the
+drift-tube chambers fail, it builds muon tracks from RPC strip clusters alone.
+One chip covers four barrel sectors and sends the best four muons of every
+bunch crossing to the barrel sorter. It runs on an 80 MHz core clock, twice
+the 40 MHz crossing rate, so every crossing lasts two core cycles (two beats).
+
+The chip is one top level, ``lemvig_tf``, that holds four hardened copies of
+the sector partition ``lemvig_sector`` (instances ``u_sector0`` to
+``u_sector3``, west to east), eight SRAM macros and its own logic. It is built
+in sky130 with the sky130hd cells. Port and register behaviour is in
+*Lemvig-TF interface*, and the findings of the plan review are in
+*Lemvig-TF design review*.
+
+Data formats
+------------
+
+Cluster
+~~~~~~~
+
+A cluster is 16 bits.
+
+========  =======  ===========================================
+bits      field    meaning
+========  =======  ===========================================
+[15:7]    strip    strip number, 0 to 511
+[6:4]     size     strips in the cluster, 1 to 7; 0 marks an empty slot
+[3:0]     time     fine time, in 1/16 of a crossing
+========  =======  ===========================================
+
+Beat
+~~~~
+
+Each sector receives a 128-bit beat in every core cycle. A beat holds two
+cluster slots for each of stations 1 to 4. Station ``s`` (1 to 4), slot ``k``
+(0 or 1) sits at bits ``16*(2*(s-1)+k) +: 16``. A beat whose
+``cluster_valid`` is low is taken as sixteen empty slots.
+
+A crossing is two beats. Its cluster index ``j`` (0 to 3) for a station is
+``2*beat + k``, so beat 0 carries clusters 0 and 1 and beat 1 carries clusters
+2 and 3 of each station.
+
+Candidate and muon
+~~~~~~~~~~~~~~~~~~
+
+Candidates (from a sector) and muons (at the chip output) share one 32-bit
+format. An all-zero word is an empty slot. A track always has a non-zero
+quality, so a word is a track exactly when its quality is not zero.
+
+========  ========  ==================================================
+bits      field     meaning
+========  ========  ==================================================
+[4:0]     pt        pT code from the pT table
+[7:5]     quality   quality from the pT table, 1 to 7
+[16:8]    strip     strip of the station-2 seed
+[23:17]   bend      saturated bend, two's complement, -64 to 63
+[29:24]   time      crossing time, two's complement, -32 to 31, in 1/16 crossing
+[31:30]   tag       candidate: seed slot ``j``; muon: sector 0 to 3
+========  ========  ==================================================
+
+Framing
+-------
+
+One ``cluster_first`` input marks beat 0 of a crossing for the whole chip.
+The top registers it with the clusters and keeps a crossing phase that
+toggles every cycle. Until the first ``cluster_first`` after a core reset the
+frame is not aligned and no beat is part of a crossing. The first
+``cluster_first`` aligns the frame. After that a beat is beat 0 when
+``cluster_first`` is high or the previous beat was beat 1, and beat 1
+otherwise.
+
+A ``cluster_first`` that arrives when the previous beat was beat 0 realigns
+the frame: this beat becomes beat 0, and the crossing that began one cycle
+earlier has no beat 1 and is dropped. A dropped crossing never enters any
+window or history, gives no muons, and leaves a one-cycle gap in
+``muon_valid``. Every realignment increments ``REALIGN_COUNT``, which
+saturates at 65535. The first alignment after reset is not counted.
+A missing ``cluster_first`` on a beat 0 changes nothing.
+
+The top passes the aligned frame (high on beat 0) to every sector as its
+``cluster_first``, so the four sectors and the sorter always work on the same
+crossing. In the rules below, "the previous crossing" means the previous
+crossing that was not dropped.
+
+Sector partition
+----------------
+
+Window
+~~~~~~
+
+Each sector keeps a window of three crossings, N-1, N and N+1, which is twelve
+clusters for each station. Window index ``w = 4*c + j`` where ``c`` is 0 for
+N-1, 1 for N and 2 for N+1. Beat 0 of a crossing waits in a staging register
+until beat 1 arrives, and the window then shifts by the whole crossing, so it
+stays fixed for the two cycles in which the seeds of crossing N are searched.
+While a sector is disabled, each beat is taken as empty when it enters the
+sector.
+
+Seeds and lanes
+~~~~~~~~~~~~~~~
+
+The seeds of crossing N are its four station-2 clusters that are not empty,
+seed slot ``j`` = 0 to 3. Fit lane ``l`` handles the seeds of slot ``k = l``
+of each beat, so with ``LANES = 2`` lane 0 resolves seeds 0 and 2 and lane 1
+resolves seeds 1 and 3, one seed per lane per cycle. The design is built with
+``LANES = 2``, so all four seeds of every crossing are resolved.
+
+Road lookup
+~~~~~~~~~~~
+
+Each seed reads the road table of its sector at address ``seed strip``. Lane
+``l`` reads table port ``l``. The read is issued from the sector's input
+register, beat by beat, while crossing N+1 is still arriving. A road entry is
+32 bits.
+
+=========  =============================================================
+bits       field
+=========  =============================================================
+[9:0]      station 1: offset [9:4] (two's complement), width [3:0]
+[19:10]    station 3: offset [19:14], width [13:10]
+[29:20]    station 4: offset [29:24], width [23:20]
+[30]       enable: 0 gives no track for this seed
+[31]       unused, written and read back as stored
+=========  =============================================================
+
+For each of stations 1, 3 and 4 the road gives ``low = seed + offset`` and
+``high = low + width`` (so a road spans 1 to 16 strips), computed without
+overflow. The window is clipped to strips 0 to 511: a cluster is inside when
+``max(low, 0) <= strip <= min(high, 511)``. The centre is not clipped.
+
+Nearest cluster
+~~~~~~~~~~~~~~~
+
+For each of stations 1, 3 and 4, the lane takes, of the twelve window
+clusters of that station that are not empty and lie inside the road, the one
+with the least distance ``|2*strip - (2*low + width)|``. Of equal distances the
+lower window index ``w`` wins. The hit pattern ``p`` has bit 0 for station 1,
+bit 1 for station 3 and bit 2 for station 4, set where a cluster was found.
+A seed gives a track only when its road is enabled and ``p`` is not zero.
+
+For each hit the lane records the cluster's strip, size, fine time and its
+crossing offset ``d = c - 1``, and keeps its window index for cancellation.
+
+Bend fit
+~~~~~~~~
+
+The bend is a least-squares slope of strip against station radius, through
+the seed and the hits, with the station radii 430, 520, 630 and 735 cm,
+scaled to a 305 cm lever arm. For hit ``s`` let ``dx(s) = strip(s) - seed``.
+
+``sum = C1(p)*dx(1) + C3(p)*dx(3) + C4(p)*dx(4)`` over the hits, and
+``bend = saturate((sum + 16) >>> 5)`` to -64 .. 63, where ``>>>`` is an
+arithmetic shift (a floor division).
+
+=====  =====  =====  =====
+p      C1     C3     C4
+=====  =====  =====  =====
+1      -108   0      0
+2      0      89     0
+3      -47    50     0
+4      0      0      45
+5      -26    0      34
+6      0      1      45
+7      -28    10     29
+=====  =====  =====  =====
+
+The coefficients are ``round(32 * 305 * (r(s) - mean_r) / sum((r - mean_r)^2))``
+over the seed and the stations of the pattern, rounded half away from zero.
+
+Crossing fit
+~~~~~~~~~~~~
+
+Each point (the seed and every hit) has a weight ``size`` and a time
+``t = 16*d + time - tof(station)``, where ``tof`` is the station's 4-bit time
+of flight from ``TIME_OF_FLIGHT`` and ``d`` is 0 for the seed. With
+``W = sum(size)`` (2 to 28) and ``S = sum(size * t)``, the crossing time is
+``saturate((S * R(W) + 512) >>> 10)`` to -32 .. 31, where ``R(W)`` is
+``round(1024 / W)`` from this table:
+
+==  ===  ==  ===  ==  ===  ==  ===
+W   R    W   R    W   R    W   R
+==  ===  ==  ===  ==  ===  ==  ===
+2   512  9   114  16  64   23  45
+3   341  10  102  17  60   24  43
+4   256  11  93   18  57   25  41
+5   205  12  85   19  54   26  39
+6   171  13  79   20  51   27  38
+7   146  14  73   21  49   28  37
+8   128  15  68
+==  ===  ==  ===  ==  ===  ==  ===
+
+pT lookup
+~~~~~~~~~
+
+The track then reads the pT table of its sector at address
+``{p[2:0], bend[6:0]}``, lane ``l`` on port ``l``. The 8-bit entry is pT code
+[4:0] and quality [7:5]. A quality of 0 marks a pattern that is rejected, and
+the track is dropped. Otherwise the track becomes a candidate word with tag
+``j``.
+
+Rank
+~~~~
+
+Rank is a total order. A track ranks higher with a higher pT code, then a
+higher quality, then a lower seed slot. At the top, candidates then rank by
+lower sector, then lower candidate slot. So of two equal tracks the one from
+the lower slot is kept.
+
+Cancellation in the sector
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only tracks take part, that is seeds whose road was enabled, that found at
+least one hit and whose pT entry has a non-zero quality. Two tracks share a
+cluster when both have a hit in the same station on the same cluster, that is on the same crossing and the same index ``j``. Seeds
+are never shared. A track of crossing N is cancelled when
+
+* a higher-ranked track of crossing N shares a cluster with it, whether or
+  not that track is cancelled itself, or
+* a candidate sent for one of the previous two crossings shares a cluster
+  with it. The window of crossing N-2 overlaps that of N only in crossing
+  N-1, so only the candidates that were sent are kept for this.
+
+Of the tracks that are left, the sector sends its best two, the best in
+candidate slot 0 and the next in slot 1, with empty words where there are
+fewer. Both candidates of a crossing appear on ``candidate_data`` in the
+cycle in which ``candidate_first`` is high, and stay there for the next cycle.
+
+Top level
+---------
+
+Cross-sector cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neighbouring sectors share an edge: the high strips of sector ``s`` meet the
+low strips of sector ``s+1``. With ``EDGE_WIDTH`` = E (0 to 63), a candidate of
+sector ``s`` with ``strip >= 512 - E`` and a candidate of sector ``s+1`` with
+``strip < E`` of the same crossing are duplicates, and the lower-ranked of the
+two is cancelled. As in the sector, a candidate is cancelled by any
+higher-ranked duplicate, cancelled or not. E = 0 turns this off.
+
+Sort and output
+~~~~~~~~~~~~~~~
+
+The top sorts the eight candidates that are left by rank and sends the best
+four, with the sector number in the tag, as two beats of ``muon_data``:
+muons 0 (best) and 1 in beat 0 at bits [31:0] and [63:32], with
+``muon_first`` high, then muons 2 and 3 in beat 1. Empty slots are zero.
+``muon_valid`` is high on both beats of every crossing that was not dropped,
+including crossings with no muons.
+
+Latency
+-------
+
+No stage stalls, so the latency is fixed. It counts from the cycle in which
+beat 0 of a crossing is at the cluster port to the cycle in which beat 1 of
+its muons is at the muon port, and must be at most 32 cycles.
+
+========================================================  ======
+stage                                                      cycles
+========================================================  ======
+input register at the top, sector input register           2
+window complete with crossing N+1 (road reads overlap)     4
+window bounds from the road entry, second seed one later   2
+nearest-cluster search                                     4
+bend and crossing fits                                     3
+pT read (address register, half-cycle read, capture)       3
+assemble, cancel, pick best two, output register           4
+top candidate registers and transport to the sorter        2
+cross-sector cancellation, 8-to-4 sort                     3
+muon output registers, second beat                         2
+total budget                                               29
+========================================================  ======
+
+The table is a budget. The testbench measures the latency and checks that it
+is the same for every crossing and at most 32 cycles.
+
+Memories
+--------
+
+Each sector has a road table (``sky130_sram_2kbyte_1rw1r_32x512_8``,
+512 x 32) and a pT table (``sky130_sram_1kbyte_1rw1r_8x1024_8``, 1024 x 8) at
+the top level, beside its partition. Tables are per sector because the
+chamber alignment differs. Each macro stands in a wrapper with its own BIST
+collar: input multiplexers, a comparator with a sticky fail flag per port,
+and a test-mode bypass of its read data.
+
+Port 0 (read-write) serves lane 0, table loading over AXI4-Lite and MBIST.
+Port 1 (read-only) serves lane 1 and MBIST reads. A lookup is a round trip.
+The partition registers the address and select and drives them out, the
+macro latches them on the next rising edge and gives data after the falling
+edge, and the partition captures the data in a register at its input pin on
+the following rising edge. The return leg therefore has half a cycle.
+
+Each table pair has one owner at a time, kept in the core domain: the lanes,
+the bus or the BIST. The rules that keep them apart are in
+*Lemvig-TF interface*, section "Table ownership".
+
+MBIST
+~~~~~
+
+MBIST runs March C- on all eight macros in parallel:
+up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0),
+with all-zero and all-one words. The address runs over 1024 words. A road
+table takes part only at addresses below 512, so it sees the same elements
+on its own 512 words. Writes go through port 0. Every read element reads the
+same address on port 0 and port 1 in the same cycle, and each port's data is
+compared with the expected word two cycles later. One operation is issued
+per cycle, so a run takes 10 x 1024 operations plus a few cycles to drain.
+
+In test mode each collar replaces the read data of both ports with its
+macro's port-0 write data (``din0``, the low 8 bits on a pT table), so no
+scan flop captures an unknown macro output.
+
+Clocks and resets
+-----------------
+
+``clk`` (80 MHz) enters at the west edge. A divider in the core domain makes
+the 40 MHz AXI clock, whose rising edges fall on rising edges of ``clk``. It
+is forwarded on ``axi_clk_out`` to the AXI4-Lite master, and the AXI4-Lite
+port timing counts from that pin. The AXI4-Lite domain holds only the bus
+interface. All configuration registers live in the core domain, written over
+the synchronous crossing. No AXI signal enters a partition, and every
+partition port is a core-clock port.
+
+There are two resets. ``rst_n`` resets the core domain and ``axi_rst_n`` the
+bus interface. Each asserts asynchronously and is released through a
+two-stage synchronizer in its own domain. The divider is held only while both
+resets are asserted, and that hold is taken and released through a
+synchronizer on ``clk``, so the AXI clock never glitches and keeps running
+through either reset alone.
+
+Flops on one side of the crossing that the other side samples take only a
+synchronous clear, from a second synchronizer of their own reset that has no
+asynchronous reset. Their assertion and release are then both synchronous, so
+the other side never sees a half-cleared request or response. The request
+and response travel as toggles, with their address and data held in flops
+beside them.
+
+The core opens to bus requests only after two rising edges of the AXI clock
+with both domains out of reset. Before that, and while either reset is
+active, the core follows the request toggle without acting on it, so a
+random value left from power-up is never taken as a request.
+
+Modes
+-----
+
+=========  ==============  ==========  ====================================
+mode       ``test_mode``   ``scan_en``  what is timed
+=========  ==============  ==========  ====================================
+func       0               0           ``core_clk``, ``axi_clk``, lanes own the macros
+mbist      0               0           as func, with the BIST owning the macros
+shift      1               free        ``scan_clk`` alone, shift and capture
+=========  ==============  ==========  ====================================
+
+In test mode ``scan_clk`` (25 MHz, asynchronous to ``clk``) replaces both
+functional clocks through clock multiplexers behind wrappers, and the reset
+synchronizers are bypassed, so ``rst_n`` and ``axi_rst_n`` reach the flops
+directly. ``scan_en`` is left free in mode ``shift`` so that shift paths and
+capture paths are both timed on ``scan_clk``. The partition is timed in
+``func`` and ``shift`` only, because the BIST multiplexers sit at the top.
+
+Scan
+----
+
+Scan is full scan. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement, into chains of at
+most 1,000 flops that lie within 10% of each other at each level. Each
+partition has five chains on its ``scan_in[4:0]`` and ``scan_out[4:0]``
+ports, declared in its RTL with the outputs tied low before stitching. They
+run straight to top-level pins: partition ``s`` chain ``i`` uses
+``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own three chains use
+``scan_in[22:20]`` and ``scan_out[22:20]``.
