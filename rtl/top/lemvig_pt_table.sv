@@ -1,0 +1,133 @@
+// pT table of one sector, 1024 x 8, with its BIST collar.
+//
+// Port 0 of the macro serves the BIST, the bus and lane 0, in that order of priority, and port 1
+// serves the BIST reads and lane 1. The read data of both ports passes one test-mode bypass at
+// the macro pins and goes straight out, and the BIST comparator on the same nets ends in a sticky
+// fail flag per port.
+
+module lemvig_pt_table (
+  input  logic       clock,
+  input  logic       rst_n,
+  input  logic       test_mode,
+
+  input  logic       lane0_select,
+  input  logic [9:0] lane0_address,
+  output logic [7:0] lane0_data,
+  input  logic       lane1_select,
+  input  logic [9:0] lane1_address,
+  output logic [7:0] lane1_data,
+
+  input  logic       bus_owner,
+  input  logic       bus_select,
+  input  logic       bus_write,
+  input  logic       bus_mask,
+  input  logic [9:0] bus_address,
+  input  logic [7:0] bus_write_data,
+  output logic [7:0] bus_read_data,
+
+  input  logic       bist_active,
+  input  logic       bist_select,
+  input  logic       bist_write,
+  input  logic [9:0] bist_address,
+  input  logic       bist_data,
+  input  logic       bist_compare,
+  input  logic       bist_expected,
+  input  logic       bist_clear,
+  output logic [1:0] fail
+);
+
+  logic       select0_n;
+  logic       write0_n;
+  logic       mask0;
+  logic [9:0] address0;
+  logic [7:0] write_data0;
+  logic [7:0] read_data0;
+  logic       select1_n;
+  logic [9:0] address1;
+  logic [7:0] read_data1;
+  logic [7:0] port0_data;
+  logic [7:0] port1_data;
+  logic [7:0] expected_word;
+
+  // port 0 owner
+  always_comb begin
+    if (bist_active) begin
+      select0_n = !bist_select;
+      write0_n = !bist_write;
+      mask0 = 1'b1;
+      address0 = bist_address;
+      write_data0 = {8{bist_data}};
+    end else if (bus_owner) begin
+      select0_n = !bus_select;
+      write0_n = !bus_write;
+      mask0 = bus_mask;
+      address0 = bus_address;
+      write_data0 = bus_write_data;
+    end else begin
+      select0_n = !lane0_select;
+      write0_n = 1'b1;
+      mask0 = 1'b0;
+      address0 = lane0_address;
+      write_data0 = 8'd0;
+    end
+  end
+
+  // port 1 owner, read only
+  always_comb begin
+    if (bist_active) begin
+      select1_n = !(bist_select && !bist_write);
+      address1 = bist_address;
+    end else begin
+      select1_n = !lane1_select;
+      address1 = lane1_address;
+    end
+  end
+
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_sram (
+    .clk0   (clock),
+    .csb0   (select0_n),
+    .web0   (write0_n),
+    .wmask0 (mask0),
+    .addr0  (address0),
+    .din0   (write_data0),
+    .dout0  (read_data0),
+    .clk1   (clock),
+    .csb1   (select1_n),
+    .addr1  (address1),
+    .dout1  (read_data1)
+  );
+
+  // Test-mode bypass. These two multiplexers are the only logic between the macro outputs and
+  // the partition's capture flops, and the layout places them at the pins, so keep them here.
+  assign port0_data = test_mode ? write_data0 : read_data0;
+  assign port1_data = test_mode ? write_data0 : read_data1;
+
+  assign lane0_data = port0_data;
+  assign bus_read_data = port0_data;
+  assign lane1_data = port1_data;
+
+  // sticky fail flags
+  assign expected_word = {8{bist_expected}};
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 2'b00;
+    end else if (bist_clear) begin
+      fail <= 2'b00;
+    end else begin
+      fail[0] <= fail[0] | (bist_compare && (port0_data != expected_word));
+      fail[1] <= fail[1] | (bist_compare && (port1_data != expected_word));
+    end
+  end
+
+  // The macro drives a read's data only in the cycle after its select, so a compare in any
+  // other cycle would judge stale or unknown data. The reset only disables the check here, so
+  // the lint warning on its mixed use is waived.
+  /* verilator lint_off SYNCASYNCNET */
+  compare_follows_read: assert property (
+    @(posedge clock) disable iff (!rst_n)
+    bist_compare |-> $past(bist_active && bist_select && !bist_write)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
