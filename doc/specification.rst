@@ -79,6 +79,12 @@ window or history, gives no muons, and leaves a one-cycle gap in
 saturates at 65535. The first alignment after reset is not counted.
 A missing ``cluster_first`` on a beat 0 changes nothing.
 
+A realignment delays the crossing that follows by one cycle, and the sector
+absorbs that delay without changing its latency. Two or more realignments in
+a row delay it too far: the crossing completed just before them then gives
+empty candidates (its seeds are not searched), and it adds nothing to the
+cancellation history. Its muon slots are still sent, empty.
+
 The top passes the aligned frame (high on beat 0) to every sector as its
 ``cluster_first``, so the four sectors and the sorter always work on the same
 crossing. In the rules below, "the previous crossing" means the previous
