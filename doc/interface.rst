@@ -75,7 +75,8 @@ not read holds its select low.
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide. ``wstrb`` is
+Addresses are byte addresses. A register address must have bits [1:0] at
+zero, or the access ends in DECERR. Table ranges ignore bits [1:0]. Every register is 32 bits wide. ``wstrb`` is
 honoured on table words and ignored on registers, which are written whole.
 Bits not listed read as zero and ignore writes. A read of a write-only or a
 write of a read-only register is answered OKAY and changes nothing.
@@ -173,6 +174,10 @@ event                          outcome
                                A register write that the core had taken completes in the
                                core; one that it had not taken is lost whole.
 both low                       as both, and the divider is held, so the AXI clock stops
+``rst_n`` falls during an       an access that the core answers within two cycles of the
+access                         fall completes with its normal response, because the
+                               synchronous clear arrives two cycles later. What it wrote
+                               is still cleared by the reset.
 after either reset ends        the bus interface opens after two AXI clock edges with both
                                domains out of reset. An access in the first cycle after a
                                reset ends waits with ready low until then, and is served.

@@ -335,7 +335,11 @@ bus interface. Each asserts asynchronously and is released through a
 two-stage synchronizer in its own domain. The divider is held only while both
 resets are asserted, and that hold is taken and released through a
 synchronizer on ``clk``, so the AXI clock never glitches and keeps running
-through either reset alone.
+through either reset alone. The hold is taken ten core cycles after both
+resets go low, so that the bus interface sees its own clear on a running
+clock before the clock stops. It is released two cycles after either reset
+goes high. At power-up both resets must be asserted together, because the
+divider has no reset of its own.
 
 Flops on one side of the crossing that the other side samples take only a
 synchronous clear, from a second synchronizer of their own reset that has no
