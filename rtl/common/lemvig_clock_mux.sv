@@ -6,6 +6,12 @@ module lemvig_clock_mux (
   output logic clock_out
 );
 
-  assign clock_out = test_mode ? clock_test : clock_functional;
+  // A named kit cell, so that the constraints can create the divided clock on its output pin
+  sky130_fd_sc_hd__mux2_2 u_mux (
+    .A0 (clock_functional),
+    .A1 (clock_test),
+    .S  (test_mode),
+    .X  (clock_out)
+  );
 
 endmodule

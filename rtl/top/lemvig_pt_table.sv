@@ -48,6 +48,10 @@ module lemvig_pt_table (
   logic [7:0] port0_data;
   logic [7:0] port1_data;
   logic [7:0] expected_word;
+  logic [7:0] captured0;
+  logic [7:0] captured1;
+  logic        compare_pending;
+  logic        expected_pending;
 
   // port 0 owner
   always_comb begin
@@ -106,8 +110,27 @@ module lemvig_pt_table (
   assign bus_read_data = port0_data;
   assign lane1_data = port1_data;
 
+  // Compare register. The read data is captured first and compared one cycle later, so the
+  // half-cycle leg from the macro pins ends in plain flops and keeps its 1.0 ns margin.
+  always_ff @(posedge clock) begin
+    if (bist_compare) begin
+      captured0 <= port0_data;
+      captured1 <= port1_data;
+    end
+  end
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_pending <= 1'b0;
+      expected_pending <= 1'b0;
+    end else begin
+      compare_pending <= bist_compare;
+      expected_pending <= bist_expected;
+    end
+  end
+
   // sticky fail flags
-  assign expected_word = {8{bist_expected}};
+  assign expected_word = {8{expected_pending}};
 
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,8 +138,8 @@ module lemvig_pt_table (
     end else if (bist_clear) begin
       fail <= 2'b00;
     end else begin
-      fail[0] <= fail[0] | (bist_compare && (port0_data != expected_word));
-      fail[1] <= fail[1] | (bist_compare && (port1_data != expected_word));
+      fail[0] <= fail[0] | (compare_pending && (captured0 != expected_word));
+      fail[1] <= fail[1] | (compare_pending && (captured1 != expected_word));
     end
   end
 

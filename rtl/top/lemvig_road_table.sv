@@ -2,8 +2,9 @@
 //
 // Port 0 of the macro serves the BIST, the bus and lane 0, in that order of priority, and port 1
 // serves the BIST reads and lane 1. The read data of both ports passes one test-mode bypass at
-// the macro pins and goes straight out, and the BIST comparator on the same nets ends in a sticky
-// fail flag per port. The table takes part only in the lower half of the 1024-word BIST range.
+// the macro pins and goes straight out. The BIST collar registers the same nets and compares
+// them a cycle later into a sticky fail flag per port. The table takes part only in the lower
+// half of the 1024-word BIST range.
 
 module lemvig_road_table (
   input  logic        clock,
@@ -50,6 +51,10 @@ module lemvig_road_table (
   logic [31:0] port1_data;
   logic        compare_inside;
   logic [31:0] expected_word;
+  logic [31:0] captured0;
+  logic [31:0] captured1;
+  logic        compare_pending;
+  logic        expected_pending;
 
   assign bist_inside = !bist_address[9];
 
@@ -120,8 +125,27 @@ module lemvig_road_table (
     end
   end
 
+  // Compare register. The read data is captured first and compared one cycle later, so the
+  // half-cycle leg from the macro pins ends in plain flops and keeps its 1.0 ns margin.
+  always_ff @(posedge clock) begin
+    if (bist_compare) begin
+      captured0 <= port0_data;
+      captured1 <= port1_data;
+    end
+  end
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_pending <= 1'b0;
+      expected_pending <= 1'b0;
+    end else begin
+      compare_pending <= bist_compare && compare_inside;
+      expected_pending <= bist_expected;
+    end
+  end
+
   // sticky fail flags
-  assign expected_word = {32{bist_expected}};
+  assign expected_word = {32{expected_pending}};
 
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,8 +153,8 @@ module lemvig_road_table (
     end else if (bist_clear) begin
       fail <= 2'b00;
     end else begin
-      fail[0] <= fail[0] | (bist_compare && compare_inside && (port0_data != expected_word));
-      fail[1] <= fail[1] | (bist_compare && compare_inside && (port1_data != expected_word));
+      fail[0] <= fail[0] | (compare_pending && (captured0 != expected_word));
+      fail[1] <= fail[1] | (compare_pending && (captured1 != expected_word));
     end
   end
 
