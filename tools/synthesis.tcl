@@ -1,0 +1,96 @@
+# Synthesis of lemvig_sector or lemvig_tf: gatesyn tools/synthesis.tcl LEVEL OUT_DIR, from the project root
+
+lassign $argv level out_dir
+if {$level ni {lemvig_sector lemvig_tf}} {
+    error "synthesis.tcl: LEVEL must be lemvig_sector or lemvig_tf, not '$level'"
+}
+file mkdir $out_dir
+
+# libraries
+# The slow corner comes first, since the first library sets the units, and
+# the SRAM views (typical only) come last. Scan flops are left to scan
+# insertion after the floorplan, and the probe and low-power cells are barred
+# as in the platform.
+set ref $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_lib $ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_libs [list \
+    $ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib]
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+}
+read_liberty -dont_use $dont_use $cell_lib
+if {$level eq "lemvig_tf"} {
+    read_liberty {*}$sram_libs
+}
+
+# wires of the process, in place of a wire load model
+read_lef -tech $ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef -library $ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+if {$level eq "lemvig_tf"} {
+    read_lef -library $ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    read_lef -library $ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+}
+
+set_thread_count 4
+
+# Aim 5% past the sign-off derate, which the constraints already carry, to
+# leave layout room for wires that the estimate does not foresee.
+set_layout_estimate -figures {derate 0.05}
+
+# sources
+set sources rtl/common/lemvig_pkg.sv
+foreach file [lsort [glob rtl/common/*.sv]] {
+    if {$file ni $sources} {
+        lappend sources $file
+    }
+}
+if {$level eq "lemvig_sector"} {
+    lappend sources {*}[lsort [glob rtl/sector/*.sv]]
+    read_rtl -top lemvig_sector {*}$sources
+} else {
+    lappend sources {*}[lsort [glob rtl/top/*.sv]] rtl/sector/lemvig_sector.sv
+    read_rtl -top lemvig_tf -blackbox lemvig_sector {*}$sources
+}
+
+# registers
+# Registers keep the names and polarity of the RTL, and equal or constant
+# ones stay, so that the sign-off register checks can pair them.
+set_design_rules -same_polarity
+if {$level eq "lemvig_sector"} {
+    set_reset_inputs rst_n
+} else {
+    set_reset_inputs {rst_n axi_rst_n}
+}
+set_register_policy keep
+set_keep_registers
+
+# constraints
+read_sdc -read_dir /opt/signoff constraints/${level}_flow.sdc
+
+# test clock multiplexers and synchronizers
+# Their cells and form stay as written: the multiplexers carry generated
+# clocks and case analysis, and each synchronizer stage must feed only the
+# next one.
+if {$level eq "lemvig_tf"} {
+    set kept [get_cells -hierarchical -filter "is_hierarchical == 1" {*_sync *_clock_mux}]
+    if {[llength $kept] == 0} {
+        error "synthesis.tcl: no clock multiplexer or synchronizer found to keep"
+    }
+    set_dont_touch $kept
+    puts "synthesis.tcl: kept [llength $kept] clock multiplexers and synchronizers"
+}
+
+# synthesis
+synthesize -stages $out_dir/stages
+
+# netlist and reports
+write_netlist $out_dir/$level.v
+write_register_record $out_dir/registers.tsv
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 -digits 3 > $out_dir/paths.txt
+report_check_types -violators > $out_dir/design_rules.txt
+report_self_check > $out_dir/self_check.txt

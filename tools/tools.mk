@@ -1,0 +1,75 @@
+# Tools of the flow, with the synthesis and equivalence rules
+#
+# Included by the top Makefile, from the project root.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+# four-state simulation of a file list, used by the reset check
+SIM ?= tools/simulate_four_state.sh
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+
+BUILD ?= build
+SYNTH_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+# libraries
+LIB_ROOT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_CELL_LIB := $(LIB_ROOT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(LIB_ROOT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(LIB_ROOT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+# sources, in the order that tools/synthesis.tcl reads them
+RTL_COMMON := rtl/common/lemvig_pkg.sv $(filter-out rtl/common/lemvig_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SECTOR_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/sector/*.sv))
+TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/sector/lemvig_sector.sv
+
+SECTOR_FLOW_SDC := $(addprefix constraints/lemvig_sector_,flow.sdc common.sdc ports.sdc)
+TOP_FLOW_SDC := $(addprefix constraints/lemvig_tf_,flow.sdc common.sdc ports.sdc)
+
+SECTOR_NETLIST ?= $(BUILD)/lemvig_sector/synth/lemvig_sector.v
+TOP_NETLIST ?= $(BUILD)/lemvig_tf/synth/lemvig_tf.v
+
+.PHONY: synth synth-sector synth-top eqcheck eqcheck-sector eqcheck-top
+
+synth: synth-sector synth-top
+synth-sector: $(SECTOR_NETLIST)
+synth-top: $(TOP_NETLIST)
+eqcheck: eqcheck-sector eqcheck-top
+eqcheck-sector: $(BUILD)/lemvig_sector/eqcheck/passed
+eqcheck-top: $(BUILD)/lemvig_tf/eqcheck/passed
+
+# synthesis
+# The partition is synthesized flat; the top keeps it as a black box.
+$(SECTOR_NETLIST): tools/synthesis.tcl $(SECTOR_RTL) $(SECTOR_FLOW_SDC)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synthesis.tcl lemvig_sector $(@D) > $(@D)/synthesis.log 2>&1 || (tail -20 $(@D)/synthesis.log; exit 1)
+	grep 'FLOW-040' $(@D)/synthesis.log
+
+$(TOP_NETLIST): tools/synthesis.tcl $(TOP_RTL) $(TOP_FLOW_SDC)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synthesis.tcl lemvig_tf $(@D) > $(@D)/synthesis.log 2>&1 || (tail -20 $(@D)/synthesis.log; exit 1)
+	grep 'FLOW-040' $(@D)/synthesis.log
+
+# equivalence
+# The reference is the RTL as read, without the chain outputs, which scan
+# stitching rewires. The check runs in the folder's real path with every input
+# one folder below, and only its exit code 0 passes.
+define equivalence
+$(BUILD)/$(1)/eqcheck/passed: $(2)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	$(GATESYN) ref --top $(1) $(3) --remove-port scan_out --findings $$(@D)/in/findings.txt \
+	    -o $$(@D)/in/$(1).ref.v $(4) > $$(@D)/reference.log 2>&1 || (tail -20 $$(@D)/reference.log; exit 1)
+	$(PYTHON) tools/eqcheck/prepare.py --top $(1) --netlist $(2) --stages $$(<D)/stages \
+	    --reference $$(@D)/in/$(1).ref.v --findings $$(@D)/in/findings.txt --folder $$(@D) \
+	    $(foreach lib,$(5),--lib $(lib)) $(6) --constant scan_en=0 --remove-port scan_out \
+	    --wall $(EQCHECK_WALL_S) --threads $(SYNTH_THREADS)
+	cd $$$$(realpath $$(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	tail -1 $$(@D)/run.log
+	touch $$@
+endef
+
+$(eval $(call equivalence,lemvig_sector,$(SECTOR_NETLIST),--lib $(SLOW_CELL_LIB),$(SECTOR_RTL),$(SLOW_CELL_LIB),--clock clk))
+$(eval $(call equivalence,lemvig_tf,$(TOP_NETLIST),--lib $(SLOW_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --blackbox lemvig_sector,$(TOP_RTL),$(SLOW_CELL_LIB) $(SRAM_LIBS),--clock clk --clock scan_clk))
