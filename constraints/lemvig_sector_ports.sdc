@@ -1,0 +1,85 @@
+# Functional port budgets of the sector partition on core_clk
+#
+# Each delay is the share of the period that the top's side of the path may
+# take, counted from the mean clock arrival at the partition's registers. It
+# must hold in all four placed columns. The top balances its column registers
+# and both macros to the partition within about 0.2 ns, which every budget
+# below counts as clock spread. Slow-corner cell figures include the 5% derate.
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# clusters
+# Top input register in the north strip (0.65 ns clock to output) and up to
+# 300 um of route (1.0 ns), plus 0.2 ns of spread: 1.85 ns, given 4.0 ns. The
+# partition's input register keeps 8.1 ns. The earliest arrival is the fast
+# corner's clock to output (about 0.2 ns) less the spread, so 0.0 ns.
+set cluster_ports [get_ports {cluster_valid cluster_first cluster_data*}]
+set_input_delay {*}$core -max 4.0 $cluster_ports
+set_input_delay {*}$core -min 0.0 $cluster_ports
+
+# table requests
+# Select and address registers to the macro pins, to be latched on the next
+# rising edge. The top's side: 0.2 ns of spread, the macro setup (0.103 ns,
+# 0.113 ns with the 10% derate of a typical-only model), the 1.0 ns that macro
+# paths keep, and 7.69 ns for the collar's two multiplexer levels and up to
+# 1.2 mm of route (lane 1, east of the pT table): 9.0 ns. The partition keeps
+# 3.1 ns from its output register. The macro's hold time is -0.056 ns, so
+# with 0.2 ns of spread and at least 0.1 ns through the collar the data must
+# hold for 0.05 ns after the edge, given 0.1 ns.
+set request_ports [get_ports {road_select* road_address* pt_select* pt_address*}]
+set_output_delay {*}$core -max 9.0 $request_ports
+set_output_delay {*}$core -min -0.1 $request_ports
+
+# table read data
+# The macro drives its data after the falling edge and the register at the
+# partition pin takes it on the next rising edge, so these delays count from
+# the falling edge. From that edge: 0.2 ns of spread, 0.58 ns of read time
+# (0.529 ns at the full 27.6 fF pin load, 10% up for the typical-only model),
+# 2.72 ns for the bypass multiplexer at the macro pin and the route to the
+# partition edge, and the 1.0 ns that macro paths keep: 4.5 ns. The capture
+# register keeps 1.375 ns of the half cycle. The earliest data come 0.345 ns
+# after the edge (0.383 ns less 10%), plus 0.1 ns in the multiplexer, less the
+# spread: 0.25 ns.
+set read_ports [get_ports {road_data* pt_data*}]
+set_input_delay {*}$core -clock_fall -max 4.5 $read_ports
+set_input_delay {*}$core -clock_fall -min 0.25 $read_ports
+
+# candidates
+# To the top's candidate registers in the south strip: up to 500 um of route
+# (1.2 ns), their setup (0.3 ns) and 0.2 ns of spread: 1.7 ns, given 4.0 ns.
+# Those registers need up to 0.05 ns of hold and may be clocked 0.2 ns late,
+# against a few tens of picoseconds of wire, so the data must hold for 0.2 ns.
+set candidate_ports [get_ports {candidate_valid* candidate_first candidate_data*}]
+set_output_delay {*}$core -max 4.0 $candidate_ports
+set_output_delay {*}$core -min -0.2 $candidate_ports
+
+# configuration and status
+# Written and read by the top's registers in the west block, which lies up to
+# 3.8 mm from the east column. That route on met5 with repeaters (2.5 ns), the
+# register (0.65 ns) and 0.3 ns of spread take 3.45 ns, given 6.0 ns each way.
+# These registers change only on a bus write, yet they get a full budget so
+# that every path to and from them is timed.
+set config_ports [get_ports {config_enable config_time_of_flight*}]
+set_input_delay {*}$core -max 6.0 $config_ports
+set_input_delay {*}$core -min 0.0 $config_ports
+set_output_delay {*}$core -max 6.0 [get_ports status_idle]
+set_output_delay {*}$core -min 0.0 [get_ports status_idle]
+
+# reset
+# rst_n is released by the top's synchronizer in the west block, so in this
+# mode it is a core_clk input with the same route as the configuration. Its
+# recovery and removal checks are timed at the partition's registers.
+set_input_delay {*}$core -max 6.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+
+# scan chains on the core clock
+# Scan flops take scan_in only while scan_en is 1, which mode shift times on
+# scan_clk. Here the chain ports keep a loose core_clk budget so that every
+# port stays timed: 8.0 ns each way covers the top's route from and to the
+# west pins (about 3 ns for the east column).
+set scan_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 8.0 $scan_ports
+set_input_delay {*}$core -min 0.0 $scan_ports
+set_output_delay {*}$core -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$core -min -0.2 [get_ports scan_out*]

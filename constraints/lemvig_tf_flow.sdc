@@ -1,0 +1,27 @@
+# Lemvig-TF top, for placement, clock tree and repair
+
+# test_mode and scan_en are left free here, unlike in sign-off's modes, so
+# that the functional clocks and scan_clk both reach every register through
+# the clock multiplexers, and one pass repairs functional and shift paths.
+create_clock -name core_clk -period 12.5 [get_ports clk]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+# AXI clock
+# Created on the AXI clock multiplexer's output, the first gate after the
+# divider flop, and forwarded on axi_clk_out.
+set axi_clock_pin [get_pins u_clock_reset.u_axi_clock_mux.u_mux/X]
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 $axi_clock_pin
+create_generated_clock -name axi_clk_out -source $axi_clock_pin -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
+
+# The clock multiplexers pass either the functional clocks or scan_clk, never both.
+set_clock_groups -logically_exclusive -group {core_clk axi_clk axi_clk_out} -group scan_clk
+
+source constraints/lemvig_tf_common.sdc
+source constraints/lemvig_tf_ports.sdc
+
+# scan ports on the scan clock, as in mode shift
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 10.0 -add_delay [get_ports {scan_en scan_in*}]
+set_input_delay {*}$scan -min 0.0 -add_delay [get_ports {scan_en scan_in*}]
+set_output_delay {*}$scan -max 10.0 -add_delay [get_ports scan_out*]
+set_output_delay {*}$scan -min 0.0 -add_delay [get_ports scan_out*]
