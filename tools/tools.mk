@@ -4,6 +4,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+# layout runs stop at the end of their script or at the first error
+PNR ?= $(LAYPNR) -exit
 POPPY ?= poppy
 # four-state simulation of a file list, used by the reset check
 SIM ?= tools/simulate_four_state.sh
