@@ -1,0 +1,155 @@
+# Lemvig-TF build: synthesis, layout stages, pictures and checks
+
+-include tools/tools.mk
+
+export FLOW_DIR := $(CURDIR)/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+OPENROAD ?= openroad
+BUILD ?= build
+
+SECTOR := lemvig_sector
+TOP := lemvig_tf
+LEVELS := $(SECTOR) $(TOP)
+
+SECTOR_DIR ?= $(BUILD)/$(SECTOR)
+TOP_DIR ?= $(BUILD)/$(TOP)
+SECTOR_NETLIST ?= $(BUILD)/$(SECTOR)/synth/$(SECTOR).v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
+SECTOR_SDC ?= constraints/$(SECTOR)_flow.sdc
+SECTOR_VIEWS_SDC ?= constraints/$(SECTOR)_views.sdc
+TOP_SDC ?= constraints/$(TOP)_flow.sdc
+level_constraints = $(wildcard constraints/$(1)_*.sdc)
+
+STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place
+FLOW_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl geometry.tcl scan.tcl)
+
+.PHONY: all synth place ci-flow pictures check-floorplan check-floorplan-case \
+	$(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) clean-layout FORCE
+
+all: place pictures
+
+synth: $(SECTOR_NETLIST) $(TOP_NETLIST)
+
+# Stage runs
+# A stage's script is its name without the number: 4_place_global runs
+# flow/LEVEL/place_global.tcl on the database of 3_scan_swap.
+stage_script = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
+previous_stage = $(word $(firstword $(subst _, ,$(1))),x $(STAGES))
+
+define run_stage
+	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "$(1) $(3)"
+	@start=$$(date +%s); \
+	DESIGN_NAME=$(1) BUILD_DIR=$(CURDIR)/$(2) NETLIST=$(CURDIR)/$(4) SDC_FILE=$(CURDIR)/$(5) \
+	  PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) \
+	  $(PNR) flow/$(1)/$(call stage_script,$(3)).tcl </dev/null >$(2)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(2)/logs/$(3).log; echo "$(1) $(3) failed, see $(2)/logs/$(3).log"; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" > $(2)/reports/$(3).runtime
+endef
+
+# Inputs are stamped by content, so that a stage runs again only when a
+# script, a setting, the netlist, the constraints or the stage before it
+# has changed.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(1) level, $(2) stage folder, $(3) netlist, $(4) constraints, $(5) other inputs of the floorplan
+define level_rules
+$(2)/stamps/1_floorplan: FORCE $(3) $(4) $(5)
+	$$(call content_stamp,$$@,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(3) $(4) $(call level_constraints,$(1)) $(5))
+
+$(2)/1_floorplan.odb: $(2)/stamps/1_floorplan
+	$$(call run_stage,$(1),$(2),1_floorplan,$(3),$(4))
+
+$(foreach stage,$(filter-out 1_floorplan,$(STAGES)),
+$(2)/stamps/$(stage): FORCE $(2)/$(call previous_stage,$(stage)).odb
+	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(stage)).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(4) $(call level_constraints,$(1)) $(2)/$(call previous_stage,$(stage)).odb)
+
+$(2)/$(stage).odb: $(2)/stamps/$(stage)
+	$$(call run_stage,$(1),$(2),$(stage),$(3),$(4))
+)
+
+floorplan-$(1): $(2)/2_power.odb
+place-$(1): $(2)/6_place.odb
+endef
+
+# Partition views for the top
+# The top reads the partition's outline, pins and supply straps from an
+# abstract of its latest layout, and its timing from a model written at the
+# slow corner.
+PARTITION_VIEWS := $(SECTOR_DIR)/$(SECTOR).lef $(SECTOR_DIR)/$(SECTOR)_ss.lib
+
+$(SECTOR_DIR)/stamps/abstract: FORCE $(SECTOR_DIR)/6_place.odb
+	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/6_place.odb)
+
+$(PARTITION_VIEWS) &: $(SECTOR_DIR)/stamps/abstract
+	$(call run_stage,$(SECTOR),$(SECTOR_DIR),abstract,$(SECTOR_NETLIST),$(SECTOR_VIEWS_SDC))
+
+# Table views for the top
+# Run-time copies: the Liberty's 0.04 ns transition limit on the address and
+# mask pins, which no cell meets, becomes 0.10 ns, so that repair still drives
+# each pin from a buffer beside it; the LEF gets a gate area on each input for
+# antenna repair.
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_VIEWS := $(foreach sram,$(SRAMS),$(TOP_DIR)/views/$(sram).lib $(TOP_DIR)/views/$(sram).lef)
+
+$(TOP_DIR)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.10 ;/' $< > $@
+
+$(TOP_DIR)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+$(eval $(call level_rules,$(SECTOR),$(SECTOR_DIR),$(SECTOR_NETLIST),$(SECTOR_SDC),))
+$(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PARTITION_VIEWS) $(SRAM_VIEWS)))
+
+place: place-$(SECTOR) place-$(TOP)
+
+# Continuous integration: the partition through global placement and
+# stitching, its flow checks and the floorplan check
+ci-flow: $(SECTOR_DIR)/5_scan_stitch.odb
+	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/5_scan_stitch.odb,flow/common/check_flow.tcl,check_flow)
+	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/5_scan_stitch.odb,scripts/check_floorplan.tcl,check_floorplan)
+
+define run_check
+	@mkdir -p $(2)/logs
+	@DESIGN_NAME=$(1) BUILD_DIR=$(CURDIR)/$(2) PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) SDC_FILE=$(CURDIR)/$(if $(filter $(SECTOR),$(1)),$(SECTOR_SDC),$(TOP_SDC)) \
+	  CHECK_DATABASE=$(CURDIR)/$(3) $(PNR) $(4) </dev/null >$(2)/logs/$(5).log 2>&1; status=$$?; \
+	  grep -E '^(check|FAIL|PASS)' $(2)/logs/$(5).log; exit $$status
+endef
+
+check-floorplan: $(SECTOR_DIR)/6_place.odb $(TOP_DIR)/6_place.odb
+	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/6_place.odb,scripts/check_floorplan.tcl,check_floorplan)
+	$(call run_check,$(TOP),$(TOP_DIR),$(TOP_DIR)/6_place.odb,scripts/check_floorplan.tcl,check_floorplan)
+
+# The bad case must be refused: this target passes only when the check fails.
+check-floorplan-case:
+	@mkdir -p $(BUILD)/check_case
+	@if DESIGN_NAME=$(SECTOR) BUILD_DIR=$(CURDIR)/$(BUILD)/check_case CHECK_DATABASE=$(CURDIR)/tests/cases/floorplan_bad/$(SECTOR).def \
+	  $(PNR) scripts/check_floorplan.tcl </dev/null >$(BUILD)/check_case/check_floorplan.log 2>&1; then \
+	  echo "floorplan check passed a bad case"; exit 1; \
+	else grep -E '^FAIL' $(BUILD)/check_case/check_floorplan.log; echo "floorplan check refused the bad case, as it must"; fi
+
+# Pictures
+define picture_rule
+$(1)/pictures/$(2)_place.png: $(1)/6_place.odb
+	@mkdir -p $(1)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/6_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
+	  $(OPENROAD) -exit flow/common/picture.tcl </dev/null >$(1)/logs/picture.log 2>&1
+endef
+
+$(eval $(call picture_rule,$(SECTOR_DIR),$(SECTOR),,800))
+$(eval $(call picture_rule,$(TOP_DIR),$(TOP),$(addprefix $(CURDIR)/$(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(CURDIR)/$(SECTOR_DIR)/$(SECTOR).lef,3000))
+
+pictures: $(SECTOR_DIR)/pictures/$(SECTOR)_place.png $(TOP_DIR)/pictures/$(TOP)_place.png
+
+clean-layout:
+	rm -rf $(foreach dir,$(SECTOR_DIR) $(TOP_DIR),$(addprefix $(dir)/,$(addsuffix .*,$(STAGES)) stamps logs reports pictures))
+
+FORCE:

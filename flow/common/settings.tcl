@@ -1,0 +1,17 @@
+# Settings shared by both levels
+
+# cells
+set PLACE_SITE unithd
+set DONT_USE_CELLS {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TIE_CELL_NAME sky130_fd_sc_hd__conb_1
+
+# table macros
+set ROAD_TABLE_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
+set PT_TABLE_MASTER sky130_sram_1kbyte_1rw1r_8x1024_8
+set TABLE_GAP_MIN 30.0
+set SRAM_EDGE_GRID 6.9
+
+# pins
+set PIN_LENGTH 1.5
+set PIN_WIDTH 0.3

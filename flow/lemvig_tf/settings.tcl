@@ -1,0 +1,62 @@
+# Top-level settings, by stage
+
+# views
+# Run-time copies of the table views, with a pin transition limit that
+# cells can meet and gate areas on the inputs for antenna repair. The partition's views come from its own layout.
+set view_dir $build_dir/views
+set partition_dir $::env(PARTITION_DIR)
+set MACRO_LEFS [list $view_dir/$ROAD_TABLE_MASTER.lef $view_dir/$PT_TABLE_MASTER.lef $partition_dir/lemvig_sector.lef]
+set MACRO_LIBS [list $view_dir/$ROAD_TABLE_MASTER.lib $view_dir/$PT_TABLE_MASTER.lib $partition_dir/lemvig_sector_ss.lib]
+set PARTITION_MASTER lemvig_sector
+set SECTORS 4
+
+# floorplan
+set CORE_MARGIN 5.0
+set WEST_BLOCK_MIN 120.0
+set PARTITION_GAP 29.9
+set SPARE_WIDTH partition_gap
+set COLUMN_GAP 29.9
+set NORTH_STRIP_MIN 32.0
+set SOUTH_STRIP_MIN 46.0
+set SOUTH_SHARE 0.6
+set DIE_ASPECT 5.0
+set SRAM_EDGE_OFFSET 1.0
+set MACRO_HALO 2.0
+set ROW_MIN_WIDTH 14.0
+set IO_PLACER_H met3
+set IO_PLACER_V met4
+set PIN_CORNER_CLEARANCE 10.0
+set WEST_PIN_PITCH 5.44
+set MUON_PIN_PITCH 3.68
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met5
+
+# taps and power grid
+set TAP_DISTANCE 14
+set PDN_RAIL_WIDTH 0.48
+set PDN_STRAP_WIDTH 1.6
+set PDN_STRAP_PITCH 27.6
+set PDN_STRAP_OFFSET 13.8
+set PDN_TOP_WIDTH 1.6
+set PDN_TOP_PITCH 27.2
+set PDN_TOP_OFFSET 13.6
+set PDN_MACRO_HALO 2.0
+
+# scan
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORTS {scan_in[20] scan_in[21] scan_in[22]}
+set SCAN_OUT_PORTS {scan_out[20] scan_out[21] scan_out[22]}
+set SCAN_MAX_LENGTH 1000
+set SCAN_BALANCE 0.10
+set SCAN_COLUMN_WIDTH 40.0
+set SCAN_LAST_AVOID {*sync.first_stage*}
+set LOCKUP_CELL_NAME sky130_fd_sc_hd__dlxtn_1
+
+# global placement
+set PLACE_DENSITY 0.50
+set GPL_TIMING_DRIVEN 1
+
+# placement and repair
+set CELL_PAD_TIE 1
+set SETUP_SLACK_MARGIN 0.0
+set UTILIZATION_CEILING 70
