@@ -1,7 +1,7 @@
 // Core side of the bus: request intake, registers and table access.
 // A request is taken when its toggle differs from the last one seen, copied
 // into command registers, and decoded in the next cycle. Registers answer in
-// that cycle; a table access drives port 0 of the macro and answers three
+// that cycle; a table access drives port 0 of the macro and answers four
 // cycles later with the captured word. Until the core is open the request
 // toggle is followed without being acted on.
 module lemvig_command_engine (
@@ -70,7 +70,7 @@ module lemvig_command_engine (
   logic [31:0]  command_data;
   logic [3:0]   command_strobe;
   logic         command_write;
-  logic [2:0]   table_phase;
+  logic [3:0]   table_phase;
 
   logic         hit_identity;
   logic         hit_sector_enable;
@@ -130,7 +130,7 @@ module lemvig_command_engine (
   // request intake
   assign take = open_now
               && !command_valid
-              && table_phase == 3'b000
+              && table_phase == 4'b0000
               && request_toggle != request_seen;
 
   // No reset: while the core is closed this flop follows the toggle, which
@@ -153,10 +153,10 @@ module lemvig_command_engine (
   always_ff @(posedge core_clock) begin
     if (!core_clear_n) begin
       command_valid <= 1'b0;
-      table_phase <= 3'b000;
+      table_phase <= 4'b0000;
     end else begin
       command_valid <= take;
-      table_phase <= {table_phase[1:0], table_start};
+      table_phase <= {table_phase[2:0], table_start};
     end
   end
 
@@ -285,9 +285,9 @@ module lemvig_command_engine (
     end
   end
 
-  // Read data is taken straight from the pins on the second edge after the
-  // select edge, because that leg has only half a cycle; the sector is picked
-  // in the next cycle.
+  // The collars capture the read data beside the macros on the second edge
+  // after the select edge, and it is taken here on the third; the sector is
+  // picked in the next cycle.
   always_ff @(posedge core_clock) begin
     road_capture <= road_bus_data;
     pt_capture <= pt_bus_data;
@@ -307,7 +307,7 @@ module lemvig_command_engine (
     respond = 1'b0;
     respond_data = 32'h0000_0000;
     respond_code = RESPONSE_OKAY;
-    if (table_phase[2]) begin
+    if (table_phase[3]) begin
       respond = 1'b1;
       if (!command_write) begin
         respond_data = table_read_data;

@@ -1,9 +1,9 @@
 // March C- sequencer for the eight table macros.
 // One operation is issued per cycle over 1024 addresses in six elements:
 // up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
-// The collars compare both read ports one cycle after bist_compare is set, and
-// the sticky fail flags are copied into the result once the last read has
-// been compared.
+// The collars register every signal of this sequencer, capture both read
+// ports and compare them a cycle later, and the sticky fail flags are copied
+// into the result once the last read has been compared.
 module lemvig_mbist (
   input  logic        clock,
   input  logic        rst_n,
@@ -26,7 +26,7 @@ module lemvig_mbist (
   logic [2:0] element;
   logic       second_operation;
   logic [9:0] address;
-  logic [1:0] drain_count;
+  logic [2:0] drain_count;
 
   logic       two_operations;
   logic       descending;
@@ -60,7 +60,7 @@ module lemvig_mbist (
       element <= 3'd0;
       second_operation <= 1'b0;
       address <= 10'd0;
-      drain_count <= 2'd0;
+      drain_count <= 3'd0;
       bist_active <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
@@ -73,7 +73,7 @@ module lemvig_mbist (
         element <= 3'd0;
         second_operation <= 1'b0;
         address <= 10'd0;
-        drain_count <= 2'd0;
+        drain_count <= 3'd0;
         bist_active <= 1'b1;
       end else if (running) begin
         if (two_operations && !second_operation) begin
@@ -92,8 +92,8 @@ module lemvig_mbist (
           end
         end
       end else if (busy) begin
-        drain_count <= drain_count + 2'd1;
-        if (drain_count == 2'd3) begin
+        drain_count <= drain_count + 3'd1;
+        if (drain_count == 3'd5) begin
           busy <= 1'b0;
           done <= 1'b1;
           result <= bist_fail;

@@ -36,6 +36,16 @@ module lemvig_pt_table (
   output logic [1:0] fail
 );
 
+  logic        local_active;
+  logic        local_select;
+  logic        local_write;
+  logic [9:0]  local_address;
+  logic        local_data;
+  logic        local_compare;
+  logic        local_expected;
+  logic        local_clear;
+  logic [7:0] bus_read_register;
+
   logic       select0_n;
   logic       write0_n;
   logic       mask0;
@@ -53,14 +63,39 @@ module lemvig_pt_table (
   logic        compare_pending;
   logic        expected_pending;
 
+  // BIST inputs, registered beside the macro
+  // The sequencer sits in the west block, several millimetres away, so every BIST signal
+  // takes one register stage here and the macro pins see only local paths.
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      local_active <= 1'b0;
+      local_select <= 1'b0;
+      local_write <= 1'b0;
+      local_address <= 10'd0;
+      local_data <= 1'b0;
+      local_compare <= 1'b0;
+      local_expected <= 1'b0;
+      local_clear <= 1'b0;
+    end else begin
+      local_active <= bist_active;
+      local_select <= bist_select;
+      local_write <= bist_write;
+      local_address <= bist_address;
+      local_data <= bist_data;
+      local_compare <= bist_compare;
+      local_expected <= bist_expected;
+      local_clear <= bist_clear;
+    end
+  end
+
   // port 0 owner
   always_comb begin
-    if (bist_active) begin
-      select0_n = !bist_select;
-      write0_n = !bist_write;
+    if (local_active) begin
+      select0_n = !local_select;
+      write0_n = !local_write;
       mask0 = 1'b1;
-      address0 = bist_address;
-      write_data0 = {8{bist_data}};
+      address0 = local_address;
+      write_data0 = {8{local_data}};
     end else if (bus_owner) begin
       select0_n = !bus_select;
       write0_n = !bus_write;
@@ -78,9 +113,9 @@ module lemvig_pt_table (
 
   // port 1 owner, read only
   always_comb begin
-    if (bist_active) begin
-      select1_n = !(bist_select && !bist_write);
-      address1 = bist_address;
+    if (local_active) begin
+      select1_n = !(local_select && !local_write);
+      address1 = local_address;
     end else begin
       select1_n = !lane1_select;
       address1 = lane1_address;
@@ -107,13 +142,22 @@ module lemvig_pt_table (
   assign port1_data = test_mode ? write_data0 : read_data1;
 
   assign lane0_data = port0_data;
-  assign bus_read_data = port0_data;
   assign lane1_data = port1_data;
+
+  // Bus read data is captured beside the macro on the half-cycle leg and carried to the
+  // command engine in the next cycle.
+  always_ff @(posedge clock) begin
+    if (bus_owner) begin
+      bus_read_register <= port0_data;
+    end
+  end
+
+  assign bus_read_data = bus_read_register;
 
   // Compare register. The read data is captured first and compared one cycle later, so the
   // half-cycle leg from the macro pins ends in plain flops and keeps its 1.0 ns margin.
   always_ff @(posedge clock) begin
-    if (bist_compare) begin
+    if (local_compare) begin
       captured0 <= port0_data;
       captured1 <= port1_data;
     end
@@ -124,8 +168,8 @@ module lemvig_pt_table (
       compare_pending <= 1'b0;
       expected_pending <= 1'b0;
     end else begin
-      compare_pending <= bist_compare;
-      expected_pending <= bist_expected;
+      compare_pending <= local_compare;
+      expected_pending <= local_expected;
     end
   end
 
@@ -135,7 +179,7 @@ module lemvig_pt_table (
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 2'b00;
-    end else if (bist_clear) begin
+    end else if (local_clear) begin
       fail <= 2'b00;
     end else begin
       fail[0] <= fail[0] | (compare_pending && (captured0 != expected_word));
@@ -149,7 +193,7 @@ module lemvig_pt_table (
   /* verilator lint_off SYNCASYNCNET */
   compare_follows_read: assert property (
     @(posedge clock) disable iff (!rst_n)
-    bist_compare |-> $past(bist_active && bist_select && !bist_write)
+    local_compare |-> $past(local_active && local_select && !local_write)
   );
   /* verilator lint_on SYNCASYNCNET */
 
