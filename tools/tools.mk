@@ -75,3 +75,23 @@ endef
 
 $(eval $(call equivalence,lemvig_sector,$(SECTOR_NETLIST),--lib $(SLOW_CELL_LIB),$(SECTOR_RTL),$(SLOW_CELL_LIB),--clock clk))
 $(eval $(call equivalence,lemvig_tf,$(TOP_NETLIST),--lib $(SLOW_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --blackbox lemvig_sector,$(TOP_RTL),$(SLOW_CELL_LIB) $(SRAM_LIBS),--clock clk --clock scan_clk))
+
+# equivalence of the partition's last CI netlist (scan stitched, placed) with
+# its RTL, scan held off
+SECTOR_PLACED_NETLIST ?= $(BUILD)/lemvig_sector/5_scan_stitch.v
+
+.PHONY: eqcheck-sector-placed
+eqcheck-sector-placed: $(BUILD)/lemvig_sector/eqcheck_placed/passed
+
+$(BUILD)/lemvig_sector/eqcheck_placed/passed: $(SECTOR_PLACED_NETLIST) $(SECTOR_NETLIST)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(GATESYN) ref --top lemvig_sector --lib $(SLOW_CELL_LIB) --remove-port scan_out --findings $(@D)/in/findings.txt \
+	    -o $(@D)/in/lemvig_sector.ref.v $(SECTOR_RTL) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+	$(PYTHON) tools/eqcheck/prepare.py --top lemvig_sector --netlist $(SECTOR_PLACED_NETLIST) --stages $(dir $(SECTOR_NETLIST))stages \
+	    --reference $(@D)/in/lemvig_sector.ref.v --findings $(@D)/in/findings.txt --folder $(@D) \
+	    --lib $(SLOW_CELL_LIB) --clock clk --constant scan_en=0 --remove-port scan_out \
+	    --wall $(EQCHECK_WALL_S) --threads $(SYNTH_THREADS)
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	tail -1 $(@D)/run.log
+	touch $@
