@@ -1,0 +1,112 @@
+# Sector partition: the implementation's part of its sign-off configuration
+include = "signoff/lemvig_sector.limits.toml"
+design = "designs/lemvig_sector.json"
+
+[files]
+synth = "build/lemvig_sector/synth/lemvig_sector.v"
+def = "build/lemvig_sector/final/lemvig_sector.def"
+gds = "build/lemvig_sector/final/lemvig_sector.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lemvig_sector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lemvig_sector_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# Port budgets of the partition, derived from the top's paths in the
+# constraints (cluster, lookup, candidate and configuration legs)
+[[timing.port]]
+name = "cluster_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "road_data*"
+modes = ["func"]
+input_ns = [0.25, 4.5]
+
+[[timing.port]]
+name = "pt_data*"
+modes = ["func"]
+input_ns = [0.25, 4.5]
+
+[[timing.port]]
+name = "config_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "road_select*"
+modes = ["func"]
+output_ns = [-0.1, 9.0]
+
+[[timing.port]]
+name = "road_address*"
+modes = ["func"]
+output_ns = [-0.1, 9.0]
+
+[[timing.port]]
+name = "pt_select*"
+modes = ["func"]
+output_ns = [-0.1, 9.0]
+
+[[timing.port]]
+name = "pt_address*"
+modes = ["func"]
+output_ns = [-0.1, 9.0]
+
+[[timing.port]]
+name = "candidate_*"
+modes = ["func"]
+output_ns = [-0.2, 4.0]
+
+[[timing.port]]
+name = "status_idle"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 8.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [-0.2, 15.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the top bypasses its reset synchronizers and the tester holds rst_n steady during shift and capture"
+

@@ -1,0 +1,91 @@
+# Lemvig-TF top level: the implementation's part of its sign-off configuration
+include = "signoff/lemvig_tf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/lemvig_tf/synth/lemvig_tf.v"
+def = "build/lemvig_tf/final/lemvig_tf.def"
+gds = "build/lemvig_tf/final/lemvig_tf.gds"
+
+[[macro]]
+name = "lemvig_sector"
+lef = "build/lemvig_sector/views/lemvig_sector.lef"
+gds = "build/lemvig_sector/final/lemvig_sector.gds"
+lib = { slow = "build/lemvig_sector/views/lemvig_sector_ss_100C_1v60.lib", typical = "build/lemvig_sector/views/lemvig_sector_tt_025C_1v80.lib", fast = "build/lemvig_sector/views/lemvig_sector_ff_n40C_1v95.lib" }
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lemvig_tf_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lemvig_tf_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lemvig_tf_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# Ports that only the test modes or the flow bring
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# SRAM input pins
+[[timing.macro_pin]]
+name = ["u_road_table*.u_sram/addr0*", "u_road_table*.u_sram/addr1*", "u_road_table*.u_sram/wmask0*", "u_pt_table*.u_sram/addr0*", "u_pt_table*.u_sram/addr1*", "u_pt_table*.u_sram/wmask0*"]
+reason = "the macros' 0.04 ns input transition limit is met by no sky130hd cell; each pin is driven from a buffer beside it and held to the SDC's transition limit"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets steady during shift and capture"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a scan chain passes from the AXI clock branch to the core clock branch"
