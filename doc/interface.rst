@@ -78,8 +78,8 @@ Register map
 Addresses are byte addresses. A register address must have bits [1:0] at
 zero, or the access ends in DECERR. Table ranges ignore bits [1:0]. Every register is 32 bits wide. ``wstrb`` is
 honoured on table words and ignored on registers, which are written whole.
-Bits not listed read as zero and ignore writes. A read of a write-only or a
-write of a read-only register is answered OKAY and changes nothing.
+Bits not listed read as zero and ignore writes. A read of a write-only register is answered OKAY with zero, and a write of a
+read-only register is answered OKAY and changes nothing.
 
 ===============================  =========  ===================================================
 address                          access     contents
@@ -185,4 +185,5 @@ after either reset ends        the bus interface opens after two AXI clock edges
 
 The muon output carries no crossing (``muon_valid`` low) from a core reset
 until the first crossing after the frame has aligned has passed through the
-pipeline.
+pipeline. ``muon_first`` and ``muon_data`` are zero whenever ``muon_valid`` is
+low.

@@ -194,7 +194,7 @@ W   R    W   R    W   R    W   R
 5   205  12  85   19  54   26  39
 6   171  13  79   20  51   27  38
 7   146  14  73   21  49   28  37
-8   128  15  68
+8   128  15  68   22  47
 ==  ===  ==  ===  ==  ===  ==  ===
 
 pT lookup

@@ -1,0 +1,1540 @@
+// Lemvig-TF self-checking top-level testbench
+`timescale 1ns/1ps
+module lemvig_tf_tb;
+  import lemvig_model_pkg::*;
+  import lemvig_stimulus_pkg::*;
+
+  // register map
+  localparam bit [15:0] IDENTITY = 16'h0000;
+  localparam bit [15:0] SECTOR_ENABLE = 16'h0004;
+  localparam bit [15:0] STATUS = 16'h0008;
+  localparam bit [15:0] MBIST_CONTROL = 16'h000C;
+  localparam bit [15:0] MBIST_RESULT = 16'h0010;
+  localparam bit [15:0] EDGE_WIDTH = 16'h0014;
+  localparam bit [15:0] REALIGN_COUNT = 16'h0018;
+  localparam bit [31:0] IDENTITY_VALUE = 32'h4C54_4601;
+
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+  localparam bit [1:0] DECERR = 2'd3;
+
+  function automatic bit [15:0] tof_address(int s);
+    return 16'(16'h0100 + 16'h0040 * s);
+  endfunction
+
+  function automatic bit [15:0] road_address(int s, int index);
+    return 16'(16'h2000 + 16'h0800 * s + 4 * index);
+  endfunction
+
+  function automatic bit [15:0] pt_address(int s, int index);
+    return 16'(16'h4000 + 16'h1000 * s + 4 * index);
+  endfunction
+
+  // clocks and ports
+  real period_ns = 12.5;
+  real half_ns = 6.25;
+  logic clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  wire axi_clk_out;
+  logic [3:0] cluster_valid = '0;
+  logic cluster_first = 0;
+  logic [511:0] cluster_data = '0;
+  wire muon_valid;
+  wire muon_first;
+  wire [63:0] muon_data;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 0;
+  logic [15:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [22:0] scan_in = '0;
+  wire [22:0] scan_out;
+
+  lemvig_tf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .axi_clk_out(axi_clk_out),
+    .cluster_valid(cluster_valid),
+    .cluster_first(cluster_first),
+    .cluster_data(cluster_data),
+    .muon_valid(muon_valid),
+    .muon_first(muon_first),
+    .muon_data(muon_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int test_seed = 1;
+  lemvig_chip_model chip;
+  lemvig_traffic traffic;
+  lemvig_random drive_random;
+  lemvig_random axi_random;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = period_ns / 2.0;
+    forever #(half_ns) clk = ~clk;
+  end
+
+  longint core_cycle = 0;
+  always @(posedge clk) core_cycle <= core_cycle + 1;
+
+  always @(rst_n) $display("rst_n %b at %0.1f ns, cycle %0d", rst_n, $realtime, core_cycle);
+  always @(axi_rst_n) $display("axi_rst_n %b at %0.1f ns, cycle %0d", axi_rst_n, $realtime, core_cycle);
+
+  // errors
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, core_cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // configuration as the bench has written it
+  bit [3:0] shadow_enable = '0;
+  bit [5:0] shadow_edge = '0;
+  bit [15:0] shadow_tof[SECTORS] = '{default: '0};
+
+  //-------------------------------------------------------------------------------------------------
+  // Core side. At the middle of each core cycle the outputs are checked, the beat driven one cycle
+  // earlier (taken by the chip at the rising edge just passed) goes through the framing rules, and
+  // the next beat is driven.
+
+  typedef struct {
+    longint id;
+    longint start;
+    bit resolved;
+    bit [127:0] muons;
+    bit [127:0] sources;
+    bit [15:0] seeds;
+    int allowance;
+  } expected_t;
+
+  expected_t expected[$];
+
+  // traffic
+  bit traffic_on = 0;
+  bit idle_first = 1;
+  int first_hold = 0;
+  int quiet[SECTORS] = '{default: 0};
+  stimulus_crossing_t current;
+  crossing_t null_current[SECTORS];
+  bit driving_beat1 = 0;
+  bit driven = 0;
+  bit [3:0] driven_valid;
+  bit driven_first;
+  bit [511:0] driven_data;
+  longint driven_cycle;
+
+  // framing
+  bit frame_aligned = 0;
+  bit previous_beat_zero = 0;
+  bit [511:0] beat0_data;
+  bit [3:0] beat0_valid;
+  longint next_id = 0;
+  longint last_closed_id = -1;
+  int realign_expected = 0;
+  int realign_events = 0;
+
+  // output checks
+  bit expecting_beat1 = 0;
+  bit output_flushed = 0;
+  bit [63:0] beat1_expected;
+  longint latency = -1;
+  longint latency_cycle_before_drop = -1;
+  longint checked_crossings = 0;
+  longint checked_muons = 0;
+  longint resolved_seeds = 0;
+  longint sector_crossings = 0;
+  longint evidence[SECTORS][4];
+
+  function automatic bit [127:0] garbage_beat();
+    return drive_random.bits128();
+  endfunction
+
+  function automatic bit [127:0] empty_beat();
+    bit [127:0] data;
+    data = drive_random.bits128();
+    for (int slot = 0; slot < 8; slot++) data[16*slot+4 +: 3] = '0;
+    return data;
+  endfunction
+
+  function automatic void core_reset_seen();
+    chip.reset();
+    frame_aligned = 0;
+    previous_beat_zero = 0;
+    expected.delete();
+    expecting_beat1 = 0;
+    output_flushed = 0;
+    realign_expected = 0;
+    first_hold = 8;
+    last_closed_id = -1;
+  endfunction
+
+  function automatic void check_muons();
+    // Data flops may start random in a netlist, so muon_data is held to zero while not valid only once a
+    // crossing has passed the output since the last core reset.
+    if (!rst_n) begin
+      if (muon_valid !== 1'b0 || muon_first !== 1'b0) fail($sformatf("muon port active in core reset: valid %b first %b",
+                                                                      muon_valid, muon_first));
+      return;
+    end
+    if (expecting_beat1) begin
+      expecting_beat1 = 0;
+      if (!muon_valid || muon_first || muon_data != beat1_expected) begin
+        fail($sformatf("muon beat 1: valid %b first %b data %h, expected valid 1 first 0 data %h", muon_valid, muon_first,
+                       muon_data, beat1_expected));
+      end
+    end else if (muon_valid) begin
+      expected_t entry;
+      longint measured;
+      if (!muon_first) begin
+        fail($sformatf("muon_valid without muon_first outside beat 1, data %h", muon_data));
+        return;
+      end
+      if (expected.size() == 0 || !expected[0].resolved) begin
+        fail($sformatf("muons %h for no crossing that has ended", muon_data));
+        return;
+      end
+      entry = expected.pop_front();
+      measured = core_cycle + 1 - entry.start;
+      if (latency < 0) begin
+        latency = measured;
+        $display("latency %0d cycles, from crossing %0d", latency, entry.id);
+        if (latency > 32) fail($sformatf("latency %0d cycles is over 32", latency));
+      end else if (measured != latency) begin
+        if (entry.allowance > 0 && measured == latency + entry.allowance) begin
+          latency_cycle_before_drop = measured;
+        end else begin
+          fail($sformatf("crossing %0d came out after %0d cycles, not %0d", entry.id, measured, latency));
+        end
+      end
+      if (muon_data != entry.muons[63:0]) begin
+        fail($sformatf("crossing %0d muon beat 0 is %h, expected %h (beat 1 expected %h)%s", entry.id, muon_data,
+                       entry.muons[63:0], entry.muons[127:64],
+                       entry.allowance > 0 ? $sformatf(", before %0d dropped", entry.allowance) : ""));
+      end else begin
+        checked_crossings++;
+        for (int s = 0; s < SECTORS; s++) begin
+          resolved_seeds += entry.seeds[4*s +: 4];
+          if (entry.seeds[4*s +: 4] != 0) sector_crossings++;
+        end
+        for (int m = 0; m < 4; m++) begin
+          if (entry.muons[32*m+5 +: 3] != 0) begin
+            checked_muons++;
+            evidence[entry.muons[32*m+30 +: 2]][entry.sources[32*m+30 +: 2]]++;
+          end
+        end
+      end
+      expecting_beat1 = 1;
+      output_flushed = 1;
+      beat1_expected = entry.muons[127:64];
+    end else begin
+      if (muon_first !== 1'b0 || (output_flushed && muon_data !== '0)) begin
+        fail($sformatf("muon port not valid but first %b data %h", muon_first, muon_data));
+      end
+      if (expected.size() > 0) begin
+        longint limit;
+        limit = latency < 0 ? 48 : latency + expected[0].allowance;
+        if (core_cycle > expected[0].start + limit - 1) begin
+          fail($sformatf("no muons for crossing %0d, started at cycle %0d", expected[0].id, expected[0].start));
+          void'(expected.pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void open_crossing(bit [3:0] valid, bit [511:0] data, longint cycle);
+    expected_t entry;
+    beat0_valid = valid;
+    beat0_data = data;
+    entry.id = next_id++;
+    entry.start = cycle;
+    entry.resolved = 0;
+    entry.muons = '0;
+    entry.sources = '0;
+    entry.seeds = 0;
+    entry.allowance = 0;
+    expected.push_back(entry);
+    previous_beat_zero = 1;
+  endfunction
+
+  function automatic void close_crossing(bit [3:0] valid, bit [511:0] data);
+    bit [1023:0] clusters;
+    bit [127:0] muons;
+    bit [127:0] sources;
+    bit [15:0] seeds;
+    longint id;
+    id = expected[$].id;
+    for (int s = 0; s < SECTORS; s++) begin
+      bit [127:0] first_beat;
+      bit [127:0] second_beat;
+      first_beat = beat0_valid[s] ? beat0_data[128*s +: 128] : '0;
+      second_beat = valid[s] ? data[128*s +: 128] : '0;
+      clusters[256*s +: 256] = crossing_from_beats(first_beat, second_beat);
+    end
+    if (chip.push(clusters, id, muons, sources, seeds)) begin
+      for (int i = expected.size() - 1; i >= 0; i--) begin
+        if (expected[i].id == last_closed_id) begin
+          expected[i].resolved = 1;
+          expected[i].muons = muons;
+          expected[i].sources = sources;
+          expected[i].seeds = seeds;
+          break;
+        end
+      end
+    end
+    last_closed_id = id;
+    previous_beat_zero = 0;
+  endfunction
+
+  function automatic void track_beat(bit [3:0] valid, bit first, bit [511:0] data, longint cycle);
+    if (!frame_aligned) begin
+      if (!first) return;
+      frame_aligned = 1;
+      open_crossing(valid, data, cycle);
+    end else if (previous_beat_zero && first) begin
+      // realignment: the open crossing is dropped and the one before it waits a cycle longer for its successor
+      if (realign_expected < 65535) realign_expected++;
+      realign_events++;
+      void'(expected.pop_back());
+      if (expected.size() > 0 && !expected[$].resolved) expected[$].allowance++;
+      open_crossing(valid, data, cycle);
+    end else if (previous_beat_zero) begin
+      close_crossing(valid, data);
+    end else begin
+      open_crossing(valid, data, cycle);
+    end
+  endfunction
+
+  function automatic void drive_beat();
+    int beat;
+    bit first;
+    if (!driving_beat1) begin
+      // The pop stays a statement of its own: an if-else that only assigns current can be turned into
+      // a conditional expression that evaluates both arms.
+      current.clusters = '0;
+      current.valid = '0;
+      current.first = idle_first;
+      current.truncated = 0;
+      if (traffic_on && first_hold == 0 && traffic.stream.size() > 0) begin
+        current = traffic.stream[0];
+        traffic.stream.delete(0);
+      end
+      foreach (null_current[s]) begin
+        null_current[s] = '0;
+        if (quiet[s] == 2) null_current[s] = traffic.null_crossing();
+      end
+      beat = 0;
+      first = current.first && first_hold == 0;
+      driving_beat1 = !current.truncated;
+    end else begin
+      beat = 1;
+      first = 0;
+      driving_beat1 = 0;
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      bit valid;
+      bit [127:0] data;
+      case (quiet[s])
+        1: begin
+          valid = drive_random.chance(50);
+          data = valid ? empty_beat() : garbage_beat();
+        end
+        2: begin
+          valid = 1;
+          data = beat_from_crossing(null_current[s], beat);
+        end
+        default: begin
+          valid = current.valid[4*beat+s];
+          data = valid ? beat_from_crossing(current.clusters[256*s +: 256], beat) : garbage_beat();
+        end
+      endcase
+      cluster_valid[s] = valid;
+      cluster_data[128*s +: 128] = data;
+    end
+    cluster_first = first;
+    driven = 1;
+    driven_valid = cluster_valid;
+    driven_first = first;
+    driven_data = cluster_data;
+    driven_cycle = core_cycle;
+    if (first_hold > 0) first_hold--;
+  endfunction
+
+  // The reset takes effect at the first rising edge, and nothing is judged before that.
+  always @(negedge clk) begin
+    if (!rst_n) core_reset_seen();
+    if (core_cycle >= 2) check_muons();
+    if (driven && rst_n) track_beat(driven_valid, driven_first, driven_data, driven_cycle);
+    drive_beat();
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // AXI4-Lite master on axi_clk_out. Inputs change 1 ns after the middle of the core cycle that
+  // follows a rising edge, and outputs are read 1 ns before the next rising edge.
+
+  typedef struct {
+    bit done;
+    bit aborted;
+    bit [1:0] resp;
+    bit [31:0] data;
+    longint edge_number;
+    longint cycle;
+  } axi_response_t;
+
+  real axi_drive_time = -1.0;
+  longint axi_edge = 0;
+  bit axi_random_ready = 0;
+  bit axi_aw_accepted = 0;
+  bit axi_w_accepted = 0;
+  bit axi_ar_accepted = 0;
+  bit axi_expect_closed = 0;
+  bit background_done = 1;
+
+  always @(posedge axi_clk_out) axi_edge <= axi_edge + 1;
+
+  // axi_clk_out divides clk by two whenever one reset is released
+  int divider_settle = 0;
+  logic last_axi_clock = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n && !axi_rst_n) divider_settle = 0;
+    else if (divider_settle < 6) divider_settle++;
+    else if (axi_clk_out === last_axi_clock) fail("axi_clk_out does not toggle with every core cycle");
+    last_axi_clock = axi_clk_out;
+  end
+
+  task automatic axi_to_drive();
+    do @(negedge clk); while (axi_clk_out !== 1'b1);
+    #1;
+    axi_drive_time = $realtime;
+  endtask
+
+  task automatic axi_at_drive();
+    if ($realtime != axi_drive_time) axi_to_drive();
+  endtask
+
+  task automatic axi_to_sample();
+    do @(negedge clk); while (axi_clk_out !== 1'b0);
+    #(half_ns - 1.0);
+  endtask
+
+  // One write, one read, or both presented in the same cycle. data_lag delays W after AW (negative: AW after W).
+  task automatic axi_transfer(input bit do_write, input bit [15:0] write_address, input bit [31:0] write_data,
+                              input bit [3:0] write_strobe, input bit do_read, input bit [15:0] read_address,
+                              output axi_response_t write_response, output axi_response_t read_response,
+                              input int data_lag = 0);
+    bit aw_open;
+    bit w_open;
+    bit ar_open;
+    bit b_open;
+    bit r_open;
+    int aw_wait;
+    int w_wait;
+    int cycles;
+    write_response = '{default: '0};
+    read_response = '{default: '0};
+    aw_open = do_write;
+    w_open = do_write;
+    ar_open = do_read;
+    b_open = do_write;
+    r_open = do_read;
+    aw_wait = data_lag < 0 ? -data_lag : 0;
+    w_wait = data_lag > 0 ? data_lag : 0;
+    axi_aw_accepted = 0;
+    axi_w_accepted = 0;
+    axi_ar_accepted = 0;
+    cycles = 0;
+    axi_at_drive();
+    forever begin
+      s_axi_awvalid = aw_open && aw_wait == 0;
+      s_axi_awaddr = s_axi_awvalid ? write_address : 16'(axi_random.next());
+      s_axi_wvalid = w_open && w_wait == 0;
+      s_axi_wdata = s_axi_wvalid ? write_data : axi_random.next();
+      s_axi_wstrb = s_axi_wvalid ? write_strobe : 4'(axi_random.next());
+      s_axi_arvalid = ar_open;
+      s_axi_araddr = ar_open ? read_address : 16'(axi_random.next());
+      s_axi_bready = b_open && (!axi_random_ready || axi_random.chance(40));
+      s_axi_rready = r_open && (!axi_random_ready || axi_random.chance(40));
+      if (aw_wait > 0) aw_wait--;
+      if (w_wait > 0) w_wait--;
+      axi_to_sample();
+      if (!axi_rst_n) begin
+        write_response.aborted = b_open;
+        read_response.aborted = r_open;
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_open = 0;
+        axi_aw_accepted = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_open = 0;
+        axi_w_accepted = 1;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_open = 0;
+        axi_ar_accepted = 1;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_response = '{done: 1, aborted: 0, resp: s_axi_bresp, data: '0, edge_number: axi_edge, cycle: core_cycle};
+        b_open = 0;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_response = '{done: 1, aborted: 0, resp: s_axi_rresp, data: s_axi_rdata, edge_number: axi_edge, cycle: core_cycle};
+        r_open = 0;
+      end
+      if (!b_open && !r_open) break;
+      if (++cycles > 3000) begin
+        fail($sformatf("AXI access hangs: write %b at %h, read %b at %h", do_write, write_address, do_read, read_address));
+        break;
+      end
+      axi_to_drive();
+    end
+    axi_to_drive();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+  endtask
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe, output bit [1:0] resp,
+                           input int data_lag = 0);
+    axi_response_t write_response;
+    axi_response_t read_response;
+    axi_transfer(1, address, data, strobe, 0, 16'h0, write_response, read_response, data_lag);
+    resp = write_response.resp;
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output bit [31:0] data, output bit [1:0] resp);
+    axi_response_t write_response;
+    axi_response_t read_response;
+    axi_transfer(0, 16'h0, 32'h0, 4'h0, 1, address, write_response, read_response);
+    data = read_response.data;
+    resp = read_response.resp;
+  endtask
+
+  task automatic write_expect(input bit [15:0] address, input bit [31:0] data, input bit [1:0] expected_resp,
+                              input bit [3:0] strobe = 4'hF, input int data_lag = 0);
+    bit [1:0] resp;
+    axi_write(address, data, strobe, resp, data_lag);
+    if (resp != expected_resp) fail($sformatf("write %h to %h (strobe %b) answered %0d, expected %0d", data, address, strobe,
+                                              resp, expected_resp));
+  endtask
+
+  task automatic read_expect(input bit [15:0] address, input bit [31:0] expected_data, input bit [1:0] expected_resp = OKAY);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp != expected_resp || data != expected_data) begin
+      fail($sformatf("read of %h gave %h response %0d, expected %h response %0d", address, data, resp, expected_data,
+                     expected_resp));
+    end
+  endtask
+
+  // protocol monitor
+  int writes_waiting = 0;
+  int reads_waiting = 0;
+  int aw_count = 0;
+  int w_count = 0;
+  bit b_held = 0;
+  bit r_held = 0;
+  bit [1:0] held_bresp;
+  bit [1:0] held_rresp;
+  bit [31:0] held_rdata;
+
+  initial forever begin
+    axi_to_sample();
+    if (!rst_n && !axi_rst_n) continue;
+    if (!axi_rst_n) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("AXI port active in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+      writes_waiting = 0;
+      reads_waiting = 0;
+      aw_count = 0;
+      w_count = 0;
+      b_held = 0;
+      r_held = 0;
+      continue;
+    end
+    if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail($sformatf("AXI ready in core reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready, s_axi_arready));
+    end
+    if (axi_expect_closed) begin
+      axi_expect_closed = 0;
+      if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI interface open in the first cycle after a reset");
+    end
+    if (b_held && (!s_axi_bvalid || s_axi_bresp != held_bresp)) fail("BVALID or BRESP changed before BREADY");
+    if (r_held && (!s_axi_rvalid || s_axi_rresp != held_rresp || s_axi_rdata != held_rdata)) fail("RVALID, RRESP or RDATA changed before RREADY");
+    if (s_axi_bvalid && writes_waiting == 0) fail("BVALID without a write");
+    if (s_axi_rvalid && reads_waiting == 0) fail("RVALID without a read");
+    if (s_axi_rvalid && s_axi_rresp != OKAY && s_axi_rdata != '0) fail($sformatf("error response with read data %h", s_axi_rdata));
+    if (s_axi_bvalid && s_axi_bresp == 2'd1) fail("BRESP EXOKAY");
+    if (s_axi_rvalid && s_axi_rresp == 2'd1) fail("RRESP EXOKAY");
+    b_held = s_axi_bvalid && !s_axi_bready;
+    r_held = s_axi_rvalid && !s_axi_rready;
+    held_bresp = s_axi_bresp;
+    held_rresp = s_axi_rresp;
+    held_rdata = s_axi_rdata;
+    if (s_axi_bvalid && s_axi_bready) writes_waiting--;
+    if (s_axi_rvalid && s_axi_rready) reads_waiting--;
+    if (s_axi_awvalid && s_axi_awready) aw_count++;
+    if (s_axi_wvalid && s_axi_wready) w_count++;
+    if (s_axi_arvalid && s_axi_arready) reads_waiting++;
+    while (aw_count > 0 && w_count > 0) begin
+      aw_count--;
+      w_count--;
+      writes_waiting++;
+    end
+  end
+
+  //-------------------------------------------------------------------------------------------------
+  // Sequences
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_crossings(int count);
+    wait_cycles(2 * count);
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    axi_rst_n = 0;
+    wait_cycles(16);
+    #1;
+    rst_n = 1;
+    axi_rst_n = 1;
+    wait_cycles(12);
+    read_expect(IDENTITY, IDENTITY_VALUE);
+  endtask
+
+  task automatic set_register(input bit [15:0] address, input bit [31:0] data);
+    write_expect(address, data, OKAY);
+    if (address == EDGE_WIDTH) begin
+      shadow_edge = data[5:0];
+      chip.edge_width = int'(data[5:0]);
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      if (address == tof_address(s)) begin
+        shadow_tof[s] = data[15:0];
+        chip.sector[s].time_of_flight = data[15:0];
+      end
+    end
+  endtask
+
+  task automatic load_road(int s, int index, bit [31:0] value);
+    write_expect(road_address(s, index), value, OKAY);
+    chip.sector[s].road[index] = value;
+  endtask
+
+  task automatic load_pt(int s, int index, bit [7:0] value);
+    write_expect(pt_address(s, index), {24'(axi_random.next()), value}, OKAY);
+    chip.sector[s].pt[index] = value;
+  endtask
+
+  // Sectors whose enable changes get empty beats from well before the write to well after it, so that
+  // the cycle in which the sector takes the new enable changes no muon.
+  task automatic change_enables(bit [3:0] mask, int quiet_mode = 1);
+    bit [3:0] changed;
+    int previous[SECTORS];
+    changed = mask ^ shadow_enable;
+    previous = quiet;
+    foreach (quiet[s]) if (changed[s]) quiet[s] = quiet_mode;
+    if (changed != 0 && frame_aligned) wait_crossings(20);
+    write_expect(SECTOR_ENABLE, {28'(axi_random.next()), mask}, OKAY);
+    shadow_enable = mask;
+    foreach (chip.sector[s]) chip.sector[s].enable = mask[s];
+    if (changed != 0 && frame_aligned) wait_crossings(8);
+    quiet = previous;
+  endtask
+
+  // pT values: random with some rejected patterns, or one value for every word
+  task automatic load_planned_tables(bit [3:0] sectors, int policy, bit [7:0] constant = 8'h6A);
+    for (int s = 0; s < SECTORS; s++) begin
+      int addresses[$];
+      if (!sectors[s]) continue;
+      for (int strip = 0; strip < ROAD_WORDS; strip++) if (traffic.road_planned[s][strip]) load_road(s, strip, traffic.road[s][strip]);
+      traffic.time_of_flight[s] = shadow_tof[s];
+      traffic.plan_pt(s, addresses);
+      foreach (addresses[i]) begin
+        bit [7:0] value;
+        value = {3'(axi_random.range(1, 7)), 5'(axi_random.range(0, 31))};
+        if (policy == 0 && axi_random.chance(10)) value[7:5] = 0;
+        if (policy == 1) value = constant;
+        load_pt(s, addresses[i], value);
+      end
+    end
+  endtask
+
+  longint mbist_cycles = -1;
+
+  // MBIST over AXI. The figure counts core cycles from the start write's response to the response of the
+  // first STATUS read that shows done, so it is high by at most one STATUS poll.
+  task automatic run_mbist();
+    axi_response_t write_response;
+    axi_response_t read_response;
+    longint start;
+    bit [31:0] status;
+    bit [1:0] resp;
+    axi_transfer(1, MBIST_CONTROL, 32'h1, 4'hF, 0, 16'h0, write_response, read_response);
+    if (write_response.resp != OKAY) fail($sformatf("MBIST start answered %0d", write_response.resp));
+    start = write_response.cycle;
+    axi_read(STATUS, status, resp);
+    if (resp != OKAY || status[5:4] != 2'b01) fail($sformatf("STATUS %h right after the MBIST start, expected busy and not done", status));
+    forever begin
+      axi_transfer(0, 16'h0, 32'h0, 4'h0, 1, STATUS, write_response, read_response);
+      status = read_response.data;
+      if (read_response.resp != OKAY) fail($sformatf("STATUS read during MBIST answered %0d", read_response.resp));
+      if (status[5]) break;
+      if (!status[4]) fail($sformatf("STATUS %h during MBIST: neither busy nor done", status));
+      if (read_response.cycle - start > 30000) begin
+        fail("MBIST does not end within 30000 cycles");
+        break;
+      end
+    end
+    if (status[4]) fail($sformatf("STATUS %h: MBIST busy and done", status));
+    if (mbist_cycles < 0) mbist_cycles = read_response.cycle - start;
+    read_expect(MBIST_RESULT, 32'h0);
+    foreach (chip.sector[s]) chip.sector[s].clear_tables();
+  endtask
+
+  task automatic wait_idle(bit [3:0] mask, int limit = 400);
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint start;
+    start = core_cycle;
+    forever begin
+      axi_read(STATUS, status, resp);
+      if ((status[3:0] & mask) == mask) break;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("sectors %b not idle after %0d cycles, STATUS %h", mask, limit, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_stream();
+    while (traffic.stream.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic drain();
+    wait_stream();
+    wait_crossings(40);
+  endtask
+
+  task automatic configure_traffic(int edge_width);
+    for (int s = 0; s < SECTORS; s++) set_register(tof_address(s), {16'(axi_random.next()), 16'(axi_random.next())});
+    set_register(EDGE_WIDTH, {26'(axi_random.next()), 6'(edge_width)});
+  endtask
+
+  function automatic void clear_shadows();
+    shadow_enable = '0;
+    shadow_edge = '0;
+    shadow_tof = '{default: '0};
+  endfunction
+
+  function automatic void require(int count, string what);
+    if (count == 0) fail($sformatf("the stimulus gave no %s", what));
+  endfunction
+
+  task automatic print_latency();
+    if (latency < 0) fail("no crossing came out");
+    else $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  //-------------------------------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    real seeds_per_crossing;
+    int missing;
+    traffic.plan_workload_roads();
+    void'(traffic.add_crossings(800));
+    traffic.fill_workload(0, 800);
+    configure_traffic(6);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
+    traffic_on = 1;
+    drain();
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    // A seed counts as resolved when its crossing matched the model, provided that each sector's four seed
+    // slots have been seen to give muons. Crossings without seeds do not count.
+    missing = 0;
+    foreach (evidence[s, j]) if (evidence[s][j] == 0) missing++;
+    if (missing > 0) fail($sformatf("%0d sector seed slots never gave a muon", missing));
+    if (sector_crossings < 4 * 800) fail($sformatf("only %0d crossings matched", checked_crossings));
+    seeds_per_crossing = sector_crossings == 0 ? 0.0 : real'(resolved_seeds) * (16 - missing) / 16.0 / real'(sector_crossings);
+    $display("FIGURE seeds_per_crossing %0.2f", seeds_per_crossing);
+    print_latency();
+  endtask
+
+  task automatic test_random();
+    int edge_width;
+    traffic.plan_random_roads(28);
+    void'(traffic.add_crossings(500));
+    traffic.fill_random(0, 500, 70, 70, 95, 92);
+    edge_width = drive_random.range(0, 63);
+    configure_traffic(edge_width);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    axi_random_ready = 1;
+    traffic_on = 1;
+    while (traffic.stream.size() > 0) begin
+      read_expect(SECTOR_ENABLE, 32'hF);
+      read_expect(EDGE_WIDTH, 32'(shadow_edge));
+      read_expect(REALIGN_COUNT, 32'(realign_expected));
+      read_expect(STATUS, 32'h0000_0020);
+    end
+    drain();
+    print_latency();
+  endtask
+
+  // directed crossings of the edges test, each followed by empty crossings
+  task automatic build_edges();
+    int n;
+    traffic.set_road(0, 0, make_road(1, -5, 15, -32, 15, 0, 0));
+    traffic.set_road(0, 511, make_road(1, -3, 15, 31, 15, -15, 15));
+    traffic.set_road(0, 100, make_road(1, -32, 15, 31, 0, -32, 0));
+    traffic.set_road(0, 101, make_road(0, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(1, 0, make_road(1, 0, 0, 0, 15, -32, 15) | 32'h8000_0000);
+    traffic.set_road(1, 1, make_road(1, 31, 15, -1, 2, -1, 2));
+    traffic.set_road(1, 511, make_road(1, -15, 15, -16, 15, -1, 0));
+    traffic.set_road(1, 63, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 449, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 448, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 510, make_road(1, 1, 0, -32, 15, 31, 15) | 32'h8000_0000);
+    traffic.set_road(3, 62, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(3, 0, make_road(1, -32, 15, 0, 0, 0, 15));
+    traffic.set_road(3, 509, make_road(1, 0, 2, 0, 2, 2, 0));
+
+    // clipped windows at both ends, clusters on strips 0 and 511
+    n = traffic.add_crossings(6);
+    traffic.put(n + 1, 0, 1, 0, make_cluster(0, 3, 4));
+    traffic.put(n + 1, 0, 0, 1, make_cluster(0, 7, 15));
+    traffic.put(n + 1, 0, 0, 2, make_cluster(10, 1, 0));
+    traffic.put(n + 2, 0, 0, 3, make_cluster(2, 2, 9));
+    traffic.put(n + 1, 0, 2, 0, make_cluster(0, 1, 1));
+    traffic.put(n + 1, 0, 1, 3, make_cluster(511, 7, 15));
+    traffic.put(n + 1, 0, 0, 0, make_cluster(511, 2, 3));
+    traffic.put(n + 0, 0, 0, 3, make_cluster(509, 5, 0));
+    traffic.put(n + 1, 0, 3, 1, make_cluster(496, 4, 7));
+    traffic.put(n + 2, 0, 3, 2, make_cluster(511, 4, 7));
+    traffic.put(n + 2, 0, 2, 2, make_cluster(511, 6, 2));
+    // offset -32 with width 15, offset 31 with width 0, bend saturation, a disabled road with hits
+    traffic.put(n + 3, 0, 1, 1, make_cluster(100, 1, 0));
+    traffic.put(n + 3, 0, 0, 0, make_cluster(68, 7, 15));
+    traffic.put(n + 3, 0, 2, 1, make_cluster(131, 1, 15));
+    traffic.put(n + 3, 0, 3, 0, make_cluster(68, 2, 0));
+    traffic.put(n + 3, 0, 1, 2, make_cluster(101, 4, 4));
+    traffic.put(n + 3, 0, 0, 3, make_cluster(100, 4, 4));
+    traffic.put(n + 3, 1, 1, 0, make_cluster(0, 2, 0));
+    traffic.put(n + 3, 1, 0, 0, make_cluster(0, 2, 0));
+    traffic.put(n + 3, 1, 2, 0, make_cluster(15, 7, 15));
+    traffic.put(n + 4, 1, 3, 3, make_cluster(0, 7, 15));
+    traffic.put(n + 3, 1, 1, 1, make_cluster(1, 3, 15));
+    traffic.put(n + 2, 1, 0, 1, make_cluster(47, 7, 0));
+    traffic.put(n + 4, 1, 2, 1, make_cluster(0, 1, 0));
+    traffic.put(n + 3, 1, 1, 3, make_cluster(511, 1, 8));
+    traffic.put(n + 3, 1, 0, 2, make_cluster(496, 7, 3));
+    traffic.put(n + 3, 1, 2, 2, make_cluster(495, 1, 3));
+    traffic.put(n + 3, 1, 3, 2, make_cluster(510, 7, 3));
+
+    // edge duplicates: 448 and 449 against 62 and 63, 510 against 0, 509 against nothing
+    n = traffic.add_crossings(5);
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      int m;
+      m = n + 2 * repeat_index;
+      traffic.put(m, 2, 1, 0, make_cluster(449, 2, 5));
+      traffic.put(m, 2, 1, 1, make_cluster(448, 2, 5));
+      traffic.put(m, 2, 0, 0, make_cluster(449, 2, 5));
+      traffic.put(m, 2, 0, 1, make_cluster(447, 2, 5));
+      traffic.put(m, 1, 1, 2, make_cluster(63, 2, 5));
+      traffic.put(m, 1, 0, 2, make_cluster(63, 2, 5));
+      traffic.put(m, 3, 1, 0, make_cluster(62, 2, 5));
+      traffic.put(m, 3, 0, 0, make_cluster(62, 2, 5));
+      traffic.put(m, 2, 1, 3, make_cluster(510, 2, 5));
+      traffic.put(m, 2, 2, 3, make_cluster(495, 2, 5));
+      traffic.put(m, 3, 1, 1, make_cluster(0, 2, 5));
+      traffic.put(m, 3, 3, 1, make_cluster(0, 2, 5));
+      traffic.put(m, 3, 1, 3, make_cluster(509, 2, 5));
+      traffic.put(m, 3, 0, 3, make_cluster(509, 2, 5));
+      traffic.put(m, 0, 1, 0, make_cluster(511, 2, 5));
+      traffic.put(m, 0, 0, 0, make_cluster(510, 2, 5));
+      traffic.put(m, 1, 1, 0, make_cluster(0, 2, 5));
+      traffic.put(m, 1, 0, 0, make_cluster(0, 2, 5));
+    end
+  endtask
+
+  task automatic test_edges();
+    int n;
+    traffic.plan_random_roads(12);
+    build_edges();
+    n = traffic.add_crossings(160);
+    traffic.fill_random(n, 160, 60, 80, 100, 100);
+    traffic.stream = {traffic.stream, traffic.stream};
+    configure_traffic(63);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    traffic_on = 1;
+    wait_stream();
+    traffic_on = 0;
+    wait_crossings(24);
+    set_register(EDGE_WIDTH, 32'd1);
+    build_edges();
+    traffic_on = 1;
+    wait_stream();
+    traffic_on = 0;
+    wait_crossings(24);
+    set_register(EDGE_WIDTH, 32'd0);
+    build_edges();
+    traffic_on = 1;
+    drain();
+    require(count_clipped, "tracks with a clipped window");
+    require(count_saturated, "saturated bends");
+    require(count_edge_duplicate, "edge duplicates");
+    print_latency();
+  endtask
+
+  // equal ranks everywhere: every pT word holds pT 10, quality 3
+  task automatic build_cancel();
+    int n;
+    // split station-2 cluster at 100 and 102, both roads on the same strips
+    traffic.set_road(0, 100, make_road(1, -5, 10, -3, 8, -1, 8));
+    traffic.set_road(0, 102, make_road(1, -7, 10, -5, 8, -3, 8));
+    n = traffic.add_crossings(4);
+    traffic.put(n + 1, 0, 1, 0, make_cluster(100, 2, 8));
+    traffic.put(n + 1, 0, 1, 1, make_cluster(102, 2, 8));
+    traffic.put(n + 1, 0, 0, 0, make_cluster(99, 3, 8));
+    traffic.put(n + 1, 0, 2, 1, make_cluster(101, 3, 8));
+    traffic.put(n + 1, 0, 3, 3, make_cluster(103, 3, 8));
+    // the same split over the two beats, seeds 1 and 2
+    traffic.put(n + 3, 0, 1, 1, make_cluster(100, 2, 8));
+    traffic.put(n + 3, 0, 1, 2, make_cluster(102, 2, 8));
+    traffic.put(n + 3, 0, 0, 2, make_cluster(99, 3, 8));
+    traffic.put(n + 3, 0, 2, 0, make_cluster(101, 3, 8));
+    traffic.put(n + 3, 0, 3, 2, make_cluster(103, 3, 8));
+
+    // hit split across crossings N and N+1: both seeds find the same three clusters
+    traffic.set_road(1, 200, make_road(1, -4, 8, -4, 8, -4, 8));
+    traffic.set_road(1, 201, make_road(1, -4, 8, -4, 8, -4, 8));
+    n = traffic.add_crossings(4);
+    traffic.put(n + 1, 1, 1, 0, make_cluster(200, 2, 14));
+    traffic.put(n + 2, 1, 1, 0, make_cluster(201, 2, 1));
+    traffic.put(n + 1, 1, 0, 1, make_cluster(199, 2, 14));
+    traffic.put(n + 2, 1, 2, 2, make_cluster(201, 2, 1));
+    traffic.put(n + 2, 1, 3, 0, make_cluster(203, 2, 1));
+
+    // crossings N and N+2 share a station-1 cluster of N+1; the second is cancelled
+    traffic.set_road(2, 300, make_road(1, -4, 8, -2, 8, -2, 8));
+    n = traffic.add_crossings(5);
+    traffic.put(n + 1, 2, 1, 1, make_cluster(300, 3, 8));
+    traffic.put(n + 2, 2, 0, 2, make_cluster(298, 3, 8));
+    traffic.put(n + 1, 2, 2, 0, make_cluster(302, 3, 8));
+    traffic.put(n + 3, 2, 1, 1, make_cluster(300, 3, 8));
+    traffic.put(n + 3, 2, 2, 3, make_cluster(305, 3, 8));
+    // the same in sector 3, where the track of N is only third and so was not sent: N+2 keeps its track
+    traffic.set_road(3, 300, make_road(1, -4, 8, -2, 8, -2, 8));
+    traffic.set_road(3, 50, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(3, 60, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.put(n + 1, 3, 1, 0, make_cluster(50, 3, 8));
+    traffic.put(n + 1, 3, 0, 0, make_cluster(50, 3, 8));
+    traffic.put(n + 1, 3, 1, 1, make_cluster(60, 3, 8));
+    traffic.put(n + 1, 3, 0, 1, make_cluster(60, 3, 8));
+    traffic.put(n + 1, 3, 1, 2, make_cluster(300, 3, 8));
+    traffic.put(n + 2, 3, 0, 2, make_cluster(298, 3, 8));
+    traffic.put(n + 1, 3, 2, 0, make_cluster(302, 3, 8));
+    traffic.put(n + 3, 3, 1, 1, make_cluster(300, 3, 8));
+    traffic.put(n + 3, 3, 2, 3, make_cluster(305, 3, 8));
+
+    // cross-sector duplicates at E = 8, and five equal tracks for four muons
+    traffic.set_road(0, 508, make_road(1, -2, 4, -2, 4, -2, 3));
+    traffic.set_road(1, 3, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(1, 509, make_road(1, -2, 4, -2, 4, -2, 2));
+    traffic.set_road(2, 2, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 150, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(3, 151, make_road(1, -2, 4, -2, 4, -2, 4));
+    n = traffic.add_crossings(7);
+    for (int variant = 0; variant < 3; variant++) begin
+      int m;
+      m = n + 2 * variant + 1;
+      traffic.put(m, 0, 1, variant == 1 ? 1 : 0, make_cluster(508, 2, 8));
+      traffic.put(m, 0, 0, 0, make_cluster(508, 2, 8));
+      traffic.put(m, 1, 1, 0, make_cluster(3, 2, 8));
+      traffic.put(m, 1, 0, 0, make_cluster(3, 2, 8));
+      traffic.put(m, 1, 1, variant == 2 ? 0 : 1, make_cluster(509, 2, 8));
+      traffic.put(m, 1, 0, 1, make_cluster(509, 2, 8));
+      traffic.put(m, 2, 1, 1, make_cluster(2, 2, 8));
+      traffic.put(m, 2, 0, 1, make_cluster(2, 2, 8));
+      traffic.put(m, 2, 1, 0, make_cluster(150, 2, 8));
+      traffic.put(m, 2, 0, 0, make_cluster(150, 2, 8));
+      traffic.put(m, 3, 1, 0, make_cluster(151, 2, 8));
+      traffic.put(m, 3, 0, 0, make_cluster(151, 2, 8));
+    end
+  endtask
+
+  task automatic test_cancel();
+    int n;
+    traffic.plan_random_roads(10);
+    build_cancel();
+    n = traffic.add_crossings(200);
+    traffic.fill_random(n, 200, 80, 90, 100, 100);
+    traffic.stream = {traffic.stream, traffic.stream};
+    configure_traffic(8);
+    load_planned_tables(4'hF, 1);
+    change_enables(4'hF);
+    traffic_on = 1;
+    drain();
+    require(count_cancel_equal, "cancellations between equal tracks");
+    require(count_cancel_history, "cancellations by a sent candidate");
+    require(count_cancel_older, "cancellations by a sent candidate of crossing N-2");
+    require(count_edge_equal, "edge duplicates equal but for the sector");
+    require(count_cut_equal, "equal tracks at fourth and fifth place");
+    print_latency();
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] status;
+    bit [1:0] resp;
+    // words left before a second run must read zero after it
+    load_road(0, 0, 32'hFFFF_FFFF);
+    load_road(3, 511, 32'hA5A5_5A5A);
+    load_pt(1, 1023, 8'hFF);
+    load_pt(2, 512, 8'h81);
+    read_expect(road_address(0, 0), 32'hFFFF_FFFF);
+    read_expect(pt_address(1, 1023), 32'h0000_00FF);
+    read_expect(STATUS, 32'h0000_002F);
+    run_mbist();
+    read_expect(road_address(0, 0), 32'h0);
+    read_expect(road_address(3, 511), 32'h0);
+    read_expect(pt_address(1, 1023), 32'h0);
+    read_expect(pt_address(2, 512), 32'h0);
+    read_expect(STATUS, 32'h0000_002F);
+    write_expect(MBIST_CONTROL, 32'h0, OKAY);
+    read_expect(STATUS, 32'h0000_002F);
+    read_expect(MBIST_CONTROL, 32'h0);
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    if (mbist_cycles > 25000) fail($sformatf("MBIST took %0d cycles", mbist_cycles));
+  endtask
+
+  task automatic test_ownership();
+    axi_response_t write_response;
+    axi_response_t read_response;
+    bit [1:0] resp;
+    int refused;
+    traffic.plan_null_roads(0);
+    traffic.plan_null_roads(1);
+    load_planned_tables(4'b0011, 0);
+    change_enables(4'b0011);
+    quiet[0] = 2;
+    quiet[1] = 2;
+    idle_first = 1;
+    traffic_on = 1;
+    wait_crossings(30);
+
+    // table access while the sector is enabled
+    write_expect(road_address(1, 7), 32'h1234_5678, SLVERR);
+    read_expect(road_address(1, 7), 32'h0, SLVERR);
+    write_expect(pt_address(1, 9), 32'h0000_00C3, SLVERR);
+    read_expect(pt_address(1, 9), 32'h0, SLVERR);
+    read_expect(STATUS, 32'h0000_002C);
+
+    // disable, then a load right away: refused until the last lookup has returned
+    write_expect(SECTOR_ENABLE, 32'h2, OKAY);
+    shadow_enable = 4'b0010;
+    chip.sector[0].enable = 0;
+    write_expect(road_address(0, 5), 32'h0000_CAFE, SLVERR);
+    refused = 1;
+    forever begin
+      axi_write(road_address(0, 6), 32'h0000_BEEF, 4'hF, resp);
+      if (resp == OKAY) break;
+      if (resp != SLVERR) fail($sformatf("load after disable answered %0d", resp));
+      if (++refused > 60) begin
+        fail("load after disable never accepted");
+        break;
+      end
+    end
+    $display("load after disable refused %0d times", refused);
+    chip.sector[0].road[6] = 32'h0000_BEEF;
+    read_expect(STATUS, 32'h0000_002D);
+    read_expect(road_address(0, 5), 32'h0);
+    read_expect(road_address(0, 6), 32'h0000_BEEF);
+
+    // MBIST start with a sector enabled, then with a sector not yet idle
+    write_expect(MBIST_CONTROL, 32'h1, SLVERR);
+    read_expect(STATUS, 32'h0000_002D);
+    write_expect(SECTOR_ENABLE, 32'h0, OKAY);
+    shadow_enable = 4'b0000;
+    chip.sector[1].enable = 0;
+    write_expect(MBIST_CONTROL, 32'h1, SLVERR);
+    read_expect(MBIST_RESULT, 32'h0);
+    wait_idle(4'hF);
+    read_expect(STATUS, 32'h0000_002F);
+    // the refused accesses changed nothing
+    read_expect(road_address(1, 7), 32'h0);
+    read_expect(pt_address(1, 9), 32'h0);
+
+    // during MBIST: loads, reads, enables and a second start are refused, a zero enable is not
+    write_expect(MBIST_CONTROL, 32'h1, OKAY);
+    write_expect(road_address(2, 3), 32'h5555_5555, SLVERR);
+    read_expect(pt_address(2, 3), 32'h0, SLVERR);
+    read_expect(road_address(0, 6), 32'h0, SLVERR);
+    write_expect(SECTOR_ENABLE, 32'h4, SLVERR);
+    read_expect(SECTOR_ENABLE, 32'h0);
+    write_expect(SECTOR_ENABLE, 32'h0, OKAY);
+    write_expect(MBIST_CONTROL, 32'h1, SLVERR);
+    read_expect(STATUS, 32'h0000_001F);
+    wait_mbist_done();
+    foreach (chip.sector[s]) chip.sector[s].clear_tables();
+
+    // a table read and an MBIST start in the same cycle: the start goes first
+    axi_transfer(1, MBIST_CONTROL, 32'h1, 4'hF, 1, road_address(2, 3), write_response, read_response);
+    if (write_response.resp != OKAY || read_response.resp != SLVERR || read_response.data != 0 ||
+        write_response.edge_number >= read_response.edge_number) begin
+      fail($sformatf("MBIST start %0d at edge %0d with table read %0d (%h) at edge %0d", write_response.resp,
+                     write_response.edge_number, read_response.resp, read_response.data, read_response.edge_number));
+    end
+    wait_mbist_done();
+
+    // a table read and an enable write in the same cycle: the enable goes first
+    axi_transfer(1, SECTOR_ENABLE, 32'h8, 4'hF, 1, road_address(3, 4), write_response, read_response);
+    if (write_response.resp != OKAY || read_response.resp != SLVERR || read_response.data != 0 ||
+        write_response.edge_number >= read_response.edge_number) begin
+      fail($sformatf("enable write %0d at edge %0d with table read %0d (%h) at edge %0d", write_response.resp,
+                     write_response.edge_number, read_response.resp, read_response.data, read_response.edge_number));
+    end
+    shadow_enable = 4'b1000;
+    chip.sector[3].enable = 1;
+    read_expect(STATUS, 32'h0000_0027);
+    change_enables(4'b0000);
+    wait_idle(4'hF);
+    read_expect(road_address(3, 4), 32'h0);
+    read_expect(road_address(0, 6), 32'h0);
+    drain();
+    print_latency();
+  endtask
+
+  task automatic wait_mbist_done();
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint start;
+    start = core_cycle;
+    forever begin
+      axi_read(STATUS, status, resp);
+      if (status[5]) break;
+      if (core_cycle - start > 30000) begin
+        fail("MBIST does not end");
+        break;
+      end
+    end
+    read_expect(MBIST_RESULT, 32'h0);
+  endtask
+
+  task automatic test_core_reset();
+    axi_response_t write_response;
+    axi_response_t read_response;
+    bit read_before_reset;
+    bit [31:0] word;
+    bit [1:0] resp;
+    traffic.plan_random_roads(24);
+    void'(traffic.add_crossings(900));
+    traffic.fill_random(0, 900, 70, 70, 100, 100);
+    configure_traffic(10);
+    load_planned_tables(4'b0111, 0);
+    load_road(3, 10, 32'h1357_9BDF);
+    load_road(3, 11, 32'h2468_ACE0);
+    change_enables(4'b0111);
+    traffic_on = 1;
+    wait_crossings(80);
+
+    // a table write and a table read outstanding when the core reset comes
+    background_done = 0;
+    fork
+      begin
+        axi_transfer(1, road_address(3, 10), 32'h0BAD_F00D, 4'hF, 1, road_address(3, 11), write_response, read_response);
+        background_done = 1;
+      end
+    join_none
+    do axi_to_drive(); while (!(axi_aw_accepted && axi_w_accepted));
+    read_before_reset = axi_ar_accepted;
+    rst_n = 0;
+    wait_cycles(20);
+    axi_to_drive();
+    rst_n = 1;
+    while (!background_done) @(negedge clk);
+    if (write_response.resp != SLVERR) fail($sformatf("table write cut by a core reset answered %0d", write_response.resp));
+    if (read_before_reset && read_response.resp != SLVERR) fail($sformatf("table read cut by a core reset answered %0d with %h",
+                                                                          read_response.resp, read_response.data));
+    if (!read_before_reset && (read_response.resp != OKAY || read_response.data != 32'h2468_ACE0)) begin
+      fail($sformatf("table read waiting over a core reset gave %h response %0d", read_response.data, read_response.resp));
+    end
+    $display("core reset: read accepted before the reset: %b, at edge %0d, write answered at edge %0d", read_before_reset,
+             read_response.edge_number, write_response.edge_number);
+    clear_shadows();
+
+    // core reset alone in traffic, and a write in the first cycle after it
+    wait_crossings(40);
+    axi_to_drive();
+    rst_n = 0;
+    wait_cycles(12);
+    axi_to_drive();
+    rst_n = 1;
+    clear_shadows();
+    axi_expect_closed = 1;
+    set_register(tof_address(0), 32'h0000_9A5C);
+    read_expect(tof_address(0), 32'h0000_9A5C);
+    read_expect(SECTOR_ENABLE, 32'h0);
+    read_expect(EDGE_WIDTH, 32'h0);
+    read_expect(REALIGN_COUNT, 32'h0);
+    read_expect(STATUS, 32'h0000_000F);
+
+    // and a read in the first cycle after a third one
+    wait_crossings(10);
+    axi_to_drive();
+    rst_n = 0;
+    wait_cycles(6);
+    axi_to_drive();
+    rst_n = 1;
+    clear_shadows();
+    axi_expect_closed = 1;
+    read_expect(IDENTITY, IDENTITY_VALUE);
+    read_expect(tof_address(0), 32'h0);
+    axi_read(road_address(3, 10), word, resp);
+    if (resp != OKAY || (word != 32'h1357_9BDF && word != 32'h0BAD_F00D)) fail($sformatf("road word after the cut write: %h", word));
+    $display("core reset: cut table write %s", word == 32'h0BAD_F00D ? "was done" : "left the word");
+    chip.sector[3].road[10] = word;
+
+    // traffic resumes
+    configure_traffic(10);
+    change_enables(4'b1111);
+    drain();
+    print_latency();
+  endtask
+
+  task automatic test_axi_reset();
+    axi_response_t write_response;
+    axi_response_t read_response;
+    bit [31:0] value;
+    bit [1:0] resp;
+    int written;
+    traffic.plan_random_roads(24);
+    void'(traffic.add_crossings(1000));
+    traffic.fill_random(0, 1000, 70, 70, 100, 100);
+    configure_traffic(12);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    traffic_on = 1;
+    wait_crossings(40);
+    quiet[3] = 1;
+    wait_crossings(20);
+
+    // AXI reset at several points of a TIME_OF_FLIGHT write
+    written = 0;
+    for (int attempt = 0; attempt < 7; attempt++) begin
+      bit [15:0] old_value;
+      bit [15:0] new_value;
+      old_value = shadow_tof[3];
+      new_value = ~old_value;
+      background_done = 0;
+      fork
+        begin
+          axi_transfer(1, tof_address(3), {16'hFFFF, new_value}, 4'hF, 0, 16'h0, write_response, read_response,
+                     attempt % 3 - 1);
+          background_done = 1;
+        end
+      join_none
+      do axi_to_drive(); while (!(axi_aw_accepted || axi_w_accepted));
+      repeat (attempt) axi_to_drive();
+      axi_rst_n = 0;
+      while (!background_done) @(negedge clk);
+      repeat (3) axi_to_drive();
+      axi_rst_n = 1;
+      axi_expect_closed = 1;
+      axi_read(tof_address(3), value, resp);
+      if (resp != OKAY || (value != {16'h0, old_value} && value != {16'h0, new_value})) begin
+        fail($sformatf("TIME_OF_FLIGHT 3 after an AXI reset in its write: %h, response %0d (old %h, new %h)", value, resp,
+                       old_value, new_value));
+      end
+      if (value[15:0] == new_value) written++;
+      if (write_response.done && write_response.resp == OKAY && value[15:0] != new_value) fail("a write answered OKAY was lost");
+      shadow_tof[3] = value[15:0];
+      chip.sector[3].time_of_flight = value[15:0];
+    end
+    $display("AXI reset: %0d of 7 cut writes were done", written);
+
+    // an AXI reset during a read, then a write in the first cycle after it
+    background_done = 0;
+    fork
+      begin
+        axi_transfer(0, 16'h0, 32'h0, 4'h0, 1, STATUS, write_response, read_response);
+        background_done = 1;
+      end
+    join_none
+    do axi_to_drive(); while (!axi_ar_accepted);
+    axi_rst_n = 0;
+    while (!background_done) @(negedge clk);
+    repeat (2) axi_to_drive();
+    axi_rst_n = 1;
+    axi_expect_closed = 1;
+    set_register(EDGE_WIDTH, 32'd20);
+    read_expect(SECTOR_ENABLE, 32'hF);
+    read_expect(EDGE_WIDTH, 32'd20);
+    for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'(shadow_tof[s]));
+    wait_crossings(8);
+    quiet[3] = 0;
+    drain();
+    print_latency();
+  endtask
+
+  task automatic test_realign();
+    int positions[$];
+    traffic.plan_random_roads(24);
+    void'(traffic.add_crossings(600));
+    traffic.fill_random(0, 600, 75, 75, 100, 100);
+    positions = '{60, 140, 141, 260, 262, 400, 401, 402};
+    foreach (positions[i]) traffic.stream[positions[i]].truncated = 1;
+    traffic.stream[300].first = 0;
+    traffic.stream[301].first = 0;
+    configure_traffic(5);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    traffic_on = 1;
+    while (traffic.stream.size() > 300) @(negedge clk);
+    read_expect(REALIGN_COUNT, 32'(realign_expected));
+    drain();
+    read_expect(REALIGN_COUNT, 32'(realign_expected));
+    if (realign_expected != positions.size()) fail($sformatf("%0d realignments driven, %0d planned", realign_expected,
+                                                             positions.size()));
+    if (latency_cycle_before_drop >= 0) $display("crossing before a dropped one came out after %0d cycles", latency_cycle_before_drop);
+    print_latency();
+  endtask
+
+  task automatic test_disable();
+    bit [31:0] status;
+    bit [1:0] resp;
+    longint start;
+    traffic.plan_random_roads(24);
+    traffic.plan_null_roads(2);
+    void'(traffic.add_crossings(900));
+    traffic.fill_random(0, 900, 75, 75, 100, 100);
+    configure_traffic(9);
+    load_planned_tables(4'hF, 0);
+    change_enables(4'hF);
+    traffic_on = 1;
+    wait_crossings(60);
+
+    // sector 2 disabled while its lookups run
+    quiet[2] = 2;
+    wait_crossings(20);
+    write_expect(SECTOR_ENABLE, 32'hB, OKAY);
+    shadow_enable = 4'hB;
+    chip.sector[2].enable = 0;
+    start = core_cycle;
+    axi_read(STATUS, status, resp);
+    if (status[2]) fail($sformatf("sector 2 idle %0d cycles after its disable, with lookups in flight", core_cycle - start));
+    wait_idle(4'h4);
+    $display("sector 2 idle %0d cycles after its disable", core_cycle - start);
+    read_expect(STATUS, 32'h0000_0024);
+    wait_crossings(8);
+    quiet[2] = 0;
+    wait_crossings(100);
+
+    // and enabled again
+    change_enables(4'hF);
+    read_expect(STATUS, 32'h0000_0020);
+    wait_crossings(100);
+    change_enables(4'h0);
+    wait_idle(4'hF);
+    read_expect(STATUS, 32'h0000_002F);
+    wait_crossings(20);
+    change_enables(4'h5);
+    drain();
+    print_latency();
+  endtask
+
+  task automatic test_registers();
+    bit [15:0] unmapped[$];
+    axi_random_ready = 1;
+
+    // reset values
+    read_expect(IDENTITY, IDENTITY_VALUE);
+    read_expect(SECTOR_ENABLE, 32'h0);
+    read_expect(STATUS, 32'h0000_000F);
+    read_expect(MBIST_CONTROL, 32'h0);
+    read_expect(MBIST_RESULT, 32'h0);
+    read_expect(EDGE_WIDTH, 32'h0);
+    read_expect(REALIGN_COUNT, 32'h0);
+    for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'h0);
+
+    // read and write, registers written whole whatever wstrb says
+    write_expect(EDGE_WIDTH, 32'hFFFF_FFFF, OKAY, 4'hF);
+    read_expect(EDGE_WIDTH, 32'h0000_003F);
+    write_expect(EDGE_WIDTH, 32'hA5A5_A5A5, OKAY, 4'h0, 2);
+    read_expect(EDGE_WIDTH, 32'h0000_0025);
+    write_expect(EDGE_WIDTH, 32'h5A5A_5A5A, OKAY, 4'h2, -2);
+    read_expect(EDGE_WIDTH, 32'h0000_001A);
+    for (int s = 0; s < SECTORS; s++) write_expect(tof_address(s), 32'hFFFF_0000 | (32'h1111 * (s + 1)) ^ 32'h0000_8421, OKAY,
+                                                   4'(1 << s));
+    for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'(16'h1111 * (s + 1) ^ 16'h8421));
+    write_expect(tof_address(2), 32'h0000_FFFF, OKAY, 4'h0, 1);
+    read_expect(tof_address(2), 32'h0000_FFFF);
+    read_expect(tof_address(1), 32'(16'h2222 ^ 16'h8421));
+    write_expect(SECTOR_ENABLE, 32'hFFFF_FFF5, OKAY, 4'h0);
+    read_expect(SECTOR_ENABLE, 32'h5);
+    read_expect(STATUS, 32'h0000_000A);
+    write_expect(SECTOR_ENABLE, 32'hFFFF_FFFA, OKAY, 4'h8);
+    read_expect(SECTOR_ENABLE, 32'hA);
+    write_expect(SECTOR_ENABLE, 32'h0, OKAY);
+    wait_idle(4'hF);
+
+    // read-only and write-only registers
+    write_expect(IDENTITY, 32'h0, OKAY);
+    read_expect(IDENTITY, IDENTITY_VALUE);
+    write_expect(STATUS, 32'hFFFF_FFFF, OKAY);
+    read_expect(STATUS, 32'h0000_000F);
+    write_expect(MBIST_RESULT, 32'hFFFF_FFFF, OKAY);
+    read_expect(MBIST_RESULT, 32'h0);
+    write_expect(REALIGN_COUNT, 32'hFFFF_FFFF, OKAY);
+    read_expect(REALIGN_COUNT, 32'h0);
+    write_expect(MBIST_CONTROL, 32'hFFFF_FFFE, OKAY);
+    read_expect(MBIST_CONTROL, 32'h0);
+    read_expect(STATUS, 32'h0000_000F);
+
+    // unmapped addresses
+    unmapped = '{16'h001C, 16'h0020, 16'h0080, 16'h00FC, 16'h0104, 16'h013C, 16'h0144, 16'h01C4, 16'h01FC, 16'h0200,
+                 16'h0400, 16'h1000, 16'h1FFC, 16'h8000, 16'hC000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      write_expect(unmapped[i], 32'hFFFF_FFFF, DECERR);
+      read_expect(unmapped[i], 32'h0, DECERR);
+    end
+    read_expect(EDGE_WIDTH, 32'h0000_001A);
+    for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), s == 2 ? 32'h0000_FFFF : 32'(16'h1111 * (s + 1) ^ 16'h8421));
+    read_expect(SECTOR_ENABLE, 32'h0);
+
+    // table words: every sector, first and last words, byte strobes
+    for (int s = 0; s < SECTORS; s++) begin
+      write_expect(road_address(s, 0), 32'h1000_0001 * (s + 1), OKAY);
+      write_expect(road_address(s, 511), 32'hF0F0_0F0F ^ (32'h0101_0101 * s), OKAY);
+      write_expect(pt_address(s, 0), 32'hFFFF_FF10 + s, OKAY);
+      write_expect(pt_address(s, 1023), 32'h0000_00E0 + s, OKAY);
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      read_expect(road_address(s, 0), 32'h1000_0001 * (s + 1));
+      read_expect(road_address(s, 511), 32'hF0F0_0F0F ^ (32'h0101_0101 * s));
+      read_expect(pt_address(s, 0), 32'h0000_0010 + s);
+      read_expect(pt_address(s, 1023), 32'h0000_00E0 + s);
+    end
+    write_expect(road_address(1, 256), 32'hAABB_CCDD, OKAY, 4'hF);
+    write_expect(road_address(1, 256), 32'h1122_3344, OKAY, 4'h5, 1);
+    read_expect(road_address(1, 256), 32'hAA22_CC44);
+    write_expect(road_address(1, 256), 32'h5566_7788, OKAY, 4'hA, -1);
+    read_expect(road_address(1, 256), 32'h5522_7744);
+    write_expect(road_address(1, 256), 32'h0000_0000, OKAY, 4'h0);
+    read_expect(road_address(1, 256), 32'h5522_7744);
+    write_expect(pt_address(2, 512), 32'h0000_005A, OKAY, 4'hF);
+    write_expect(pt_address(2, 512), 32'hFFFF_FFA5, OKAY, 4'hE);
+    read_expect(pt_address(2, 512), 32'h0000_005A);
+    write_expect(pt_address(2, 512), 32'h0000_00C3, OKAY, 4'h1);
+    read_expect(pt_address(2, 512), 32'h0000_00C3);
+    write_expect(road_address(2, 1), 32'h8000_0000, OKAY);
+    read_expect(road_address(2, 1), 32'h8000_0000);
+    read_expect(road_address(1, 0), 32'h2000_0002);
+    read_expect(pt_address(3, 1023), 32'h0000_00E3);
+  endtask
+
+  //-------------------------------------------------------------------------------------------------
+
+  initial begin
+    real limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", test_seed));
+    chip = new();
+    traffic = new(64'(test_seed) * 64'h1_0001 + 64'(test_name.len()));
+    drive_random = new(64'(test_seed) + 64'h77);
+    axi_random = new(64'(test_seed) + 64'h99);
+    foreach (evidence[s, j]) evidence[s][j] = 0;
+    if (model_selftest() != 0) fail("model self-test");
+    limit_ns = 4.0e6;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    start_up();
+    if (test_name != "registers") run_mbist();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "edges": test_edges();
+      "cancel": test_cancel();
+      "mbist": test_mbist();
+      "ownership": test_ownership();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "realign": test_realign();
+      "disable": test_disable();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (mbist_cycles >= 0 && test_name != "mbist") $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    print_counts();
+    $display("test %s: %0d crossings matched, %0d muons, %0d realignments, %0d errors", test_name, checked_crossings,
+             checked_muons, realign_events, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
