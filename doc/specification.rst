@@ -382,3 +382,101 @@ ports, declared in its RTL with the outputs tied low before stitching. They
 run straight to top-level pins: partition ``s`` chain ``i`` uses
 ``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own three chains use
 ``scan_in[22:20]`` and ``scan_out[22:20]``.
+
+Floorplan
+---------
+
+The chip sits between the link receiver to the north and the barrel sorter
+to the south, so it is a long strip, 5:1. Clusters enter along the north
+edge over their sectors, sectors run west to east, muons leave at the middle
+of the south edge, and the AXI4-Lite, clock, reset and test pins are on the
+west edge.
+
+All sizes below are derived from the macro LEFs and the placed netlists, and
+the layout scripts compute them by query in the same way.
+
+Macro stack
+~~~~~~~~~~~
+
+Each column holds its partition on the west and a stack of its two macros on
+the east. The road table (683.10 x 416.54 um) sits on top in R0, so its
+port-0 address pins face the partition. The pT table (455.30 x 446.46 um)
+sits below it, mirrored (MX) and flush west, so its port-0 pins face the
+partition too. The SRAM top edges must lie just above a multiple of 6.9 um
+for the router to reach their pins, so the gap between the tables is raised
+from 30 um to 31.96 um, which puts both top edges 1.0 um above a grid line
+(504.70 = 73 x 6.9 + 1.0 and 953.20 = 138 x 6.9 + 1.0). The stack is then
+446.46 + 31.96 + 416.54 = 894.96 um tall.
+
+The pT table is 227.8 um narrower than the road table. The area east of it
+gets rows and taps, and holds the port-1 collars and lane 1's address
+drivers, so it is no plain channel.
+
+Partition
+~~~~~~~~~
+
+The partition is as tall as the stack, 894.96 um. With two rows (5.44 um)
+of core margin at each end it has 325 rows, a core 884.00 um tall. Its width
+comes from its cell area at 52% utilization, counting every flop as its scan
+flop: 172,537 um2 / (0.52 x 884.00 um) = 375.36 um of core, or 383.64 um of
+die with its side margins. That is narrower than the plan's estimate of
+470 um, because the synthesized partition has 13,861 cells against the
+estimate of 17,000.
+
+Top
+~~~
+
+The least height is the stack (894.96 um), a north strip of 32 um for the
+cluster pins and input registers, a south strip of 46 um for the candidate
+registers, cancellation, sorter and muon registers, one 6.9 um grid step for
+the stack and the core margins. That rounds up to 361 rows, a core 981.92 um
+and a die 992.80 um tall. The die is five times as wide, 4963.86 um.
+
+From west to east the core holds a 120.52 um block for the bus interface,
+MBIST sequencer, divider, resets and test control, then four columns. Four
+columns with 30 um gaps would take 4476.26 um, which leaves 357 um spare.
+It goes into the gaps between each partition and its stack, which become
+119.14 um wide and hold rows for the port-0 collars and the lane-0 wires.
+Column gaps stay at 29.9 um (65 sites) and carry routing only, under soft
+placement blockages. The last road table is flush with the core's east edge.
+The stack position leaves a north strip of 34.16 um and a south strip of
+52.80 um.
+
+==================  ===========================  ==========================
+block               origin (um)                  size (um)
+==================  ===========================  ==========================
+partition s         x = 125.58 + 1215.78 s,      383.64 x 894.96
+                    y = 58.24
+road table s        partition x + 502.78,        683.10 x 416.54, R0
+                    y = 536.66
+pT table s          partition x + 502.78,        455.30 x 446.46, MX
+                    y = 58.24
+==================  ===========================  ==========================
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route on met1 to met4, with met1 rails and met4 straps as their
+supply pins. The top routes on met1 to met5, so it crosses partitions and
+macros only on met5, which runs east-west. The top adds met4 straps in the
+strips and met5 straps across the die, which join the partitions' met4 pins
+and the macros' met4 rings. The static IR-drop limit of 3% per rail is split
+as 1% inside a partition and 2% in the top, because the drops of the two
+levels add; each macro is taken at 5 mW.
+
+Clock distribution
+------------------
+
+The core clock is carried unloaded from the west pin to the middle of the
+north strip and split there into matched branches of equal length, two
+levels of an H-tree, to one tap per column. A trunk tapped on its way from
+the west would put column 3 about 1.0 to 1.3 ns after column 0, far past the
+sign-off bound of 500 ps from the mean on the cluster input registers. Each
+tap feeds the partition's clock pin, both macros and the column's top
+registers, and the top is balanced against the partition's insertion delay
+from its timing view, so that the SRAM clock pins arrive within about 200 ps
+of the partition registers that talk to them.
+
+The AXI clock is divided in the west block and stays there: the bus
+interface is the only logic on it. Its forwarded copy leaves on
+``axi_clk_out``, and the bus ports are timed against that pin.
