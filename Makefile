@@ -20,11 +20,11 @@ SECTOR_VIEWS_SDC ?= constraints/$(SECTOR)_views.sdc
 TOP_SDC ?= constraints/$(TOP)_flow.sdc
 level_constraints = $(wildcard constraints/$(1)_*.sdc)
 
-STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place
+STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_route_global
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl geometry.tcl scan.tcl)
 
-.PHONY: all synth place ci-flow pictures check-floorplan check-floorplan-case \
-	$(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) clean-layout FORCE
+.PHONY: all synth place route-global ci-flow early-def pictures check-floorplan check-floorplan-case check-flow-cases \
+	$(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-global-,$(LEVELS)) clean-layout FORCE
 
 all: place pictures
 
@@ -75,19 +75,30 @@ $(2)/$(stage).odb: $(2)/stamps/$(stage)
 
 floorplan-$(1): $(2)/2_power.odb
 place-$(1): $(2)/6_place.odb
+route-global-$(1): $(2)/7_route_global.odb
 endef
 
 # Partition views for the top
 # The top reads the partition's outline, pins and supply straps from an
-# abstract of its latest layout, and its timing from a model written at the
-# slow corner.
-PARTITION_VIEWS := $(SECTOR_DIR)/$(SECTOR).lef $(SECTOR_DIR)/$(SECTOR)_ss.lib
+# abstract of its latest layout, and its timing from a model of each corner
+# (the layout flow reads the slow one, sign-off all three).
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PARTITION_LEF := $(SECTOR_DIR)/views/$(SECTOR).lef
+PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(SECTOR_DIR)/views/$(SECTOR)_$(corner).lib)
+PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
 
 $(SECTOR_DIR)/stamps/abstract: FORCE $(SECTOR_DIR)/6_place.odb
-	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/6_place.odb)
+	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl flow/$(SECTOR)/timing_view.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/6_place.odb)
 
-$(PARTITION_VIEWS) &: $(SECTOR_DIR)/stamps/abstract
+$(PARTITION_LEF): $(SECTOR_DIR)/stamps/abstract
 	$(call run_stage,$(SECTOR),$(SECTOR_DIR),abstract,$(SECTOR_NETLIST),$(SECTOR_VIEWS_SDC))
+
+$(SECTOR_DIR)/views/$(SECTOR)_%.lib: $(SECTOR_DIR)/stamps/abstract
+	@mkdir -p $(SECTOR_DIR)/logs
+	@echo "$(SECTOR) timing view $*"
+	@DESIGN_NAME=$(SECTOR) BUILD_DIR=$(CURDIR)/$(SECTOR_DIR) NETLIST=$(CURDIR)/$(SECTOR_NETLIST) SDC_FILE=$(CURDIR)/$(SECTOR_VIEWS_SDC) \
+	  PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) VIEW_CORNER=$* $(PNR) flow/$(SECTOR)/timing_view.tcl </dev/null >$(SECTOR_DIR)/logs/timing_view_$*.log 2>&1 \
+	  || { tail -n 30 $(SECTOR_DIR)/logs/timing_view_$*.log; echo "$(SECTOR) timing view $* failed"; exit 1; }
 
 # Table views for the top
 # Run-time copies: the Liberty's 0.04 ns transition limit on the address and
@@ -110,6 +121,7 @@ $(eval $(call level_rules,$(SECTOR),$(SECTOR_DIR),$(SECTOR_NETLIST),$(SECTOR_SDC
 $(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PARTITION_VIEWS) $(SRAM_VIEWS)))
 
 place: place-$(SECTOR) place-$(TOP)
+route-global: route-global-$(SECTOR) route-global-$(TOP)
 
 # Continuous integration: the partition through global placement and
 # stitching, its flow checks and the floorplan check
@@ -136,6 +148,31 @@ check-floorplan-case:
 	  echo "floorplan check passed a bad case"; exit 1; \
 	else grep -E '^FAIL' $(BUILD)/check_case/check_floorplan.log; echo "floorplan check refused the bad case, as it must"; fi
 
+# Bad cases of the flow check, each made from the CI database by one edit.
+# Every case must fail the check on its own item, so this target passes only
+# when the check refuses all of them.
+FLOW_CASES := unconstrained:constrained unmatched:constraints_match macro:macros_legal supply:supplies_connected
+CASE_DIR := $(BUILD)/check_case
+
+check-flow-cases: $(SECTOR_DIR)/5_scan_stitch.odb
+	@mkdir -p $(CASE_DIR)
+	@for entry in $(FLOW_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; log=$(CASE_DIR)/check_flow_$$case.log; \
+	  DESIGN_NAME=$(SECTOR) BUILD_DIR=$(CURDIR)/$(CASE_DIR) SDC_FILE=$(CURDIR)/$(SECTOR_SDC) CHECK_CASE=$$case \
+	    CHECK_DATABASE=$(CURDIR)/$(SECTOR_DIR)/5_scan_stitch.odb $(PNR) flow/common/check_case.tcl </dev/null \
+	    >$(CASE_DIR)/case_$$case.log 2>&1 || { tail -n 5 $(CASE_DIR)/case_$$case.log; echo "case $$case could not be made"; exit 1; }; \
+	  if DESIGN_NAME=$(SECTOR) BUILD_DIR=$(CURDIR)/$(CASE_DIR) SDC_FILE=$$(cat $(CASE_DIR)/case_$$case.sdc_path) \
+	    CHECK_DATABASE=$(CURDIR)/$(CASE_DIR)/case_$$case.odb $(PNR) flow/common/check_flow.tcl </dev/null >$$log 2>&1; then \
+	    echo "flow check passed the bad case $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$item:" $$log || { echo "flow check failed the case $$case, but not on $$item"; exit 1; }; \
+	  grep "^FAIL" $$log; echo "case $$case refused on $$item, as it must"; \
+	done
+
+# Placed DEF of each level for early sign-off: the partition at the end of
+# the CI flow, the top after placement and repair
+early-def: $(SECTOR_DIR)/5_scan_stitch.odb $(TOP_DIR)/6_place.odb
+	@ls $(SECTOR_DIR)/5_scan_stitch.def $(TOP_DIR)/6_place.def
+
 # Pictures
 define picture_rule
 $(1)/pictures/$(2)_place.png: $(1)/6_place.odb
@@ -145,9 +182,26 @@ $(1)/pictures/$(2)_place.png: $(1)/6_place.odb
 endef
 
 $(eval $(call picture_rule,$(SECTOR_DIR),$(SECTOR),,800))
-$(eval $(call picture_rule,$(TOP_DIR),$(TOP),$(addprefix $(CURDIR)/$(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(CURDIR)/$(SECTOR_DIR)/$(SECTOR).lef,3000))
+$(eval $(call picture_rule,$(TOP_DIR),$(TOP),$(addprefix $(CURDIR)/$(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(CURDIR)/$(SECTOR_DIR)/views/$(SECTOR).lef,3000))
 
-pictures: $(SECTOR_DIR)/pictures/$(SECTOR)_place.png $(TOP_DIR)/pictures/$(TOP)_place.png
+# Congestion maps of the global route
+PYTHON ?= python3
+CONVERT ?= convert
+
+define congestion_rule
+$(1)/pictures/$(2)_congestion.png: $(1)/7_route_global.odb
+	@mkdir -p $(1)/pictures
+	$(PYTHON) flow/common/congestion_map.py --def $(1)/7_route_global.def --report $(1)/reports/7_route_global_congestion.rpt \
+	  $(foreach lef,$(3),--lef $(lef)) --width $(4) --out $(1)/pictures/$(2)_congestion.ppm
+	$(CONVERT) $(1)/pictures/$(2)_congestion.ppm $$@
+	@rm -f $(1)/pictures/$(2)_congestion.ppm
+endef
+
+$(eval $(call congestion_rule,$(SECTOR_DIR),$(SECTOR),,800))
+$(eval $(call congestion_rule,$(TOP_DIR),$(TOP),$(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(SECTOR_DIR)/views/$(SECTOR).lef,2400))
+
+pictures: $(SECTOR_DIR)/pictures/$(SECTOR)_place.png $(TOP_DIR)/pictures/$(TOP)_place.png \
+	$(SECTOR_DIR)/pictures/$(SECTOR)_congestion.png $(TOP_DIR)/pictures/$(TOP)_congestion.png
 
 clean-layout:
 	rm -rf $(foreach dir,$(SECTOR_DIR) $(TOP_DIR),$(addprefix $(dir)/,$(addsuffix .*,$(STAGES)) stamps logs reports pictures))

@@ -48,11 +48,11 @@ source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Stack height in the core
-# The south strip takes its share of the height left over. The stack then
-# moves by less than one grid step so that both table top edges sit at the
-# offset that routed cleanly above the 6.9 um grid.
+# Both strips get half of the height left over beyond their least widths.
+# The stack then moves by less than one grid step so that both table top
+# edges sit at the offset that routed cleanly above the 6.9 um grid.
 set strips [expr {$core_y1 - $core_y0 - [dict get $stack height]}]
-set road_top [expr {$core_y0 + $strips * $SOUTH_SHARE + [dict get $stack height]}]
+set road_top [expr {$core_y0 + $SOUTH_STRIP_MIN + ($strips - $NORTH_STRIP_MIN - $SOUTH_STRIP_MIN) / 2.0 + [dict get $stack height]}]
 set step [expr {floor(($road_top - $SRAM_EDGE_OFFSET) / $SRAM_EDGE_GRID)}]
 set best ""
 foreach candidate [list $step [expr {$step + 1}]] {

@@ -32,8 +32,14 @@ dict for {root members} $domains {
 set chains [llength $SCAN_IN_PORTS]
 set lengths [balanced_lengths $total $chains]
 set minor_count [expr {$total - [llength [dict get $domains $main]]}]
-if {[lindex $lengths 0] > $SCAN_MAX_LENGTH || $minor_count > [lindex $lengths 0]} {
-  error "scan: $total flops, $minor_count off the main clock, do not fit $chains chains of $SCAN_MAX_LENGTH"
+if {$minor_count > [lindex $lengths 0]} {
+  error "scan: $minor_count flops off the main clock do not fit one chain of [lindex $lengths 0]"
+}
+
+# Chains over the length limit are still stitched, so that the layout goes
+# on, and the floorplan check fails on them.
+if {[lindex $lengths 0] > $SCAN_MAX_LENGTH} {
+  puts "scan: warning, $total flops need chains of [lindex $lengths 0], over the limit of $SCAN_MAX_LENGTH"
 }
 lset lengths 0 [expr {[lindex $lengths 0] - $minor_count}]
 
@@ -54,6 +60,9 @@ foreach band $bands in_port $SCAN_IN_PORTS out_port $SCAN_OUT_PORTS {
   incr lockups [stitch_scan_chain $chain $in_port $out_port $LOCKUP_CELL_NAME]
 }
 puts "scan: chain lengths [trace_scan_chains $SCAN_IN_PORTS], $lockups lockup latches"
+
+# supplies of the lockup latches
+global_connect
 
 save_stage 5_scan_stitch
 write_verilog $build_dir/5_scan_stitch.v

@@ -5,8 +5,8 @@
 # cells can meet and gate areas on the inputs for antenna repair. The partition's views come from its own layout.
 set view_dir $build_dir/views
 set partition_dir $::env(PARTITION_DIR)
-set MACRO_LEFS [list $view_dir/$ROAD_TABLE_MASTER.lef $view_dir/$PT_TABLE_MASTER.lef $partition_dir/lemvig_sector.lef]
-set MACRO_LIBS [list $view_dir/$ROAD_TABLE_MASTER.lib $view_dir/$PT_TABLE_MASTER.lib $partition_dir/lemvig_sector_ss.lib]
+set MACRO_LEFS [list $view_dir/$ROAD_TABLE_MASTER.lef $view_dir/$PT_TABLE_MASTER.lef $partition_dir/views/lemvig_sector.lef]
+set MACRO_LIBS [list $view_dir/$ROAD_TABLE_MASTER.lib $view_dir/$PT_TABLE_MASTER.lib $partition_dir/views/lemvig_sector_ss_100C_1v60.lib]
 set PARTITION_MASTER lemvig_sector
 set SECTORS 4
 
@@ -16,9 +16,12 @@ set WEST_BLOCK_MIN 120.0
 set PARTITION_GAP 29.9
 set SPARE_WIDTH partition_gap
 set COLUMN_GAP 29.9
-set NORTH_STRIP_MIN 32.0
-set SOUTH_STRIP_MIN 46.0
-set SOUTH_SHARE 0.6
+# Each partition and table stack blocks met1 to met4 over its full height,
+# so every wire from column to column runs in the strips or on met5. The
+# strips are sized for the table buses, partition configuration and scan
+# ports as well as the cluster, candidate and muon registers.
+set NORTH_STRIP_MIN 48.0
+set SOUTH_STRIP_MIN 56.0
 set DIE_ASPECT 5.0
 set SRAM_EDGE_OFFSET 1.0
 set MACRO_HALO 2.0
@@ -53,6 +56,8 @@ set SCAN_LAST_AVOID {*sync.first_stage*}
 set LOCKUP_CELL_NAME sky130_fd_sc_hd__dlxtn_1
 
 # global placement
+set WEST_BLOCK_MODULES {u_control.u_axi_interface u_clock_reset}
+set WEST_BLOCK_EDGE u_sector0
 set PLACE_DENSITY 0.50
 set GPL_TIMING_DRIVEN 1
 
@@ -60,3 +65,9 @@ set GPL_TIMING_DRIVEN 1
 set CELL_PAD_TIE 1
 set SETUP_SLACK_MARGIN 0.0
 set UTILIZATION_CEILING 70
+
+# global route
+# met5 carries long straight runs with vias only at their ends, and its
+# straps are already taken off as blockages, so it keeps more of its tracks.
+set ROUTING_LAYER_ADJUSTMENT 0.2
+set LAYER_ADJUSTMENTS {met5 0.1}

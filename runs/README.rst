@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something, with its record. Figures are at the slow
+corner (ss_100C_1v60) with 0.375 ns of setup uncertainty and 5% derates, on
+ideal clocks, and at the global-route estimate where the stage reached is
+``7_route_global``. Overflow is the router's total over all gcell edges, in
+tracks. The table macros have a typical view only, so every figure on a path
+through them is an estimate. Utilization is the cells' area over the rows;
+at the top the rows fill every free part of the die.
+
+========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
+run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow    DRC      area, utilization
+========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
+01        lemvig_sector  6_place         +0.604    0.000     not run  0 (est.)    not run  186,144 um2, 56.1%
+01        lemvig_tf      route estimate  -0.99     -1.97     not run  160 edges   not run  158,063 um2, 10.8%
+02        lemvig_sector  7_route_global  +0.576    0.000     not run  0           not run  186,144 um2, 56.1%
+02a       lemvig_tf      7_route_global  -0.126    -0.126    not run  17,357      not run  190,913 um2, 13.1%
+02b       lemvig_tf      7_route_global  -3.205    -325.892  not run  34,321      not run  194,480 um2, 13.3%
+02c       lemvig_tf      7_route_global  +1.365    0.000     not run  34,394      not run  186,973 um2, 12.8%
+02d       lemvig_tf      7_route_global  +1.228    0.000     not run  13,861      not run  182,718 um2, 12.5%
+02e       lemvig_sector  7_route_global  +0.624    0.000     not run  0           not run  183,946 um2, 55.4%
+02e       lemvig_tf      7_route_global  -0.292    -0.292    not run  4,773       not run  186,201 um2, 10.0%
+02f       lemvig_tf      7_route_global  -0.584    -0.974    not run  4,667       not run  186,455 um2, 10.0%
+========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
+
+Run 01 of the top was timed at a global-route estimate before the flow had
+that stage, and counted congested gcell edges, not tracks. Runs 02a to 02f
+differ only in the layout settings that their record names, and 02e is the
+one the flow now builds.
+
+Records:
+
+* ``01_lemvig_tf_first_place.rst``: the MBIST paths that led to registered collars
+* ``02_lemvig_sector_rerun.rst``: the partition on the taller table stack
+* ``02_lemvig_tf_rerun.rst``: the top's route overflow, its cause and the floorplan fixes
+
+Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
+``lemvig_sector_place.png`` and the top's congestion map,
+``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
+layers of a gcell edge).
