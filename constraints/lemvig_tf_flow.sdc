@@ -19,6 +19,13 @@ set_clock_groups -logically_exclusive -group {core_clk axi_clk axi_clk_out} -gro
 source constraints/lemvig_tf_common.sdc
 source constraints/lemvig_tf_ports.sdc
 
+# resets
+# With test_mode free, the bypass from the reset pins to every flop of the
+# strip is live here too, so the resets get the bound of mode shift, 20 ns.
+# This replaces the functional 10 ns, which only the synchronizers in the west
+# block must meet.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+
 # scan ports on the scan clock, as in mode shift
 set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 10.0 -add_delay [get_ports {scan_en scan_in*}]

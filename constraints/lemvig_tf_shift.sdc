@@ -29,8 +29,9 @@ set_output_delay {*}$scan -min 0.0 $scan_outputs
 
 # resets
 # With the synchronizers bypassed, rst_n and axi_rst_n reach the flops
-# straight from their pins. The bound holds the route and the reset trees to
-# 10 ns (6 ns of it inside each partition), and the hold check goes because
-# the tester holds both resets steady around scan_clk edges.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# straight from their pins, across the whole strip. The bound holds the route
+# and the reset trees to half a scan_clk period, 20 ns (6 ns of it inside each
+# partition), and the hold check goes because the tester holds both resets
+# steady around scan_clk edges.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

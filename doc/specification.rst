@@ -402,11 +402,12 @@ Each column holds its partition on the west and a stack of its two macros on
 the east. The road table (683.10 x 416.54 um) sits on top in R0, so its
 port-0 address pins face the partition. The pT table (455.30 x 446.46 um)
 sits below it, mirrored (MX) and flush west, so its port-0 pins face the
-partition too. The SRAM top edges must lie just above a multiple of 6.9 um
-for the router to reach their pins, so the gap between the tables is raised
-from 30 um to 31.96 um, which puts both top edges 1.0 um above a grid line
-(504.70 = 73 x 6.9 + 1.0 and 953.20 = 138 x 6.9 + 1.0). The stack is then
-446.46 + 31.96 + 416.54 = 894.96 um tall.
+partition too. About 110 wires run along the gap between the tables (port-0
+data of both tables and lane 1's address to the east area), so the gap is
+45.76 um. The SRAM top edges must lie just above a multiple of 6.9 um for
+the router to reach their pins, and 45.76 um keeps both top edges 1.0 um
+above a grid line. The stack is then 446.46 + 45.76 + 416.54 = 908.76 um
+tall.
 
 The pT table is 227.8 um narrower than the road table. The area east of it
 gets rows and taps, and holds the port-1 collars and lane 1's address
@@ -415,43 +416,37 @@ drivers, so it is no plain channel.
 Partition
 ~~~~~~~~~
 
-The partition is as tall as the stack, 894.96 um. With two rows (5.44 um)
-of core margin at each end it has 325 rows, a core 884.00 um tall. Its width
+The partition is as tall as the stack, 908.76 um. With two rows (5.44 um)
+of core margin at each end it has 330 rows, a core 897.60 um tall. Its width
 comes from its cell area at 52% utilization, counting every flop as its scan
-flop: 172,537 um2 / (0.52 x 884.00 um) = 375.36 um of core, or 383.64 um of
-die with its side margins. That is narrower than the plan's estimate of
-470 um, because the synthesized partition has 13,861 cells against the
-estimate of 17,000.
+flop: 172,537 um2 / (0.52 x 897.60 um) = 369.66 um, rounded up to 369.84 um
+of core on the site grid, or 378.12 um of die with its side margins. That is
+narrower than the plan's estimate of 470 um, because the synthesized
+partition has 13,861 cells against the estimate of 17,000.
 
 Top
 ~~~
 
-The least height is the stack (894.96 um), a north strip of 32 um for the
-cluster pins and input registers, a south strip of 46 um for the candidate
-registers, cancellation, sorter and muon registers, one 6.9 um grid step for
-the stack and the core margins. That rounds up to 361 rows, a core 981.92 um
-and a die 992.80 um tall. The die is five times as wide, 4963.86 um.
+Each partition and each table stack closes met1 to met4 over its full
+height, so every wire from one column to the next runs in a strip or on
+met5, and 370 to 620 nets cross each column. The strips are sized for them:
+at least 48 um in the north for the cluster pins, input registers and
+column wires, and at least 56 um in the south for the candidate registers,
+cancellation, sorter, muon registers and column wires. With the stack, one
+6.9 um grid step for its position and the core margins, the die is
+1030.88 um tall and five times as wide, 5154.30 um. The strips come out at
+51.5 and 59.7 um.
 
-From west to east the core holds a 120.52 um block for the bus interface,
-MBIST sequencer, divider, resets and test control, then four columns. Four
-columns with 30 um gaps would take 4476.26 um, which leaves 357 um spare.
-It goes into the gaps between each partition and its stack, which become
-119.14 um wide and hold rows for the port-0 collars and the lane-0 wires.
-Column gaps stay at 29.9 um (65 sites) and carry routing only, under soft
-placement blockages. The last road table is flush with the core's east edge.
-The stack position leaves a north strip of 34.16 um and a south strip of
-52.80 um.
-
-==================  ===========================  ==========================
-block               origin (um)                  size (um)
-==================  ===========================  ==========================
-partition s         x = 125.58 + 1215.78 s,      383.64 x 894.96
-                    y = 58.24
-road table s        partition x + 502.78,        683.10 x 416.54, R0
-                    y = 536.66
-pT table s          partition x + 502.78,        455.30 x 446.46, MX
-                    y = 58.24
-==================  ===========================  ==========================
+From west to east the core holds a block of about 120 um for the bus
+interface, MBIST sequencer, divider, resets and test control, then four
+columns. The bus interface and the clock unit are held in that block by a
+placement region. The command engine and the MBIST sequencer are left free,
+because they drive the table buses of all eight collars and pinning them to
+the west end put every bus across sector 0. Column gaps are 29.9 um
+(65 sites) and carry routing only, under soft placement blockages. The
+width left over goes into the gaps between each partition and its stack,
+which have rows and hold the port-0 collars and the lane-0 wires. The last
+road table is flush with the core's east edge.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
