@@ -22,6 +22,27 @@ package lemvig_model_pkg;
   int count_edge_duplicate = 0;
   int count_edge_equal = 0;
   int count_cut_equal = 0;
+  int count_blanked[2] = '{0, 0};
+  int count_late_view = 0;
+  int count_cancel_late_view = 0;
+  int count_cancel_across_blank = 0;
+
+  function automatic void clear_counts();
+    count_tracks = 0;
+    count_clipped = 0;
+    count_saturated = 0;
+    count_cancel_crossing = 0;
+    count_cancel_equal = 0;
+    count_cancel_history = 0;
+    count_cancel_older = 0;
+    count_edge_duplicate = 0;
+    count_edge_equal = 0;
+    count_cut_equal = 0;
+    count_blanked = '{0, 0};
+    count_late_view = 0;
+    count_cancel_late_view = 0;
+    count_cancel_across_blank = 0;
+  endfunction
 
   function automatic void print_counts();
     $display("model: %0d tracks, %0d clipped windows with a hit, %0d saturated bends", count_tracks, count_clipped,
@@ -30,6 +51,10 @@ package lemvig_model_pkg;
              count_cancel_crossing, count_cancel_equal, count_cancel_history, count_cancel_older);
     $display("model: %0d edge duplicates (%0d equal but for the sector), %0d equal tracks on both sides of the fourth place",
              count_edge_duplicate, count_edge_equal, count_cut_equal);
+    $display("model: %0d and %0d tracks of beats 0 and 1 blanked by realignments, %0d beat-0 tracks with a hit in N+1 before one",
+             count_blanked[0], count_blanked[1], count_late_view);
+    $display("model: cancelled %0d by a candidate found before one realignment, %0d by N-2 across a blanked crossing",
+             count_cancel_late_view, count_cancel_across_blank);
   endfunction
 
   typedef struct {
@@ -256,6 +281,7 @@ package lemvig_model_pkg;
     longint window_id[3];
     int pushed;
     longint history[2][$];
+    int history_realignments[2];
 
     function new();
       clear_tables();
@@ -276,6 +302,7 @@ package lemvig_model_pkg;
       pushed = 0;
       history[0].delete();
       history[1].delete();
+      history_realignments = '{0, 0};
     endfunction
 
     function longint cluster_key(int h, int w);
@@ -291,10 +318,14 @@ package lemvig_model_pkg;
       return 0;
     endfunction
 
-    // Take the next crossing; once crossing N+1 is in, return the candidates of crossing N.
-    function bit push(crossing_t crossing, longint id, output bit [63:0] candidates, output int seeds);
+    // Take the next crossing; once crossing N+1 is in, return the candidates of crossing N. realignments
+    // counts those in a row just before the new crossing. Two or more leave crossing N with no candidates,
+    // and its empty set enters the history.
+    function bit push(crossing_t crossing, longint id, int realignments, output bit [63:0] candidates,
+                      output int seeds);
       track_t tracks[$];
       track_t sent[$];
+      bit blanked;
       window[255:0] = window[511:256];
       window[511:256] = window[767:512];
       window[767:512] = enable ? crossing : '0;
@@ -305,6 +336,7 @@ package lemvig_model_pkg;
       candidates = '0;
       seeds = 0;
       if (pushed < 2) return 0;
+      blanked = realignments >= 2;
 
       // tracks of crossing N
       for (int j = 0; j < SEEDS; j++) begin
@@ -319,6 +351,13 @@ package lemvig_model_pkg;
         if (!fit.found) continue;
         entry = pt[fit.pt_address];
         if (entry[7:5] == 0) continue;
+        if (blanked) begin
+          count_blanked[j / 2]++;
+          continue;
+        end
+        if (realignments == 1 && j < 2 && (fit.hit_window[0] >= 8 || fit.hit_window[1] >= 8 || fit.hit_window[2] >= 8)) begin
+          count_late_view++;
+        end
         count_tracks++;
         if (fit.clipped) count_clipped++;
         if (fit.bend == 63 || fit.bend == -64) count_saturated++;
@@ -327,21 +366,25 @@ package lemvig_model_pkg;
         for (int h = 0; h < 3; h++) track.cluster_key[h] = fit.hit_window[h] < 0 ? -1 : cluster_key(h, fit.hit_window[h]);
         tracks.push_back(track);
       end
+      if (blanked) seeds = 0;
       tracks.sort(t) with (-t.rank);
 
       // cancellation, then the best two
       foreach (tracks[i]) begin
         bit by_history;
+        bit by_recent;
         bit by_older;
         bit by_better;
         bit by_equal;
         by_history = 0;
+        by_recent = 0;
         by_older = 0;
         by_better = 0;
         by_equal = 0;
         for (int h = 0; h < 3; h++) begin
           if (tracks[i].cluster_key[h] < 0) continue;
           if (in_history(tracks[i].cluster_key[h])) by_history = 1;
+          for (int k = 0; k < history[0].size(); k++) if (history[0][k] == tracks[i].cluster_key[h]) by_recent = 1;
           for (int k = 0; k < history[1].size(); k++) if (history[1][k] == tracks[i].cluster_key[h]) by_older = 1;
           for (int better = 0; better < i; better++) begin
             if (tracks[better].cluster_key[h] == tracks[i].cluster_key[h]) begin
@@ -352,12 +395,16 @@ package lemvig_model_pkg;
         end
         if (by_history) count_cancel_history++;
         if (by_older) count_cancel_older++;
+        if (by_recent && history_realignments[0] == 1) count_cancel_late_view++;
+        if (by_older && history_realignments[0] >= 2) count_cancel_across_blank++;
         if (by_better) count_cancel_crossing++;
         if (by_equal) count_cancel_equal++;
         if (!by_history && !by_better && sent.size() < 2) sent.push_back(tracks[i]);
       end
       history[1] = history[0];
       history[0].delete();
+      history_realignments[1] = history_realignments[0];
+      history_realignments[0] = realignments;
       foreach (sent[i]) begin
         candidates[32*i +: 32] = sent[i].word;
         for (int h = 0; h < 3; h++) if (sent[i].cluster_key[h] >= 0) history[0].push_back(sent[i].cluster_key[h]);
@@ -426,8 +473,8 @@ package lemvig_model_pkg;
     endfunction
 
     // seeds: the number of seeds of each sector, sector s at bits 4*s
-    function bit push(bit [1023:0] clusters, longint id, output bit [127:0] muons, output bit [127:0] sources,
-                      output bit [15:0] seeds);
+    function bit push(bit [1023:0] clusters, longint id, int realignments, output bit [127:0] muons,
+                      output bit [127:0] sources, output bit [15:0] seeds);
       bit [255:0] candidates;
       bit ready;
       ready = 0;
@@ -436,7 +483,7 @@ package lemvig_model_pkg;
       foreach (sector[s]) begin
         bit [63:0] sector_candidates;
         int sector_seeds;
-        ready = sector[s].push(clusters[256*s +: 256], id, sector_candidates, sector_seeds);
+        ready = sector[s].push(clusters[256*s +: 256], id, realignments, sector_candidates, sector_seeds);
         candidates[64*s +: 64] = sector_candidates;
         seeds[4*s +: 4] = 4'(sector_seeds);
       end
@@ -565,22 +612,40 @@ package lemvig_model_pkg;
     //   so it is cancelled and crossing N+1 sends nothing.
     crossing[2][16*(4*1+0) +: 16] = make_cluster(104, 1, 0);
 
-    void'(model.push(crossing[0], 10, candidates, seeds));
-    ready = model.push(crossing[1], 11, candidates, seeds);
+    void'(model.push(crossing[0], 10, 0, candidates, seeds));
+    ready = model.push(crossing[1], 11, 0, candidates, seeds);
     if (!ready || candidates != 64'h0 || seeds != 0) begin
       $display("ERROR model self-test: crossing N-1 gave %h", candidates);
       errors++;
     end
-    ready = model.push(crossing[2], 12, candidates, seeds);
+    ready = model.push(crossing[2], 12, 0, candidates, seeds);
     if (candidates != {32'h020864B4, 32'h907E145F} || seeds != 4) begin
       $display("ERROR model self-test: case A gave %h, seeds %0d", candidates, seeds);
       errors++;
     end
-    ready = model.push(crossing[3], 13, candidates, seeds);
+    ready = model.push(crossing[3], 13, 0, candidates, seeds);
     if (candidates != 64'h0 || seeds != 1) begin
       $display("ERROR model self-test: case B gave %h, expected no candidate", candidates);
       errors++;
     end
+    // Case D, cases A and B again with two realignments before crossing N+1: crossing N sends nothing
+    //   and adds nothing to the history, so case B's track is kept.
+    model.reset();
+    model.time_of_flight = 16'h4321;
+    model.enable = 1;
+    void'(model.push(crossing[0], 20, 0, candidates, seeds));
+    void'(model.push(crossing[1], 21, 0, candidates, seeds));
+    ready = model.push(crossing[2], 22, 2, candidates, seeds);
+    if (!ready || candidates != 64'h0 || seeds != 0) begin
+      $display("ERROR model self-test: case D gave %h, seeds %0d, expected nothing", candidates, seeds);
+      errors++;
+    end
+    ready = model.push(crossing[3], 23, 0, candidates, seeds);
+    if (candidates != {32'h0, 32'h3CFC6821} || seeds != 1) begin
+      $display("ERROR model self-test: case D then B gave %h, expected 000000003cfc6821", candidates);
+      errors++;
+    end
+
     window = {crossing[3], crossing[2], crossing[1]};
     fit = fit_seed(window, 0, model.road[104], model.time_of_flight);
     if (!fit.found || make_word(1, 1, 104, fit.bend, fit.crossing_time, 0) != 32'h3CFC6821 || fit.pt_address != 1022) begin
@@ -615,6 +680,9 @@ package lemvig_model_pkg;
       $display("ERROR model self-test: case C without edges gave %h", muons);
       errors++;
     end
+
+    // the counts are for the bench's own stimulus
+    clear_counts();
     return errors;
   endfunction
 

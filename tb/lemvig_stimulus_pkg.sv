@@ -250,19 +250,27 @@ package lemvig_stimulus_pkg;
       end
     endfunction
 
-    // pT words that the tracks of the stream read in sector s, null words left out
+    // pT words that the tracks of the stream read in sector s, null words left out. Truncated crossings
+    // are dropped by the chip, so a window holds the nearest crossings that are not.
     function void plan_pt(int s, ref int addresses[$]);
       bit used[PT_WORDS];
       foreach (used[a]) used[a] = 0;
       for (int n = 0; n < stream.size(); n++) begin
         window_t window;
+        int member[3];
+        if (stream[n].truncated) continue;
+        member[1] = n;
+        member[0] = n - 1;
+        while (member[0] >= 0 && stream[member[0]].truncated) member[0]--;
+        member[2] = n + 1;
+        while (member[2] < stream.size() && stream[member[2]].truncated) member[2]++;
         for (int c = 0; c < 3; c++) begin
           crossing_t crossing;
           crossing = '0;
-          if (n - 1 + c >= 0 && n - 1 + c < stream.size()) begin
-            crossing = stream[n-1+c].clusters[256*s +: 256];
+          if (member[c] >= 0 && member[c] < stream.size()) begin
+            crossing = stream[member[c]].clusters[256*s +: 256];
             for (int b = 0; b < 2; b++) begin
-              if (!stream[n-1+c].valid[4*b+s]) begin
+              if (!stream[member[c]].valid[4*b+s]) begin
                 for (int station_index = 0; station_index < 4; station_index++) begin
                   crossing[16*(4*station_index+2*b) +: 32] = '0;
                 end

@@ -149,7 +149,7 @@ module lemvig_tf_tb;
     bit [127:0] muons;
     bit [127:0] sources;
     bit [15:0] seeds;
-    int allowance;
+    int drops_after;
   } expected_t;
 
   expected_t expected[$];
@@ -177,13 +177,13 @@ module lemvig_tf_tb;
   longint last_closed_id = -1;
   int realign_expected = 0;
   int realign_events = 0;
+  int realign_run = 0;
 
   // output checks
   bit expecting_beat1 = 0;
   bit output_flushed = 0;
   bit [63:0] beat1_expected;
   longint latency = -1;
-  longint latency_cycle_before_drop = -1;
   longint checked_crossings = 0;
   longint checked_muons = 0;
   longint resolved_seeds = 0;
@@ -209,6 +209,7 @@ module lemvig_tf_tb;
     expecting_beat1 = 0;
     output_flushed = 0;
     realign_expected = 0;
+    realign_run = 0;
     first_hold = 8;
     last_closed_id = -1;
   endfunction
@@ -245,16 +246,12 @@ module lemvig_tf_tb;
         $display("latency %0d cycles, from crossing %0d", latency, entry.id);
         if (latency > 32) fail($sformatf("latency %0d cycles is over 32", latency));
       end else if (measured != latency) begin
-        if (entry.allowance > 0 && measured == latency + entry.allowance) begin
-          latency_cycle_before_drop = measured;
-        end else begin
-          fail($sformatf("crossing %0d came out after %0d cycles, not %0d", entry.id, measured, latency));
-        end
+        fail($sformatf("crossing %0d came out after %0d cycles, not %0d", entry.id, measured, latency));
       end
       if (muon_data != entry.muons[63:0]) begin
         fail($sformatf("crossing %0d muon beat 0 is %h, expected %h (beat 1 expected %h)%s", entry.id, muon_data,
                        entry.muons[63:0], entry.muons[127:64],
-                       entry.allowance > 0 ? $sformatf(", before %0d dropped", entry.allowance) : ""));
+                       entry.drops_after > 0 ? $sformatf(", before %0d dropped", entry.drops_after) : ""));
       end else begin
         checked_crossings++;
         for (int s = 0; s < SECTORS; s++) begin
@@ -277,7 +274,7 @@ module lemvig_tf_tb;
       end
       if (expected.size() > 0) begin
         longint limit;
-        limit = latency < 0 ? 48 : latency + expected[0].allowance;
+        limit = latency < 0 ? 48 : latency;
         if (core_cycle > expected[0].start + limit - 1) begin
           fail($sformatf("no muons for crossing %0d, started at cycle %0d", expected[0].id, expected[0].start));
           void'(expected.pop_front());
@@ -296,7 +293,7 @@ module lemvig_tf_tb;
     entry.muons = '0;
     entry.sources = '0;
     entry.seeds = 0;
-    entry.allowance = 0;
+    entry.drops_after = 0;
     expected.push_back(entry);
     previous_beat_zero = 1;
   endfunction
@@ -315,7 +312,7 @@ module lemvig_tf_tb;
       second_beat = valid[s] ? data[128*s +: 128] : '0;
       clusters[256*s +: 256] = crossing_from_beats(first_beat, second_beat);
     end
-    if (chip.push(clusters, id, muons, sources, seeds)) begin
+    if (chip.push(clusters, id, realign_run, muons, sources, seeds)) begin
       for (int i = expected.size() - 1; i >= 0; i--) begin
         if (expected[i].id == last_closed_id) begin
           expected[i].resolved = 1;
@@ -327,6 +324,7 @@ module lemvig_tf_tb;
       end
     end
     last_closed_id = id;
+    realign_run = 0;
     previous_beat_zero = 0;
   endfunction
 
@@ -336,11 +334,21 @@ module lemvig_tf_tb;
       frame_aligned = 1;
       open_crossing(valid, data, cycle);
     end else if (previous_beat_zero && first) begin
-      // realignment: the open crossing is dropped and the one before it waits a cycle longer for its successor
+      // Realignment: the open crossing is dropped. From the second in a row on, the crossing closed before
+      // them is known to be empty, and its muons may leave before the next crossing closes.
       if (realign_expected < 65535) realign_expected++;
       realign_events++;
+      realign_run++;
       void'(expected.pop_back());
-      if (expected.size() > 0 && !expected[$].resolved) expected[$].allowance++;
+      if (expected.size() > 0 && expected[$].id == last_closed_id) begin
+        expected[$].drops_after++;
+        if (realign_run >= 2) begin
+          expected[$].resolved = 1;
+          expected[$].muons = '0;
+          expected[$].sources = '0;
+          expected[$].seeds = '0;
+        end
+      end
       open_crossing(valid, data, cycle);
     end else if (previous_beat_zero) begin
       close_crossing(valid, data);
@@ -845,6 +853,8 @@ module lemvig_tf_tb;
     traffic.set_road(0, 511, make_road(1, -3, 15, 31, 15, -15, 15));
     traffic.set_road(0, 100, make_road(1, -32, 15, 31, 0, -32, 0));
     traffic.set_road(0, 101, make_road(0, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(0, 200, make_road(1, -32, 0, 31, 0, 31, 0));
+    traffic.set_road(0, 300, make_road(1, 31, 0, -32, 0, 31, 0));
     traffic.set_road(1, 0, make_road(1, 0, 0, 0, 15, -32, 15) | 32'h8000_0000);
     traffic.set_road(1, 1, make_road(1, 31, 15, -1, 2, -1, 2));
     traffic.set_road(1, 511, make_road(1, -15, 15, -16, 15, -1, 0));
@@ -869,13 +879,21 @@ module lemvig_tf_tb;
     traffic.put(n + 1, 0, 3, 1, make_cluster(496, 4, 7));
     traffic.put(n + 2, 0, 3, 2, make_cluster(511, 4, 7));
     traffic.put(n + 2, 0, 2, 2, make_cluster(511, 6, 2));
-    // offset -32 with width 15, offset 31 with width 0, bend saturation, a disabled road with hits
+    // offset -32 with width 15, offset 31 with width 0, a disabled road with hits
     traffic.put(n + 3, 0, 1, 1, make_cluster(100, 1, 0));
     traffic.put(n + 3, 0, 0, 0, make_cluster(68, 7, 15));
     traffic.put(n + 3, 0, 2, 1, make_cluster(131, 1, 15));
     traffic.put(n + 3, 0, 3, 0, make_cluster(68, 2, 0));
     traffic.put(n + 3, 0, 1, 2, make_cluster(101, 4, 4));
     traffic.put(n + 3, 0, 0, 3, make_cluster(100, 4, 4));
+    // Bends saturated both ways, pattern 3 with dx -32 and 31 (sum 3054, bend 95) and the mirror
+    // (sum -3057, bend -96). Seed 100's track above comes to a bend of only 9.
+    traffic.put(n + 3, 0, 1, 3, make_cluster(200, 2, 6));
+    traffic.put(n + 3, 0, 0, 1, make_cluster(168, 3, 5));
+    traffic.put(n + 3, 0, 2, 2, make_cluster(231, 2, 7));
+    traffic.put(n + 3, 0, 1, 0, make_cluster(300, 2, 6));
+    traffic.put(n + 3, 0, 0, 2, make_cluster(331, 3, 5));
+    traffic.put(n + 3, 0, 2, 3, make_cluster(268, 2, 7));
     traffic.put(n + 3, 1, 1, 0, make_cluster(0, 2, 0));
     traffic.put(n + 3, 1, 0, 0, make_cluster(0, 2, 0));
     traffic.put(n + 3, 1, 2, 0, make_cluster(15, 7, 15));
@@ -1353,7 +1371,11 @@ module lemvig_tf_tb;
     read_expect(REALIGN_COUNT, 32'(realign_expected));
     if (realign_expected != positions.size()) fail($sformatf("%0d realignments driven, %0d planned", realign_expected,
                                                              positions.size()));
-    if (latency_cycle_before_drop >= 0) $display("crossing before a dropped one came out after %0d cycles", latency_cycle_before_drop);
+    require(count_blanked[0], "blanked tracks of beat 0");
+    require(count_blanked[1], "blanked tracks of beat 1");
+    require(count_late_view, "beat-0 tracks with a hit in N+1 before one realignment");
+    require(count_cancel_late_view, "cancellations by a candidate found before one realignment");
+    require(count_cancel_across_blank, "cancellations by crossing N-2 across a blanked crossing");
     print_latency();
   endtask
 
