@@ -177,7 +177,11 @@ both low                       as both, and the divider is held, so the AXI cloc
 ``rst_n`` falls during an       an access that the core answers within two cycles of the
 access                         fall completes with its normal response, because the
                                synchronous clear arrives two cycles later. What it wrote
-                               is still cleared by the reset.
+                               is still cleared by the reset. A table write cut by the
+                               reset ends in SLVERR, and its word may hold the old or the
+                               new value. A write of which only the address or only the
+                               data had arrived is not yet taken: it waits and is served
+                               after the reset.
 after either reset ends        the bus interface opens after two AXI clock edges with both
                                domains out of reset. An access in the first cycle after a
                                reset ends waits with ready low until then, and is served.

@@ -3,13 +3,14 @@
 // complete write goes to the core before a waiting read. An access goes to the
 // core as a change of request_toggle with its fields held beside it, and ends
 // when acknowledge_toggle changes, or in SLVERR when the core is seen closed
-// while it runs there. Only one access is in the core at a time, and no
-// channel is ready while one runs or while the core is closed.
+// or in reset while it runs there. A core reset also ends a held access that
+// has not gone to the core in SLVERR. Only one access is in the core at a
+// time, and no channel is ready while one runs or while the core is closed.
 module lemvig_axi_interface (
   input  logic        axi_clock,
   input  logic        axi_reset_n,
   input  logic        axi_clear_n,
-  input  logic        core_clear_n,
+  input  logic        core_reset_axi_n,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -48,6 +49,8 @@ module lemvig_axi_interface (
   logic        core_reset_pending;
   logic        clear_delayed;
   logic        bus_open;
+  logic        core_reset_seen;
+  logic        ready_reset_n;
 
   logic [15:0] held_write_address;
   logic [31:0] held_write_data;
@@ -63,6 +66,7 @@ module lemvig_axi_interface (
   logic        respond_read;
   logic        acknowledge_previous;
   logic        held_settled;
+  logic        read_cut;
 
   logic        write_address_fire;
   logic        write_data_fire;
@@ -71,13 +75,18 @@ module lemvig_axi_interface (
   logic        issue_write;
   logic        issue_read;
   logic        issue;
+  logic        abort_write;
+  logic        abort_read;
+  logic        abort;
   logic        access_held;
+  logic        write_held;
   logic        acknowledge_event;
   logic        finish;
 
   logic        write_address_held_next;
   logic        write_data_held_next;
   logic        read_address_held_next;
+  logic        read_cut_next;
   logic        waiting_next;
   logic        respond_write_next;
   logic        respond_read_next;
@@ -90,13 +99,17 @@ module lemvig_axi_interface (
     .data_out(open_synchronized)
   );
 
-  // A short core reset can end before its drop of core_open arrives here, so
-  // the reset itself closes the bus until that drop has been seen.
+  // The core reset asserts asynchronously to axi_clock, so the state below
+  // takes it through a synchronizer. A short core reset can end before its
+  // drop of core_open arrives here, so the reset itself closes the bus until
+  // that drop has been seen.
   lemvig_sync u_core_reset_sync (
     .clk(axi_clock),
-    .data_in(core_clear_n),
+    .data_in(core_reset_axi_n),
     .data_out(core_reset_synchronized)
   );
+
+  assign core_reset_seen = !core_reset_synchronized;
 
   always_ff @(posedge axi_clock) begin
     if (!core_reset_synchronized) begin
@@ -148,14 +161,23 @@ module lemvig_axi_interface (
   assign read_address_fire = s_axi_arvalid && s_axi_arready;
 
   // An access waits one cycle in its holding registers before it goes to
-  // the core, and waits on while the core is closed. The bus learns of a
-  // core reset only through synchronizers, so an access taken in the first
-  // cycles after a short reset is held here until the core opens again.
+  // the core, and waits on while the core is closed.
   assign idle = !waiting && !respond_write && !respond_read;
-  assign access_held = (write_address_held && write_data_held) || read_address_held;
-  assign issue_write = idle && held_settled && bus_open && write_address_held && write_data_held;
-  assign issue_read = idle && held_settled && bus_open && read_address_held && !issue_write;
+  assign write_held = write_address_held && write_data_held;
+  assign access_held = write_held || read_address_held;
+  assign issue_write = idle && held_settled && bus_open && write_held;
+  assign issue_read = idle && held_settled && bus_open && read_address_held && !write_held && !read_cut;
   assign issue = issue_write || issue_read;
+
+  // A held access that the core has not taken ends here in SLVERR once the
+  // core reset is seen. A complete write is only ever held while the bus is
+  // idle, but a read taken together with a write waits behind the write's
+  // response, which can outlast the reset, so the read is marked cut. A half
+  // write stays held, because its other half can only arrive once the bus
+  // opens again.
+  assign abort_write = idle && write_held && core_reset_seen;
+  assign abort_read = idle && read_address_held && !write_held && (core_reset_seen || read_cut);
+  assign abort = abort_write || abort_read;
 
   // completion
   always_ff @(posedge axi_clock) begin
@@ -163,15 +185,16 @@ module lemvig_axi_interface (
   end
 
   assign acknowledge_event = acknowledge_toggle != acknowledge_previous;
-  assign finish = waiting && (acknowledge_event || !open_synchronized);
+  assign finish = waiting && (acknowledge_event || !open_synchronized || core_reset_seen);
 
   // next state
-  assign write_address_held_next = (write_address_held || write_address_fire) && !issue_write;
-  assign write_data_held_next = (write_data_held || write_data_fire) && !issue_write;
-  assign read_address_held_next = (read_address_held || read_address_fire) && !issue_read;
+  assign write_address_held_next = (write_address_held || write_address_fire) && !issue_write && !abort_write;
+  assign write_data_held_next = (write_data_held || write_data_fire) && !issue_write && !abort_write;
+  assign read_address_held_next = (read_address_held || read_address_fire) && !issue_read && !abort_read;
+  assign read_cut_next = (read_cut || core_reset_seen) && read_address_held && read_address_held_next;
   assign waiting_next = (waiting && !finish) || issue;
-  assign respond_write_next = (respond_write && !s_axi_bready) || (finish && waiting_write);
-  assign respond_read_next = (respond_read && !s_axi_rready) || (finish && !waiting_write);
+  assign respond_write_next = (respond_write && !s_axi_bready) || (finish && waiting_write) || abort_write;
+  assign respond_read_next = (respond_read && !s_axi_rready) || (finish && !waiting_write) || abort_read;
 
   assign accept_allowed = bus_open
                         && !waiting_next
@@ -191,11 +214,13 @@ module lemvig_axi_interface (
       respond_write <= 1'b0;
       respond_read <= 1'b0;
       held_settled <= 1'b0;
+      read_cut <= 1'b0;
     end else begin
-      held_settled <= idle && access_held && !issue;
+      held_settled <= idle && access_held && !issue && !abort;
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
+      read_cut <= read_cut_next;
       waiting <= waiting_next;
       respond_write <= respond_write_next;
       respond_read <= respond_read_next;
@@ -226,18 +251,28 @@ module lemvig_axi_interface (
     end
   end
 
-  // bus outputs
-  always_ff @(posedge axi_clock or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
+  // The readies drop as rst_n falls, through their asynchronous reset, and
+  // stay low from then on through bus_open. The valids keep only the AXI
+  // reset, so a response already presented stays until its handshake.
+  assign ready_reset_n = axi_reset_n && core_reset_axi_n;
+
+  always_ff @(posedge axi_clock or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
     end else begin
       s_axi_awready <= axi_clear_n && accept_allowed && !write_address_held_next;
       s_axi_wready <= axi_clear_n && accept_allowed && !write_data_held_next;
       s_axi_arready <= axi_clear_n && accept_allowed && !read_address_held_next;
+    end
+  end
+
+  always_ff @(posedge axi_clock or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
       s_axi_bvalid <= axi_clear_n && respond_write_next;
       s_axi_rvalid <= axi_clear_n && respond_read_next;
     end
@@ -253,7 +288,7 @@ module lemvig_axi_interface (
       s_axi_bresp <= response_code;
       s_axi_rresp <= response_code;
       s_axi_rdata <= response_data;
-    end else if (axi_clear_n && finish) begin
+    end else if (axi_clear_n && (finish || abort)) begin
       s_axi_bresp <= RESPONSE_SLVERR;
       s_axi_rresp <= RESPONSE_SLVERR;
       s_axi_rdata <= 32'h0000_0000;

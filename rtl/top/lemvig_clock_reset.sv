@@ -18,7 +18,8 @@ module lemvig_clock_reset (
   output logic core_rst_n,
   output logic core_clear_n,
   output logic axi_reset_n,
-  output logic axi_clear_n
+  output logic axi_clear_n,
+  output logic core_reset_axi_n
 );
 
   localparam int HOLD_DELAY = 8;
@@ -100,6 +101,15 @@ module lemvig_clock_reset (
     .clk(axi_clock),
     .data_in(axi_reset_n),
     .data_out(axi_clear_n)
+  );
+
+  // Core reset for the bus interface's readies, so that they fall with rst_n
+  // rather than after the core's clear has crossed over.
+  lemvig_reset_sync u_core_reset_axi_sync (
+    .clk(axi_clock),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_reset_axi_n)
   );
 
 endmodule

@@ -6,6 +6,7 @@ module lemvig_control (
   input  logic         core_clear_n,
   input  logic         axi_reset_n,
   input  logic         axi_clear_n,
+  input  logic         core_reset_axi_n,
 
   input  logic [15:0]  s_axi_awaddr,
   input  logic         s_axi_awvalid,
@@ -73,7 +74,7 @@ module lemvig_control (
     .axi_clock(axi_clock),
     .axi_reset_n(axi_reset_n),
     .axi_clear_n(axi_clear_n),
-    .core_clear_n(core_clear_n),
+    .core_reset_axi_n(core_reset_axi_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

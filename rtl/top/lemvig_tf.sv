@@ -57,6 +57,7 @@ module lemvig_tf
   logic         core_clear_n;
   logic         axi_reset_n;
   logic         axi_clear_n;
+  logic         core_reset_axi_n;
 
   // configuration and status
   logic [3:0]   sector_enable;
@@ -125,7 +126,8 @@ module lemvig_tf
     .core_rst_n   (core_rst_n),
     .core_clear_n (core_clear_n),
     .axi_reset_n  (axi_reset_n),
-    .axi_clear_n  (axi_clear_n)
+    .axi_clear_n  (axi_clear_n),
+    .core_reset_axi_n (core_reset_axi_n)
   );
 
   lemvig_control u_control (
@@ -135,6 +137,7 @@ module lemvig_tf
     .core_clear_n      (core_clear_n),
     .axi_reset_n       (axi_reset_n),
     .axi_clear_n       (axi_clear_n),
+    .core_reset_axi_n  (core_reset_axi_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
