@@ -123,9 +123,11 @@ module lemvig_sector
   // the four window crossings. It is 1 when the search starts, except after a
   // realignment that held back crossing N+1 by one cycle. Then it is 2 and the
   // search takes N+1 from the staging and input registers. After two
-  // realignments in a row N+1 is not there in time, and the seeds of N are
-  // dropped.
+  // realignments in a row N+1 is not there in time for the first seed pair,
+  // and all seeds of N are dropped, the second pair too, so that the crossing
+  // gives no candidates at all.
   logic [SEARCH_STAGE:1]                 frame_live;
+  logic [SEARCH_STAGE:1]                 frame_pair;
   logic                                  frame_second;
   logic [LOOKUP_STAGE:1][1:0]            frame_position;
   logic [TRACK_STAGE:1]                  crossing_end;
@@ -133,6 +135,7 @@ module lemvig_sector
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_live <= '0;
+      frame_pair <= '0;
       frame_second <= 1'b0;
       frame_position <= '0;
       crossing_end <= '0;
@@ -142,6 +145,11 @@ module lemvig_sector
       frame_live[2] <= frame_live[1] && (frame_second || beat_one);
       for (int k = 2; k < SEARCH_STAGE; k++) begin
         frame_live[k + 1] <= frame_live[k];
+      end
+
+      frame_pair[1] <= beat_one;
+      for (int k = 1; k < SEARCH_STAGE; k++) begin
+        frame_pair[k + 1] <= frame_pair[k];
       end
 
       frame_position[1] <= beat_one ? 2'd2 : 2'd3;
@@ -162,7 +170,7 @@ module lemvig_sector
   logic lookup_position;
 
   assign search_late = frame_position[SEARCH_STAGE] == 2'd2;
-  assign search_allowed = frame_live[SEARCH_STAGE] && ((frame_position[SEARCH_STAGE] == 2'd1) || (search_late && beat_one));
+  assign search_allowed = frame_live[SEARCH_STAGE] && ((frame_position[SEARCH_STAGE] == 2'd1) || (search_late && beat_one && !frame_pair[SEARCH_STAGE]));
   assign lookup_position = frame_position[LOOKUP_STAGE] == 2'd1;
 
   // search view: strip and size of window crossings N-1 to N+1
