@@ -207,3 +207,15 @@ clean-layout:
 	rm -rf $(foreach dir,$(SECTOR_DIR) $(TOP_DIR),$(addprefix $(dir)/,$(addsuffix .*,$(STAGES)) stamps logs reports pictures))
 
 FORCE:
+
+# Reset check: four-state simulation of the top from power-up
+.PHONY: xcheck xcheck-cases check
+xcheck:
+	SIM='$(SIM)' tests/xcheck/run.sh check
+
+xcheck-cases:
+	SIM='$(SIM)' tests/xcheck/run.sh bad
+
+# Checks of every landing
+check:
+	scripts/ci.sh
