@@ -380,8 +380,10 @@ most 1,000 flops that lie within 10% of each other at each level. Each
 partition has five chains on its ``scan_in[4:0]`` and ``scan_out[4:0]``
 ports, declared in its RTL with the outputs tied low before stitching. They
 run straight to top-level pins: partition ``s`` chain ``i`` uses
-``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own three chains use
-``scan_in[22:20]`` and ``scan_out[22:20]``.
+``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own four chains use
+``scan_in[23:20]`` and ``scan_out[23:20]``, tied low in the RTL like the
+partition's. The top needs four chains because it has 3,006 flops of its
+own after synthesis, more than three chains of at most 1,000 can hold.
 
 Floorplan
 ---------

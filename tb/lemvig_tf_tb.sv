@@ -63,8 +63,8 @@ module lemvig_tf_tb;
   logic scan_clk = 0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [22:0] scan_in = '0;
-  wire [22:0] scan_out;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
 
   lemvig_tf dut (
     .clk(clk),

@@ -2,8 +2,9 @@
 // A request is taken when its toggle differs from the last one seen, copied
 // into command registers, and decoded in the next cycle. Registers answer in
 // that cycle; a table access drives port 0 of the macro and answers four
-// cycles later with the captured word. Until the core is open the request
-// toggle is followed without being acted on.
+// cycles later with the word that the collars chain back, one road word and
+// one pT word for all sectors. Until the core is open the request toggle is
+// followed without being acted on.
 module lemvig_command_engine (
   input  logic         core_clock,
   input  logic         core_rst_n,
@@ -34,8 +35,8 @@ module lemvig_command_engine (
   output logic [3:0]   table_mask,
   output logic [9:0]   table_address,
   output logic [31:0]  table_write_data,
-  input  logic [127:0] road_bus_data,
-  input  logic [31:0]  pt_bus_data,
+  input  logic [31:0]  road_bus_data,
+  input  logic [7:0]   pt_bus_data,
 
   output logic         mbist_start,
   input  logic         mbist_busy,
@@ -95,8 +96,8 @@ module lemvig_command_engine (
 
   logic         register_write;
   logic [31:0]  register_read_data;
-  logic [127:0] road_capture;
-  logic [31:0]  pt_capture;
+  logic [31:0]  road_capture;
+  logic [7:0]   pt_capture;
   logic [31:0]  table_read_data;
   logic         respond;
   logic [31:0]  respond_data;
@@ -215,8 +216,12 @@ module lemvig_command_engine (
       if (hit_edge_width) begin
         edge_width <= command_data[5:0];
       end
-      if (hit_time_of_flight) begin
-        time_of_flight[16 * register_sector +: 16] <= command_data[15:0];
+      // One constant slice per sector: the same write with a variable slice
+      // base was read by one synthesis front end as writing sector 0 alone.
+      for (int sector = 0; sector < 4; sector++) begin
+        if (hit_time_of_flight && register_sector == 2'(sector)) begin
+          time_of_flight[16 * sector +: 16] <= command_data[15:0];
+        end
       end
     end
   end
@@ -251,8 +256,10 @@ module lemvig_command_engine (
     if (hit_realign_count) begin
       register_read_data[15:0] = realign_count;
     end
-    if (hit_time_of_flight) begin
-      register_read_data[15:0] = time_of_flight[16 * register_sector +: 16];
+    for (int sector = 0; sector < 4; sector++) begin
+      if (hit_time_of_flight && register_sector == 2'(sector)) begin
+        register_read_data[15:0] = time_of_flight[16 * sector +: 16];
+      end
     end
   end
 
@@ -285,9 +292,9 @@ module lemvig_command_engine (
     end
   end
 
-  // The collars capture the read data beside the macros on the second edge
-  // after the select edge, and it is taken here on the third; the sector is
-  // picked in the next cycle.
+  // The owner's collar captures the read data beside its macro on the second
+  // edge after the select edge, and the other collars hold zero, so the word
+  // that arrives through the chain is taken here on the third.
   always_ff @(posedge core_clock) begin
     road_capture <= road_bus_data;
     pt_capture <= pt_bus_data;
@@ -296,9 +303,9 @@ module lemvig_command_engine (
   always_comb begin
     table_read_data = 32'h0000_0000;
     if (hit_road) begin
-      table_read_data = road_capture[32 * table_sector +: 32];
+      table_read_data = road_capture;
     end else begin
-      table_read_data[7:0] = pt_capture[8 * table_sector +: 8];
+      table_read_data[7:0] = pt_capture;
     end
   end
 

@@ -39,8 +39,8 @@ module lemvig_control (
   output logic [3:0]   table_mask,
   output logic [9:0]   table_address,
   output logic [31:0]  table_write_data,
-  input  logic [127:0] road_bus_data,
-  input  logic [31:0]  pt_bus_data,
+  input  logic [31:0]  road_bus_data,
+  input  logic [7:0]   pt_bus_data,
 
   output logic         bist_active,
   output logic         bist_select,

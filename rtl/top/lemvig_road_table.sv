@@ -2,9 +2,11 @@
 //
 // Port 0 of the macro serves the BIST, the bus and lane 0, in that order of priority, and port 1
 // serves the BIST reads and lane 1. The read data of both ports passes one test-mode bypass at
-// the macro pins and goes straight out. The BIST collar registers the same nets and compares
-// them a cycle later into a sticky fail flag per port. The table takes part only in the lower
-// half of the 1024-word BIST range.
+// the macro pins and goes straight out to the lanes. A bus read is registered here and ORed into
+// the word chained from the road tables further east, which hold zero while they are not the
+// bus owner. The BIST collar registers the read nets and compares them a cycle later into a
+// sticky fail flag per port. The table takes part only in the lower half of the 1024-word BIST
+// range.
 
 module lemvig_road_table (
   input  logic        clock,
@@ -24,7 +26,8 @@ module lemvig_road_table (
   input  logic [3:0]  bus_mask,
   input  logic [8:0]  bus_address,
   input  logic [31:0] bus_write_data,
-  output logic [31:0] bus_read_data,
+  input  logic [31:0] bus_read_chain_in,
+  output logic [31:0] bus_read_chain_out,
 
   input  logic        bist_active,
   input  logic        bist_select,
@@ -46,6 +49,9 @@ module lemvig_road_table (
   logic        local_expected;
   logic        local_clear;
   logic [31:0] bus_read_register;
+  // Kept, so that synthesis leaves one OR per column. Merged into one wide OR at the engine, it
+  // would bring back a word from every column.
+  (* keep *) logic [31:0] chained_word;
 
   logic        bist_inside;
   logic        select0_n;
@@ -159,15 +165,20 @@ module lemvig_road_table (
     end
   end
 
-  // Bus read data is captured beside the macro on the half-cycle leg and carried to the
-  // command engine in the next cycle.
+  // Bus read data. The owner captures its word beside the macro on the half-cycle leg, and every
+  // other collar holds zero, so that the words of all columns can be ORed on their way west.
   always_ff @(posedge clock) begin
     if (bus_owner) begin
       bus_read_register <= port0_data;
+    end else begin
+      bus_read_register <= '0;
     end
   end
 
-  assign bus_read_data = bus_read_register;
+  // The OR follows the register, so the chain from column 3 to the command engine is a
+  // full-cycle path and the half-cycle leg stays inside this collar.
+  assign chained_word = bus_read_register | bus_read_chain_in;
+  assign bus_read_chain_out = chained_word;
 
   // Compare register. The read data is captured first and compared one cycle later, so the
   // half-cycle leg from the macro pins ends in plain flops and keeps its 1.0 ns margin.

@@ -50,8 +50,8 @@ module lemvig_tf_xcheck_tb;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [22:0] scan_in = '0;
-  wire [22:0] scan_out;
+  logic [23:0] scan_in = '0;
+  wire [23:0] scan_out;
 
   lemvig_tf dut (
     .clk(clk),
