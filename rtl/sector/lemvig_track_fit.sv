@@ -71,18 +71,22 @@ module lemvig_track_fit
   end
 
   // products
+  // Every operand is sign-extended by hand to the width of its product, and
+  // the products and sums are kept to that width. The low bits of a product
+  // of two's-complement numbers are then the same whichever signedness a tool
+  // gives the operation, so synthesis and simulation cannot read it apart.
   logic [2:0][14:0]        product_bend;
   logic [2:0][9:0]         product_time;
-  logic signed [9:0]       product_seed_time;
+  logic [9:0]              product_seed_time;
   logic [4:0]              product_weight;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      product_bend[i] <= 15'($signed(term_coefficient[i])) * 15'($signed(term_offset[i]));
-      product_time[i] <= 10'($signed({1'b0, term_weight[i]})) * 10'($signed(term_time[i]));
+      product_bend[i] <= {{7{term_coefficient[i][7]}}, term_coefficient[i]} * {{8{term_offset[i][6]}}, term_offset[i]};
+      product_time[i] <= {7'd0, term_weight[i]} * {{4{term_time[i][5]}}, term_time[i]};
     end
-    product_seed_time <= 10'($signed({1'b0, term_seed_weight})) * 10'(term_seed_time);
-    product_weight <= 5'(term_seed_weight) + 5'(term_weight[0]) + 5'(term_weight[1]) + 5'(term_weight[2]);
+    product_seed_time <= {7'd0, term_seed_weight} * {{4{term_seed_time[5]}}, term_seed_time};
+    product_weight <= {2'd0, term_seed_weight} + {2'd0, term_weight[0]} + {2'd0, term_weight[1]} + {2'd0, term_weight[2]};
   end
 
   // sums
@@ -91,24 +95,31 @@ module lemvig_track_fit
   logic [9:0]         sum_reciprocal;
 
   always_ff @(posedge clk) begin
-    sum_bend <= 17'($signed(product_bend[0])) + 17'($signed(product_bend[1])) + 17'($signed(product_bend[2])) + 17'sd16;
-    sum_time <= 12'(product_seed_time) + 12'($signed(product_time[0])) + 12'($signed(product_time[1])) + 12'($signed(product_time[2]));
+    sum_bend <= {{2{product_bend[0][14]}}, product_bend[0]} + {{2{product_bend[1][14]}}, product_bend[1]} + {{2{product_bend[2][14]}}, product_bend[2]} + 17'd16;
+    sum_time <= {{2{product_seed_time[9]}}, product_seed_time} + {{2{product_time[0][9]}}, product_time[0]} + {{2{product_time[1][9]}}, product_time[1]} + {{2{product_time[2][9]}}, product_time[2]};
     sum_reciprocal <= weight_reciprocal(product_weight);
   end
 
-  assign bend = saturate_bend(12'(sum_bend >>> 5));
+  logic signed [16:0] bend_shifted;
+
+  assign bend_shifted = sum_bend >>> 5;
+  assign bend = saturate_bend(bend_shifted[11:0]);
 
   // time division by the reciprocal of the summed weight
   logic signed [22:0] time_product;
 
   always_ff @(posedge clk) begin
-    time_product <= 23'(sum_time) * $signed({13'd0, sum_reciprocal});
+    time_product <= {{11{sum_time[11]}}, sum_time} * {13'd0, sum_reciprocal};
   end
 
+  logic signed [22:0] time_rounded;
+  logic signed [22:0] time_shifted;
+
+  assign time_rounded = time_product + 23'd512;
+  assign time_shifted = time_rounded >>> 10;
+
   always_ff @(posedge clk) begin
-    logic signed [22:0] rounded;
-    rounded = time_product + 23'sd512;
-    crossing_time <= saturate_time(13'(rounded >>> 10));
+    crossing_time <= saturate_time(time_shifted[12:0]);
   end
 
 endmodule
