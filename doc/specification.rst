@@ -299,6 +299,12 @@ macro latches them on the next rising edge and gives data after the falling
 edge, and the partition captures the data in a register at its input pin on
 the following rising edge. The return leg therefore has half a cycle.
 
+A table access over the bus uses port 0 too. The collar of the owning macro
+captures the read word beside the macro, on the same half-cycle leg, and the
+collars that do not own the bus hold zero. Each collar ORs its word with the
+word of its eastern neighbour, so one road word and one pT word run west to
+the command engine in the next cycle, in place of a bus from every macro.
+
 Each table pair has one owner at a time, kept in the core domain: the lanes,
 the bus or the BIST. The rules that keep them apart are in
 *Lemvig-TF interface*, section "Table ownership".
