@@ -81,14 +81,19 @@ endef
 # Partition views for the top
 # The top reads the partition's outline, pins and supply straps from an
 # abstract of its latest layout, and its timing from a model of each corner
-# (the layout flow reads the slow one, sign-off all three).
+# (the layout flow reads the slow one, sign-off all three). They are
+# written from the finished partition, or from its placement with
+# SECTOR_VIEW_STAGE=6_place, so that the top can start early.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SECTOR_VIEW_STAGE ?= 10_finish
 PARTITION_LEF := $(SECTOR_DIR)/views/$(SECTOR).lef
 PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(SECTOR_DIR)/views/$(SECTOR)_$(corner).lib)
 PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
 
-$(SECTOR_DIR)/stamps/abstract: FORCE $(SECTOR_DIR)/6_place.odb
-	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl flow/$(SECTOR)/timing_view.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/6_place.odb)
+$(PARTITION_VIEWS): export VIEW_STAGE := $(SECTOR_VIEW_STAGE)
+
+$(SECTOR_DIR)/stamps/abstract: FORCE $(SECTOR_DIR)/$(SECTOR_VIEW_STAGE).odb
+	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl flow/$(SECTOR)/timing_view.tcl flow/$(SECTOR)/settings.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/$(SECTOR_VIEW_STAGE).odb)
 
 $(PARTITION_LEF): $(SECTOR_DIR)/stamps/abstract
 	$(call run_stage,$(SECTOR),$(SECTOR_DIR),abstract,$(SECTOR_NETLIST),$(SECTOR_VIEWS_SDC))
@@ -122,6 +127,44 @@ $(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PARTITIO
 
 place: place-$(SECTOR) place-$(TOP)
 route-global: route-global-$(SECTOR) route-global-$(TOP)
+
+# Partition stages from the clock tree to the final layout
+# The clock tree starts from the placement: stage 7 only estimates the
+# wires. Each stage runs flow/lemvig_sector/NAME.tcl, stamped by content as
+# above.
+define sector_stage
+$(SECTOR_DIR)/stamps/$(1): FORCE $(SECTOR_DIR)/$(2).odb
+	$$(call content_stamp,$$@,flow/$(SECTOR)/$(call stage_script,$(1)).tcl flow/$(SECTOR)/settings.tcl $(FLOW_COMMON) $(SECTOR_SDC) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/$(2).odb)
+
+$(SECTOR_DIR)/$(1).odb: $(SECTOR_DIR)/stamps/$(1)
+	$$(call run_stage,$(SECTOR),$(SECTOR_DIR),$(1),$(SECTOR_NETLIST),$(SECTOR_SDC))
+endef
+
+$(eval $(call sector_stage,8_cts,6_place))
+$(eval $(call sector_stage,9_route,8_cts))
+$(eval $(call sector_stage,10_finish,9_route))
+
+# Final layout of the partition: DEF and netlist from the last stage, and
+# the GDS streamed by KLayout with the cells' layouts from the PDK
+KLAYOUT ?= klayout
+SECTOR_FINAL := $(SECTOR_DIR)/final
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CELL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+$(SECTOR_FINAL)/$(SECTOR).def: $(SECTOR_DIR)/10_finish.odb
+	@test -f $@
+
+$(SECTOR_FINAL)/$(SECTOR).gds: $(SECTOR_FINAL)/$(SECTOR).def flow/common/stream_gds.py
+	@echo "$(SECTOR) gds"
+	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" </dev/null >$(SECTOR_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(SECTOR_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
+
+.PHONY: cts-$(SECTOR) route-$(SECTOR) final-$(SECTOR) views-$(SECTOR)
+cts-$(SECTOR): $(SECTOR_DIR)/8_cts.odb
+route-$(SECTOR): $(SECTOR_DIR)/9_route.odb
+final-$(SECTOR): $(SECTOR_FINAL)/$(SECTOR).def $(SECTOR_FINAL)/$(SECTOR).gds
+views-$(SECTOR): $(PARTITION_VIEWS)
 
 # Continuous integration: the partition through global placement and
 # stitching, its flow checks and the floorplan check
@@ -182,6 +225,12 @@ $(1)/pictures/$(2)_place.png: $(1)/6_place.odb
 endef
 
 $(eval $(call picture_rule,$(SECTOR_DIR),$(SECTOR),,800))
+
+$(SECTOR_DIR)/pictures/$(SECTOR)_route.png: $(SECTOR_FINAL)/$(SECTOR).def
+	@mkdir -p $(SECTOR_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="" PICTURE_WIDTH=600 \
+	  $(OPENROAD) -exit flow/common/picture.tcl </dev/null >$(SECTOR_DIR)/logs/picture_route.log 2>&1
+
 $(eval $(call picture_rule,$(TOP_DIR),$(TOP),$(addprefix $(CURDIR)/$(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(CURDIR)/$(SECTOR_DIR)/views/$(SECTOR).lef,3000))
 
 # Congestion maps of the global route

@@ -7,6 +7,15 @@ synth = "build/lemvig_sector/synth/lemvig_sector.v"
 def = "build/lemvig_sector/final/lemvig_sector.def"
 gds = "build/lemvig_sector/final/lemvig_sector.gds"
 
+# Table macros of the top's testbench, which tests the partition where it stands
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lemvig_sector_func.sdc"]
@@ -110,3 +119,7 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the top bypasses its reset synchronizers and the tester holds rst_n steady during shift and capture"
 
+[[allow]]
+what = "unread_input"
+names = ["road_data[31]", "road_data[63]"]
+reason = "bit 31 of a road entry is unused by the track finder (Lemvig-TF specification, section Road lookup), so neither lane reads it"

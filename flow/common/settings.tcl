@@ -18,3 +18,12 @@ set SRAM_EDGE_GRID 6.9
 # pins
 set PIN_LENGTH 1.5
 set PIN_WIDTH 0.3
+
+# timing corners from the clock tree on
+# Setup binds at the slow corner and hold at the fast one, so both are
+# loaded for repair.
+set REPAIR_CORNERS {ss_100C_1v60 ff_n40C_1v95}
+# further modes and their constraints, {name sdc ...}, timed beside the flow's
+set EXTRA_MODES {}
+set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set DIODE_CELL_NAME sky130_fd_sc_hd__diode_2

@@ -104,3 +104,81 @@ proc report_timing_summary {stage} {
   report_checks -path_delay max -sort_by_slack -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Slow and fast corners, for the stages from the clock tree on
+proc read_corner_libraries {} {
+  global cell_lib_dir
+  define_corners {*}$::REPAIR_CORNERS
+  foreach corner $::REPAIR_CORNERS {
+    read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+    foreach lib $::MACRO_LIBS {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Further modes, each timed at every repair corner in scenes of its own.
+# The flow constraints stay the mode func, which set_mode must name before
+# they are read, or a later mode would take their place.
+proc read_extra_modes {} {
+  global cell_lib_dir
+  foreach {mode sdc} $::EXTRA_MODES {
+    set_mode $mode
+    foreach corner $::REPAIR_CORNERS {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $cell_lib_dir/sky130_fd_sc_hd__$corner.lib $::MACRO_LIBS]
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# A stage behind the clock tree: the port budgets count from the tree's
+# mean arrival, so the constraints are read with the tree marked as built.
+proc open_clocked_stage {stage} {
+  global build_dir
+  read_corner_libraries
+  read_db $build_dir/$stage.odb
+  set ::clock_tree_built 1
+  set_mode func
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_extra_modes
+}
+
+# Worst setup and hold slack and total negative slack of each scene
+proc report_corner_slack {stage} {
+  global build_dir
+  set report [open $build_dir/reports/$stage.txt a]
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $report [format "%s: setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns, tns %.3f ns" [$scene name] {*}$figures]
+  }
+  close $report
+}
+
+# Cell area of the instances whose names match the pattern
+proc instance_area {pattern} {
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      incr count
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return [list $count $area]
+}
+
+proc report_hold_buffers {stage} {
+  global build_dir
+  lassign [cell_utilization] cells taps cell_area
+  lassign [instance_area hold*] count area
+  set report [open $build_dir/reports/$stage.txt a]
+  puts $report [format "hold buffers %d, %.0f um2, %.2f%% of cell area" $count $area [expr {100.0 * $area / $cell_area}]]
+  close $report
+}

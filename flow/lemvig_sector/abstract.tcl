@@ -1,8 +1,7 @@
 # Sector partition abstract for the top
 source $::env(FLOW_DIR)/common/setup.tcl
 
-open_stage 6_place
-estimate_parasitics -placement
+open_stage $::env(VIEW_STAGE)
 
 # Every layer that the partition uses is closed over its whole outline, so
 # the top crosses it on met5 alone and meets its pins at the edges.

@@ -8,6 +8,7 @@ buffer_ports -inputs -outputs
 
 # Electrical repair
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
+set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $CELL_PAD_NPC
 estimate_parasitics -placement
 repair_design
 detailed_placement

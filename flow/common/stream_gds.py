@@ -1,0 +1,45 @@
+# GDS of a routed level from its DEF, with the cells' own layouts merged in
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+
+# LEF paths of the technology file count from the DEF's folder, so every
+# LEF is named here with its full path instead.
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+lefdef.macro_layout_files = cells.split()
+options.lefdef_config = lefdef
+
+layout = pya.Layout()
+layout.read(design, options)
+top = layout.top_cell()
+
+# Abstracts left without a layout
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_empty() and not cell.name.startswith("VIA"):
+        missing.append(cell.name)
+if missing:
+    raise RuntimeError("cells without a layout: " + " ".join(sorted(missing)[:20]))
+
+# Pin shapes
+# The top's router and the rule deck read met1 to met5 on datatype 20 only,
+# so each pin shape of this level is copied there from datatype 16.
+for metal in range(68, 73):
+    pins = layout.find_layer(metal, 16)
+    if pins is None:
+        continue
+    drawing = layout.layer(metal, 20)
+    top.shapes(drawing).insert(top.shapes(pins))
+
+# No time stamps, so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
+print("streamed %s: %d cells, top %s" % (out, layout.cells(), top.name))
