@@ -13,6 +13,12 @@ set axi_clock_pin [get_pins u_clock_reset.u_axi_clock_mux.u_mux/X]
 create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 $axi_clock_pin
 create_generated_clock -name axi_clk_out -source $axi_clock_pin -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
 
+# axi_clk_out carries the forwarded clock, which times every bus port, and
+# takes no data. The flow check still lists an output without a delay as
+# unconstrained, so the port gets a loose bound of one core period on the
+# forwarded clock's delay from clk, which only keeps it timed.
+set_max_delay 12.5 -to [get_ports axi_clk_out]
+
 # The clock multiplexers pass either the functional clocks or scan_clk, never both.
 set_clock_groups -logically_exclusive -group {core_clk axi_clk axi_clk_out} -group scan_clk
 
@@ -25,6 +31,14 @@ source constraints/lemvig_tf_ports.sdc
 # This replaces the functional 10 ns, which only the synchronizers in the west
 # block must meet.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+
+# The divider hold synchronizer's first stage samples !rst_n && !axi_rst_n,
+# so the reset pins are the only start of its data path. The flow check
+# counts an endpoint as timed only where a clock launches a path to it, so
+# both pins get a zero input delay on core_clk. The bound above still
+# replaces every setup and recovery check from them, and the hold check stays
+# removed, so no requirement changes.
+set_input_delay 0.0 -clock core_clk [get_ports {rst_n axi_rst_n}]
 
 # scan ports on the scan clock, as in mode shift
 set scan [at_mean_arrival scan_clk]

@@ -22,20 +22,44 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 02e       lemvig_sector  7_route_global  +0.624    0.000     not run  0           not run  183,946 um2, 55.4%
 02e       lemvig_tf      7_route_global  -0.292    -0.292    not run  4,773       not run  186,201 um2, 10.0%
 02f       lemvig_tf      7_route_global  -0.584    -0.974    not run  4,667       not run  186,455 um2, 10.0%
+03a       lemvig_sector  10_finish       +0.673    0.000     -0.039   0           2        191,195 um2, 57.6%
+03b       lemvig_sector  10_finish       +0.204    0.000     +0.083   0           2        192,756 um2, 58.1%
+03c       lemvig_sector  10_finish       +0.201    0.000     +0.073   0           0        190,713 um2, 57.4%
+04a       lemvig_tf      7_route_global  -1.515    -3.107    not run  7,855       not run  178,900 um2, 9.6%
+04b       lemvig_tf      7_route_global  -2.661    -113.101  not run  12,243      not run  185,281 um2, 10.0%
+04c       lemvig_tf      7_route_global  -2.701    -17.753   not run  10,146      not run  179,652 um2, 9.7%
+04d       lemvig_tf      7_route_global  +1.245    0.000     not run  1,928       not run  179,625 um2, 9.7%
+04e       lemvig_tf      7_route_global  +0.482    0.000     not run  3,298       not run  180,602 um2, 9.7%
+04f       lemvig_tf      7_route_global  +1.773    0.000     not run  2,409       not run  179,060 um2, 9.6%
+04g       lemvig_tf      7_route_global  +0.661    0.000     not run  4,187       not run  178,091 um2, 9.6%
+04h       lemvig_tf      7_route_global  -2.603    -2.603    not run  1,866       not run  182,639 um2, 9.8%
+04i       lemvig_tf      7_route_global  +1.062    0.000     not run  929         not run  181,251 um2, 9.3%
+04j       lemvig_tf      7_route_global  +0.915    0.000     not run  1,577       not run  176,970 um2, 9.1%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
+
+A layout that reached ``10_finish`` is given with the figures of the whole
+sign-off instead: propagated clocks, extracted wires, setup at the slow
+corner and hold as the worst of every mode and corner. Its DRC count is that
+of the rule deck on the GDS, after the router's own check found none.
 
 Run 01 of the top was timed at a global-route estimate before the flow had
 that stage, and counted congested gcell edges, not tracks. Runs 02a to 02f
 differ only in the layout settings that their record names, and 02e is the
-one the flow now builds.
+one the flow now builds. The partition's flow now builds run 03c.
+
+Runs 04a to 04j of the top are on the RTL with the chained table read data
+and four top scan chains, and 04i is the one the flow now builds.
 
 Records:
 
 * ``01_lemvig_tf_first_place.rst``: the MBIST paths that led to registered collars
 * ``02_lemvig_sector_rerun.rst``: the partition on the taller table stack
 * ``02_lemvig_tf_rerun.rst``: the top's route overflow, its cause and the floorplan fixes
+* ``03_lemvig_sector_route.rst``: the partition from placement to GDS, hold in mode shift and the npc.2 spacing
+* ``04_lemvig_tf_regions.rst``: the top's command engine region, port buffers, taller north strip and flow constraints
 
 Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
-``lemvig_sector_place.png`` and the top's congestion map,
+``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
+and the top's congestion map,
 ``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
 layers of a gcell edge).

@@ -3,27 +3,24 @@ source $::env(FLOW_DIR)/common/setup.tcl
 
 open_stage 3_scan_swap
 
-# West block region
+# Regions
 # The bus interface and the clock unit stay in the block west of sector 0,
-# next to their pins. The netlist is flat, so the region takes the modules'
-# registers and the logic cones that feed them, up to the next register.
-# The command engine and the MBIST sequencer are left free, because they
-# drive the table buses of all eight collars: held in the west block, or in
-# the area east of pT table 1, they overflowed the routes twice as much.
-set block [ord::get_db_block]
-set members [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  foreach module $WEST_BLOCK_MODULES {
-    if {[string match "$module.*" [$inst getName]]} {
-      dict set members [$inst getName] $inst
-      lappend queue $inst
-    }
-  }
-}
-while {[llength $queue] > 0} {
-  set inst [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
+# next to their pins. The command engine gets a region of its own in the
+# upper part of the gap between sector 0 and its tables, where the collars'
+# read chain ends. Left free, it spread along 1.7 mm of the north strip, with
+# its response multiplexer. Held in the west block, it sent its table buses,
+# the partitions' configuration and the read chain across sector 0, whose
+# crossing then ran short of tracks, and the block itself ran short of
+# vertical tracks. The room left by the tables' west edges keeps column 0's
+# port-0 collars outside the engine's region. The MBIST sequencer stays free,
+# in the middle of the eight collars that it drives.
+#
+# The netlist is flat, so a region takes its modules' registers and the logic
+# cones that feed them, up to the next register. A gate that also reads a
+# register or block outside the region stays out, with the cone behind it:
+# the collars' read chain feeds the engine through such gates, and taken in,
+# it pulled all eight collars' words into the region.
+proc reads_outside {inst members} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL"} {
@@ -32,26 +29,70 @@ while {[llength $queue] > 0} {
     foreach driver [$net getITerms] {
       set source [$driver getInst]
       set master [$source getMaster]
-      if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $members [$source getName]]} {
-        continue
+      if {[$driver isOutputSignal] && ([$master isBlock] || [$master isSequential]) && ![dict exists $members [$source getName]]} {
+        return 1
       }
-      dict set members [$source getName] $source
-      lappend queue $source
     }
   }
+  return 0
+}
+
+proc make_region {name modules box} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    foreach module $modules {
+      if {[string match "$module.*" [$inst getName]]} {
+        dict set members [$inst getName] $inst
+      }
+    }
+  }
+  set queue [dict values $members]
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [$source getGroup] ne "NULL"
+            || [dict exists $members [$source getName]] || [reads_outside $source $members]} {
+          continue
+        }
+        dict set members [$source getName] $source
+        lappend queue $source
+      }
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  dict for {member inst} $members {
+    $group addInst $inst
+  }
+  puts [format "%s: %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name [dict size $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+}
+
+proc instance_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set west_x1 [expr {[ord::dbu_to_microns [[[$block findInst $WEST_BLOCK_EDGE] getBBox] xMin]] - $MACRO_HALO}]
-set region [odb::dbRegion_create $block west_block]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
-  [ord::microns_to_dbu $west_x1] [ord::microns_to_dbu $core_y1]
-set group [odb::dbGroup_create $region west_block]
-dict for {name inst} $members {
-  $group addInst $inst
-}
-puts [format "west block: %d cells in %.1f x %.1f um" [dict size $members] [expr {$west_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+lassign [instance_box $WEST_BLOCK_EDGE] sector_x0 sector_y0 sector_x1 sector_y1
+make_region west_block $WEST_BLOCK_MODULES [list $core_x0 $core_y0 [expr {$sector_x0 - $MACRO_HALO}] $core_y1]
+
+lassign [instance_box $ENGINE_ROAD_TABLE] road_x0 road_y0 road_x1 road_y1
+lassign [instance_box $ENGINE_PT_TABLE] pt_x0 pt_y0 pt_x1 pt_y1
+make_region engine_block $ENGINE_MODULES [list [expr {$sector_x1 + $MACRO_HALO}] $pt_y1 \
+  [expr {$road_x0 - $ENGINE_COLLAR_ROOM}] $core_y1]
 
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 if {$GPL_TIMING_DRIVEN} {

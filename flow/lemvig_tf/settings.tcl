@@ -19,8 +19,10 @@ set COLUMN_GAP 29.9
 # Each partition and table stack blocks met1 to met4 over its full height,
 # so every wire from column to column runs in the strips or on met5. The
 # strips are sized for the table buses, partition configuration and scan
-# ports as well as the cluster, candidate and muon registers.
-set NORTH_STRIP_MIN 48.0
+# ports as well as the cluster, candidate and muon registers. The north
+# strip also carries much of the bus interface's link to the command engine
+# past sector 0: at 48 um it left met5 over sector 0 some 9 tracks short.
+set NORTH_STRIP_MIN 55.0
 set SOUTH_STRIP_MIN 56.0
 set DIE_ASPECT 5.0
 set SRAM_EDGE_OFFSET 1.0
@@ -58,6 +60,11 @@ set LOCKUP_CELL_NAME sky130_fd_sc_hd__dlxtn_1
 # global placement
 set WEST_BLOCK_MODULES {u_control.u_axi_interface u_clock_reset}
 set WEST_BLOCK_EDGE u_sector0
+set ENGINE_MODULES {u_control.u_command_engine}
+set ENGINE_ROAD_TABLE u_road_table0.u_sram
+set ENGINE_PT_TABLE u_pt_table0.u_sram
+# room along the tables' west edges for column 0's port-0 collars
+set ENGINE_COLLAR_ROOM 40.0
 set PLACE_DENSITY 0.50
 set GPL_TIMING_DRIVEN 1
 
