@@ -438,23 +438,25 @@ Top
 Each partition and each table stack closes met1 to met4 over its full
 height, so every wire from one column to the next runs in a strip or on
 met5, and 370 to 620 nets cross each column. The strips are sized for them:
-at least 48 um in the north for the cluster pins, input registers and
-column wires, and at least 56 um in the south for the candidate registers,
-cancellation, sorter, muon registers and column wires. With the stack, one
-6.9 um grid step for its position and the core margins, the die is
-1030.88 um tall and five times as wide, 5154.30 um. The strips come out at
-51.5 and 59.7 um.
+at least 55 um in the north for the cluster pins, input registers, column
+wires and the bus interface's link to the command engine over sector 0, and
+at least 56 um in the south for the candidate registers, cancellation,
+sorter, muon registers and column wires. Both come out at 59.70 um on the
+row grid. With the stack, one 6.9 um grid step for its position and the core
+margins, the die is 1039.04 um tall and five times as wide, 5195.24 um.
 
 From west to east the core holds a block of about 120 um for the bus
 interface, MBIST sequencer, divider, resets and test control, then four
 columns. The bus interface and the clock unit are held in that block by a
-placement region. The command engine and the MBIST sequencer are left free,
-because they drive the table buses of all eight collars and pinning them to
-the west end put every bus across sector 0. Column gaps are 29.9 um
-(65 sites) and carry routing only, under soft placement blockages. The
-width left over goes into the gaps between each partition and its stack,
-which have rows and hold the port-0 collars and the lane-0 wires. The last
-road table is flush with the core's east edge.
+placement region. The command engine, which drives the table buses of all
+eight collars and takes the end of the read chain, has a region of its own
+in the upper part of the gap between sector 0 and its tables, with 40 um
+left along the tables for column 0's collars. In the west block it put every
+table bus across sector 0, and left free it spread along the north strip.
+Column gaps are 29.9 um (65 sites) and carry routing only, under soft
+placement blockages. The width left over goes into the gaps between each
+partition and its stack, which have rows and hold the port-0 collars and the
+lane-0 wires. The last road table is flush with the core's east edge.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
