@@ -26,6 +26,8 @@ package lemvig_model_pkg;
   int count_late_view = 0;
   int count_cancel_late_view = 0;
   int count_cancel_across_blank = 0;
+  int count_opposite_tie = 0;
+  int count_near_tie = 0;
 
   function automatic void clear_counts();
     count_tracks = 0;
@@ -42,6 +44,8 @@ package lemvig_model_pkg;
     count_late_view = 0;
     count_cancel_late_view = 0;
     count_cancel_across_blank = 0;
+    count_opposite_tie = 0;
+    count_near_tie = 0;
   endfunction
 
   function automatic void print_counts();
@@ -55,6 +59,8 @@ package lemvig_model_pkg;
              count_blanked[0], count_blanked[1], count_late_view);
     $display("model: cancelled %0d by a candidate found before one realignment, %0d by N-2 across a blanked crossing",
              count_cancel_late_view, count_cancel_across_blank);
+    $display("model: %0d hits with a cluster as near on the other side of the road centre, %0d with one a strip further",
+             count_opposite_tie, count_near_tie);
   endfunction
 
   typedef struct {
@@ -66,6 +72,8 @@ package lemvig_model_pkg;
     int crossing_time;
     int pt_address;
     bit clipped;
+    bit opposite_tie;
+    bit near_tie;
   } seed_fit_t;
 
   typedef struct {
@@ -191,6 +199,8 @@ package lemvig_model_pkg;
     fit.crossing_time = 0;
     fit.pt_address = 0;
     fit.clipped = 0;
+    fit.opposite_tie = 0;
+    fit.near_tie = 0;
     for (int h = 0; h < 3; h++) begin
       fit.hit_window[h] = -1;
       fit.hit_strip[h] = 0;
@@ -211,6 +221,7 @@ package lemvig_model_pkg;
       int centre2;
       int best;
       int best_distance;
+      int best_side;
       station_index = h == 0 ? 0 : h + 1;
       low = seed_strip + road_offset(road, h);
       high = low + road_width(road, h);
@@ -219,6 +230,7 @@ package lemvig_model_pkg;
       centre2 = 2 * low + road_width(road, h);
       best = -1;
       best_distance = 0;
+      best_side = 0;
       for (int w = 0; w < 12; w++) begin
         bit [15:0] cluster;
         int distance;
@@ -229,6 +241,21 @@ package lemvig_model_pkg;
         if (best < 0 || distance < best_distance) begin
           best = w;
           best_distance = distance;
+          best_side = 2 * cluster_strip(cluster) - centre2;
+        end
+      end
+
+      // rivals on the other side of the centre, for the tests to require
+      for (int w = 0; w < 12; w++) begin
+        bit [15:0] cluster;
+        int side;
+        cluster = window_cluster(window, w / 4, station_index, w % 4);
+        if (best < 0 || cluster_size(cluster) == 0) continue;
+        if (cluster_strip(cluster) < low_clipped || cluster_strip(cluster) > high_clipped) continue;
+        side = 2 * cluster_strip(cluster) - centre2;
+        if ((side < 0 && best_side > 0) || (side > 0 && best_side < 0)) begin
+          if (abs_int(side) == best_distance) fit.opposite_tie = 1;
+          if (abs_int(side) == best_distance + 2) fit.near_tie = 1;
         end
       end
       if (best >= 0) begin
@@ -360,6 +387,8 @@ package lemvig_model_pkg;
         end
         count_tracks++;
         if (fit.clipped) count_clipped++;
+        if (fit.opposite_tie) count_opposite_tie++;
+        if (fit.near_tie) count_near_tie++;
         if (fit.bend == 63 || fit.bend == -64) count_saturated++;
         track.word = make_word(entry[4:0], entry[7:5], cluster_strip(seed), fit.bend, fit.crossing_time, j);
         track.rank = sector_rank(track.word);

@@ -34,8 +34,11 @@ module lemvig_tf_tb;
   real period_ns = 12.5;
   real half_ns = 6.25;
   logic clk = 0;
-  logic rst_n = 0;
-  logic axi_rst_n = 0;
+  // Both resets start high so that start_up gives them a falling edge at
+  // time 0: the asynchronous resets then act on netlists that start from a
+  // random state before the first clock edge.
+  logic rst_n = 1;
+  logic axi_rst_n = 1;
   wire axi_clk_out;
   logic [3:0] cluster_valid = '0;
   logic cluster_first = 0;
@@ -412,11 +415,20 @@ module lemvig_tf_tb;
     if (first_hold > 0) first_hold--;
   endfunction
 
+  // A core reset pulse can fall between two of the checks below, so its falling edge is remembered
+  // too. The beat driven before it went into an input register held in reset.
+  bit core_reset_pulse = 0;
+
+  always @(negedge rst_n) core_reset_pulse = 1;
+
   // The reset takes effect at the first rising edge, and nothing is judged before that.
   always @(negedge clk) begin
-    if (!rst_n) core_reset_seen();
+    bit reset_now;
+    reset_now = !rst_n || core_reset_pulse;
+    core_reset_pulse = 0;
+    if (reset_now) core_reset_seen();
     if (core_cycle >= 2) check_muons();
-    if (driven && rst_n) track_beat(driven_valid, driven_first, driven_data, driven_cycle);
+    if (driven && !reset_now) track_beat(driven_valid, driven_first, driven_data, driven_cycle);
     drive_beat();
   end
 
@@ -431,6 +443,7 @@ module lemvig_tf_tb;
     bit [31:0] data;
     longint edge_number;
     longint cycle;
+    real time_ns;
   } axi_response_t;
 
   real axi_drive_time = -1.0;
@@ -453,6 +466,64 @@ module lemvig_tf_tb;
     else if (divider_settle < 6) divider_settle++;
     else if (axi_clk_out === last_axi_clock) fail("axi_clk_out does not toggle with every core cycle");
     last_axi_clock = axi_clk_out;
+  end
+
+  // Divider hold. With both resets low the clock runs for ten more core cycles and then stays low; it
+  // restarts within four cycles of either release. At power-up the hold history starts anywhere, so
+  // the clock is required to run before the hold only when the hold starts later.
+  int both_low_cycles = 0;
+  int released_cycles = -1;
+  bit hold_from_running = 0;
+  logic hold_axi_clock = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n && !axi_rst_n) begin
+      if (both_low_cycles == 0) hold_from_running = core_cycle > 2;
+      both_low_cycles++;
+      released_cycles = -1;
+      if (both_low_cycles >= 11 && axi_clk_out !== 1'b0) begin
+        fail($sformatf("axi_clk_out %b with both resets asserted for %0d cycles", axi_clk_out, both_low_cycles));
+      end
+      if (hold_from_running && both_low_cycles >= 2 && both_low_cycles <= 10 && axi_clk_out === hold_axi_clock) begin
+        fail($sformatf("axi_clk_out stopped %0d cycles after both resets were asserted, before the hold delay",
+                       both_low_cycles));
+      end
+    end else begin
+      if (both_low_cycles >= 11) released_cycles = 0;
+      both_low_cycles = 0;
+      if (released_cycles >= 0) begin
+        released_cycles++;
+        if (axi_clk_out === 1'b1) released_cycles = -1;
+        else if (released_cycles > 4) begin
+          fail("axi_clk_out not restarted four cycles after a reset was released");
+          released_cycles = -1;
+        end
+      end
+    end
+    hold_axi_clock = axi_clk_out;
+  end
+
+  // Every AXI clock phase lasts one core cycle, so a hold or release never leaves a short pulse.
+  real axi_rise_ns = -1.0;
+  real axi_fall_ns = -1.0;
+
+  always @(posedge axi_clk_out) begin
+    if (core_cycle >= 1) begin
+      if (axi_fall_ns >= 0.0 && $realtime - axi_fall_ns < period_ns - 0.01) begin
+        fail($sformatf("axi_clk_out low for only %0.2f ns", $realtime - axi_fall_ns));
+      end
+      axi_rise_ns = $realtime;
+    end
+  end
+
+  always @(negedge axi_clk_out) begin
+    if (core_cycle >= 1) begin
+      if (axi_rise_ns >= 0.0 && ($realtime - axi_rise_ns < period_ns - 0.01 ||
+                                 $realtime - axi_rise_ns > period_ns + 0.01)) begin
+        fail($sformatf("axi_clk_out high for %0.2f ns", $realtime - axi_rise_ns));
+      end
+      axi_fall_ns = $realtime;
+    end
   end
 
   task automatic axi_to_drive();
@@ -528,11 +599,13 @@ module lemvig_tf_tb;
         axi_ar_accepted = 1;
       end
       if (s_axi_bvalid && s_axi_bready) begin
-        write_response = '{done: 1, aborted: 0, resp: s_axi_bresp, data: '0, edge_number: axi_edge, cycle: core_cycle};
+        write_response = '{done: 1, aborted: 0, resp: s_axi_bresp, data: '0, edge_number: axi_edge, cycle: core_cycle,
+                           time_ns: $realtime};
         b_open = 0;
       end
       if (s_axi_rvalid && s_axi_rready) begin
-        read_response = '{done: 1, aborted: 0, resp: s_axi_rresp, data: s_axi_rdata, edge_number: axi_edge, cycle: core_cycle};
+        read_response = '{done: 1, aborted: 0, resp: s_axi_rresp, data: s_axi_rdata, edge_number: axi_edge,
+                          cycle: core_cycle, time_ns: $realtime};
         r_open = 0;
       end
       if (!b_open && !r_open) break;
@@ -932,6 +1005,113 @@ module lemvig_tf_tb;
     end
   endtask
 
+  // pT words that both clusters of a tie case would read, sector s at 1024*s
+  bit tie_pt[int];
+
+  // Two clusters on opposite sides of the road centre in one station, exactly as near (kinds 0 and 1)
+  // or one strip apart (kind 3). In kind 2 the road is 16 strips wide and the low cluster sits on its
+  // low end, 15 half strips from the centre. The low cluster takes every window index, and its partner
+  // an index below or above it. Each case has three crossings of its own, with one seed in the middle
+  // one, and every sector runs through all cases on both lanes, so no more than four tracks meet at
+  // the sorter.
+  task automatic build_ties();
+    int available[$];
+    int n;
+    for (int strip = 64; strip < 449; strip++) if (!(strip inside {100, 101, 200, 300})) available.push_back(strip);
+    n = traffic.add_crossings(3 * 288);
+    for (int group = 0; group < 288; group++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        int c;
+        int rest;
+        int h;
+        int w;
+        int kind;
+        int j;
+        int seed_strip;
+        int width;
+        int low;
+        int low_distance;
+        int high_distance;
+        int low_strip;
+        int high_strip;
+        int partner;
+        int station_index;
+        int pattern;
+        int strips[2];
+        c = (group + 37 * s) % 288;
+        rest = c / 2;
+        h = rest % 3;
+        w = rest / 3 % 12;
+        kind = rest / 36;
+        j = c % 2 + 2 * (rest / 2 % 2);
+        seed_strip = available[c];
+        station_index = h == 0 ? 0 : h + 1;
+        pattern = 1 << h;
+
+        width = 8 + rest % 8;
+        low_distance = width % 2 + 2 * (1 + rest % 2);
+        high_distance = low_distance;
+        case (kind)
+          0: begin
+            if (w <= 10) partner = w + 1 + rest % (11 - w);
+            else begin
+              partner = rest % 11;
+              high_distance = low_distance + 2;
+            end
+          end
+          1: begin
+            if (w >= 1) partner = rest % w;
+            else begin
+              partner = 1 + rest % 11;
+              low_distance = high_distance + 2;
+            end
+          end
+          2: begin
+            width = 15;
+            low_distance = 15;
+            high_distance = w >= 1 ? 15 : 3;
+            partner = w >= 1 ? rest % w : 1 + rest % 11;
+          end
+          default: begin
+            partner = (w + 1 + rest % 11) % 12;
+            if (rest % 2 == 0) high_distance = low_distance + 2;
+            else low_distance = high_distance + 2;
+          end
+        endcase
+        low = seed_strip - width / 2;
+        low_strip = low + (width - low_distance) / 2;
+        high_strip = low + (width + high_distance) / 2;
+
+        case (h)
+          0: traffic.set_road(s, seed_strip, make_road(1, -(width / 2), width, 0, 0, 0, 0));
+          1: traffic.set_road(s, seed_strip, make_road(1, 0, 0, -(width / 2), width, 0, 0));
+          default: traffic.set_road(s, seed_strip, make_road(1, 0, 0, 0, 0, -(width / 2), width));
+        endcase
+        traffic.put(n + 3 * group + 1, s, 1, j, traffic.random_cluster(seed_strip));
+        traffic.put(n + 3 * group + w / 4, s, station_index, w % 4, traffic.random_cluster(low_strip));
+        traffic.put(n + 3 * group + partner / 4, s, station_index, partner % 4, traffic.random_cluster(high_strip));
+
+        strips = '{low_strip, high_strip};
+        foreach (strips[i]) begin
+          int bend;
+          bend = saturate((bend_coefficient(pattern, h) * (strips[i] - seed_strip) + 16) >>> 5, -64, 63);
+          tie_pt[1024 * s + 128 * pattern + (bend & 127)] = 1;
+        end
+      end
+    end
+  endtask
+
+  // A rejected pT word would hide which cluster was taken, so each of them gets a quality.
+  task automatic accept_tie_pt();
+    foreach (tie_pt[key]) begin
+      int s;
+      int address;
+      s = key / 1024;
+      address = key % 1024;
+      if (chip.sector[s].pt[address][7:5] == 0) load_pt(s, address, {3'(axi_random.range(1, 7)), 5'(axi_random.next())});
+    end
+  endtask
+
   task automatic test_edges();
     int n;
     traffic.plan_random_roads(12);
@@ -939,8 +1119,10 @@ module lemvig_tf_tb;
     n = traffic.add_crossings(160);
     traffic.fill_random(n, 160, 60, 80, 100, 100);
     traffic.stream = {traffic.stream, traffic.stream};
+    build_ties();
     configure_traffic(63);
     load_planned_tables(4'hF, 0);
+    accept_tie_pt();
     change_enables(4'hF);
     traffic_on = 1;
     wait_stream();
@@ -959,6 +1141,8 @@ module lemvig_tf_tb;
     require(count_clipped, "tracks with a clipped window");
     require(count_saturated, "saturated bends");
     require(count_edge_duplicate, "edge duplicates");
+    require(count_opposite_tie, "hits tied with a cluster on the other side of the road centre");
+    require(count_near_tie, "hits one strip nearer than a cluster on the other side");
     print_latency();
   endtask
 
@@ -1196,6 +1380,133 @@ module lemvig_tf_tb;
     read_expect(MBIST_RESULT, 32'h0);
   endtask
 
+  axi_response_t background_write;
+  axi_response_t background_read;
+
+  // Starts a read or a write of road word index of sector 3 and returns at its handshake edge.
+  task automatic start_table_access(bit write, int index, bit [31:0] data);
+    background_done = 0;
+    fork
+      begin
+        axi_transfer(write, road_address(3, index), data, 4'hF, !write, road_address(3, index), background_write,
+                     background_read);
+        background_done = 1;
+      end
+    join_none
+    do @(posedge clk); while (!(write ? axi_aw_accepted && axi_w_accepted : axi_ar_accepted));
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    rst_n = 0;
+    if (cycles == 0) #(half_ns / 3.0);
+    else begin
+      repeat (cycles) @(negedge clk);
+      #1;
+    end
+    rst_n = 1;
+  endtask
+
+  // Core reset pulses at every cycle of a table access, from its handshake edge H to past its response.
+  // The reset falls 1 ns after the middle of cycle H+offset and lasts pulse cycles, or a fraction of
+  // one cycle for pulse 0. The core answers one or two cycles before the response edge, which lies
+  // reference cycles after H when undisturbed, so the answer is more than two cycles after the fall
+  // when reference >= offset + 5 and within two cycles when reference <= offset + 3.
+  task automatic sweep_table_resets();
+    int reference[2];
+    int counts[2][2];
+    int pulses[3];
+    string access_name[2];
+    pulses = '{0, 1, 3};
+    access_name = '{"read", "write"};
+    foreach (counts[write, outcome]) counts[write][outcome] = 0;
+    for (int write = 0; write < 2; write++) begin
+      real handshake_ns;
+      axi_response_t response;
+      start_table_access(write, 11 + write, 32'h600D_0000 + 32'(write));
+      handshake_ns = $realtime;
+      while (!background_done) @(negedge clk);
+      response = write ? background_write : background_read;
+      reference[write] = int'((response.time_ns + 1.0 - handshake_ns) / period_ns);
+      if (response.resp != OKAY || (!write && response.data != chip.sector[3].road[11])) begin
+        fail($sformatf("undisturbed table %s answered %0d with %h", access_name[write], response.resp, response.data));
+      end
+      if (write) chip.sector[3].road[12] = 32'h600D_0001;
+      $display("table %s: response %0d cycles after the handshake edge", access_name[write], reference[write]);
+    end
+
+    foreach (pulses[p]) begin
+      for (int write = 0; write < 2; write++) begin
+        string outcomes;
+        outcomes = "";
+        for (int offset = -1; offset <= reference[write] + 1; offset++) begin
+          axi_response_t response;
+          bit [31:0] old_word;
+          bit [31:0] new_word;
+          bit [31:0] word;
+          bit [1:0] resp;
+          int index;
+          string where;
+          index = 11 + write;
+          old_word = chip.sector[3].road[index];
+          new_word = write ? axi_random.next() : old_word;
+          where = $sformatf("table %s with a core reset of %0d cycles (0: shorter than one) at offset %0d",
+                            access_name[write], pulses[p], offset);
+          if (offset < 0) begin
+            // falls in the cycle before the handshake edge, so the access is taken only after the reset
+            axi_to_drive();
+            fork
+              begin
+                @(negedge clk);
+                #1;
+                pulse_core_reset(pulses[p]);
+              end
+            join_none
+            start_table_access(write, index, new_word);
+          end else begin
+            start_table_access(write, index, new_word);
+            repeat (offset) @(posedge clk);
+            @(negedge clk);
+            #1;
+            pulse_core_reset(pulses[p]);
+          end
+          while (!background_done) @(negedge clk);
+          clear_shadows();
+          response = write ? background_write : background_read;
+          if (!response.done) fail($sformatf("%s: no response", where));
+          else if (offset < 0) begin
+            if (response.resp != OKAY || response.data != (write ? 32'h0 : old_word)) begin
+              fail($sformatf("%s, taken after it: response %0d with %h", where, response.resp, response.data));
+            end
+          end else if (response.resp == OKAY) begin
+            counts[write][0]++;
+            if (reference[write] >= offset + 5) fail($sformatf("%s: normal response to a cut access", where));
+            if (!write && response.data != old_word) fail($sformatf("%s: read %h, not %h", where, response.data, old_word));
+          end else if (response.resp == SLVERR) begin
+            counts[write][1]++;
+            if (reference[write] <= offset + 3) fail($sformatf("%s: SLVERR for an access answered in time", where));
+          end else begin
+            fail($sformatf("%s: response %0d", where, response.resp));
+          end
+
+          // the next access is served
+          axi_read(road_address(3, index), word, resp);
+          if (resp != OKAY || !(word == new_word || (response.resp != OKAY && word == old_word))) begin
+            fail($sformatf("%s: word then reads %h response %0d (old %h, new %h)", where, word, resp, old_word,
+                           new_word));
+          end
+          chip.sector[3].road[index] = word;
+          outcomes = {outcomes, offset < 0 ? "w" : (response.resp == OKAY ? "o" : "e")};
+        end
+        $display("core reset of %0d cycles in a table %s at offsets -1 to %0d: %s (w waited, o normal, e SLVERR)",
+                 pulses[p], access_name[write], reference[write] + 1, outcomes);
+      end
+    end
+    $display("core reset in a table read: %0d normal, %0d SLVERR; in a table write: %0d normal, %0d SLVERR",
+             counts[0][0], counts[0][1], counts[1][0], counts[1][1]);
+    foreach (counts[write, outcome]) if (counts[write][outcome] == 0) fail("the reset sweep missed one outcome");
+    read_expect(IDENTITY, IDENTITY_VALUE);
+  endtask
+
   task automatic test_core_reset();
     axi_response_t write_response;
     axi_response_t read_response;
@@ -1269,6 +1580,11 @@ module lemvig_tf_tb;
     if (resp != OKAY || (word != 32'h1357_9BDF && word != 32'h0BAD_F00D)) fail($sformatf("road word after the cut write: %h", word));
     $display("core reset: cut table write %s", word == 32'h0BAD_F00D ? "was done" : "left the word");
     chip.sector[3].road[10] = word;
+
+    // core reset while a table read or write runs in the core
+    traffic_on = 0;
+    sweep_table_resets();
+    traffic_on = 1;
 
     // traffic resumes
     configure_traffic(10);
@@ -1346,6 +1662,34 @@ module lemvig_tf_tb;
     read_expect(SECTOR_ENABLE, 32'hF);
     read_expect(EDGE_WIDTH, 32'd20);
     for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'(shadow_tof[s]));
+
+    // Both resets in traffic, the AXI reset first and then the core reset first. The clock monitors
+    // check that the AXI clock stops after the hold delay and restarts whole when the first is released.
+    for (int order = 0; order < 2; order++) begin
+      axi_to_drive();
+      if (order == 0) axi_rst_n = 0;
+      else rst_n = 0;
+      wait_cycles(3 + order);
+      #1;
+      if (order == 0) rst_n = 0;
+      else axi_rst_n = 0;
+      wait_cycles(18);
+      #1;
+      if (order == 0) rst_n = 1;
+      else axi_rst_n = 1;
+      wait_cycles(7);
+      axi_to_drive();
+      if (order == 0) axi_rst_n = 1;
+      else rst_n = 1;
+      clear_shadows();
+      axi_expect_closed = 1;
+      read_expect(SECTOR_ENABLE, 32'h0);
+      read_expect(EDGE_WIDTH, 32'h0);
+      read_expect(tof_address(3), 32'h0);
+      read_expect(STATUS, 32'h0000_000F);
+      configure_traffic(12);
+      change_enables(4'hF);
+    end
     wait_crossings(8);
     quiet[3] = 0;
     drain();
