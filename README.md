@@ -11,35 +11,46 @@ cells at 80 MHz.
 
 ![Top level after placement](runs/pictures/lemvig_tf_place.png)
 
-The design is **not signed off**. It has been placed at both levels and
-routed globally; clock trees, detailed routing, GDS and the whole sign-off
-run are still to come. The table below and `signoff/pending` say what is
-open.
+The design is **not signed off**. The partition has been taken to GDS, and
+its whole sign-off run (run 03c) passed every check but `gatesim`, which
+failed on the testbench's reset start values, since corrected. The top has
+been placed and routed globally (run 04i); its clock tree, detailed routing,
+GDS and whole sign-off run are still to come. `signoff/pending` and the
+table below say what is open.
 
 ## Targets and results
 
-Figures come from the commit named in the last column and the run or bench
-test named there. Runs are recorded in `runs/`. Figures on paths through the
-SRAMs rest on their typical-only model and are estimates.
+Figures come from the run named in the last column (records in `runs/`) or
+from the bench test named there. Figures on paths through the SRAMs rest on
+their typical-only model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, placed | 12.5 ns, WNS no worse than -0.63 ns at this stage | partition +0.62 ns; top -0.29 ns at the global-route estimate | runs 02e |
-| routing overflow at global route | none | partition 0; top 4,773 tracks | runs 02e |
+| partition setup, sign-off, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.20 ns | run 03c |
+| partition hold, sign-off, all corners and modes | 0 ns | +0.07 ns | run 03c |
+| top setup at the global-route estimate, ss | within 0.63 ns of 12.5 ns | +1.06 ns | run 04i |
+| routing overflow at global route | none | partition 0; top 929 tracks | runs 03c, 04i |
 | latency, cluster port to muon port | at most 32 cycles | 25 cycles, the same for every crossing | bench `test=workload` |
 | seeds resolved per crossing and sector | 4 | 4.00 | bench `test=workload` |
 | MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles (RTL) | bench `test=mbist` |
-| partition cells | estimate 17,000, ceiling 34,000 | 13,861 synthesized, 16,198 placed | runs 02e |
-| top's own cells | estimate 14,000, ceiling 28,000 | 15,083 placed | runs 02e |
-| partition utilization at start | 52% | 52.0% at the floorplan | runs 02e |
-| top outline | 5:1 | 5154.30 x 1030.88 um | runs 02e |
-| plain channels | at most 30 um | pass | floorplan check |
-| scan chains | at most 1,000 flops, within 10% | partition 5 chains of 643 to 644; top 3 of 1,041 (fails) | runs 02e |
+| partition cells | estimate 17,000, ceiling 34,000 | 13,790 synthesized, 16,997 routed | run 03c |
+| top's own cells | estimate 14,000, ceiling 28,000 | 7,989 synthesized, 14,802 placed | run 04i |
+| partition utilization at start | 52% | 52.0% at the floorplan, 57.4% routed | run 03c |
+| top outline | 5:1 | 5195.24 x 1039.04 um | run 04i |
+| plain channels | at most 30 um | pass | floorplan check, run 04i |
+| scan chains | at most 1,000 flops, within 10% | partition 5 of 644; top 4 of 751 to 752 | runs 03c, 04i |
 | routing layers | partition met1-met4, top met1-met5 | pass | floorplan check |
-| static IR drop | 1% partition, 2% top | not run | |
-| hold buffers | under 8% of cell area | not run | |
+| static IR drop | 1% partition, 2% top | partition 0.0075%; top not run | run 03c |
+| hold buffers | under 8% of cell area | partition 0.52%; top not run | run 03c |
 | functional macro paths with BIST in | 1.0 ns setup slack | not run | |
-| sign-off, both levels | SIGNOFF PASS | not run | |
+| mutants | 26 of 30 and 14 of 20 caught | pass, one survivor (see below) | `make check` |
+| line and branch coverage | 90% | pass at the partition | run 03c |
+| sign-off, both levels | SIGNOFF PASS | partition: all but gatesim; top: not run | run 03c |
+
+One mutant survives: `latched_valid` in the lane losing its reset. The flop
+samples a signal that is itself reset on every clock edge, and the
+partition's reset lasts at least two edges, so no stimulus at the chip's
+ports can show it.
 
 ## Building and testing
 
@@ -54,7 +65,7 @@ check of that netlist with the RTL, the early sign-off of both levels, the
 floorplan check, and the four-state reset check, each also on its
 deliberate bad cases.
 
-Other targets: `make synth`, `make place`, `make route-global`,
+Other targets: `make synth`, `make place`, `make route-global`, `make final-lemvig_sector`, `make views-lemvig_sector`,
 `make pictures`, `make check-floorplan`.
 
 Required tools: the sign-off command `signoff`, the open tools of the
