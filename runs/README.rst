@@ -35,6 +35,7 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 04h       lemvig_tf      7_route_global  -2.603    -2.603    not run  1,866       not run  182,639 um2, 9.8%
 04i       lemvig_tf      7_route_global  +1.062    0.000     not run  929         not run  181,251 um2, 9.3%
 04j       lemvig_tf      7_route_global  +0.915    0.000     not run  1,577       not run  176,970 um2, 9.1%
+05        lemvig_sector  10_finish       +0.201    0.000     +0.073   0           0        190,713 um2, 57.4%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -45,7 +46,7 @@ of the rule deck on the GDS, after the router's own check found none.
 Run 01 of the top was timed at a global-route estimate before the flow had
 that stage, and counted congested gcell edges, not tracks. Runs 02a to 02f
 differ only in the layout settings that their record names, and 02e is the
-one the flow now builds. The partition's flow now builds run 03c.
+one the flow now builds. The partition's flow now builds run 03c, which run 05 signed off.
 
 Runs 04a to 04j of the top are on the RTL with the chained table read data
 and four top scan chains, and 04i is the one the flow now builds.
@@ -57,6 +58,7 @@ Records:
 * ``02_lemvig_tf_rerun.rst``: the top's route overflow, its cause and the floorplan fixes
 * ``03_lemvig_sector_route.rst``: the partition from placement to GDS, hold in mode shift and the npc.2 spacing
 * ``04_lemvig_tf_regions.rst``: the top's command engine region, port buffers, taller north strip and flow constraints
+* ``05_lemvig_sector_signoff.rst``: the partition's first whole sign-off that passes
 
 Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
 ``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
