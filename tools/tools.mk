@@ -9,6 +9,8 @@ PNR ?= $(LAYPNR) -exit
 POPPY ?= poppy
 # four-state simulation of a file list, used by the reset check
 SIM ?= tools/simulate_four_state.sh
+# netlist simulation from random register values in place of X
+SIM_RANDOM_START ?= --two-state=random:1 --two-state-module lemvig_tf
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
@@ -33,14 +35,14 @@ TOP_FLOW_SDC := $(addprefix constraints/lemvig_tf_,flow.sdc common.sdc ports.sdc
 SECTOR_NETLIST ?= $(BUILD)/lemvig_sector/synth/lemvig_sector.v
 TOP_NETLIST ?= $(BUILD)/lemvig_tf/synth/lemvig_tf.v
 
-.PHONY: synth synth-sector synth-top eqcheck eqcheck-sector eqcheck-top
+.PHONY: synth synth-sector synth-top equivalence equivalence-sector equivalence-top
 
 synth: synth-sector synth-top
 synth-sector: $(SECTOR_NETLIST)
 synth-top: $(TOP_NETLIST)
-eqcheck: eqcheck-sector eqcheck-top
-eqcheck-sector: $(BUILD)/lemvig_sector/eqcheck/passed
-eqcheck-top: $(BUILD)/lemvig_tf/eqcheck/passed
+equivalence: equivalence-sector equivalence-top
+equivalence-sector: $(BUILD)/lemvig_sector/eqcheck/passed
+equivalence-top: $(BUILD)/lemvig_tf/eqcheck/passed
 
 # synthesis
 # The partition is synthesized flat; the top keeps it as a black box.
@@ -80,8 +82,8 @@ $(eval $(call equivalence,lemvig_tf,$(TOP_NETLIST),--lib $(SLOW_CELL_LIB) $(fore
 # its RTL, scan held off
 SECTOR_PLACED_NETLIST ?= $(BUILD)/lemvig_sector/5_scan_stitch.v
 
-.PHONY: eqcheck-sector-placed
-eqcheck-sector-placed: $(BUILD)/lemvig_sector/eqcheck_placed/passed
+.PHONY: equivalence-sector-placed
+equivalence-sector-placed: $(BUILD)/lemvig_sector/eqcheck_placed/passed
 
 $(BUILD)/lemvig_sector/eqcheck_placed/passed: $(SECTOR_PLACED_NETLIST) $(SECTOR_NETLIST)
 	rm -rf $(@D)
