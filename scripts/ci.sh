@@ -35,8 +35,8 @@ signoff_step() {
 }
 
 # function
-signoff_step tf-function signoff/lemvig_tf.toml --only lock,design,bench,mutants
-signoff_step sector-function signoff/lemvig_sector.toml --only lock,design,bench
+signoff_step tf-function signoff/lemvig_tf.toml --only lock,design,bench,mutants,coverage
+signoff_step sector-function signoff/lemvig_sector.toml --only lock,design,bench,coverage
 
 # synthesis, the partition through global placement and stitching, and its checks
 step synth make synth
@@ -45,7 +45,7 @@ step flow-check-cases make check-flow-cases
 step floorplan-check-case make check-floorplan-case
 
 # equivalence of the last netlist of that flow with the RTL
-step equivalence make eqcheck-sector-placed
+step equivalence make equivalence-sector-placed
 
 # early sign-off of both levels
 signoff_step sector-early signoff/lemvig_sector.toml --early build/lemvig_sector/5_scan_stitch.def
