@@ -1,0 +1,201 @@
+# Project sign-off checks beside the sign-off command, on the final layouts
+#
+# Included by the top Makefile after tools/tools.mk, from the project root.
+
+PYTHON ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CHECK_DIR := $(BUILD)/checks
+CHECK_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CHECK_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CHECK_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib
+CHECK_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CHECK_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+CHECK_SRAM_MODELS := $(foreach sram,$(CHECK_SRAMS),tb/models/$(sram).v)
+CHECK_SRAM_LEFS := $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
+CHECK_SRAM_VIEWS := $(foreach sram,$(CHECK_SRAMS),--macro $(CHECK_SRAM_DIR)/lef/$(sram).lef:$(CHECK_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+CHECK_BENCH := tb/lemvig_model_pkg.sv tb/lemvig_stimulus_pkg.sv tb/lemvig_tf_tb.sv
+
+# Timing sessions run in the router's timer.
+CHECK_TIMER ?= $(PNR)
+
+# final layouts
+SECTOR_FINAL_DIR ?= $(BUILD)/lemvig_sector/final
+TOP_FINAL_DIR ?= $(BUILD)/lemvig_tf/final
+SECTOR_FINAL_NETLIST ?= $(SECTOR_FINAL_DIR)/lemvig_sector.v
+SECTOR_FINAL_DEF ?= $(SECTOR_FINAL_DIR)/lemvig_sector.def
+TOP_FINAL_NETLIST ?= $(TOP_FINAL_DIR)/lemvig_tf.v
+TOP_FINAL_DEF ?= $(TOP_FINAL_DIR)/lemvig_tf.def
+SECTOR_LEF ?= $(BUILD)/lemvig_sector/views/lemvig_sector.lef
+
+# Netlists and parasitics that the sign-off command writes from each level's
+# final layout, one SPEF for each corner
+SECTOR_SIGNOFF_DIR ?= $(BUILD)/signoff/lemvig_sector
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/lemvig_tf
+SECTOR_LAYOUT_NETLIST ?= $(SECTOR_SIGNOFF_DIR)/layout/final.v
+TOP_LAYOUT_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
+SECTOR_SPEF ?= $(SECTOR_SIGNOFF_DIR)/parasitics/{corner}.spef
+TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/{corner}.spef
+
+# The macro path check runs on the top's final layout, or on a placed DEF
+# given as MACRO_SLACK_DEF with MACRO_SLACK_SPEF empty.
+MACRO_SLACK_DEF ?= $(TOP_FINAL_DEF)
+MACRO_SLACK_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+
+MBIST_MAX_CYCLES := 25000
+
+.PHONY: signoff-checks signoff-check-cases \
+	scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
+	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
+	clock-tree-sector clock-tree-top mbist-netlist-top \
+	scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
+	clock-tree-case mbist-netlist-case
+
+# Every check runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
+	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
+	clock-tree-sector clock-tree-top mbist-netlist-top
+signoff-checks:
+	@failed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+SIGNOFF_CASES := scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
+	clock-tree-case mbist-netlist-case
+signoff-check-cases:
+	@failed=""; for check in $(SIGNOFF_CASES); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Scan shift through every chain
+SCAN_SHIFT = $(PYTHON) scripts/signoff/scan_shift.py --simulator '$(SIM)'
+SECTOR_SHIFT_HOLDS := --clock clk --hold scan_en=1 --hold rst_n=1
+TOP_SHIFT_HOLDS := --clock scan_clk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold axi_rst_n=1
+
+scan-shift-sector:
+	$(SCAN_SHIFT) --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector $(SECTOR_SHIFT_HOLDS) \
+	  --out $(CHECK_DIR)/lemvig_sector/scan_shift
+
+scan-shift-top:
+	$(SCAN_SHIFT) --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST) \
+	  $(foreach model,$(CHECK_SRAM_MODELS),--model $(model)) $(TOP_SHIFT_HOLDS) --out $(CHECK_DIR)/lemvig_tf/scan_shift
+
+# Chain lengths and balance
+scan-chains-sector:
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector
+
+scan-chains-top:
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST)
+
+# Hold buffer area
+hold-buffers-sector:
+	$(PYTHON) scripts/signoff/hold_buffers.py --def $(SECTOR_FINAL_DEF) --lef $(CHECK_CELL_LEF)
+
+hold-buffers-top:
+	$(PYTHON) scripts/signoff/hold_buffers.py --def $(TOP_FINAL_DEF) --lef $(CHECK_CELL_LEF) \
+	  $(foreach lef,$(CHECK_SRAM_LEFS) $(SECTOR_LEF),--lef $(lef))
+
+# Utilization of the final layout
+utilization-sector:
+	$(PYTHON) scripts/signoff/utilization.py --def $(SECTOR_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
+	  --settings flow/lemvig_sector/settings.tcl
+
+utilization-top:
+	$(PYTHON) scripts/signoff/utilization.py --def $(TOP_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
+	  $(foreach lef,$(CHECK_SRAM_LEFS) $(SECTOR_LEF),--lef $(lef)) --settings flow/lemvig_tf/settings.tcl
+
+# Macro path slack with the BIST in
+MACRO_SLACK = TIMER='$(CHECK_TIMER)' PARTITION_DIR=$(CURDIR)/$(BUILD)/lemvig_sector scripts/signoff/macro_slack.sh
+
+macro-slack-top:
+	DATABASE=$(MACRO_SLACK_DEF) SPEF=$(MACRO_SLACK_SPEF) $(MACRO_SLACK) lemvig_tf func mbist
+
+# Flat timing with extracted parasitics
+FLAT_SESSION = --timer '$(CHECK_TIMER)' --tech-lef $(CHECK_TECH_LEF) --cell-lef $(CHECK_CELL_LEF) --cell-lib '$(CHECK_CELL_LIB)'
+SECTOR_FLAT = --top lemvig_sector --netlist $(SECTOR_LAYOUT_NETLIST) --spef '$(SECTOR_SPEF)'
+TOP_FLAT = --top lemvig_tf --netlist $(TOP_LAYOUT_NETLIST) --spef '$(TOP_SPEF)' $(CHECK_SRAM_VIEWS) \
+	$(foreach sector,0 1 2 3,--block 'u_sector$(sector)=$(SECTOR_LAYOUT_NETLIST):$(SECTOR_SPEF)')
+
+flat-timing-sector:
+	$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(SECTOR_FLAT) \
+	  --mode func=constraints/lemvig_sector_func.sdc --mode shift=constraints/lemvig_sector_shift.sdc \
+	  --out $(CHECK_DIR)/lemvig_sector/flat_timing
+
+flat-timing-top:
+	$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(TOP_FLAT) \
+	  --mode func=constraints/lemvig_tf_func.sdc --mode mbist=constraints/lemvig_tf_mbist.sdc \
+	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(CHECK_DIR)/lemvig_tf/flat_timing
+
+# Clock insertion and spread per corner
+clock-tree-sector:
+	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(SECTOR_FLAT) --sdc constraints/lemvig_sector_func.sdc \
+	  --out $(CHECK_DIR)/lemvig_sector/clock_tree
+
+clock-tree-top:
+	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(TOP_FLAT) --sdc constraints/lemvig_tf_func.sdc \
+	  --out $(CHECK_DIR)/lemvig_tf/clock_tree
+
+# Memory BIST on the final netlists
+# Registers start from random values, as in the sign-off's netlist runs,
+# because the AXI clock divider has no reset and stays unknown in four states.
+MBIST_NETLIST = $(PYTHON) scripts/signoff/mbist_netlist.py --simulator '$(SIM)' --simulator-options '$(SIM_RANDOM_START)' \
+	--netlist $(TOP_FINAL_NETLIST) --block $(SECTOR_FINAL_NETLIST) $(foreach model,$(CHECK_SRAM_MODELS),--model $(model)) \
+	$(foreach file,$(CHECK_BENCH),--bench $(file))
+
+mbist-netlist-top:
+	$(MBIST_NETLIST) --max-cycles $(MBIST_MAX_CYCLES) --out $(CHECK_DIR)/lemvig_tf/mbist_netlist
+
+# Bad cases
+# Each is made from a final layout of the partition by one deliberate fault,
+# or is a file of its own, and its target passes only when the check refuses it.
+CASE_OUT := $(CHECK_DIR)/cases
+expect_failure = if $(1) > $(CASE_OUT)/$(2).log 2>&1; then cat $(CASE_OUT)/$(2).log; echo "$(2): the check passed a bad case"; exit 1; \
+	else grep '^FAIL' $(CASE_OUT)/$(2).log; echo "$(2): refused, as it must be"; fi
+
+scan-shift-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/scan_shift_bad/make_case.py $(SECTOR_FINAL_NETLIST) lemvig_sector $(CASE_OUT)/scan_shift_bad/lemvig_sector.v
+	@$(call expect_failure,$(SCAN_SHIFT) --netlist $(CASE_OUT)/scan_shift_bad/lemvig_sector.v --top lemvig_sector \
+	  $(SECTOR_SHIFT_HOLDS) --out $(CASE_OUT)/scan_shift_bad/run,scan_shift_bad)
+	@grep -q '^FAIL scan_shift chain 2 ' $(CASE_OUT)/scan_shift_bad.log || { echo "scan_shift_bad: chain 2 was not the one refused"; exit 1; }
+
+scan-chains-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/scan_chains_bad/make_case.py $(SECTOR_FINAL_NETLIST) lemvig_sector $(CASE_OUT)/scan_chains_bad/lemvig_sector.v
+	@$(call expect_failure,$(PYTHON) scripts/signoff/scan_chains.py --netlist $(CASE_OUT)/scan_chains_bad/lemvig_sector.v --top lemvig_sector,scan_chains_bad)
+	@grep -q '^FAIL scan_balance' $(CASE_OUT)/scan_chains_bad.log || { echo "scan_chains_bad: not refused on balance"; exit 1; }
+
+hold-buffers-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/hold_buffers_bad/make_case.py $(SECTOR_FINAL_DEF) $(CASE_OUT)/hold_buffers_bad/lemvig_sector.def
+	@$(call expect_failure,$(PYTHON) scripts/signoff/hold_buffers.py --def $(CASE_OUT)/hold_buffers_bad/lemvig_sector.def --lef $(CHECK_CELL_LEF),hold_buffers_bad)
+
+utilization-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/utilization_bad/make_case.py $(SECTOR_FINAL_DEF) $(CASE_OUT)/utilization_bad/lemvig_sector.def
+	@$(call expect_failure,$(PYTHON) scripts/signoff/utilization.py --def $(CASE_OUT)/utilization_bad/lemvig_sector.def \
+	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) --settings flow/lemvig_sector/settings.tcl,utilization_bad)
+
+macro-slack-case:
+	@mkdir -p $(CASE_OUT)
+	@$(call expect_failure,DATABASE=$(MACRO_SLACK_DEF) SPEF=$(MACRO_SLACK_SPEF) SDC_DIR=tests/cases/macro_slack_bad \
+	  CHECK_OUT=$(CASE_OUT)/macro_slack_bad $(MACRO_SLACK) lemvig_tf func,macro_slack_bad)
+
+flat-timing-case:
+	@mkdir -p $(CASE_OUT)
+	@$(call expect_failure,$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(SECTOR_FLAT) \
+	  --mode func=tests/cases/flat_timing_bad/lemvig_sector_func.sdc --corner ss_100C_1v60 --out $(CASE_OUT)/flat_timing_bad,flat_timing_bad)
+	@grep -q '^FAIL flat_timing func_ss_100C_1v60: setup wns -' $(CASE_OUT)/flat_timing_bad.log || { echo "flat_timing_bad: not refused on setup"; exit 1; }
+
+clock-tree-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/clock_tree_bad/make_case.py $(SECTOR_LAYOUT_NETLIST) lemvig_sector '$(SECTOR_SPEF)' $(CASE_OUT)/clock_tree_bad
+	@$(call expect_failure,$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) --top lemvig_sector \
+	  --netlist $(CASE_OUT)/clock_tree_bad/$(notdir $(SECTOR_LAYOUT_NETLIST)) --spef '$(CASE_OUT)/clock_tree_bad/{corner}.spef' \
+	  --sdc constraints/lemvig_sector_func.sdc --out $(CASE_OUT)/clock_tree_bad/run,clock_tree_bad)
+	@grep -q '^FAIL clock_tree ss_100C_1v60: core_clk spread' $(CASE_OUT)/clock_tree_bad.log || { echo "clock_tree_bad: not refused on spread"; exit 1; }
+
+# The same run as mbist-netlist-top, held to a limit below the BIST's length
+mbist-netlist-case:
+	@mkdir -p $(CASE_OUT)
+	@$(call expect_failure,$(MBIST_NETLIST) --max-cycles 5000 --out $(CASE_OUT)/mbist_netlist_bad,mbist_netlist_bad)
+	@grep -q '^FAIL mbist_netlist: March C- on every table took' $(CASE_OUT)/mbist_netlist_bad.log || { echo "mbist_netlist_bad: not refused on its length"; exit 1; }
