@@ -51,6 +51,9 @@ one the flow now builds. The partition's flow now builds run 03c, which run 05 s
 Runs 04a to 04j of the top are on the RTL with the chained table read data
 and four top scan chains, and 04i is the one the flow now builds.
 
+The RTL is frozen as of commit ``45185b9``. Runs from 05 on are on the
+frozen RTL.
+
 Records:
 
 * ``01_lemvig_tf_first_place.rst``: the MBIST paths that led to registered collars

@@ -52,6 +52,16 @@ samples a signal that is itself reset on every clock edge, and the
 partition's reset lasts at least two edges, so no stimulus at the chip's
 ports can show it.
 
+## RTL freeze
+
+The RTL is frozen as of commit `45185b9` ("Sign-extend the fit products by
+hand"), declared in the commit that adds this section. The bench was last
+changed in `fa40406`. At the freeze the bench passes all 12 runs, coverage is
+100% of lines at both levels and 98.2% of branches at the top (100% in the
+partition), and 29 of 30 mutants are caught. From here on, a change to
+`rtl/` names in its commit message the report, review finding or failing
+test that calls for it.
+
 ## Building and testing
 
 The test command, which CI runs on every landing, is
