@@ -1,6 +1,7 @@
 # Lemvig-TF build: synthesis, layout stages, pictures and checks
 
 -include tools/tools.mk
+-include scripts/signoff/checks.mk
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -18,7 +19,7 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
 SECTOR_SDC ?= constraints/$(SECTOR)_flow.sdc
 SECTOR_VIEWS_SDC ?= constraints/$(SECTOR)_views.sdc
 TOP_SDC ?= constraints/$(TOP)_flow.sdc
-level_constraints = $(wildcard constraints/$(1)_*.sdc)
+level_constraints = $(filter-out constraints/$(1)_views.sdc,$(wildcard constraints/$(1)_*.sdc))
 
 STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_route_global
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl geometry.tcl scan.tcl)
@@ -128,21 +129,25 @@ $(eval $(call level_rules,$(TOP),$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(PARTITIO
 place: place-$(SECTOR) place-$(TOP)
 route-global: route-global-$(SECTOR) route-global-$(TOP)
 
-# Partition stages from the clock tree to the final layout
+# Stages from the clock tree to the final layout
 # The clock tree starts from the placement: stage 7 only estimates the
-# wires. Each stage runs flow/lemvig_sector/NAME.tcl, stamped by content as
-# above.
-define sector_stage
-$(SECTOR_DIR)/stamps/$(1): FORCE $(SECTOR_DIR)/$(2).odb
-	$$(call content_stamp,$$@,flow/$(SECTOR)/$(call stage_script,$(1)).tcl flow/$(SECTOR)/settings.tcl $(FLOW_COMMON) $(SECTOR_SDC) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/$(2).odb)
+# wires. Each stage runs flow/LEVEL/NAME.tcl, stamped by content as above.
+# $(1) level, $(2) stage folder, $(3) stage, $(4) stage before, $(5) netlist, $(6) constraints, $(7) other inputs
+define late_stage
+$(2)/stamps/$(3): FORCE $(2)/$(4).odb $(7)
+	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(3)).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(6) $(call level_constraints,$(1)) $(2)/$(4).odb $(7))
 
-$(SECTOR_DIR)/$(1).odb: $(SECTOR_DIR)/stamps/$(1)
-	$$(call run_stage,$(SECTOR),$(SECTOR_DIR),$(1),$(SECTOR_NETLIST),$(SECTOR_SDC))
+$(2)/$(3).odb: $(2)/stamps/$(3)
+	$$(call run_stage,$(1),$(2),$(3),$(5),$(6))
 endef
 
-$(eval $(call sector_stage,8_cts,6_place))
-$(eval $(call sector_stage,9_route,8_cts))
-$(eval $(call sector_stage,10_finish,9_route))
+$(eval $(call late_stage,$(SECTOR),$(SECTOR_DIR),8_cts,6_place,$(SECTOR_NETLIST),$(SECTOR_SDC),))
+$(eval $(call late_stage,$(SECTOR),$(SECTOR_DIR),9_route,8_cts,$(SECTOR_NETLIST),$(SECTOR_SDC),))
+$(eval $(call late_stage,$(SECTOR),$(SECTOR_DIR),10_finish,9_route,$(SECTOR_NETLIST),$(SECTOR_SDC),))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),8_cts,6_place,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/clock_tree.tcl))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),9_route,8_cts,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),10_eco,9_route,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),11_finish,10_eco,$(TOP_NETLIST),$(TOP_SDC),))
 
 # Final layout of the partition: DEF and netlist from the last stage, and
 # the GDS streamed by KLayout with the cells' layouts from the PDK
@@ -165,6 +170,29 @@ cts-$(SECTOR): $(SECTOR_DIR)/8_cts.odb
 route-$(SECTOR): $(SECTOR_DIR)/9_route.odb
 final-$(SECTOR): $(SECTOR_FINAL)/$(SECTOR).def $(SECTOR_FINAL)/$(SECTOR).gds
 views-$(SECTOR): $(PARTITION_VIEWS)
+
+# Final layout of the top: the tables' and the partitions' layouts are
+# merged in by cell name, with the partition's pin shapes already on the
+# drawing datatype.
+TOP_FINAL := $(TOP_DIR)/final
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(TOP_FINAL)/$(TOP).def: $(TOP_DIR)/11_finish.odb
+	@test -f $@
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(SECTOR_FINAL)/$(SECTOR).gds flow/common/stream_gds.py
+	@echo "$(TOP) gds"
+	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(CELL_LEFS) $(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" </dev/null >$(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
+
+.PHONY: cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) final
+cts-$(TOP): $(TOP_DIR)/8_cts.odb
+route-$(TOP): $(TOP_DIR)/9_route.odb
+eco-$(TOP): $(TOP_DIR)/10_eco.odb
+final-$(TOP): $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).gds
+final: final-$(SECTOR) final-$(TOP)
 
 # Continuous integration: the partition through global placement and
 # stitching, its flow checks and the floorplan check
@@ -268,3 +296,29 @@ xcheck-cases:
 # Checks of every landing
 check:
 	scripts/ci.sh
+
+# Sign-off of every level
+# The layouts are built to GDS with the partition's views, then the sign-off
+# command runs whole on the partition and on the top, and then the project's
+# own checks. Every step runs, and the target fails if any of them failed or
+# a verdict is other than SIGNOFF PASS.
+SIGNOFF ?= signoff
+SIGNOFF_LEVELS := $(SECTOR) $(TOP)
+
+.PHONY: signoff layouts
+layouts: final views-$(SECTOR)
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  mkdir -p $(BUILD)/signoff-logs; \
+	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff-logs/$$level.log 2>&1; \
+	  tail -n 1 $(BUILD)/signoff-logs/$$level.log; \
+	  tail -n 1 $(BUILD)/signoff-logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
+
+# Hand-off views and the BIST map
+include handoff.mk

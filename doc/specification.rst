@@ -391,6 +391,13 @@ run straight to top-level pins: partition ``s`` chain ``i`` uses
 partition's. The top needs four chains because it has 3,006 flops of its
 own after synthesis, more than three chains of at most 1,000 can hold.
 
+One top flop stays off the chains: the AXI clock divider. It makes a clock,
+which the scan clock replaces in test mode, and its clock pin runs about
+2 ns ahead of the other registers so that the AXI registers behind it arrive
+with the core's. On a chain it would sit far outside the spread that
+sign-off allows the scan registers in mode ``shift``. The top's chains so
+hold 3,005 flops.
+
 Floorplan
 ---------
 
@@ -481,6 +488,15 @@ tap feeds the partition's clock pin, both macros and the column's top
 registers, and the top is balanced against the partition's insertion delay
 from its timing view, so that the SRAM clock pins arrive within about 200 ps
 of the partition registers that talk to them.
+
+Each tap drives two branches. One feeds the partition's clock pin alone, the
+other the column's own tree of registers and table clock pins, which is
+built with the partition left out. Whichever branch is earlier is padded
+until the partition registers (pin arrival and the view's insertion delay)
+and the column's registers arrive together, and the taps are then padded to
+the latest column. Left in the column's tree, the partition pin made the
+tree builder delay every register of the column by the partition's own
+insertion delay, about 1.7 ns at the slow corner.
 
 The AXI clock is divided in the west block and stays there: the bus
 interface is the only logic on it. Its forwarded copy leaves on

@@ -414,7 +414,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_scan_flop $master]} {
     incr scan_flops
-  } elseif {[scan_twin [$master getName]] ne ""} {
+  } elseif {[scan_twin [$master getName]] ne "" && ![excluded_from_scan [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }

@@ -52,6 +52,15 @@ proc port_net {name} {
   return $net
 }
 
+proc excluded_from_scan {name} {
+  foreach pattern $::SCAN_EXCLUDE {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each flop is rebuilt under its own name on the scan master, with its
 # enable on the scan_en port; scan data inputs stay open until stitching.
 proc swap_scan_flops {enable_port} {
@@ -64,6 +73,9 @@ proc swap_scan_flops {enable_port} {
       continue
     }
     set name [$inst getName]
+    if {[excluded_from_scan $name]} {
+      continue
+    }
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -19,6 +19,9 @@ set SRAM_EDGE_GRID 6.9
 set PIN_LENGTH 1.5
 set PIN_WIDTH 0.3
 
+# flops left off the scan chains, by instance name pattern
+set SCAN_EXCLUDE {}
+
 # timing corners from the clock tree on
 # Setup binds at the slow corner and hold at the fast one, so both are
 # loaded for repair.

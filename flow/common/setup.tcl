@@ -105,13 +105,19 @@ proc report_timing_summary {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
+# Macro views of one corner: a partition has a view for each, the tables
+# a typical one only.
+proc corner_macro_libs {corner} {
+  lmap lib $::MACRO_LIBS {string map [list ss_100C_1v60 $corner] $lib}
+}
+
 # Slow and fast corners, for the stages from the clock tree on
 proc read_corner_libraries {} {
   global cell_lib_dir
   define_corners {*}$::REPAIR_CORNERS
   foreach corner $::REPAIR_CORNERS {
     read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-    foreach lib $::MACRO_LIBS {
+    foreach lib [corner_macro_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
@@ -125,7 +131,7 @@ proc read_extra_modes {} {
   foreach {mode sdc} $::EXTRA_MODES {
     set_mode $mode
     foreach corner $::REPAIR_CORNERS {
-      define_scene ${mode}_$corner -mode $mode -liberty [concat $cell_lib_dir/sky130_fd_sc_hd__$corner.lib $::MACRO_LIBS]
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $cell_lib_dir/sky130_fd_sc_hd__$corner.lib [corner_macro_libs $corner]]
     }
     read_sdc $sdc
     set_propagated_clock [all_clocks]

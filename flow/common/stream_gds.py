@@ -12,6 +12,9 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split()
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = cells.split()
+# The SRAM LEFs name no FOREIGN cell, so every macro is taken from its
+# layout by name, never drawn from its LEF.
+lefdef.macro_resolution_mode = 2
 options.lefdef_config = lefdef
 
 layout = pya.Layout()

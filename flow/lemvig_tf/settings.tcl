@@ -56,6 +56,10 @@ set SCAN_BALANCE 0.10
 set SCAN_COLUMN_WIDTH 40.0
 set SCAN_LAST_AVOID {*sync.first_stage*}
 set LOCKUP_CELL_NAME sky130_fd_sc_hd__dlxtn_1
+# The AXI clock divider stays off the chains. It makes a clock, which the
+# scan clock replaces in test mode, and its clock pin runs some 2 ns ahead of
+# the registers so that the AXI registers behind it meet the core's.
+set SCAN_EXCLUDE {u_clock_reset.divider$_*}
 
 # global placement
 set WEST_BLOCK_MODULES {u_control.u_axi_interface u_clock_reset}
@@ -78,3 +82,62 @@ set UTILIZATION_CEILING 70
 # straps are already taken off as blockages, so it keeps more of its tracks.
 set ROUTING_LAYER_ADJUSTMENT 0.2
 set LAYER_ADJUSTMENTS {met5 0.1}
+
+# clock tree
+# The core clock runs unloaded from its multiplexer at the west pin along the
+# north strip to the middle of the columns, and splits there into matched
+# branches to one tap per column. The trunk repeaters stand this far apart.
+set CORE_CLOCK_MUX u_clock_reset.u_core_clock_mux.u_mux
+set AXI_CLOCK_MUX u_clock_reset.u_axi_clock_mux.u_mux
+set SCAN_CLOCK_PORT scan_clk
+set TEST_MODE_PORT test_mode
+set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
+set CLOCK_TRUNK_SPACING 900.0
+set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_MAX_SKEW 0.15
+# Sign-off holds the clock slew at the registers to 150 ps at the typical
+# corner, about 0.22 ns at the slow one, where the tree is built.
+set CTS_MAX_SINK_SLEW 0.20
+# The column trees, the divided clock and the scan clock's branch to the
+# AXI clock multiplexer are padded with buffers until their registers arrive
+# within this much of the latest column (ns).
+set CLOCK_PAD_CELL sky130_fd_sc_hd__clkbuf_16
+set CLOCK_PAD_TOLERANCE 0.05
+set CLOCK_PAD_MAX 40
+set SCAN_LINK_BUFFER sky130_fd_sc_hd__buf_2
+
+# repair behind the tree
+# and2_0 gets a free site on each side, as in the partition, because its
+# npc shape comes closer to some neighbours' than npc.2 allows.
+set NPC_PADDED_MASTERS {sky130_fd_sc_hd__and2_0}
+set CELL_PAD_NPC 1
+set CTS_SETUP_SLACK_MARGIN 0.2
+# Extraction read about 0.03 ns less hold than the estimate in the
+# partition; the top keeps a little more than that.
+set HOLD_SLACK_MARGIN 0.05
+# Modes timed beside the flow constraints from the clock tree on. In shift
+# the scan clock reaches the AXI registers through the AXI clock multiplexer
+# and not through the divider, and every port counts from the scan clock,
+# which the flow constraints do not time. mbist holds the sign-off's
+# functional reset bound of 10 ns.
+set EXTRA_MODES {shift constraints/lemvig_tf_shift.sdc mbist constraints/lemvig_tf_mbist.sdc}
+
+# routing
+set ANTENNA_RATIO_MARGIN 30
+# Repair on the global route aims this far (percent) inside the slew and
+# capacitance limits, for the detours that the detailed route adds.
+set GR_SLEW_MARGIN 20
+set GR_CAP_MARGIN 20
+
+# finish
+# Extraction rules of each corner's interconnect, as sign-off reads them
+set RC_RULES_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set CORNER_RC {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# ECO on the routed layout
+# Repair aims this far (percent) inside the slew and capacitance limits,
+# because the ECO's own buffers are routed after it and may run longer than
+# their estimate.
+set ECO_SLEW_MARGIN 20
+set ECO_CAP_MARGIN 20
+set ECO_ANTENNA_ROUNDS 2

@@ -1,0 +1,98 @@
+# Top-level ECO on the routed layout: slew, capacitance and antennas
+# The detailed route lays some nets far longer than the global route did
+# (round the congested corner of the west block, for one), and the diodes
+# of antenna repair add load. Both show only on the extracted wires, so the
+# repair runs on them and the changed nets are routed again.
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/lemvig_tf/parasitics.tcl
+
+open_clocked_stage 9_route
+set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
+set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $CELL_PAD_NPC
+set block [ord::get_db_block]
+
+# Pins and places of every net's cells, to find the nets that the repair
+# touched
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Extracted wires of the routed layout, written by the route stage
+read_extracted_wires $build_dir/spef_9_route
+report_stage 10_eco_routed
+report_corner_slack 10_eco_routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/10_eco_routed_limits.txt
+puts "antenna violations before the ECO [check_antennas]"
+
+# Repair on the routed wires
+# Every placed cell is locked while the new ones are legalized, so that only
+# the repair's own cells move and few routed nets are touched.
+set before [net_signatures]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed $inst [[$inst getMaster] getName]
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+set resized 0
+dict for {inst master} $placed {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "ECO: $resized cells resized"
+detailed_placement
+foreach inst [dict keys $placed] {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO: $touched nets rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
+
+# Antennas, then the detailed route of the changed nets
+repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
+detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
+set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
+for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
+  repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
+  detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
+}
+puts "antenna violations after the ECO $violations"
+
+save_stage 10_eco
+write_extracted_wires $build_dir/spef_10_eco
+read_extracted_wires $build_dir/spef_10_eco
+report_stage 10_eco
+report_corner_slack 10_eco
+report_hold_buffers 10_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/10_eco_limits.txt
