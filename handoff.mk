@@ -1,0 +1,162 @@
+# Hand-off views of both levels, and the memory BIST map
+#
+# Included at the end of the Makefile, whose levels, folders and stage rules
+# it uses. `make handoff` collects the views of each level in
+# build/handoff/LEVEL/.
+
+# The rules below name the Makefile's levels and views in their targets,
+# which make expands as it reads them.
+ifndef PARTITION_LIBS
+$(warning handoff.mk was read before the Makefile's levels and views, so it adds no rules: include it at the end of the Makefile)
+else
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_RC_CORNERS := max nom min
+
+# Results of the finishing stages
+# Each finishing stage writes its netlist and the SPEF of every extraction
+# corner into final/ beside the DEF.
+HANDOFF_TOP_STAGE ?= 11_finish
+
+$(SECTOR_FINAL)/$(SECTOR).v $(foreach rc,$(HANDOFF_RC_CORNERS),$(SECTOR_FINAL)/$(SECTOR)_$(rc).spef): $(SECTOR_DIR)/10_finish.odb
+	@test -f $@
+
+$(TOP_FINAL)/$(TOP).v $(foreach rc,$(HANDOFF_RC_CORNERS),$(TOP_FINAL)/$(TOP)_$(rc).spef): $(TOP_DIR)/$(HANDOFF_TOP_STAGE).odb
+	@test -f $@
+
+# Views of the top
+# Abstract and timing views, as the partition has them, from the finished
+# top with the partition's views of each corner as its macros. They go to a
+# work folder of their own, since the top's stage folder belongs to the flow.
+# HANDOFF_TOP_STAGE=10_finish writes them from an earlier finished database.
+HANDOFF_TOP_SDC ?= constraints/$(TOP)_views.sdc
+HANDOFF_TOP_WORK := $(HANDOFF_WORK)/$(TOP)
+HANDOFF_TOP_LEF := $(HANDOFF_TOP_WORK)/$(TOP).lef
+HANDOFF_TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_WORK)/$(TOP)_$(corner).lib)
+HANDOFF_TOP_SPEF := $(foreach rc,$(HANDOFF_RC_CORNERS),$(TOP_FINAL)/$(TOP)_$(rc).spef)
+
+# $(1) script, $(2) log, $(3) further variables
+define handoff_top_view
+	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
+	@mkdir -p $(HANDOFF_TOP_WORK)/logs
+	@echo "$(TOP) $(2)"
+	@DESIGN_NAME=$(TOP) BUILD_DIR=$(CURDIR)/$(TOP_DIR) NETLIST=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(HANDOFF_TOP_SDC) \
+	  PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) VIEW_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_TOP_WORK) $(3) \
+	  $(PNR) flow/$(TOP)/$(1).tcl </dev/null >$(HANDOFF_TOP_WORK)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_TOP_WORK)/logs/$(2).log; echo "$(TOP) $(2) failed, see $(HANDOFF_TOP_WORK)/logs/$(2).log"; exit 1; }
+endef
+
+$(HANDOFF_TOP_WORK)/stamps/views: FORCE $(TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_SPEF) $(PARTITION_LIBS) $(SRAM_VIEWS)
+	$(call content_stamp,$@,flow/$(TOP)/abstract.tcl flow/$(TOP)/timing_view.tcl flow/$(TOP)/settings.tcl $(FLOW_COMMON) \
+	  $(HANDOFF_TOP_SDC) constraints/$(TOP)_ports.sdc $(TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_SPEF) $(PARTITION_LIBS) $(SRAM_VIEWS))
+
+$(HANDOFF_TOP_LEF): $(HANDOFF_TOP_WORK)/stamps/views
+	$(call handoff_top_view,abstract,abstract,)
+
+$(HANDOFF_TOP_WORK)/$(TOP)_%.lib: $(HANDOFF_TOP_WORK)/stamps/views
+	$(call handoff_top_view,timing_view,timing_view_$*,VIEW_CORNER=$*)
+
+# Constraints of every mode
+# The SDC files that a level's sign-off configuration names, and those that
+# they source from constraints/, in turn.
+handoff_mode_sdc = $(shell sed -n 's/^sdc *= *\[\(.*\)\]/\1/p' signoff/$(1).toml | tr -d '",')
+handoff_sourced_sdc = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
+# $(1) files to visit, $(2) files seen
+handoff_sdc_closure = $(if $(filter-out $(2),$(1)),$(call handoff_sdc_closure,$(call handoff_sourced_sdc,$(filter-out $(2),$(1))),$(sort $(2) $(1))),$(sort $(2) $(1)))
+handoff_level_sdc = $(call handoff_sdc_closure,$(call handoff_mode_sdc,$(1)),)
+
+# Collection
+# $(1) level, $(2) views, $(3) further files already in the folder
+define handoff_level
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(2) $(call handoff_level_sdc,$(1)) $(3)
+	@test -n "$(call handoff_level_sdc,$(1))" || { echo "signoff/$(1).toml names no SDC"; exit 1; }
+	@mkdir -p $$(@D)
+	@rm -rf $$(@D)/constraints
+	@mkdir $$(@D)/constraints
+	cp $(2) $$(@D)/
+	cp $(call handoff_level_sdc,$(1)) $$(@D)/constraints/
+	@cd $$(@D) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "$(1) hand-off in $$(@D):"
+	@cd $$(@D) && ls -l --block-size=K $$$$(cut -c67- SHA256SUMS) | awk '{ printf "  %10s  %s\n", $$$$5, $$$$9 }'
+	@grep -h '^ *source ' $(call handoff_level_sdc,$(1)) | grep -v ' constraints/' | sort -u | sed 's/^ */  sourced from outside the hand-off: /'
+endef
+
+HANDOFF_SECTOR_FILES := $(PARTITION_LEF) $(PARTITION_LIBS) $(SECTOR_FINAL)/$(SECTOR).gds $(SECTOR_FINAL)/$(SECTOR).v \
+	$(foreach rc,$(HANDOFF_RC_CORNERS),$(SECTOR_FINAL)/$(SECTOR)_$(rc).spef)
+HANDOFF_TOP_FILES := $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).v $(HANDOFF_TOP_SPEF)
+
+# Memory BIST map
+# Slot, collar and placement of each table macro, from the final netlist and
+# DEF of the top. The script refuses a layout without exactly eight placed
+# table macros.
+BIST_MAP := $(HANDOFF_DIR)/$(TOP)/bist_map.csv
+BIST_MAP_NETLIST ?= $(TOP_FINAL)/$(TOP).v
+BIST_MAP_DEF ?= $(TOP_FINAL)/$(TOP).def
+BIST_MAP_CASE := tests/cases/bist_map_bad
+
+$(BIST_MAP): scripts/bist_map.py $(BIST_MAP_NETLIST) $(BIST_MAP_DEF)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/bist_map.py --netlist $(BIST_MAP_NETLIST) --def $(BIST_MAP_DEF) --out $@
+
+# Scan map
+# Every flop and lockup latch of each level's chains in shift order, and one
+# line per chain beside it. The top's chains are followed through the
+# partition's netlist. The script refuses a chain that does not end at the
+# scan_out bit of its scan_in bit, and then writes nothing.
+SCAN_MAP_SCRIPTS := scripts/signoff/scan_chains.py scripts/signoff/netlist.py
+SECTOR_SCAN_MAP := $(HANDOFF_DIR)/$(SECTOR)/scan_map.csv $(HANDOFF_DIR)/$(SECTOR)/scan_map_chains.csv
+TOP_SCAN_MAP := $(HANDOFF_DIR)/$(TOP)/scan_map.csv $(HANDOFF_DIR)/$(TOP)/scan_map_chains.csv
+
+$(SECTOR_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(SECTOR_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top $(SECTOR) \
+	  --map $(word 1,$(SECTOR_SCAN_MAP)) --summary $(word 2,$(SECTOR_SCAN_MAP))
+
+$(TOP_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(TOP_FINAL_NETLIST) $(SECTOR_FINAL_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top $(TOP) --block $(SECTOR_FINAL_NETLIST) \
+	  --map $(word 1,$(TOP_SCAN_MAP)) --summary $(word 2,$(TOP_SCAN_MAP))
+
+$(eval $(call handoff_level,$(SECTOR),$(HANDOFF_SECTOR_FILES),$(SECTOR_SCAN_MAP)))
+$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_FILES),$(BIST_MAP) $(TOP_SCAN_MAP)))
+
+.PHONY: handoff handoff-$(SECTOR) handoff-$(TOP) views-$(TOP) bist-map bist-map-case scan-map scan-map-case
+handoff: handoff-$(SECTOR) handoff-$(TOP)
+handoff-$(SECTOR): $(HANDOFF_DIR)/$(SECTOR)/SHA256SUMS
+handoff-$(TOP): $(HANDOFF_DIR)/$(TOP)/SHA256SUMS
+views-$(TOP): $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS)
+bist-map: $(BIST_MAP)
+scan-map: $(SECTOR_SCAN_MAP) $(TOP_SCAN_MAP)
+
+# The bad case has one table macro taken out of the DEF: this target passes
+# only when the script refuses it for that macro.
+bist-map-case:
+	@mkdir -p $(HANDOFF_WORK)
+	@if $(PYTHON) scripts/bist_map.py --netlist $(BIST_MAP_CASE)/$(TOP).v --def $(BIST_MAP_CASE)/$(TOP).def \
+	  --out $(HANDOFF_WORK)/bist_map_bad.csv >$(HANDOFF_WORK)/bist_map_bad.log 2>&1; then \
+	  echo "BIST map passed a bad case"; exit 1; fi
+	@grep -q '^FAIL bist_map: u_pt_table2.u_sram is not placed' $(HANDOFF_WORK)/bist_map_bad.log \
+	  || { cat $(HANDOFF_WORK)/bist_map_bad.log; echo "BIST map refused the bad case, but not for its missing macro"; exit 1; }
+	@grep '^FAIL' $(HANDOFF_WORK)/bist_map_bad.log
+	@echo "BIST map refused the bad case, as it must"
+
+# The bad case is the partition's final netlist with the output buffers of
+# scan_out[0] and scan_out[1] swapped: this target passes only when the
+# script refuses chain 0 for its end and writes no map.
+SCAN_MAP_CASE := $(HANDOFF_WORK)/scan_map_bad
+scan-map-case:
+	@mkdir -p $(SCAN_MAP_CASE)
+	@rm -f $(SCAN_MAP_CASE)/scan_map.csv
+	@sed -e 's/\.X(scan_out\[0\]))/.X(scan_out_swapped))/' -e 's/\.X(scan_out\[1\]))/.X(scan_out[0]))/' \
+	  -e 's/\.X(scan_out_swapped))/.X(scan_out[1]))/' $(SECTOR_FINAL_NETLIST) >$(SCAN_MAP_CASE)/$(SECTOR).v
+	@if $(PYTHON) scripts/signoff/scan_chains.py --netlist $(SCAN_MAP_CASE)/$(SECTOR).v --top $(SECTOR) \
+	  --map $(SCAN_MAP_CASE)/scan_map.csv >$(SCAN_MAP_CASE)/scan_map.log 2>&1; then \
+	  cat $(SCAN_MAP_CASE)/scan_map.log; echo "scan map passed a bad case"; exit 1; fi
+	@grep -q '^FAIL scan_map chain 0: scan_in\[0\] ends at scan_out\[1\]' $(SCAN_MAP_CASE)/scan_map.log \
+	  || { cat $(SCAN_MAP_CASE)/scan_map.log; echo "scan map refused the bad case, but not for the end of chain 0"; exit 1; }
+	@test ! -e $(SCAN_MAP_CASE)/scan_map.csv || { echo "scan map wrote a map for the bad case"; exit 1; }
+	@grep '^FAIL' $(SCAN_MAP_CASE)/scan_map.log
+	@echo "scan map refused the bad case, as it must"
+
+endif
