@@ -36,6 +36,8 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 04i       lemvig_tf      7_route_global  +1.062    0.000     not run  929         not run  181,251 um2, 9.3%
 04j       lemvig_tf      7_route_global  +0.915    0.000     not run  1,577       not run  176,970 um2, 9.1%
 05        lemvig_sector  10_finish       +0.201    0.000     +0.073   0           0        190,713 um2, 57.4%
+06        lemvig_tf      10_finish       +0.057    0.000     +0.110   0           0        219,080 um2, 11.3%
+07        lemvig_tf      11_finish       +0.684    0.000     +0.130   0           0        216,561 um2, 11.1%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -62,6 +64,8 @@ Records:
 * ``03_lemvig_sector_route.rst``: the partition from placement to GDS, hold in mode shift and the npc.2 spacing
 * ``04_lemvig_tf_regions.rst``: the top's command engine region, port buffers, taller north strip and flow constraints
 * ``05_lemvig_sector_signoff.rst``: the partition's first whole sign-off that passes
+* ``06_lemvig_tf_first_signoff.rst``: the top's first routed layout, its clock tree and whole sign-off
+* ``07_lemvig_tf_signoff.rst``: split clock branches, the locked ECO, and two layout variants
 
 Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
 ``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
