@@ -452,9 +452,11 @@ sorter, muon registers and column wires. Both come out at 59.70 um on the
 row grid. With the stack, one 6.9 um grid step for its position and the core
 margins, the die is 1039.04 um tall and five times as wide, 5195.24 um.
 
-From west to east the core holds a block of about 120 um for the bus
+From west to east the core holds a block of about 180 um for the bus
 interface, MBIST sequencer, divider, resets and test control, then four
-columns. The bus interface and the clock unit are held in that block by a
+columns. At 120 um its corner with the north strip ran short of tracks in
+the first routed layouts, and the detailed route sent some of its nets ten
+times their length round it. The bus interface and the clock unit are held in that block by a
 placement region. The command engine, which drives the table buses of all
 eight collars and takes the end of the read chain, has a region of its own
 in the upper part of the gap between sector 0 and its tables, with 40 um

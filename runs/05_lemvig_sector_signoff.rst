@@ -37,3 +37,13 @@ power on the workload          not kept    19.1 mW
 Run 03c's record kept no coverage, mutant or power figure. The coverage figure is that of the top's testbench with the partition where
 it stands (instance ``u_sector0``). The mutant that survives is the one listed
 in the README.
+
+The same layout was run whole once more after RTL freeze, with the outline
+goals (378.12 x 908.76 um) added to the partition's configuration::
+
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS lemvig_sector: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Its mutant check drew a different survivor, number 11, the positive
+saturation of the crossing time in lane 1's fit
+(``lemvig_track_fit.sv``, line 26), which the bench did not reach.

@@ -123,3 +123,14 @@ reason = "in test mode the top bypasses its reset synchronizers and the tester h
 what = "unread_input"
 names = ["road_data[31]", "road_data[63]"]
 reason = "bit 31 of a road entry is unused by the track finder (Lemvig-TF specification, section Road lookup), so neither lane reads it"
+
+# Outline, fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 378.12
+max = 378.12
+
+[[goal]]
+figure = "die_height_um"
+min = 908.76
+max = 908.76

@@ -16,10 +16,12 @@ lib = { slow = "build/lemvig_sector/views/lemvig_sector_ss_100C_1v60.lib", typic
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lemvig_tf/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/lemvig_tf/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[mode]]
@@ -89,3 +91,14 @@ reason = "in test mode the reset synchronizers are bypassed and the tester holds
 what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a scan chain passes from the AXI clock branch to the core clock branch"
+
+# Outline, fixed at RTL freeze (specification, Floorplan): 5:1
+[[goal]]
+figure = "die_width_um"
+min = 5195.24
+max = 5195.24
+
+[[goal]]
+figure = "die_height_um"
+min = 1039.04
+max = 1039.04

@@ -1,4 +1,4 @@
-# Top-level ECO on the routed layout: slew, capacitance and antennas
+# Top-level ECO on the routed layout: slew, capacitance, hold and antennas
 # The detailed route lays some nets far longer than the global route did
 # (round the congested corner of the west block, for one), and the diodes
 # of antenna repair add load. Both show only on the extracted wires, so the
@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN
 set resized 0
 dict for {inst master} $placed {
   if {[[$inst getMaster] getName] ne $master} {
@@ -78,8 +79,14 @@ dict for {name pins} $after {
 puts "ECO: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
 
-# Antennas, then the detailed route of the changed nets
-repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
+# Detailed route of the changed nets, then antennas
+# Antennas are repaired on the routed wires only. Repaired on the global
+# route before it, they took diodes for some 500 nets that the detailed route
+# left within the rule, and each round of them moved more wires.
+proc router_markers {report} {
+  set text [string trim [exec cat $report]]
+  return [expr {$text eq "" ? 0 : [llength [split $text \n]]}]
+}
 detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
 for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
@@ -87,7 +94,10 @@ for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
 }
-puts "antenna violations after the ECO $violations"
+for {set pass 1} {$pass <= $ECO_CLEANUP_PASSES && [router_markers $build_dir/reports/10_eco_drc.rpt] > 0} {incr pass} {
+  detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
+}
+puts "antenna violations after the ECO $violations, router markers [router_markers $build_dir/reports/10_eco_drc.rpt]"
 
 save_stage 10_eco
 write_extracted_wires $build_dir/spef_10_eco

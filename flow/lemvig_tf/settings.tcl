@@ -12,7 +12,7 @@ set SECTORS 4
 
 # floorplan
 set CORE_MARGIN 5.0
-set WEST_BLOCK_MIN 120.0
+set WEST_BLOCK_MIN 180.0
 set PARTITION_GAP 29.9
 set SPARE_WIDTH partition_gap
 set COLUMN_GAP 29.9
@@ -96,8 +96,10 @@ set CLOCK_TRUNK_SPACING 900.0
 set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_MAX_SKEW 0.15
 # Sign-off holds the clock slew at the registers to 150 ps at the typical
-# corner, about 0.22 ns at the slow one, where the tree is built.
-set CTS_MAX_SINK_SLEW 0.20
+# corner, about 0.22 ns at the slow one, where the tree is built. The tree
+# builder eases its aim where rows lack room, as in the west block, so it
+# aims lower.
+set CTS_MAX_SINK_SLEW 0.15
 # The column trees, the divided clock and the scan clock's branch to the
 # AXI clock multiplexer are padded with buffers until their registers arrive
 # within this much of the latest column (ns).
@@ -140,4 +142,6 @@ set CORNER_RC {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 # their estimate.
 set ECO_SLEW_MARGIN 20
 set ECO_CAP_MARGIN 20
-set ECO_ANTENNA_ROUNDS 2
+set ECO_ANTENNA_ROUNDS 1
+# Router passes after the ECO while the router still reports violations
+set ECO_CLEANUP_PASSES 2
