@@ -50,6 +50,10 @@ set first 1
 foreach band $bands in_port $SCAN_IN_PORTS out_port $SCAN_OUT_PORTS {
   set chain [order_band $band $column_width]
   if {$first} {
+    # The core part must not end on a synchronizer's first stage either,
+    # since the lockup latch ahead of the bus interface's flops would then
+    # load that stage.
+    set chain [move_from_end $chain $SCAN_LAST_AVOID]
     foreach members $minor {
       lappend chain {*}[order_band $members $column_width]
     }

@@ -81,10 +81,12 @@ scan-shift-top:
 
 # Chain lengths and balance
 scan-chains-sector:
-	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector \
+	  --settings flow/common/settings.tcl
 
 scan-chains-top:
-	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST)
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST) \
+	  --settings flow/lemvig_tf/settings.tcl
 
 # Hold buffer area
 hold-buffers-sector:
@@ -97,7 +99,7 @@ hold-buffers-top:
 # Utilization of the final layout
 utilization-sector:
 	$(PYTHON) scripts/signoff/utilization.py --def $(SECTOR_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
-	  --settings flow/lemvig_sector/settings.tcl
+	  --settings flow/common/settings.tcl
 
 utilization-top:
 	$(PYTHON) scripts/signoff/utilization.py --def $(TOP_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
@@ -173,7 +175,7 @@ utilization-case:
 	@mkdir -p $(CASE_OUT)
 	@$(PYTHON) tests/cases/utilization_bad/make_case.py $(SECTOR_FINAL_DEF) $(CASE_OUT)/utilization_bad/lemvig_sector.def
 	@$(call expect_failure,$(PYTHON) scripts/signoff/utilization.py --def $(CASE_OUT)/utilization_bad/lemvig_sector.def \
-	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) --settings flow/lemvig_sector/settings.tcl,utilization_bad)
+	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) --settings flow/common/settings.tcl,utilization_bad)
 
 macro-slack-case:
 	@mkdir -p $(CASE_OUT)

@@ -2,6 +2,8 @@
 """Scan chain lengths and balance of one level, from its netlist, or its scan map."""
 
 import argparse
+import fnmatch
+import re
 import csv
 import os
 import sys
@@ -58,8 +60,11 @@ def check(args, module, chains):
     flops = {name for name, (master, pins) in module.instances.items() if netlist.is_scan_flop(pins)}
     plain = [name for name, (master, pins) in module.instances.items()
              if "__df" in master or "__edf" in master or "__dlxtp" in master]
+    excluded = [name for name in plain if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in args.exclude)]
+    plain = [name for name in plain if name not in excluded]
     failures += verdict("scan_coverage", not (flops - chained) and not plain,
-                        f"{len(chained & flops)} of {len(flops)} scan flops chained, {len(plain)} flops without scan")
+                        f"{len(chained & flops)} of {len(flops)} scan flops chained, {len(plain)} flops without scan"
+                        + (f", {len(excluded)} left off by the flow's SCAN_EXCLUDE ({', '.join(excluded)})" if excluded else ""))
     print(f"{'PASS' if failures == 0 else 'FAIL'} scan_chains: {args.top}, {len(chains)} chains, {failures} failed")
     return 1 if failures else 0
 
@@ -179,10 +184,20 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block")
     parser.add_argument("--max-length", type=int, default=1000)
     parser.add_argument("--balance", type=float, default=0.10)
+    parser.add_argument("--settings", help="the level's flow settings, whose SCAN_EXCLUDE lists flops kept off the chains")
     parser.add_argument("--map", help="write the scan map to this CSV instead of checking lengths and balance")
     parser.add_argument("--summary", help="with --map, write one line per chain to this CSV")
     args = parser.parse_args()
     name = "scan_map" if args.map else "scan_chains"
+    args.exclude = []
+    if args.settings:
+        if not os.path.isfile(args.settings):
+            return verdict(name, False, f"{args.settings} is missing")
+        with open(args.settings) as handle:
+            found = re.search(r"^set SCAN_EXCLUDE \{(.*)\}", handle.read(), re.M)
+        if not found:
+            return verdict(name, False, f"no SCAN_EXCLUDE in {args.settings}")
+        args.exclude = found.group(1).split()
     if args.summary and not args.map:
         return verdict(name, False, "--summary needs --map")
 
