@@ -183,7 +183,11 @@ Each point (the seed and every hit) has a weight ``size`` and a time
 of flight from ``TIME_OF_FLIGHT`` and ``d`` is 0 for the seed. With
 ``W = sum(size)`` (2 to 28) and ``S = sum(size * t)``, the crossing time is
 ``saturate((S * R(W) + 512) >>> 10)`` to -32 .. 31, where ``R(W)`` is
-``round(1024 / W)`` from this table:
+``round(1024 / W)`` from the table below. Every point time lies within -31 .. 31
+and ``W * R(W)`` is at most 1036, so the result itself stays within
+-31 .. 31 and the saturation never acts. It is kept as a guard for the
+table's rounding.
+
 
 ==  ===  ==  ===  ==  ===  ==  ===
 W   R    W   R    W   R    W   R

@@ -192,6 +192,8 @@ module lemvig_tf_tb;
   longint resolved_seeds = 0;
   longint sector_crossings = 0;
   longint evidence[SECTORS][4];
+  // sector 0 muons at crossing time 31 and -31, by lane
+  longint time_limit_seen[2][2];
 
   function automatic bit [127:0] garbage_beat();
     return drive_random.bits128();
@@ -265,6 +267,10 @@ module lemvig_tf_tb;
           if (entry.muons[32*m+5 +: 3] != 0) begin
             checked_muons++;
             evidence[entry.muons[32*m+30 +: 2]][entry.sources[32*m+30 +: 2]]++;
+            if (entry.muons[32*m+30 +: 2] == 0) begin
+              if (entry.muons[32*m+24 +: 6] == 6'h1F) time_limit_seen[0][entry.sources[32*m+30]]++;
+              if (entry.muons[32*m+24 +: 6] == 6'h21) time_limit_seen[1][entry.sources[32*m+30]]++;
+            end
           end
         end
       end
@@ -919,9 +925,13 @@ module lemvig_tf_tb;
     print_latency();
   endtask
 
+  // pT words that the directed tracks read, sector s at 1024*s
+  bit accepted_pt[int];
+
   // directed crossings of the edges test, each followed by empty crossings
   task automatic build_edges();
     int n;
+    int hit_stations[3] = '{0, 2, 3};
     traffic.set_road(0, 0, make_road(1, -5, 15, -32, 15, 0, 0));
     traffic.set_road(0, 511, make_road(1, -3, 15, 31, 15, -15, 15));
     traffic.set_road(0, 100, make_road(1, -32, 15, 31, 0, -32, 0));
@@ -938,6 +948,7 @@ module lemvig_tf_tb;
     traffic.set_road(3, 62, make_road(1, -2, 4, -2, 4, -2, 4));
     traffic.set_road(3, 0, make_road(1, -32, 15, 0, 0, 0, 15));
     traffic.set_road(3, 509, make_road(1, 0, 2, 0, 2, 2, 0));
+    for (int j = 0; j < 4; j++) traffic.set_road(0, 400 + 4 * j, make_road(1, -1, 2, -1, 2, -1, 2));
 
     // clipped windows at both ends, clusters on strips 0 and 511
     n = traffic.add_crossings(6);
@@ -1003,10 +1014,24 @@ module lemvig_tf_tb;
       traffic.put(m, 1, 1, 0, make_cluster(0, 2, 5));
       traffic.put(m, 1, 0, 0, make_cluster(0, 2, 5));
     end
-  endtask
 
-  // pT words that both clusters of a tie case would read, sector s at 1024*s
-  bit tie_pt[int];
+    // Crossing times at the ends of their range, in every seed slot of sector 0. A seed of size 1 and
+    // time 15 with hits of size 7 and time 15 in crossing N+1 gives S = 666 and W = 22, so +31 when
+    // every time of flight is 0. The mirror, time 0 in crossing N-1, gives -31 when every time of
+    // flight is 15. No track goes further, because every point time lies within -31 to 31 and R(W) * W
+    // is at most 1036, so the fit never reaches the saturation at -32 or above 31. All hits sit on the
+    // seed strip, which gives a bend of 0.
+    n = traffic.add_crossings(8);
+    for (int j = 0; j < 4; j++) begin
+      traffic.put(n + 1, 0, 1, j, make_cluster(400 + 4 * j, 1, 15));
+      traffic.put(n + 5, 0, 1, j, make_cluster(400 + 4 * j, 1, 0));
+      foreach (hit_stations[i]) begin
+        traffic.put(n + 2, 0, hit_stations[i], j, make_cluster(400 + 4 * j, 7, 15));
+        traffic.put(n + 4, 0, hit_stations[i], j, make_cluster(400 + 4 * j, 7, 0));
+      end
+    end
+    accepted_pt[128 * 7] = 1;
+  endtask
 
   // Two clusters on opposite sides of the road centre in one station, exactly as near (kinds 0 and 1)
   // or one strip apart (kind 3). In kind 2 the road is 16 strips wide and the low cluster sits on its
@@ -1095,15 +1120,15 @@ module lemvig_tf_tb;
         foreach (strips[i]) begin
           int bend;
           bend = saturate((bend_coefficient(pattern, h) * (strips[i] - seed_strip) + 16) >>> 5, -64, 63);
-          tie_pt[1024 * s + 128 * pattern + (bend & 127)] = 1;
+          accepted_pt[1024 * s + 128 * pattern + (bend & 127)] = 1;
         end
       end
     end
   endtask
 
   // A rejected pT word would hide which cluster was taken, so each of them gets a quality.
-  task automatic accept_tie_pt();
-    foreach (tie_pt[key]) begin
+  task automatic accept_pt();
+    foreach (accepted_pt[key]) begin
       int s;
       int address;
       s = key / 1024;
@@ -1122,19 +1147,21 @@ module lemvig_tf_tb;
     build_ties();
     configure_traffic(63);
     load_planned_tables(4'hF, 0);
-    accept_tie_pt();
+    accept_pt();
     change_enables(4'hF);
     traffic_on = 1;
     wait_stream();
     traffic_on = 0;
     wait_crossings(24);
     set_register(EDGE_WIDTH, 32'd1);
+    set_register(tof_address(0), {16'(axi_random.next()), 16'h0000});
     build_edges();
     traffic_on = 1;
     wait_stream();
     traffic_on = 0;
     wait_crossings(24);
     set_register(EDGE_WIDTH, 32'd0);
+    set_register(tof_address(0), {16'(axi_random.next()), 16'hFFFF});
     build_edges();
     traffic_on = 1;
     drain();
@@ -1143,6 +1170,9 @@ module lemvig_tf_tb;
     require(count_edge_duplicate, "edge duplicates");
     require(count_opposite_tie, "hits tied with a cluster on the other side of the road centre");
     require(count_near_tie, "hits one strip nearer than a cluster on the other side");
+    foreach (time_limit_seen[sign, lane]) begin
+      require(int'(time_limit_seen[sign][lane]), $sformatf("crossing time %0d in sector 0 on lane %0d", sign == 0 ? 31 : -31, lane));
+    end
     print_latency();
   endtask
 
@@ -1867,6 +1897,7 @@ module lemvig_tf_tb;
     drive_random = new(64'(test_seed) + 64'h77);
     axi_random = new(64'(test_seed) + 64'h99);
     foreach (evidence[s, j]) evidence[s][j] = 0;
+    foreach (time_limit_seen[sign, lane]) time_limit_seen[sign][lane] = 0;
     if (model_selftest() != 0) fail("model self-test");
     limit_ns = 4.0e6;
     fork
