@@ -184,7 +184,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(SECTOR_FINAL)/$(SECTOR).gds f
 	@echo "$(TOP) gds"
 	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lefs="$(CELL_LEFS) $(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" \
-	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" </dev/null >$(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" -rd fill_holes=1 -rd macro_names="$(SRAMS) $(SECTOR)" </dev/null >$(TOP_DIR)/logs/stream_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
 
 .PHONY: cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) final
@@ -259,6 +259,12 @@ $(SECTOR_DIR)/pictures/$(SECTOR)_route.png: $(SECTOR_FINAL)/$(SECTOR).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="" PICTURE_WIDTH=600 \
 	  $(OPENROAD) -exit flow/common/picture.tcl </dev/null >$(SECTOR_DIR)/logs/picture_route.log 2>&1
 
+$(TOP_DIR)/pictures/$(TOP)_route.png: $(TOP_FINAL)/$(TOP).def
+	@mkdir -p $(TOP_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" PICTURE_WIDTH=1600 \
+	  $(OPENROAD) -exit flow/common/picture.tcl </dev/null >$(TOP_DIR)/logs/picture_route.log 2>&1
+
 $(eval $(call picture_rule,$(TOP_DIR),$(TOP),$(addprefix $(CURDIR)/$(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(CURDIR)/$(SECTOR_DIR)/views/$(SECTOR).lef,3000))
 
 # Congestion maps of the global route
@@ -277,7 +283,7 @@ endef
 $(eval $(call congestion_rule,$(SECTOR_DIR),$(SECTOR),,800))
 $(eval $(call congestion_rule,$(TOP_DIR),$(TOP),$(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(SECTOR_DIR)/views/$(SECTOR).lef,2400))
 
-pictures: $(SECTOR_DIR)/pictures/$(SECTOR)_place.png $(TOP_DIR)/pictures/$(TOP)_place.png \
+pictures: $(SECTOR_DIR)/pictures/$(SECTOR)_place.png $(TOP_DIR)/pictures/$(TOP)_place.png $(TOP_DIR)/pictures/$(TOP)_route.png \
 	$(SECTOR_DIR)/pictures/$(SECTOR)_congestion.png $(TOP_DIR)/pictures/$(TOP)_congestion.png
 
 clean-layout:
@@ -318,6 +324,7 @@ signoff:
 	  tail -n 1 $(BUILD)/signoff-logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory signoff-check-cases bist-map-case scan-map-case || failed="$$failed cases"; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
 
 # Hand-off views and the BIST map

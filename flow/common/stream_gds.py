@@ -41,8 +41,29 @@ for metal in range(68, 73):
     drawing = layout.layer(metal, 20)
     top.shapes(drawing).insert(top.shapes(pins))
 
+# Holes in the metal
+# The router can close a wire round a hole under the minimum hole area
+# (m4.7, 0.2 um2, seen twice at the top), which its own check does not know.
+# Such a hole lies inside one net's metal, so it is filled with that metal,
+# in the top cell. The wires and their vias are searched, the macros and
+# partitions, which are signed off on their own, are not.
+filled = 0
+if globals().get("fill_holes", "0") == "1":
+    least = 0.2 / (layout.dbu * layout.dbu)
+    blocks = [cell.cell_index() for cell in layout.each_cell() if cell.name in macro_names.split()]
+    for metal in range(68, 73):
+        drawing = layout.find_layer(metal, 20)
+        if drawing is None:
+            continue
+        shapes = top.begin_shapes_rec(drawing)
+        shapes.unselect_cells(blocks)
+        for hole in pya.Region(shapes).merged().holes().each():
+            if hole.area() < least:
+                top.shapes(drawing).insert(hole)
+                filled += 1
+
 # No time stamps, so that the same DEF always gives the same file
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(out, save)
-print("streamed %s: %d cells, top %s" % (out, layout.cells(), top.name))
+print("streamed %s: %d cells, top %s, %d small holes filled" % (out, layout.cells(), top.name, filled))

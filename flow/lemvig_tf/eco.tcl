@@ -1,4 +1,4 @@
-# Top-level ECO on the routed layout: slew, capacitance, hold and antennas
+# Top-level ECO on the routed layout: slew, capacitance, setup, hold and antennas
 # The detailed route lays some nets far longer than the global route did
 # (round the congested corner of the west block, for one), and the diodes
 # of antenna repair add load. Both show only on the extracted wires, so the
@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN
 set resized 0
 dict for {inst master} $placed {

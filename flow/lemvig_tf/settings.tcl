@@ -142,6 +142,9 @@ set CORNER_RC {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 # their estimate.
 set ECO_SLEW_MARGIN 20
 set ECO_CAP_MARGIN 20
+# Setup is repaired to this slack (ns) on the extracted wires, where the
+# reset's 10 ns bound in mode mbist missed by 0.27 ns at sign-off (run 09).
+set ECO_SETUP_MARGIN 0.1
 set ECO_ANTENNA_ROUNDS 1
 # Router passes after the ECO while the router still reports violations
 set ECO_CLEANUP_PASSES 2
