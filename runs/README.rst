@@ -39,6 +39,7 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 06        lemvig_tf      10_finish       +0.057    0.000     +0.110   0           0        219,080 um2, 11.3%
 07        lemvig_tf      11_finish       +0.684    0.000     +0.130   0           0        216,561 um2, 11.1%
 08        lemvig_tf      11_finish       +0.107    0.000     +0.117   0           2        221,303 um2, 11.4%
+09        lemvig_tf      11_finish       -0.265    -0.265    +0.126   0           1        220,434 um2, 11.3%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -68,6 +69,7 @@ Records:
 * ``06_lemvig_tf_first_signoff.rst``: the top's first routed layout, its clock tree and whole sign-off
 * ``07_lemvig_tf_signoff.rst``: split clock branches, the locked ECO, and two layout variants
 * ``08_lemvig_tf_signoff.rst``: the wider west block, and a chain that ended on a synchronizer ahead of its lockup latch
+* ``09_lemvig_tf_signoff.rst``: the reset's 10 ns bound, a metal hole, and the first flat timing of a routed top
 
 Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
 ``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
