@@ -184,7 +184,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(SECTOR_FINAL)/$(SECTOR).gds f
 	@echo "$(TOP) gds"
 	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
 	  -rd lefs="$(CELL_LEFS) $(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" \
-	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" -rd fill_holes=1 -rd macro_names="$(SRAMS) $(SECTOR)" </dev/null >$(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" -rd fill_holes=1 -rd macro_names="$(SRAMS)" </dev/null >$(TOP_DIR)/logs/stream_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
 
 .PHONY: cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) final

@@ -43,10 +43,11 @@ for metal in range(68, 73):
 
 # Holes in the metal
 # The router can close a wire round a hole under the minimum hole area
-# (m4.7, 0.2 um2, seen twice at the top), which its own check does not know.
+# (m4.7, 0.2 um2, seen in runs 08 to 10 at the top), which its own check does not know.
 # Such a hole lies inside one net's metal, so it is filled with that metal,
-# in the top cell. The wires and their vias are searched, the macros and
-# partitions, which are signed off on their own, are not.
+# in the top cell. The wires, their vias and the partitions are searched,
+# since a hole can close between a top wire and a partition's pin; the
+# SRAMs are not.
 filled = 0
 if globals().get("fill_holes", "0") == "1":
     least = 0.2 / (layout.dbu * layout.dbu)

@@ -99,7 +99,7 @@ hold-buffers-top:
 # Utilization of the final layout
 utilization-sector:
 	$(PYTHON) scripts/signoff/utilization.py --def $(SECTOR_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
-	  --settings flow/common/settings.tcl
+	  --settings flow/lemvig_sector/settings.tcl
 
 utilization-top:
 	$(PYTHON) scripts/signoff/utilization.py --def $(TOP_FINAL_DEF) --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) \
@@ -175,7 +175,7 @@ utilization-case:
 	@mkdir -p $(CASE_OUT)
 	@$(PYTHON) tests/cases/utilization_bad/make_case.py $(SECTOR_FINAL_DEF) $(CASE_OUT)/utilization_bad/lemvig_sector.def
 	@$(call expect_failure,$(PYTHON) scripts/signoff/utilization.py --def $(CASE_OUT)/utilization_bad/lemvig_sector.def \
-	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) --settings flow/common/settings.tcl,utilization_bad)
+	  --lef $(CHECK_TECH_LEF) --lef $(CHECK_CELL_LEF) --settings flow/lemvig_sector/settings.tcl,utilization_bad)
 
 macro-slack-case:
 	@mkdir -p $(CASE_OUT)
