@@ -8,30 +8,30 @@ sector partition ``lemvig_sector``. The track-finding rules themselves are in
 Top-level ports
 ---------------
 
-=====================  ====  =====  ===========  =========================================
-port                   dir   width  clock        meaning
-=====================  ====  =====  ===========  =========================================
-``clk``                in    1                   core clock, 80 MHz
-``rst_n``              in    1      async        core reset, active low
-``axi_rst_n``          in    1      async        bus-interface reset, active low
-``axi_clk_out``        out   1                   forwarded AXI clock, 40 MHz
-``cluster_valid``      in    4      core_clk     beat valid, one bit per sector
-``cluster_first``      in    1      core_clk     beat 0 of a crossing
-``cluster_data``       in    512    core_clk     sector ``s`` at bits ``128*s+127 : 128*s``
-``muon_valid``         out   1      core_clk     beat carries a crossing's muons
-``muon_first``         out   1      core_clk     beat 0 (muons 0 and 1)
-``muon_data``          out   64     core_clk     two muons a beat
-``s_axi_aw*``          in    16+1   axi_clk_out  ``awaddr[15:0]``, ``awvalid``; ``awready`` out
-``s_axi_w*``           in    32+4+1 axi_clk_out  ``wdata``, ``wstrb``, ``wvalid``; ``wready`` out
-``s_axi_b*``           out   2+1    axi_clk_out  ``bresp``, ``bvalid``; ``bready`` in
-``s_axi_ar*``          in    16+1   axi_clk_out  ``araddr[15:0]``, ``arvalid``; ``arready`` out
-``s_axi_r*``           out   32+2+1 axi_clk_out  ``rdata``, ``rresp``, ``rvalid``; ``rready`` in
-``scan_clk``           in    1                   scan clock, 25 MHz, asynchronous
-``test_mode``          in    1      static       scan clock and reset bypass
-``scan_en``            in    1      scan_clk     shift enable
-``scan_in``            in    24     scan_clk     chain inputs
-``scan_out``           out   24     scan_clk     chain outputs
-=====================  ====  =====  ===========  =========================================
+=====================  ====  ======  ===========  =========================================
+port                   dir   width   clock        meaning
+=====================  ====  ======  ===========  =========================================
+``clk``                in    1                    core clock, 80 MHz
+``rst_n``              in    1       async        core reset, active low
+``axi_rst_n``          in    1       async        bus-interface reset, active low
+``axi_clk_out``        out   1                    forwarded AXI clock, 40 MHz
+``cluster_valid``      in    4       core_clk     beat valid, one bit per sector
+``cluster_first``      in    1       core_clk     beat 0 of a crossing
+``cluster_data``       in    512     core_clk     sector ``s`` at bits ``128*s+127 : 128*s``
+``muon_valid``         out   1       core_clk     beat carries a crossing's muons
+``muon_first``         out   1       core_clk     beat 0 (muons 0 and 1)
+``muon_data``          out   64      core_clk     two muons a beat
+``s_axi_aw*``          in    16+1    axi_clk_out  ``awaddr[15:0]``, ``awvalid``; ``awready`` out
+``s_axi_w*``           in    32+4+1  axi_clk_out  ``wdata``, ``wstrb``, ``wvalid``; ``wready`` out
+``s_axi_b*``           out   2+1     axi_clk_out  ``bresp``, ``bvalid``; ``bready`` in
+``s_axi_ar*``          in    16+1    axi_clk_out  ``araddr[15:0]``, ``arvalid``; ``arready`` out
+``s_axi_r*``           out   32+2+1  axi_clk_out  ``rdata``, ``rresp``, ``rvalid``; ``rready`` in
+``scan_clk``           in    1                    scan clock, 25 MHz, asynchronous
+``test_mode``          in    1       static       scan clock and reset bypass
+``scan_en``            in    1       scan_clk     shift enable
+``scan_in``            in    24      scan_clk     chain inputs
+``scan_out``           out   24      scan_clk     chain outputs
+=====================  ====  ======  ===========  =========================================
 
 AXI4-Lite has no ``awprot`` or ``arprot``: the interface treats every access
 alike. Every response is OKAY (0), SLVERR (2) or DECERR (3).
@@ -91,7 +91,7 @@ address                          access     contents
 0x0010 ``MBIST_RESULT``          R          [7:0] port-0 fail, [15:8] port-1 fail, by macro
 0x0014 ``EDGE_WIDTH``            RW         [5:0] duplicate edge width E, reset 0
 0x0018 ``REALIGN_COUNT``         R          [15:0] realignments since core reset
-0x0100 + 0x40 s ``TIME_OF_FLIGHT``  RW      sector s, [15:0] station times of flight, reset 0
+0x0100 + 0x40 s, TIME_OF_FLIGHT  RW         sector s, [15:0] station times of flight, reset 0
 0x2000 + 0x800 s                 RW         road table s, word ``(address - base) / 4``
 0x4000 + 0x1000 s                RW         pT table s, word ``(address - base) / 4``, bits [7:0]
 ===============================  =========  ===================================================

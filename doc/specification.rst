@@ -366,13 +366,13 @@ random value left from power-up is never taken as a request.
 Modes
 -----
 
-=========  ==============  ==========  ====================================
+=========  ==============  ===========  ===============================================
 mode       ``test_mode``   ``scan_en``  what is timed
-=========  ==============  ==========  ====================================
-func       0               0           ``core_clk``, ``axi_clk``, lanes own the macros
-mbist      0               0           as func, with the BIST owning the macros
-shift      1               free        ``scan_clk`` alone, shift and capture
-=========  ==============  ==========  ====================================
+=========  ==============  ===========  ===============================================
+func       0               0            ``core_clk``, ``axi_clk``, lanes own the macros
+mbist      0               0            as func, with the BIST owning the macros
+shift      1               free         ``scan_clk`` alone, shift and capture
+=========  ==============  ===========  ===============================================
 
 In test mode ``scan_clk`` (25 MHz, asynchronous to ``clk``) replaces both
 functional clocks through clock multiplexers behind wrappers, and the reset

@@ -26,7 +26,7 @@ setup WNS (ns)          +0.864     -0.99
 setup TNS (ns)          0.000      -1.97
 congested gcell edges   n/a        160, peak 148%
 cells (own, no taps)    13,997     13,997
-top scan chains         830, 830, 829 flops
+top scan chains         3 chains   830, 830 and 829 flops
 ======================  =========  ==============================
 
 The global-route figures were taken before the flow had a global-route stage,
