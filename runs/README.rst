@@ -40,6 +40,8 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 07        lemvig_tf      11_finish       +0.684    0.000     +0.130   0           0        216,561 um2, 11.1%
 08        lemvig_tf      11_finish       +0.107    0.000     +0.117   0           2        221,303 um2, 11.4%
 09        lemvig_tf      11_finish       -0.265    -0.265    +0.126   0           1        220,434 um2, 11.3%
+10        lemvig_tf      11_finish       -0.203    -0.203    +0.126   0           1        220,577 um2, 11.4%
+11        lemvig_tf      11_finish       -0.203    -0.203    +0.126   0           0        220,577 um2, 11.4%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -70,8 +72,10 @@ Records:
 * ``07_lemvig_tf_signoff.rst``: split clock branches, the locked ECO, and two layout variants
 * ``08_lemvig_tf_signoff.rst``: the wider west block, and a chain that ended on a synchronizer ahead of its lockup latch
 * ``09_lemvig_tf_signoff.rst``: the reset's 10 ns bound, a metal hole, and the first flat timing of a routed top
+* ``10_lemvig_tf_signoff.rst``: runs 10 and 11, the layout the flow now builds, with the own checks on it
 
-Pictures of the latest placements are in ``pictures/``: ``lemvig_tf_place.png``,
+Pictures are in ``pictures/``: the routed top of run 11, ``lemvig_tf_route.png``, and of
+earlier runs ``lemvig_tf_place.png``,
 ``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
 and the top's congestion map,
 ``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
