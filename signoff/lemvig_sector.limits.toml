@@ -37,3 +37,10 @@ uncertainty_ns = [0.05, 0.375]
 name = "*"                     # any other clock
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.375]
+
+# Outline at RTL freeze
+# The core is sized for 52% start utilization with scan flops counted, and
+# is as tall as the table stack. Its area stays the same whatever that height.
+[[goal]]
+figure = "die_area_um2"
+max = 352000

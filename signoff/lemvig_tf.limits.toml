@@ -96,9 +96,18 @@ figure = "bench_seeds_per_crossing"
 min = 4.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 32
 
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+# Outline at RTL freeze
+# A 5:1 strip of four columns, each a partition at 52% start utilization
+# beside its table stack, with plain channels of at most 30 um. The ceiling
+# is about 7% above the outline of run 11 (5.40 mm2), which leaves room for
+# the taller table gaps and strips that the top's routing capacity calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 5800000
