@@ -351,6 +351,18 @@ clock before the clock stops. It is released two cycles after either reset
 goes high. At power-up both resets must be asserted together, because the
 divider has no reset of its own.
 
+The synchronized core reset reaches each partition through a release stage
+of its own, one register per column next to the partition's reset pin. It
+asserts with the synchronized reset and releases one core cycle after it,
+and it is bypassed in test mode like the synchronizers. The reset then
+crosses the die to a register with a whole cycle to spare, and the
+partition's reset tree, which takes about 5 ns at the slow corner, starts
+from a short wire. Without it the path from the synchronizer in the west
+block to sector 3's reset pin, about 4 mm, missed setup by 0.20 ns (run 11).
+A partition leaves reset one cycle after the rest of the core. Its first
+beat comes through the top's input registers, which take one cycle too, so
+no beat is lost.
+
 Flops on one side of the crossing that the other side samples take only a
 synchronous clear, from a second synchronizer of their own reset that has no
 asynchronous reset. Their assertion and release are then both synchronous, so

@@ -58,6 +58,7 @@ module lemvig_tf
   logic         axi_reset_n;
   logic         axi_clear_n;
   logic         core_reset_axi_n;
+  logic [3:0]   sector_rst_n;
 
   // configuration and status
   logic [3:0]   sector_enable;
@@ -192,10 +193,39 @@ module lemvig_tf
     .realign       (realign)
   );
 
+  // reset release stage of each column, beside its partition
+  lemvig_reset_stage u_sector_reset0 (
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sector_rst_n[0])
+  );
+
+  lemvig_reset_stage u_sector_reset1 (
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sector_rst_n[1])
+  );
+
+  lemvig_reset_stage u_sector_reset2 (
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sector_rst_n[2])
+  );
+
+  lemvig_reset_stage u_sector_reset3 (
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sector_rst_n[3])
+  );
+
   // sector partitions, west to east
   lemvig_sector u_sector0 (
     .clk                   (core_clock),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (sector_rst_n[0]),
     .cluster_valid         (beat_valid[0]),
     .cluster_first         (beat_first[0]),
     .cluster_data          (beat_data[127:0]),
@@ -218,7 +248,7 @@ module lemvig_tf
 
   lemvig_sector u_sector1 (
     .clk                   (core_clock),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (sector_rst_n[1]),
     .cluster_valid         (beat_valid[1]),
     .cluster_first         (beat_first[1]),
     .cluster_data          (beat_data[255:128]),
@@ -241,7 +271,7 @@ module lemvig_tf
 
   lemvig_sector u_sector2 (
     .clk                   (core_clock),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (sector_rst_n[2]),
     .cluster_valid         (beat_valid[2]),
     .cluster_first         (beat_first[2]),
     .cluster_data          (beat_data[383:256]),
@@ -264,7 +294,7 @@ module lemvig_tf
 
   lemvig_sector u_sector3 (
     .clk                   (core_clock),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (sector_rst_n[3]),
     .cluster_valid         (beat_valid[3]),
     .cluster_first         (beat_first[3]),
     .cluster_data          (beat_data[511:384]),
