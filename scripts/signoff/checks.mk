@@ -132,9 +132,14 @@ clock-tree-sector:
 	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(SECTOR_FLAT) --sdc constraints/lemvig_sector_func.sdc \
 	  --out $(CHECK_DIR)/lemvig_sector/clock_tree
 
+# The AXI clock divider's clock pin is padded early by design, so it is
+# reported beside the sinks and not among them.
+TOP_LAYOUT_DEF ?= $(TOP_SIGNOFF_DIR)/layout/final.def
+TOP_CLOCK_SOURCES := --generated-source 'u_clock_reset.divider*'
+
 clock-tree-top:
 	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(TOP_FLAT) --sdc constraints/lemvig_tf_func.sdc \
-	  --out $(CHECK_DIR)/lemvig_tf/clock_tree
+	  --def $(TOP_LAYOUT_DEF) $(TOP_CLOCK_SOURCES) --out $(CHECK_DIR)/lemvig_tf/clock_tree
 
 # Memory BIST on the final netlists
 # Registers start from random values, as in the sign-off's netlist runs,
