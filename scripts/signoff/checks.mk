@@ -48,20 +48,20 @@ MBIST_MAX_CYCLES := 25000
 .PHONY: signoff-checks signoff-check-cases \
 	scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
 	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
-	clock-tree-sector clock-tree-top mbist-netlist-top \
+	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top \
 	scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
-	clock-tree-case mbist-netlist-case
+	clock-tree-case mbist-netlist-case port-budgets-case
 
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
 	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
-	clock-tree-sector clock-tree-top mbist-netlist-top
+	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top
 signoff-checks:
 	@failed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 SIGNOFF_CASES := scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
-	clock-tree-case mbist-netlist-case
+	clock-tree-case mbist-netlist-case port-budgets-case
 signoff-check-cases:
 	@failed=""; for check in $(SIGNOFF_CASES); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -141,6 +141,13 @@ clock-tree-top:
 	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(TOP_FLAT) --sdc constraints/lemvig_tf_func.sdc \
 	  --def $(TOP_LAYOUT_DEF) $(TOP_CLOCK_SOURCES) --out $(CHECK_DIR)/lemvig_tf/clock_tree
 
+# The partition's port budgets in its four placed copies
+PORT_BUDGETS = $(PYTHON) scripts/signoff/port_budgets.py $(FLAT_SESSION) $(TOP_FLAT)
+
+port-budgets-top:
+	$(PORT_BUDGETS) --config signoff/lemvig_sector.toml --mode func=constraints/lemvig_tf_func.sdc \
+	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(CHECK_DIR)/lemvig_tf/port_budgets
+
 # Memory BIST on the final netlists
 # Registers start from random values, as in the sign-off's netlist runs,
 # because the AXI clock divider has no reset and stays unknown in four states.
@@ -206,3 +213,10 @@ mbist-netlist-case:
 	@mkdir -p $(CASE_OUT)
 	@$(call expect_failure,$(MBIST_NETLIST) --max-cycles 5000 --out $(CASE_OUT)/mbist_netlist_bad,mbist_netlist_bad)
 	@grep -q '^FAIL mbist_netlist: March C- on every table took' $(CASE_OUT)/mbist_netlist_bad.log || { echo "mbist_netlist_bad: not refused on its length"; exit 1; }
+
+port-budgets-case:
+	@mkdir -p $(CASE_OUT)
+	@$(call expect_failure,$(PORT_BUDGETS) --config tests/cases/port_budgets_narrow/lemvig_sector.toml \
+	  --mode func=constraints/lemvig_tf_func.sdc --corner ss_100C_1v60 --out $(CASE_OUT)/port_budgets_narrow,port_budgets_narrow)
+	@grep -q '^FAIL port_budgets func_ss_100C_1v60 u_sector[0-3] pT data: .* against max 1.500 ns' $(CASE_OUT)/port_budgets_narrow.log \
+	  || { echo "port_budgets_narrow: not refused on the narrowed pT data budget"; exit 1; }
