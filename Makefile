@@ -24,7 +24,7 @@ level_constraints = $(filter-out constraints/$(1)_views.sdc,$(wildcard constrain
 STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_route_global
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl geometry.tcl scan.tcl)
 
-.PHONY: all synth place route-global ci-flow early-def pictures check-floorplan check-floorplan-case check-flow-cases \
+.PHONY: all synth place route-global wire-demand ci-flow early-def pictures check-floorplan check-floorplan-case check-flow-cases \
 	$(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-global-,$(LEVELS)) clean-layout FORCE
 
 all: place pictures
@@ -206,6 +206,14 @@ define run_check
 	  CHECK_DATABASE=$(CURDIR)/$(3) $(PNR) $(4) </dev/null >$(2)/logs/$(5).log 2>&1; status=$$?; \
 	  grep -E '^(check|FAIL|PASS)' $(2)/logs/$(5).log; exit $$status
 endef
+
+# Nets that must cross the top's narrow places, against the tracks there
+wire-demand: $(TOP_DIR)/6_place.odb
+	@mkdir -p $(TOP_DIR)/reports
+	WIRE_DEMAND_DATABASE=$(CURDIR)/$< WIRE_DEMAND_GLOBAL_ROUTE=1 PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) \
+	  $(PNR) scripts/wire_demand.tcl </dev/null >$(TOP_DIR)/reports/wire_demand.txt 2>&1 \
+	  || { tail -5 $(TOP_DIR)/reports/wire_demand.txt; exit 1; }
+	@sed -n '/^places/,$$p' $(TOP_DIR)/reports/wire_demand.txt
 
 check-floorplan: $(SECTOR_DIR)/6_place.odb $(TOP_DIR)/6_place.odb
 	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/6_place.odb,scripts/check_floorplan.tcl,check_floorplan)

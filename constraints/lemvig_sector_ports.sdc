@@ -55,31 +55,38 @@ set_output_delay {*}$core -max 4.0 $candidate_ports
 set_output_delay {*}$core -min -0.2 $candidate_ports
 
 # configuration and status
-# Written and read by the top's registers in the west block, which lies up to
-# 3.8 mm from the east column. That route on met5 with repeaters (2.5 ns), the
-# register (0.65 ns) and 0.3 ns of spread take 3.45 ns, given 6.0 ns each way.
-# These registers change only on a bus write, yet they get a full budget so
-# that every path to and from them is timed.
+# Written and read by the command engine in the gap east of sector 0, which
+# lies up to 3.6 mm from the east column's pins. That route with repeaters
+# (up to 4.5 ns where it runs round the tables), the register (0.65 ns) and
+# 0.3 ns of spread take 5.45 ns, given 7.0 ns in and 8.0 ns out; in run 11
+# the east column's configuration arrived at 6.25 ns and status needed up to
+# 7.85 ns. These registers change only on a bus write, yet they get a full
+# budget so that every path to and from them is timed.
 set config_ports [get_ports {config_enable config_time_of_flight*}]
-set_input_delay {*}$core -max 6.0 $config_ports
+set_input_delay {*}$core -max 7.0 $config_ports
 set_input_delay {*}$core -min 0.0 $config_ports
-set_output_delay {*}$core -max 6.0 [get_ports status_idle]
+set_output_delay {*}$core -max 8.0 [get_ports status_idle]
 set_output_delay {*}$core -min 0.0 [get_ports status_idle]
 
 # reset
-# rst_n is released by the top's synchronizer in the west block, so in this
-# mode it is a core_clk input with the same route as the configuration. Its
-# recovery and removal checks are timed at the partition's registers.
+# rst_n comes from the top's release stage beside the partition, so in this
+# mode it is a core_clk input with a short route. Its recovery and removal
+# checks are timed at the partition's registers.
 set_input_delay {*}$core -max 6.0 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
 # scan chains on the core clock
 # Scan flops take scan_in only while scan_en is 1, which mode shift times on
 # scan_clk. Here the chain ports keep a loose core_clk budget so that every
-# port stays timed: 8.0 ns each way covers the top's route from and to the
-# west pins (about 3 ns for the east column).
-set scan_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 8.0 $scan_ports
-set_input_delay {*}$core -min 0.0 $scan_ports
-set_output_delay {*}$core -max 8.0 [get_ports scan_out*]
+# port stays timed. The top's 4.0 ns at its pins and up to 4.7 mm of route to
+# the east column (5.0 to 6.0 ns in run 11) take 10.5 ns in and 10.0 ns out,
+# which leaves the partition 2.0 ns from its pin to the first flop of a chain
+# and 2.5 ns from the last one, both of which stand next to the pin. scan_en
+# keeps 8.0 ns, because it drives every flop through a tree of its own; the
+# top holds it at 0 in this mode.
+set_input_delay {*}$core -max 10.5 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core -max 8.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core -min -0.2 [get_ports scan_out*]

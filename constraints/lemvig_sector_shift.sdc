@@ -11,19 +11,19 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 
 # port budgets
 # scan_en is left free, so shift and capture paths are both timed. Every port
-# gets 15 ns of the 40 ns period for the top's side. The longest such leg is a
-# chain input: 10 ns outside the chip and about 4 mm of route from the west
-# pins. In test mode the collars return their write data in place of the macro
+# gets 20 ns of the 40 ns period for the top's side. The longest such leg is a
+# chain input: 10 ns outside the chip and about 4.7 mm of route from the west
+# pins, which took up to 6.0 ns in run 11. In test mode the collars return their write data in place of the macro
 # data, so road_data and pt_data count from the rising edge here.
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 set scan_inputs [get_ports {scan_en scan_in* cluster_valid cluster_first cluster_data* road_data* pt_data* config_enable config_time_of_flight*}]
-set_input_delay {*}$scan -max 15.0 $scan_inputs
+set_input_delay {*}$scan -max 20.0 $scan_inputs
 set_input_delay {*}$scan -min 0.0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out* road_select* road_address* pt_select* pt_address* candidate_valid* candidate_first candidate_data* status_idle}]
-set_output_delay {*}$scan -max 15.0 $scan_outputs
+set_output_delay {*}$scan -max 20.0 $scan_outputs
 set_output_delay {*}$scan -min -0.2 $scan_outputs
 
 # reset

@@ -27,10 +27,22 @@ source constraints/lemvig_tf_ports.sdc
 
 # resets
 # With test_mode free, the bypass from the reset pins to every flop of the
-# strip is live here too, so the resets get the bound of mode shift, 20 ns.
-# This replaces the functional 10 ns, which only the synchronizers in the west
-# block must meet.
+# strip is live here too, and those paths get the bound of mode shift,
+# 20 ns. The synchronizers and the divider's hold in the west block, which
+# are the only ends of the reset pins in modes func and mbist, keep the
+# functional 10 ns, so that repair works to sign-off's bound there.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to [get_cells u_clock_reset.*]
+
+# Each column's reset release stage passes the synchronized reset on its
+# register and, in test mode, the reset pin on its bypass. From the core
+# reset synchronizer a path through that bypass to a partition's reset pin
+# would need test_mode at 0 at the synchronizer's own bypass, which must
+# pass the synchronizer, and at 1 at the stage's, which must pass the
+# bypass; both are driven by the one test_mode pin, so no such path can be
+# sensitized. Sign-off's modes hold test_mode, so they never time it; with
+# test_mode free here it would be, and it is cut.
+set_false_path -from [get_cells u_clock_reset.u_core_reset_sync.second_stage*] -to [get_pins u_sector*/rst_n]
 
 # The divider hold synchronizer's first stage samples !rst_n && !axi_rst_n,
 # so the reset pins are the only start of its data path. The flow check

@@ -151,3 +151,56 @@ Cases of the second reading
      - Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en`` free at
        both levels, so shift and capture are both timed.
      - ``timing:slack`` in mode ``shift`` at both levels
+
+Findings of the layout
+----------------------
+
+The routed top of run 11 showed faults in the plan's floorplan and reset
+distribution. The changes below were made to the plan and its layout and
+are reviewed here in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Up to 198 nets must enter each table gap at its west mouth, where the
+       45.76 um gap gave 142 adjusted tracks. The global route overflowed
+       there and the detailed route sent nets 10 to 20 times their length
+       round it, which broke slew and antenna limits.
+     - high
+     - The table gap is 73.36 um (227 tracks), sized from a count of the
+       nets at every narrow place (specification, Floorplan). The partition
+       grows to 936.36 um and narrows to 367.08 um at the same 52%.
+     - ``make wire-demand`` on each placed top; ``placement:routing`` and
+       ``timing:electrical`` in the top's sign-off
+   * - L2
+     - The partition's clock, configuration and scan pins were on its west
+       edge while their drivers stood east of it, so those nets crossed the
+       partition on met5 and broke the antenna rule at its pins
+       (``u_sector0/clk``, ratio 782 against 400).
+     - medium
+     - Those pins face the gap east of the partition: clock, configuration,
+       status and reset above the road-table requests, scan at the south
+       end. Every partition input has a diode next to its pin, which its
+       LEF states.
+     - ``layout:antenna`` at the top; floorplan check (pin sides) in CI
+   * - L3
+     - The synchronized core reset ran about 4 mm from the west block to
+       sector 3's reset pin, whose budget leaves 6 ns for the top's side,
+       and missed setup by 0.203 ns.
+     - high
+     - One release stage per column next to the partition: it asserts with
+       the synchronized reset and releases one cycle later.
+     - ``timing:slack`` in modes func and mbist; the bench's reset runs
+   * - L4
+     - Under soft blockages the column gaps took repair buffers of nets that
+       cross the columns on met5, and ran short of vertical tracks.
+     - medium
+     - The column gaps have no rows and stay plain channels of 29.9 um.
+     - floorplan check (channels at most 30 um) in CI

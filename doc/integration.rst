@@ -8,6 +8,470 @@ holds the eight table macros, their BIST collars and its own logic. Ports and
 registers are specified in *Lemvig-TF interface*, and the design itself in
 *Lemvig-TF specification*.
 
+Pins and budgets
+----------------
+
+Top level
+~~~~~~~~~
+
+The top's pins stand on three edges. The north and south pins are on met4,
+and the west pins on met3, 5.44 um apart. On the west edge the clock,
+resets and bus stand in a row that starts level with the north strip, and
+the test pins in a row that starts level with the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 24 16 18
+
+   * - group
+     - ports
+     - edge
+     - clock
+     - budget (max, min)
+   * - clusters
+     - ``cluster_valid[3:0]``, ``cluster_first``, ``cluster_data[511:0]``
+     - north, each bit over its partition's pin, ``cluster_first`` over
+       column 0
+     - ``core_clk``
+     - input 5.0 ns, 0.0 ns
+   * - muons
+     - ``muon_valid``, ``muon_first``, ``muon_data[63:0]``
+     - south, in the middle, 3.68 um apart
+     - ``core_clk``
+     - output 5.6 ns, 0.0 ns
+   * - AXI4-Lite
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+       ``s_axi_r*``
+     - west
+     - ``axi_clk_out`` at the pin
+     - 11.3 ns, 0.0 ns each way
+   * - core clock
+     - ``clk``
+     - west, level with the north strip
+     - 12.5 ns
+     -
+   * - forwarded clock
+     - ``axi_clk_out``
+     - west
+     - 25 ns, from ``clk``
+     -
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - west
+     - none
+     - see Resets and their order
+   * - test control
+     - ``scan_clk``, ``test_mode``
+     - west, south end
+     - ``scan_clk`` 40 ns, ``test_mode`` static
+     -
+   * - scan, in ``shift``
+     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - west, south end
+     - ``scan_clk``
+     - 10.0 ns, 0.0 ns each way
+   * - scan, in ``func`` and ``mbist``
+     - ``scan_in[23:0]``, ``scan_out[23:0]`` (``scan_en`` held at 0)
+     - west, south end
+     - ``core_clk``
+     - 4.0 ns, 0.0 ns each way
+
+In mode ``shift`` every other data port, the clusters, muons and bus
+included, is timed on ``scan_clk`` with 10 ns each way as well.
+
+Partition
+~~~~~~~~~
+
+The partition's pins stand on its north, south and east edges, north and
+south on met4 and east on met3. The east edge faces the table stack and the
+gap in front of it, where the top's collars stand. The column's
+configuration and reset wires come down that gap from the north strip, and
+its scan wires come up from the south strip. The table lists the groups of
+the east edge from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - group
+     - ports
+     - edge
+   * - clusters
+     - ``cluster_valid``, ``cluster_first``, ``cluster_data[127:0]``
+     - north
+   * - candidates
+     - ``candidate_valid[1:0]``, ``candidate_first``,
+       ``candidate_data[63:0]``
+     - south
+   * - lane 1 road data
+     - ``road_data[63:32]``
+     - east, at the north end, toward the north strip
+   * - clock, configuration, status and reset
+     - ``clk``, ``config_enable``, ``config_time_of_flight[15:0]``,
+       ``status_idle``, ``rst_n``
+     - east, above the road requests, in this order, 4.08 um apart, with
+       three pitches between ``clk`` and ``config_enable``
+   * - lane 0 road lookup
+     - ``road_select[0]``, ``road_address[8:0]``, then ``road_data[31:0]``
+     - east, facing the road table's port-0 pins
+   * - lane 1 requests
+     - ``road_select[1]``, ``road_address[17:9]``, ``pt_select[1]``,
+       ``pt_address[19:10]``
+     - east, facing the gap between the tables
+   * - lane 0 pT lookup
+     - ``pt_data[7:0]``, then ``pt_select[0]``, ``pt_address[9:0]``
+     - east, facing the pT table's port-0 pins
+   * - scan
+     - ``scan_out[4:0]``, ``scan_in[4:0]``, ``scan_en``
+     - east, above the lane 1 pT data, 4.08 um apart
+   * - lane 1 pT data
+     - ``pt_data[15:8]``
+     - east, at the south end, toward the south strip
+
+Every partition port is timed on the partition's ``clk`` pin, against
+``core_clk`` in mode ``func`` and ``scan_clk`` in mode ``shift``. The
+partition has one set of port budgets, from its sign-off configuration, in
+ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 13 13 14 14
+
+   * - ports
+     - dir
+     - ``func`` min
+     - ``func`` max
+     - ``shift`` min
+     - ``shift`` max
+   * - ``cluster_*``
+     - in
+     - 0.0
+     - 4.0
+     - 0.0
+     - 20.0
+   * - ``road_data*``, ``pt_data*`` (falling edge in ``func``)
+     - in
+     - 0.25
+     - 4.5
+     - 0.0
+     - 20.0
+   * - ``config_*``
+     - in
+     - 0.0
+     - 7.0
+     - 0.0
+     - 20.0
+   * - ``rst_n``
+     - in
+     - 0.0
+     - 6.0
+     - none
+     - 6.0 bound
+   * - ``scan_en`` (held at 0 in ``func``)
+     - in
+     - 0.0
+     - 8.0
+     - 0.0
+     - 20.0
+   * - ``scan_in*``
+     - in
+     - 0.0
+     - 10.5
+     - 0.0
+     - 20.0
+   * - ``road_select*``, ``road_address*``, ``pt_select*``,
+       ``pt_address*``
+     - out
+     - -0.1
+     - 9.0
+     - -0.2
+     - 20.0
+   * - ``candidate_*``
+     - out
+     - -0.2
+     - 4.0
+     - -0.2
+     - 20.0
+   * - ``status_idle``
+     - out
+     - 0.0
+     - 8.0
+     - -0.2
+     - 20.0
+   * - ``scan_out*``
+     - out
+     - -0.2
+     - 10.0
+     - -0.2
+     - 20.0
+
+In mode ``shift`` the partition's ``rst_n`` comes straight from the chip
+pin, asynchronous to ``scan_clk``, so it has a bound of 6.0 ns from the pin
+to the partition's flops in place of a budget.
+
+The partition is hardened once, so this one set must hold for all four
+copies, ``u_sector0`` to ``u_sector3``. Each budget's derivation from the
+top's side of the path is given in the partition's port constraints.
+``make port-budgets-top`` times the top flat with each copy's parasitics and
+reports, for every copy, mode and corner, the worst pin of each group and
+its margin against these budgets. The table of those margins is added here
+from the release run.
+
+Clocks of the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 9 27 24
+
+   * - clock
+     - defined on
+     - period
+     - ports timed against it
+     - delays count from
+   * - ``core_clk``
+     - ``clk`` at both levels
+     - 12.5 ns
+     - clusters and muons, scan ports in ``func`` and ``mbist``, every
+       partition port in ``func``
+     - the mean arrival of the clock at the level's own registers
+   * - ``axi_clk``
+     - the AXI clock multiplexer's output, ``clk`` divided by two
+     - 25 ns
+     - none, it clocks only the bus interface
+     -
+   * - ``axi_clk_out``
+     - the port ``axi_clk_out``, a copy of ``axi_clk``
+     - 25 ns
+     - every ``s_axi_*`` port
+     - the clock at the ``axi_clk_out`` pin
+   * - ``scan_clk``
+     - ``scan_clk`` at the top, ``clk`` in the partition
+     - 40 ns
+     - every data port in ``shift``
+     - the mean arrival of the clock at the level's own registers
+
+So the 5.0 ns of the cluster inputs and the 5.6 ns of the muon outputs count
+from the mean core clock arrival at the top's registers. The bus master
+takes its clock from ``axi_clk_out``, so the 11.3 ns each way on the bus
+count from the forwarded clock at that pin. The latency of that clock from
+the divider to the pin is thus counted in every bus path. In ``shift`` the
+tester drives and strobes every port 10 ns from a ``scan_clk`` edge, and
+``axi_clk_out`` carries ``scan_clk``. In ``func`` the partition's table
+read data count from the falling edge of ``clk``, because the macros drive
+them after that edge. Every budget at both levels assumes a
+``sky130_fd_sc_hd__buf_4`` driving each input and a 10 fF load on each
+output. The mean arrival is taken by the sign-off command's
+``at_mean_arrival``, as described under Hand-off.
+
+Resets and their order
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 32 24
+
+   * - reset
+     - clears
+     - assertion
+     - release
+     - bound from the pin
+   * - ``rst_n``
+     - core domain, partitions
+     - asynchronous
+     - two-stage synchronizer on the core clock, then one release stage per
+       column ahead of each partition
+     - 10 ns in ``func`` and ``mbist``, 20 ns in ``shift``
+   * - ``axi_rst_n``
+     - bus interface
+     - asynchronous
+     - two-stage synchronizer on the AXI clock
+     - as ``rst_n``
+
+Either reset can be asserted and released alone, in any order. What a reset
+of one domain does at the ports is in *Lemvig-TF interface*, section
+"Resets". The 10 ns bound keeps each assertion within one core period of
+the pin, and no hold check is made on either pin because no clock samples
+them.
+
+The divider that makes the AXI clock has no reset. It is held only while
+both resets are asserted, so the AXI clock keeps running through either
+reset alone. The hold is taken through a synchronizer on ``clk``, ten core
+cycles after both resets go low, and released two cycles after either goes
+high (*Lemvig-TF specification*, section "Clocks and resets"). At
+power-up both resets must be asserted together, with ``clk`` running, for
+at least those ten cycles, so that the divider starts from the hold.
+
+The synchronized core reset reaches each partition through a release stage
+of its own, one register beside the partition's reset pin. It asserts with
+the synchronized reset and releases one core cycle later, so a partition
+leaves reset one cycle after the rest of the core. The partition's ``rst_n``
+is therefore already synchronized, and the partition times it as a
+``core_clk`` input with the budget above. The partition has no synchronizer
+of its own, so in functional use its reset must come from a register on its
+clock, as the release stage is.
+
+In test mode the synchronizers and the release stages are bypassed, so both
+reset pins reach the flops directly. The tester holds them steady around
+``scan_clk`` edges. Their route and reset trees are bounded to 20 ns, of
+which 6 ns lie inside each partition.
+
+Modes and test pins
+-------------------
+
+The sign-off modes hold the test pins by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 28 24
+
+   * - mode
+     - level
+     - ``test_mode``
+     - ``scan_en``
+     - other
+     - clocks timed
+   * - ``func``
+     - top
+     - 0
+     - 0
+     -
+     - ``core_clk``, ``axi_clk``, ``axi_clk_out``
+   * - ``mbist``
+     - top
+     - 0
+     - 0
+     - ``u_control.u_mbist.bist_active*/Q`` at 1, the BIST owns the macros
+     - as ``func``
+   * - ``shift``
+     - top
+     - 1
+     - free
+     -
+     - ``scan_clk``, and ``axi_clk_out`` as its copy
+   * - ``func``
+     - partition
+     - no pin
+     - 0
+     -
+     - ``core_clk`` on ``clk``
+   * - ``shift``
+     - partition
+     - no pin
+     - free
+     -
+     - ``scan_clk`` on ``clk``
+
+``scan_en`` is left free in ``shift`` so that shift and capture paths are
+both timed. The partition is timed in ``func`` and ``shift`` only, because
+the BIST multiplexers sit at the top. The top's timing views hold
+``test_mode`` at 0, the views of both levels leave ``scan_en`` free, and
+the flow's own constraints leave both free so that one repair pass serves
+every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pin
+     - use
+   * - ``scan_clk``
+     - scan clock, 25 MHz, asynchronous to ``clk``. In test mode it
+       replaces the core clock and the AXI clock through the clock
+       multiplexers.
+   * - ``test_mode``
+     - static. At 1 it selects ``scan_clk`` and bypasses the reset
+       synchronizers and release stages. It must be 0 for functional use
+       and for MBIST.
+   * - ``scan_en``
+     - 1 shifts, 0 captures. It is also the test enable of every clock
+       gate.
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - chain inputs and outputs.
+
+The partition has no ``test_mode`` pin. In test mode the top puts
+``scan_clk`` on the partition's ``clk`` and passes ``rst_n`` straight from
+the chip pin.
+
+Scan and MBIST access
+---------------------
+
+Scan is full scan, shifted on ``scan_clk`` with ``test_mode`` and
+``scan_en`` at 1 and both resets high. Partition ``s`` has five chains on
+``scan_in[5*s+i]`` and ``scan_out[5*s+i]``, and the top's own four chains use
+``scan_in[23:20]`` and ``scan_out[23:20]``. The AXI clock divider is the one
+flop off the chains. In test mode every collar returns its macro's port-0
+write data in place of the read data, so no scan flop captures a macro
+output. The scan map under Hand-off lists every chain in shift order.
+
+MBIST runs in the functional clocks with ``test_mode`` at 0, and is started
+and read over AXI4-Lite. Its slots, macros and register sequence are under
+Memory BIST map.
+
+Supplies and the power feed
+---------------------------
+
+Both levels have one supply pair, ``VPWR`` and ``VGND``. The SRAMs' own
+supply pins, ``vccd1`` and ``vssd1``, are joined to them at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - supply pins in the abstract
+     - grid inside
+   * - ``lemvig_sector``
+     - met4 straps, north to south over the core height, 1.6 um wide,
+       27.6 um apart for each net
+     - met1 rails (0.48 um) along the rows, joined to the met4 straps
+   * - ``lemvig_tf``
+     - met5 straps, east to west across the whole die, 1.6 um wide,
+       27.2 um apart for each net
+     - met1 rails and met4 straps (1.6 um, 27.6 um apart) where the top
+       has rows, that is the west block, the strips, the gaps and the
+       areas east of the pT tables. The met5 straps land on the
+       partitions' met4 pins and on the SRAMs' met4 rings.
+
+The static IR-drop limit of 3% per rail is split as 1% inside a partition
+and 2% in the top, because the drops of the two levels add. The sign-off
+configurations give no feed points, so the sign-off command's IR check
+feeds each supply net over the level's own supply pins on their highest
+layer. The top's figure therefore assumes that every met5 strap is held at
+the supply over its whole length, and the partition's that every met4
+strap is. The figures hold only for that feed. A chip that feeds the met5
+straps from their ends or from a few points must analyse the drop along
+the straps itself. Note also that inside the top the partition's met4 straps
+are fed only where a met5 strap crosses them, every 27.2 um for each net,
+which the partition's own run does not see.
+
+The top's power is taken at ss_100C_1v60 with 5 mW for each SRAM, and each
+partition copy counts with the power of the partition's own sign-off run,
+which is taken at the typical corner. The power and the IR drop of each
+level and supply net are added here from the release run.
+
+Antenna protection at the pins
+------------------------------
+
+The top's wires into a partition can be millimetres long, and the top's
+antenna check and repair see of the partition only what its abstract
+states. So every partition input, ``clk`` included, gets a
+``sky130_fd_sc_hd__diode_2`` placed next to its pin during the partition's
+placement, and the partition's LEF states ``ANTENNADIFFAREA 0.4347`` on each
+input pin, beside the gate and metal areas that the abstract gives every
+pin. The top's antenna check counts that diffusion on each net that ends at
+a partition input, and the top's repair adds diodes of its own only on nets
+that still come within its 30% margin of the limit. The antenna misses of
+runs 10 and 11 were on long nets into partition and table pins
+(``u_sector0/clk`` on met3, for example), where the top had no row near
+enough for a diode.
+
+The SRAM LEFs of the PDK state no antenna values. The top therefore reads
+run-time copies of them that add ``ANTENNAGATEAREA 0.06`` to each input pin,
+so that its check and repair see a gate there. The value stands in for the
+gate that the macros do not state. These copies are built in the top's
+build folder and are not part of the hand-off.
+
 Hand-off
 --------
 
@@ -77,16 +541,8 @@ views are timed from constraints without the port drivers
 (``constraints/LEVEL_views.sdc``), because the writer would count a driver
 into every arc and the integrator adds one again. The top's views read the
 partition's views of the same corner and the tables' typical view with a 10%
-derate, so the top's figures through the tables are estimates. Note these
-limits of the top's views:
-
-* The AXI4-Lite arcs refer to ``clk``. A Liberty cell cannot carry the divided
-  clock, so the bus timing is the one in the SDC, counted from
-  ``axi_clk_out``.
-* ``axi_clk_out`` is a clock output without an arc from ``clk``.
-* The views are functional (``test_mode`` held at 0), so ``test_mode`` and
-  ``scan_clk`` have no arcs. ``scan_en``, ``scan_in`` and ``scan_out`` keep
-  their core clock budgets.
+derate, so the top's figures through the tables are estimates. The limits
+of the views are listed under Limits of the views.
 
 The SDC files are those that the sign-off configuration names for each mode
 (``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and, at the top,
@@ -103,6 +559,43 @@ level's chains in shift order, with the columns ``chain``, ``scan_in``,
 (``flop`` or ``lockup``), and ``scan_map_chains.csv`` gives each chain's
 ports, flop and lockup latch counts and the partition chain that it passes
 through.
+
+Limits of the views
+-------------------
+
+The SRAMs have a Liberty view at the typical corner only (tt, 1.80 V,
+25 C). The top is timed with it at every corner, in its sign-off, its flow
+and its views, with a derate of 10% each way on the macros in place of the
+5% on other cells. Every figure on a path through a macro is therefore an
+estimate, at the top and in flat timing. The macros' Liberty limits the
+transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which no
+sky130hd cell meets. The top's flow reads a copy with 0.10 ns there, so that
+repair drives each of those pins from a buffer beside it, and the sign-off
+configuration lists them as macro pin cases, held to the design's 0.75 ns
+limit in the SDC.
+
+The partition's timing views, each written in a session of its own corner,
+are timed on ``core_clk`` from the functional port budgets, with ``scan_en``
+free and without port drivers. A view assumes one clock insertion delay for
+all the partition's registers. A column whose registers arrive later than
+that takes the difference from the slack of the paths between the levels,
+and the top's sign-off does not see it, because it times the partitions
+through these views alone. Paths
+across both levels are timed by ``make flat-timing-top``, and the clock
+spread over both levels and the SRAM clock pins by ``make clock-tree-top``.
+
+The top's views hold ``test_mode`` at 0. Note these limits of them:
+
+* The AXI4-Lite arcs refer to ``clk``. A Liberty cell cannot carry the divided
+  clock, so the bus timing is the one in the SDC, counted from
+  ``axi_clk_out``.
+* ``axi_clk_out`` is a clock output without an arc from ``clk``.
+* ``test_mode`` and ``scan_clk`` have no arcs. ``scan_en``, ``scan_in`` and
+  ``scan_out`` keep their core clock budgets.
+
+The top is not signed off yet. Its open items, each with its figure and the
+run that measured it, are listed in the sign-off pending list, and in the
+README, section "Targets and results".
 
 Memory BIST map
 ---------------

@@ -433,12 +433,15 @@ Each column holds its partition on the west and a stack of its two macros on
 the east. The road table (683.10 x 416.54 um) sits on top in R0, so its
 port-0 address pins face the partition. The pT table (455.30 x 446.46 um)
 sits below it, mirrored (MX) and flush west, so its port-0 pins face the
-partition too. About 110 wires run along the gap between the tables (port-0
-data of both tables and lane 1's address to the east area), so the gap is
-45.76 um. The SRAM top edges must lie just above a multiple of 6.9 um for
-the router to reach their pins, and 45.76 um keeps both top edges 1.0 um
-above a grid line. The stack is then 446.46 + 45.76 + 416.54 = 908.76 um
-tall.
+partition too. The gap between the tables carries port-0 read data and write
+data of both tables, lane 1's address to the area east of the pT table and
+the BIST's compare signals, and all of them enter it at its west mouth. Up to
+198 nets must pass that mouth (run 11, see the wire count below), against
+about 3.1 free tracks per micron on met1 and met3. Held to 90% of the tracks,
+they need 71 um. The SRAM top edges must lie just above a multiple of 6.9 um
+for the router to reach their pins, so the gap grows in steps of 6.9 um, and
+73.36 um keeps both top edges 1.0 um above a grid line. The stack is then
+446.46 + 73.36 + 416.54 = 936.36 um tall.
 
 The pT table is 227.8 um narrower than the road table. The area east of it
 gets rows and taps, and holds the port-1 collars and lane 1's address
@@ -447,41 +450,295 @@ drivers, so it is no plain channel.
 Partition
 ~~~~~~~~~
 
-The partition is as tall as the stack, 908.76 um. With two rows (5.44 um)
-of core margin at each end it has 330 rows, a core 897.60 um tall. Its width
+The partition is as tall as the stack, 936.36 um. With two rows (5.44 um)
+of core margin at each end it has 340 rows, a core 924.80 um tall. Its width
 comes from its cell area at 52% utilization, counting every flop as its scan
-flop: 172,537 um2 / (0.52 x 897.60 um) = 369.66 um, rounded up to 369.84 um
-of core on the site grid, or 378.12 um of die with its side margins. That is
-narrower than the plan's estimate of 470 um, because the synthesized
-partition has 13,861 cells against the estimate of 17,000.
+flop: 172,434 um2 / (0.52 x 924.80 um) = 358.57 um, rounded up to 358.80 um
+of core on the site grid, or 367.08 um of die with its side margins. Its
+area, 343,720 um2, stays under the 352,000 um2 that the outline allows.
+
+Every pin faces the logic it meets in the top. Clusters enter on the north
+edge under their input registers and candidates leave on the south edge.
+Table requests and read data face the stack on the east edge, each lane
+level with the pins it reaches (lane 0 beside the tables' port-0 pins, lane 1
+at the table gap, its read data near the strips). The clock, configuration,
+status and reset pins stand on the east edge above the road-table requests,
+because the column's clock tap and the command engine's wires come down the
+gap east of the partition. The scan pins stand on the east edge at its south
+end, where the chain ports arrive along the south strip. On the west edge, as
+first planned, the scan, configuration and clock nets of run 11 crossed the
+partition on met5 to reach logic east of it, and broke the antenna rule at
+its pins.
 
 Top
 ~~~
 
 Each partition and each table stack closes met1 to met4 over its full
 height, so every wire from one column to the next runs in a strip or on
-met5, and 370 to 620 nets cross each column. The strips are sized for them:
-at least 55 um in the north for the cluster pins, input registers, column
-wires and the bus interface's link to the command engine over sector 0, and
-at least 56 um in the south for the candidate registers, cancellation,
-sorter, muon registers and column wires. Both come out at 59.70 um on the
-row grid. With the stack, one 6.9 um grid step for its position and the core
-margins, the die is 1039.04 um tall and five times as wide, 5195.24 um.
+met5. The strips are sized from the wire count: at least 63 um in the north
+for the cluster pins, input registers, column wires and the bus interface's
+link to the command engine, and at least 56 um in the south, whose middle
+holds the sorter and the candidate and muon registers (at 52.8 um that
+middle overflowed in the global route). With the stack, one 6.9 um grid step
+for its position and the core margins, the die is 1074.40 um tall and five
+times as wide, 5371.88 um, or 5.77 mm2 against the 5.8 mm2 that the outline
+allows. The strips come out at 67.46 um (north) and 59.70 um (south).
 
 From west to east the core holds a block of about 180 um for the bus
 interface, MBIST sequencer, divider, resets and test control, then four
-columns. At 120 um its corner with the north strip ran short of tracks in
-the first routed layouts, and the detailed route sent some of its nets ten
-times their length round it. The bus interface and the clock unit are held in that block by a
+columns. The bus interface and the clock unit are held in that block by a
 placement region. The command engine, which drives the table buses of all
-eight collars and takes the end of the read chain, has a region of its own
-in the upper part of the gap between sector 0 and its tables, with 40 um
-left along the tables for column 0's collars. In the west block it put every
-table bus across sector 0, and left free it spread along the north strip.
-Column gaps are 29.9 um (65 sites) and carry routing only, under soft
-placement blockages. The width left over goes into the gaps between each
-partition and its stack, which have rows and hold the port-0 collars and the
-lane-0 wires. The last road table is flush with the core's east edge.
+eight collars and takes the end of the read chain, has a region of its own in
+the gap between sector 0 and its tables, from the road table's bottom edge to
+the north strip, with 80 um left along the tables for column 0's collars.
+Reaching down beside the table gap, or with 40 um for the collars, it took
+the tracks of the gap's west mouth. The column gaps are 29.9 um (65 sites)
+wide and have no rows, so they are plain channels that carry wires only.
+With soft blockages over them, repair filled them with the buffers of nets
+that cross the columns on met5, and the wires that dropped to those buffers
+left the gaps short of vertical tracks. The width left over goes into the
+gaps between each partition and its stack, 222.64 um each, which have rows
+and hold the port-0 collars and the lane-0 wires. The last road table is
+flush with the core's east edge.
+
+Wire count
+~~~~~~~~~~
+
+Every wire from one column to the next runs in a strip or on met5, and every
+wire into a table gap enters at its west mouth, so the floorplan is sized
+from the number of nets that must cross a few cuts. We count them on run 11's
+placed top (``6_place.odb``) with ``make wire-demand``. A net must cross a cut
+when it has pins on both sides of it, with each pin of a block moved half a
+micron out across its nearest edge, into the channel that its wire leaves
+through. Nets are counted as placed, so a buffered net counts once for every
+buffer stage that crosses. Nets are sorted into groups by the names of the
+net, its ports and its pins, and a net that matches no group is traced back
+through buffers and inverters to its driver, then forward through the
+buffers that it drives and at most two gates (a collar's multiplexer takes
+the group of the table pin behind it). About 3,000 of the 16,000 nets, most of
+them inside the sorter and the command engine, still match nothing and are
+counted as other.
+
+========  ==============================================================================
+group     patterns (tried in this order)
+========  ==============================================================================
+clock     clock nets, ``clk``, pins ``clk``, ``clk0``, ``clk1``, ``CLK``, ``GATE``, ``clknet*``, ``clock_*``
+reset     ``rst_n``, ``axi_rst_n``, ``test_mode``, pins ``RESET_B``, ``SET_B``, ``*_reset_sync*``
+dout0     SRAM ``dout0``, partition ``road_data[31:0]``, ``pt_data[7:0]``, ``captured0``, ``chained_word``, ``bus_read_register``, ``road_capture``, ``pt_capture``
+dout1     SRAM ``dout1``, partition ``road_data[63:32]``, ``pt_data[15:8]``, ``captured1``
+lane 1    SRAM ``addr1``, ``csb1``, partition ``road_address[17:9]``, ``road_select[1]``, ``pt_address[19:10]``, ``pt_select[1]``
+din0      SRAM ``din0``, ``wmask0``, ``table_write_data``, ``table_mask``
+BIST      ``u_mbist``, ``local_*``, ``compare_*``, ``expected_*``, ``.fail``
+port 0    SRAM ``addr0``, ``csb0``, ``web0``, partition ``road_address[8:0]``, ``road_select[0]``, ``pt_address[9:0]``, ``pt_select[0]``, ``table_address``, ``table_select``
+config    partition ``config_*``, ``status_idle``, ``time_of_flight``, ``enable``
+cand.     partition ``candidate_*``, ``u_candidate_stage``, ``u_duplicate_cancel``, ``u_sorter``
+cluster   ``cluster_*``, ``u_input_stage``
+scan      ``scan_*``, pins ``SCE``, ``SCD`` (last, because a flop's output often also feeds the next scan input)
+========  ==============================================================================
+
+The ``enable`` pattern also takes some clock-gate enables, so the
+configuration counts are upper bounds.
+
+Places
+^^^^^^
+
+Column ``s`` has partition ``Ps``, road table ``Rs`` and pT table above the
+south strip. The cuts are:
+
+=============  ===============================================================================
+place          cut
+=============  ===============================================================================
+``Psw.N/M/S``  the west edge of partition ``s`` (for ``P0w`` the west block's east edge), in the north strip, over the partition, in the south strip
+``Rse.N/M/S``  the east edge of road table ``s``, in the north strip, over the stack (the area east of the pT table and the table gap are open below the road table), in the south strip
+``Gsm``        the west mouth of table gap ``s``, counting the nets with a pin in the gap or in the area east of the pT table and a pin west of the mouth
+``Pgs.top``    the partition gap at the stack's top edge, for nets with a pin in the column's gap, table gap or east area and a pin above
+``Pgs.mid``    the partition gap at the road table's bottom edge (the top of the table gap), for nets with pins on both sides and one of them in that zone
+``Pgs.bot``    the partition gap at the stack's bottom edge, as ``Pgs.top`` toward the south strip
+``NW.strip``   the north strip over the middle of sector 0
+``NW.block``   the west block at the height of the stack's top edge
+=============  ===============================================================================
+
+At a column boundary a net goes to the north or south band when the nearest
+pins on both sides lie in that strip, and to the middle band otherwise.
+
+Nets that must cross, run 11 as placed:
+
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+place      clock    reset    dout0    dout1    lane 1   din0     BIST     port 0   config   cand.    cluster  scan     other    total
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+P0w.N      0        6        0        0        0        0        0        0        0        0        4        47       16       73
+P0w.M      1        14       0        0        0        0        0        0        19       3        0        157      29       223
+P0w.S      0        1        0        0        0        0        0        0        0        0        0        10       0        11
+R0e.N      1        4        43       0        0        12       18       2        2        0        2        2        0        86
+R0e.M      0        0        25       2        6        15       12       15       53       11       0        32       3        174
+R0e.S      0        0        2        1        0        0        1        0        2        59       0        5        0        70
+P1w.N      0        6        39       0        0        11       21       2        3        0        2        2        0        86
+P1w.M      1        0        12       2        0        16       12       15       37       15       1        21       3        135
+P1w.S      0        0        2        1        0        0        1        0        2        55       0        5        0        66
+R1e.N      0        2        36       0        0        10       7        2        0        0        2        0        0        59
+R1e.M      0        2        17       0        6        16       17       13       39       116      0        23       15       264
+R1e.S      1        2        0        0        0        0        0        0        1        59       0        14       2        79
+P2w.N      0        3        36       0        0        8        7        2        0        0        6        0        0        62
+P2w.M      0        1        17       0        0        16       16       12       20       72       2        11       3        170
+P2w.S      1        4        0        0        0        0        0        0        0        76       0        8        0        89
+R2e.N      0        2        29       0        0        4        0        1        0        0        2        0        2        40
+R2e.M      1        1        26       0        6        17       16       8        21       1        0        15       3        115
+R2e.S      0        0        0        0        0        0        0        0        0        66       0        0        0        66
+P3w.N      1        3        35       0        0        4        1        1        0        0        7        0        2        54
+P3w.M      0        2        23       0        0        17       16       8        4        1        0        4        3        78
+P3w.S      0        0        0        0        0        0        0        0        0        66       0        0        0        66
+G0m        1        5        55       3        10       53       10       12       32       4        0        10       1        196
+G1m        1        5        57       2        12       48       9        11       20       25       0        6        2        198
+G2m        1        2        44       2        10       47       9        10       8        1        0        6        2        142
+G3m        1        0        41       3        12       41       0        5        0        0        0        0        0        103
+Pg0.top    1        11       47       49       2        32       28       2        4        0        2        96       16       290
+Pg0.mid    1        7        82       11       6        44       38       31       97       0        1        46       46       410
+Pg0.bot    1        3        5        9        3        2        1        0        3        11       0        19       1        58
+Pg1.top    1        6        45       47       2        20       21       0        2        0        2        0        5        151
+Pg1.mid    1        6        58       7        12       41       21       7        12       1        0        8        1        175
+Pg1.bot    1        20       3        8        3        0        1        2        8        326      0        35       32       439
+Pg2.top    1        3        45       37       2        14       12       3        2        0        0        2        3        124
+Pg2.mid    1        4        53       3        12       44       24       9        6        0        0        4        0        160
+Pg2.bot    1        3        0        8        3        0        0        0        0        28       0        4        0        47
+Pg3.top    1        6        33       39       2        15       1        1        0        0        1        0        8        107
+Pg3.mid    1        3        50       3        16       41       17       10       2        0        1        3        0        147
+Pg3.bot    1        0        0        8        3        0        0        0        0        0        0        0        0        12
+NW.strip   1        4        2        0        0        2        0        0        0        0        12       40       2        63
+NW.block   3        18       0        0        0        0        0        0        1        0        1        142      52       217
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+
+The tracks are those of the track grid that cross the cut, less those inside
+a partition or table (met1 to met4) and those within a wire's spacing of a
+power strap or rail. *Adjusted* applies the flow's adjustments (0.2 on met1
+to met4, 0.1 on met5). *Ratio* is the demand over the adjusted tracks. The
+last four columns are the global route's own use of the gcell edges along
+the cut: *GR 6* is a global route of ``6_place.odb`` with the flow's
+adjustments (17 s), and *GR 11* is the route guides stored in run 11's
+``11_finish.odb``, from the flow's global route after the clock tree.
+*Worst* is the most used gcell edge of the cut. Over a block a gcell edge has
+under two met5 tracks, and none where a strap runs, so the worst edge there
+reads 9.99 and only the band's total means something.
+
+place      met1   met2   met3   met4   met5   adjusted  demand  ratio  GR 6   worst 6  GR 11  worst 11
+=========  =====  =====  =====  =====  =====  ========  ======  =====  =====  =======  =====  ========
+P0w.N      133           88            9      185       73      0.39   169    1.15     208    1.33
+P0w.M      0             0             134    121       223     1.85   57     9.99     129    9.99
+P0w.S      133           88            9      185       11      0.06   62     0.84     55     0.80
+R0e.N      133           88            9      185       86      0.47   91     0.73     83     0.67
+R0e.M      1086          724           134    1569      174     0.11   161    9.99     164    9.99
+R0e.S      132           88            9      184       70      0.38   71     0.55     64     0.50
+P1w.N      133           88            9      185       86      0.47   102    0.85     95     0.75
+P1w.M      0             0             134    121       135     1.12   73     9.99     100    9.99
+P1w.S      133           88            9      185       66      0.36   88     0.80     77     0.60
+R1e.N      133           88            9      185       59      0.32   69     0.78     68     0.55
+R1e.M      1086          724           134    1569      264     0.17   236    1.11     257    9.99
+R1e.S      132           88            9      184       79      0.43   82     0.65     90     0.69
+P2w.N      133           88            9      185       62      0.34   85     0.83     81     0.62
+P2w.M      0             0             134    121       170     1.41   74     9.99     88     9.99
+P2w.S      133           88            9      185       89      0.48   129    0.90     123    0.93
+R2e.N      133           88            9      185       40      0.22   57     0.73     55     0.55
+R2e.M      1086          724           134    1569      115     0.07   97     1.11     103    9.99
+R2e.S      132           88            9      184       66      0.36   64     0.67     61     0.67
+P3w.N      133           88            9      185       54      0.29   70     0.80     73     0.80
+P3w.M      0             0             134    121       78      0.65   60     1.11     63     9.99
+P3w.S      133           88            9      185       66      0.36   65     0.71     64     0.76
+G0m        102           68            7      142       196     1.38   177    1.30     180    1.36
+G1m        102           68            7      142       198     1.39   165    1.30     173    1.36
+G2m        102           68            7      142       142     1.00   142    1.24     143    1.24
+G3m        102           68            7      142       103     0.72   94     0.83     99     0.89
+Pg0.top           340           146           389       290     0.75   296    1.14     366    1.25
+Pg0.mid           364           146           408       410     1.00   386    1.30     394    1.52
+Pg0.bot           340           146           389       58      0.15   98     0.82     68     0.82
+Pg1.top           340           146           389       151     0.39   184    1.14     173    1.09
+Pg1.mid           364           146           408       175     0.43   194    1.03     193    1.36
+Pg1.bot           340           146           389       439     1.13   207    0.98     190    0.92
+Pg2.top           344           149           394       124     0.31   158    0.92     148    0.97
+Pg2.mid           364           149           410       160     0.39   196    1.04     200    1.18
+Pg2.bot           344           149           394       47      0.12   60     0.49     59     0.43
+Pg3.top           340           146           389       107     0.28   131    0.87     129    0.82
+Pg3.mid           364           146           408       147     0.36   160    0.82     160    0.92
+Pg3.bot           340           146           389       12      0.03   11     0.33     11     0.22
+NW.strip   133           88            9      185       63      0.34   81     0.65     154    1.15
+NW.block          369           161           424       217     0.51   228    1.37     232    1.41
+=========  =====  =====  =====  =====  =====  ========  ======  =====  =====  =======  =====  ========
+
+What the counts say
+^^^^^^^^^^^^^^^^^^^
+
+The table gaps of columns 0 and 1 need about 200 wires against 142
+adjusted tracks (ratio 1.4), and both global routes use their mouths to
+130-140% on the worst edge. The port-0 read data (about 55 nets), the table
+write data and mask (about 50) and the configuration, BIST and port-0
+address links of the command engine make up most of it. Columns 2 and 3 are at 0.7 to 1.0.
+
+Partition gap 0 carries 410 nets across the height of the table gap against
+408 adjusted tracks, because the command engine sits in its upper part and
+every table bus leaves from there. The other partition gaps are below half
+full, apart from the bottom of gap 1 where the candidate registers sit.
+The placed count there (439) is far above the route's own use (207 of 403),
+because the rule counts every candidate-stage pin in the gap.
+
+At the west edge of sector 0, 223 nets want the middle band, which is met5
+over the partition with 121 adjusted tracks, and 157 of them are top scan
+links between the west block and partition gap 0. The global routes then
+put 169 to 208 wires through the north strip there, whose 168 adjusted
+tracks on gcell edges make it 115-133% full on the worst edge. The south
+strip is at most 93% used on one edge (in the middle of the die, under the
+sorter) and under 85% elsewhere.
+
+Sizes
+^^^^^
+
+*Table gap.* The gap gives 142 / 45.76 = 3.10 adjusted tracks per um on
+met1, met3 and met5. For 198 wires at 90% it must give 220 tracks, or
+71.0 um. The gap moves in steps of 6.9 um to keep both SRAM top edges 1.0 um
+above the grid, so we take 45.76 + 4 x 6.9 = 73.36 um, which gives 227 tracks
+and 87% at the worst column. The stack becomes 446.46 + 73.36 + 416.54 =
+936.36 um tall.
+
+*Partition.* With two rows of margin at each end the partition core is
+340 rows, 924.80 um, and at 52% its width is 172,537 um2 / (0.52 x 924.80
+um) = 358.8 um of core, or about 367.1 um with its side margins, 11 um
+narrower than now.
+
+*North strip.* At 59.70 um the strip gives 168 adjusted tracks on a gcell
+edge, 2.82 per um. Run 11's route put 208 wires through it at sector 0's west
+edge, most of them the bus interface's link to the command engine, so 90%
+would ask for 82 um. The outline may not exceed 5.8 mm2, which at 5:1 allows
+a die at most 1077 um tall. Less the stack, the south strip, one grid step
+and the margins, that leaves the north strip at least 63 um. Met5 over sector
+0 gives the link another 124 tracks, of which the global route of run 11 used
+only 57 to 129, and the west block's region keeps the bus interface below
+the north strip so that the link runs straight over the partition.
+
+*South strip.* The busiest column boundary carries 129 wires of 171, but
+the middle of the strip, where the sorter gathers the candidates of both
+halves, overflowed at 52.8 um in the first placements of the new floorplan.
+The least width stays at 56 um.
+
+*Partition gap.* The gap gives 408 / 167.44 = 2.44 adjusted tracks per um
+on met2 and met4. Partition gap 0 must take 410 wires at 90%, so it must be
+at least 410 / 0.9 / 2.44 = 187 um. The outline gives more: with the
+taller stack the die is 1074.40 um tall and 5371.88 um wide, and less the
+180 um west block, three column gaps of 29.9 um and the core margins, each
+partition gap is 222.64 um.
+
+============================  ===========  ============
+size                          run 11       run 12
+============================  ===========  ============
+table gap                     45.76 um     73.36 um
+stack height                  908.76 um    936.36 um
+partition (die)               378.12 um    367.08 um
+north strip, least            55 um        63 um
+south strip, least            56 um        56 um
+partition gap                 167.44 um    222.64 um
+die                           5195 x 1039  5372 x 1074
+============================  ===========  ============
+
+These counts are taken on run 11's placement. A new floorplan moves the
+cells that make the demand, so ``make wire-demand`` counts them again on
+each placed top, and the run records give its figures.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

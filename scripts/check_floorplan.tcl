@@ -24,8 +24,8 @@ set target_orientations [dict create \
   sky130_sram_1kbyte_1rw1r_8x1024_8 MX \
   lemvig_sector R0]
 set target_sides [dict create \
-  lemvig_sector {north {cluster_*} east {road_* pt_*} south {candidate_*}
-    west {clk rst_n config_* status_idle scan_*}} \
+  lemvig_sector {north {cluster_*} east {road_* pt_* clk rst_n config_* status_idle scan_*}
+    south {candidate_*}} \
   lemvig_tf {north {cluster_*} south {muon_*}
     west {s_axi_* clk axi_clk_out rst_n axi_rst_n scan_clk test_mode scan_en scan_in* scan_out*}}]
 set sram_edge_offset {0.8 1.5}

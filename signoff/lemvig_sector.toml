@@ -50,7 +50,7 @@ input_ns = [0.25, 4.5]
 [[timing.port]]
 name = "config_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "rst_n"
@@ -65,7 +65,7 @@ input_ns = [0.0, 8.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 8.0]
+input_ns = [0.0, 10.5]
 
 [[timing.port]]
 name = "road_select*"
@@ -95,18 +95,18 @@ output_ns = [-0.2, 4.0]
 [[timing.port]]
 name = "status_idle"
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.2, 8.0]
+output_ns = [-0.2, 10.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 15.0]
-output_ns = [-0.2, 15.0]
+input_ns = [0.0, 20.0]
+output_ns = [-0.2, 20.0]
 
 [[timing.port]]
 name = "*"
@@ -127,10 +127,10 @@ reason = "bit 31 of a road entry is unused by the track finder (Lemvig-TF specif
 # Outline, fixed at RTL freeze (specification, Floorplan)
 [[goal]]
 figure = "die_width_um"
-min = 378.12
-max = 378.12
+min = 367.08
+max = 367.08
 
 [[goal]]
 figure = "die_height_um"
-min = 908.76
-max = 908.76
+min = 936.36
+max = 936.36

@@ -9,10 +9,11 @@ set TIE_CELL_NAME sky130_fd_sc_hd__conb_1
 # table macros
 set ROAD_TABLE_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
 set PT_TABLE_MASTER sky130_sram_1kbyte_1rw1r_8x1024_8
-# The table gap carries about 110 wires along it (port-0 data of both
-# tables and lane 1's address to the east area); at some 2.4 free tracks per
-# um across met1 and met3 that takes 44 um, where 30 um overflowed.
-set TABLE_GAP_MIN 44.0
+# Up to 198 nets must enter a table gap at its west mouth (port-0 read
+# data, write data and mask, lane 1's address and the BIST's), against some
+# 3.1 free tracks per um on met1 and met3. At 90% of them that takes 71 um;
+# the 45.76 um of run 11 overflowed there.
+set TABLE_GAP_MIN 71.0
 set SRAM_EDGE_GRID 6.9
 
 # pins

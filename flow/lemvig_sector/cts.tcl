@@ -11,6 +11,23 @@ set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_P
 set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $CELL_PAD_NPC
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW
+
+# The tree builder takes the clock pin's diode for a sink and hangs it on a
+# leaf of the tree. It goes back on the pin's own net.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set port [odb::dbStringProperty_find $inst input_port]
+  if {$port eq "NULL"} {
+    continue
+  }
+  set diode_pin [$inst findITerm DIODE]
+  set port_net [[$block findBTerm [$port getValue]] getNet]
+  if {[$diode_pin getNet] ne $port_net} {
+    $diode_pin disconnect
+    $diode_pin connect $port_net
+    puts "partition: diode of [$port getValue] moved back to its pin"
+  }
+}
 detailed_placement
 
 # Port budgets behind the tree

@@ -76,18 +76,32 @@ place_pin_row [bus_bits pt_data 0 7] \
 place_pin_row [bus_bits pt_data 8 15] \
   east $clearance [expr {$clearance + $lane_data_span}] $IO_PLACER_H
 
-# Pins: configuration, clock, reset and test west
-# The clock pin sits in the middle of the edge, with free tracks either
-# side, so that the partition's own tree starts from its centre.
-set upper [concat [bus_bits scan_in] [bus_bits scan_en] [bus_bits config_enable] [bus_bits config_time_of_flight]]
-set lower [concat [bus_bits rst_n] [bus_bits status_idle] [bus_bits scan_out]]
-set middle [expr {$die_height / 2.0}]
+# Pins: clock, configuration, reset and status east, above the road requests
+# Their drivers and loads in the top stand in the gap east of the partition
+# and come down from the north strip, so the pins face them there. The clock
+# pin is the northernmost, with free tracks below it.
+set control [concat [bus_bits config_enable] [lreverse [bus_bits config_time_of_flight]] \
+  [bus_bits status_idle] [bus_bits rst_n]]
+set control_top [expr {$die_height - $clearance - $lane_data_span - 2 * $CONFIG_PIN_PITCH}]
 set clock_space [expr {3 * $CONFIG_PIN_PITCH}]
-place_pin_row [bus_bits clk] west $middle $middle $IO_PLACER_H
-place_pin_row [lreverse $upper] west [expr {$middle + $clock_space}] \
-  [expr {$middle + $clock_space + ([llength $upper] - 1) * $CONFIG_PIN_PITCH}] $IO_PLACER_H
-place_pin_row $lower west [expr {$middle - $clock_space - ([llength $lower] - 1) * $CONFIG_PIN_PITCH}] \
-  [expr {$middle - $clock_space}] $IO_PLACER_H
+set control_low [expr {$control_top - $clock_space - ([llength $control] - 1) * $CONFIG_PIN_PITCH}]
+if {$control_low < [lindex $road_request_span 1] + 2.0} {
+  error "the control pins reach down to $control_low um, into the road requests"
+}
+place_pin_row [bus_bits clk] east $control_top $control_top $IO_PLACER_H
+place_pin_row [lreverse $control] east $control_low [expr {$control_top - $clock_space}] $IO_PLACER_H
+
+# Pins: scan east, above lane 1's pT data
+# The top's chain ports come along the south strip from the chip's west
+# edge, and the gap east of the partition takes them up to here, clear of
+# the table gap.
+set scan [concat [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
+set scan_low [expr {$clearance + $lane_data_span + 2 * $CONFIG_PIN_PITCH}]
+set scan_high [expr {$scan_low + ([llength $scan] - 1) * $CONFIG_PIN_PITCH}]
+if {$scan_high > [lindex $pt_request_span 0] - 2.0} {
+  error "the scan pins reach up to $scan_high um, into the pT requests"
+}
+place_pin_row $scan east $scan_low $scan_high $IO_PLACER_H
 
 check_pins_placed
 

@@ -126,16 +126,12 @@ foreach entry [sector_instances $PT_TABLE_MASTER] {
 }
 
 # Rows around the blocks
-cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width $ROW_MIN_WIDTH
-
-# Column gaps
-# Soft blockages keep global placement out of the gaps between a road table
-# and the next partition, which carry wires only; repair may still use them.
-for {set sector 1} {$sector < $SECTORS} {incr sector} {
-  set x1 [lindex $column_x $sector]
-  set x0 [expr {$x1 - $COLUMN_GAP}]
-  create_blockage -region [list $x0 $stack_y $x1 [expr {$stack_y + [dict get $stack height]}]] -soft
-}
+# The gaps between a road table and the next partition carry wires only, so
+# they get no rows: every piece of row narrower than a column gap is cut.
+# Under soft blockages, repair filled them with the buffers of nets that
+# cross the columns on met5, and the wires that dropped to those buffers
+# left the gaps short of vertical tracks (run 12's first global route).
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width [expr {max($ROW_MIN_WIDTH, $COLUMN_GAP)}]
 
 # Pins: clusters north, each over the pin of its partition
 proc partition_pin_x {pin} {
@@ -180,10 +176,17 @@ foreach prefix {s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb
     s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready} {
   lappend axi_pins {*}[bus_bits $prefix]
 }
-set test_pins [concat [bus_bits scan_clk] [bus_bits test_mode] [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
-set west_pins [concat $west_pins $axi_pins $test_pins]
+set west_pins [concat $west_pins $axi_pins]
 set top [expr {$clock_y - 4 * $WEST_PIN_PITCH}]
 place_pin_row [lreverse $west_pins] west [expr {$top - ([llength $west_pins] - 1) * $WEST_PIN_PITCH}] $top $IO_PLACER_H
+
+# Pins: test at the south end of the west edge
+# The chain ports of the partitions run along the south strip, which has
+# room to spare, and up the gap east of each partition to its scan pins.
+# From the middle of the edge they took the table gaps as a way east.
+set test_pins [concat [bus_bits scan_clk] [bus_bits test_mode] [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
+set bottom [expr {$margin_y + $south_strip / 2.0}]
+place_pin_row $test_pins west $bottom [expr {$bottom + ([llength $test_pins] - 1) * $WEST_PIN_PITCH}] $IO_PLACER_H
 
 check_pins_placed
 

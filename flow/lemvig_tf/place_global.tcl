@@ -5,9 +5,13 @@ open_stage 3_scan_swap
 
 # Regions
 # The bus interface and the clock unit stay in the block west of sector 0,
-# next to their pins. The command engine gets a region of its own in the
+# next to their pins, and below the north strip: from its corner the bus
+# interface's link to the command engine filled the strip (run 12), where
+# from lower down it runs straight over sector 0 on met5. The command engine gets a region of its own in the
 # upper part of the gap between sector 0 and its tables, where the collars'
-# read chain ends. Left free, it spread along 1.7 mm of the north strip, with
+# read chain ends. It starts at the road table's bottom edge, so that the
+# west mouth of the table gap is left to column 0's collars: reaching down
+# beside it, the engine's cells took the mouth's tracks too. Left free, it spread along 1.7 mm of the north strip, with
 # its response multiplexer. Held in the west block, it sent its table buses,
 # the partitions' configuration and the read chain across sector 0, whose
 # crossing then ran short of tracks, and the block itself ran short of
@@ -87,19 +91,22 @@ proc instance_box {name} {
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [instance_box $WEST_BLOCK_EDGE] sector_x0 sector_y0 sector_x1 sector_y1
-make_region west_block $WEST_BLOCK_MODULES [list $core_x0 $core_y0 [expr {$sector_x0 - $MACRO_HALO}] $core_y1]
+make_region west_block $WEST_BLOCK_MODULES [list $core_x0 $core_y0 [expr {$sector_x0 - $MACRO_HALO}] [expr {$sector_y1 - $WEST_BLOCK_TOP_ROOM}]]
 
 lassign [instance_box $ENGINE_ROAD_TABLE] road_x0 road_y0 road_x1 road_y1
 lassign [instance_box $ENGINE_PT_TABLE] pt_x0 pt_y0 pt_x1 pt_y1
-make_region engine_block $ENGINE_MODULES [list [expr {$sector_x1 + $MACRO_HALO}] $pt_y1 \
+make_region engine_block $ENGINE_MODULES [list [expr {$sector_x1 + $MACRO_HALO}] $road_y0 \
   [expr {$road_x0 - $ENGINE_COLLAR_ROOM}] $core_y1]
 
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
+set options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {
-  global_placement -timing_driven -density $PLACE_DENSITY
-} else {
-  global_placement -density $PLACE_DENSITY
+  lappend options -timing_driven
 }
+if {$GPL_ROUTABILITY_DRIVEN} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
 
 save_stage 4_place_global
 report_stage 4_place_global

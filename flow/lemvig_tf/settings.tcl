@@ -8,6 +8,7 @@ set partition_dir $::env(PARTITION_DIR)
 set MACRO_LEFS [list $view_dir/$ROAD_TABLE_MASTER.lef $view_dir/$PT_TABLE_MASTER.lef $partition_dir/views/lemvig_sector.lef]
 set MACRO_LIBS [list $view_dir/$ROAD_TABLE_MASTER.lib $view_dir/$PT_TABLE_MASTER.lib $partition_dir/views/lemvig_sector_ss_100C_1v60.lib]
 set PARTITION_MASTER lemvig_sector
+set PARTITION_CLOCK_PIN clk
 set SECTORS 4
 
 # floorplan
@@ -18,11 +19,13 @@ set SPARE_WIDTH partition_gap
 set COLUMN_GAP 29.9
 # Each partition and table stack blocks met1 to met4 over its full height,
 # so every wire from column to column runs in the strips or on met5. The
-# strips are sized for the table buses, partition configuration and scan
-# ports as well as the cluster, candidate and muon registers. The north
-# strip also carries much of the bus interface's link to the command engine
-# past sector 0: at 48 um it left met5 over sector 0 some 9 tracks short.
-set NORTH_STRIP_MIN 55.0
+# strips are sized from the nets that must cross each column boundary. The
+# north strip also carries much of the bus interface's link to the command
+# engine past sector 0, where run 11's global route laid 208 wires, and
+# met5 over sector 0 takes what the strip cannot. The south strip holds the
+# sorter and the candidate and muon registers in its middle, which overflowed
+# at 52.8 um.
+set NORTH_STRIP_MIN 63.0
 set SOUTH_STRIP_MIN 56.0
 set DIE_ASPECT 5.0
 set SRAM_EDGE_OFFSET 1.0
@@ -64,13 +67,21 @@ set SCAN_EXCLUDE {u_clock_reset.divider$_*}
 # global placement
 set WEST_BLOCK_MODULES {u_control.u_axi_interface u_clock_reset}
 set WEST_BLOCK_EDGE u_sector0
+# the west block's region ends this far below sector 0's top edge
+set WEST_BLOCK_TOP_ROOM 60.0
 set ENGINE_MODULES {u_control.u_command_engine}
 set ENGINE_ROAD_TABLE u_road_table0.u_sram
 set ENGINE_PT_TABLE u_pt_table0.u_sram
-# room along the tables' west edges for column 0's port-0 collars
-set ENGINE_COLLAR_ROOM 40.0
-set PLACE_DENSITY 0.50
+# room along the tables' west edges for column 0's port-0 collars; at 40 um
+# they spilled into the table gap, whose mouth then overflowed
+set ENGINE_COLLAR_ROOM 80.0
+# The core is about 8% full, so the placer packs each group of cells up to
+# this density. At 0.5 the strips' middle and column 0's table gap mouth ran
+# over their tracks in the global route; at 0.25 the sorter spread along the
+# south strip and overflowed it.
+set PLACE_DENSITY 0.35
 set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 0
 
 # placement and repair
 set CELL_PAD_TIE 1
@@ -100,6 +111,10 @@ set CTS_MAX_SKEW 0.15
 # builder eases its aim where rows lack room, as in the west block, so it
 # aims lower.
 set CTS_MAX_SINK_SLEW 0.15
+# Leaf clusters span at most this much (um). The AXI registers' leaf in the
+# west block spread over 200 um and, routed round the crowded corner with
+# the north strip, gave 274 ps of slew at the typical corner (run 11).
+set CTS_CLUSTER_DIAMETER 60.0
 # The column trees, the divided clock and the scan clock's branch to the
 # AXI clock multiplexer are padded with buffers until their registers arrive
 # within this much of the latest column (ns).
