@@ -121,40 +121,49 @@ proc partition_arrival {iterm lib_file} {
   return [expr {[get_property $pin arrival_max_rise] + [view_insertion $lib_file [get_property $pin slew_max_rise]]}]
 }
 
-# Takes a buffer out again: its loads go back to its input net.
+# Takes a buffer out again: the driver of its input takes over its output
+# net, which keeps its loads and wires.
 proc remove_clock_buffer {buffer} {
+  set block [ord::get_db_block]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy [[ord::get_db_block] findInst [$buffer getName]]
-  odb::dbNet_destroy $output
+  set driver [$input getFirstOutput]
+  odb::dbInst_destroy [$block findInst [$buffer getName]]
+  $driver disconnect
+  $driver connect $output
+  odb::dbNet_destroy $input
 }
 
 # Delays every load of a net until the measure (a command that returns an
 # arrival) reaches the target, one buffer at a time, each next to the net's
 # driver. A buffer that would leave the measure further from the target
-# than it was is taken out again. Returns the buffers added.
-proc pad_clock_net {net measure target prefix} {
+# than it was is taken out again. Returns the buffers added. On a routed
+# layout with extracted wires, estimate is 0: each buffer goes in on the
+# driver's side of the net, which keeps its wires, so the measure stays
+# true without a new estimate.
+proc pad_clock_net {net measure target prefix {estimate 1}} {
   set added 0
   set driver [$net getFirstOutput]
   lassign [[$driver getInst] getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set late [expr {$target - [{*}$measure]}]
   while {$added < $::CLOCK_PAD_MAX && $late > $::CLOCK_PAD_TOLERANCE} {
     set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -net [$net getName] -location $location \
       -buffer_name ${prefix}_pad -net_name ${prefix}_pad]
     [[$buffer findITerm X] getNet] setSigType CLOCK
-    estimate_parasitics -placement
+    [[$buffer findITerm A] getNet] setSigType CLOCK
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     set after [expr {$target - [{*}$measure]}]
     if {abs($after) > abs($late)} {
       remove_clock_buffer $buffer
-      estimate_parasitics -placement
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
       break
     }
     set late $after

@@ -121,7 +121,8 @@ detailed_placement
 # Trees below the taps and the AXI clock
 set axi_net [[$axi_mux findITerm X] getNet]
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName]] \
-  -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW
+  -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
+  -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 detailed_placement
 estimate_parasitics -placement
 

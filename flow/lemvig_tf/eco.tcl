@@ -5,6 +5,7 @@
 # repair runs on them and the changed nets are routed again.
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/lemvig_tf/parasitics.tcl
+source $::env(FLOW_DIR)/lemvig_tf/clock_tree.tcl
 
 open_clocked_stage 9_route
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
@@ -48,6 +49,74 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Clock balance on the extracted wires
+# The branches were padded on the placement's estimate, and the routed wires
+# moved the columns apart (run 11: columns 0 and 1 some 0.5 ns after columns
+# 2 and 3 at the slow corner). Each column's two branches are padded again
+# until the column's registers and the partition's registers (clock pin and
+# the tree delay of its view) arrive with the latest of all.
+set_case_analysis 0 [get_ports $TEST_MODE_PORT]
+set view_lib [lindex $MACRO_LIBS end]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $PARTITION_MASTER} {
+    lappend partitions [list [instance_center_x $inst] $inst]
+  }
+}
+set partitions [lmap entry [lsort -real -index 0 $partitions] {lindex $entry 1}]
+set measures {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(column|partition)(\d)\d*$} [$inst getName] -> kind column]} {
+    set net [[$inst findITerm X] getNet]
+    if {$kind eq "column"} {
+      set measure [list mean_arrival [register_pins_below $net]]
+    } else {
+      set measure [list partition_arrival [[lindex $partitions $column] findITerm $PARTITION_CLOCK_PIN] $view_lib]
+    }
+    lappend measures [list $kind $column $net $measure]
+  }
+}
+if {[llength $measures] != 2 * [llength $partitions]} {
+  error "found [llength $measures] clock branches for [llength $partitions] columns"
+}
+set target 0.0
+foreach entry $measures {
+  set target [expr {max($target, [{*}[lindex $entry 3]])}]
+}
+# The branch buffers and their nets are held as built since the clock tree
+# stage; each is freed only while its branch is padded.
+proc pad_routed_branch {net measure target prefix} {
+  set driver [[$net getFirstOutput] getInst]
+  unset_dont_touch [$driver getName]
+  unset_dont_touch [$net getName]
+  set added [pad_clock_net $net $measure $target $prefix 0]
+  set_dont_touch [$driver getName]
+  set_dont_touch [$net getName]
+  return $added
+}
+foreach entry $measures {
+  lassign $entry kind column net measure
+  set before [{*}$measure]
+  set added [pad_routed_branch $net $measure $target clock_${kind}${column}_eco]
+  puts [format "ECO: column %d %s branch %.3f ns, %d buffers, %.3f ns, latest %.3f ns" \
+    $column $kind $before $added [{*}$measure] $target]
+}
+# The divider's branch follows, so that the AXI registers stay in step
+# with the core's.
+set axi_pins [register_pins_below [[[$block findInst $AXI_CLOCK_MUX] findITerm X] getNet]]
+set divider_net [[[$block findInst clock_divider] findITerm X] getNet]
+set before [mean_arrival $axi_pins]
+set added [pad_routed_branch $divider_net [list mean_arrival $axi_pins] $target clock_divider_eco]
+puts [format "ECO: divider branch, AXI registers %.3f ns, %d buffers, %.3f ns" $before $added [mean_arrival $axi_pins]]
+foreach inst [$block getInsts] {
+  if {[string match clock_*_eco_pad* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+    set_dont_touch [[[$inst findITerm X] getNet] getName]
+  }
+}
+unset_case_analysis [get_ports $TEST_MODE_PORT]
+
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN
