@@ -5,57 +5,108 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status "$out"/*.result
+begin=$SECONDS
 
+# step NAME COMMAND...: the command's output goes to NAME.log, its exit
+# status and time to NAME.status, and its verdict lines to the screen.
+# Steps run side by side, so each prints its lines in one piece under a lock.
 step() {
   local name=$1
   shift
   local log="$out/$name.log"
+  local result="$out/$name.result"
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
-  grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF ' "$log" | sed 's/^/    /' || true
+  "$@" >"$log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  {
+    if [ "$status" -eq 0 ]; then
+      echo "PASS  $name ($seconds s)"
+    else
+      echo "FAIL  $name ($seconds s), last lines of $log:"
+      tail -n 15 "$log" | sed 's/^/    /'
+    fi
+    grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF ' "$log" | sed 's/^/    /'
+  } >"$result"
+  echo "$status $seconds" >"$out/$name.status"
+  flock "$out/print.lock" cat "$result"
 }
 
+# signoff_step NAME CORES CONFIG ARGUMENTS...
 # Sign-off verdicts count as passed when they are PASS, OPEN or PARTIAL,
 # which the command reports with exit status 0.
 signoff_step() {
   local name=$1
-  shift
-  step "$name" signoff run "$@" --out "$out/signoff-$name" -j 4
+  local cores=$2
+  shift 2
+  step "$name" signoff run "$@" --out "$out/signoff-$name" -j "$cores"
 }
 
-# function
-signoff_step tf-function signoff/lemvig_tf.toml --only lock,design,bench,mutants,coverage
-signoff_step sector-function signoff/lemvig_sector.toml --only lock,design,bench,coverage
+# Three lanes run side by side on the machine's 15 cores. A function step
+# compiles the testbench three times (bench, coverage and mutants), each for
+# minutes in mostly one compiler process, and then runs its mutants on every
+# core it has. The sign-off command books four cores for each compile, so
+# -j 9 lets the top's mutant build start before its first two builds end. The
+# partition, with far fewer mutant runs, keeps the other six. The flow lane's
+# four threads are done within the first three minutes.
+lanes=()
 
-# synthesis, the partition through global placement and stitching, and its checks
-step synth make synth
-step ci-flow make ci-flow
-step flow-check-cases make check-flow-cases
-step floorplan-check-case make check-floorplan-case
+# function of the top
+signoff_step tf-function 9 signoff/lemvig_tf.toml --only lock,design,bench,mutants,coverage &
+lanes+=($!)
 
-# equivalence of the last netlist of that flow with the RTL
-step equivalence make equivalence-sector-placed
+# function of the partition
+signoff_step sector-function 6 signoff/lemvig_sector.toml --only lock,design,bench,mutants,coverage &
+lanes+=($!)
 
-# early sign-off of both levels
-signoff_step sector-early signoff/lemvig_sector.toml --early build/lemvig_sector/5_scan_stitch.def
-signoff_step tf-early signoff/lemvig_tf.toml --early build/lemvig_tf/synth/lemvig_tf.v
+# synthesis, the partition's flow and its checks, early sign-off, reset check
+{
+  step synth make synth
+  step ci-flow make ci-flow
+  step flow-check-cases make check-flow-cases
+  step floorplan-check-case make check-floorplan-case
 
-# reset check, on the RTL and on its deliberate-bug cases
-step xcheck make xcheck
-step xcheck-cases make xcheck-cases
+  # equivalence of the last netlist of that flow with the RTL
+  step equivalence make equivalence-sector-placed
+
+  # early sign-off of both levels
+  signoff_step sector-early 4 signoff/lemvig_sector.toml --early build/lemvig_sector/5_scan_stitch.def
+  signoff_step tf-early 4 signoff/lemvig_tf.toml --early build/lemvig_tf/synth/lemvig_tf.v
+
+  # reset check, on the RTL and on its deliberate-bug cases
+  step xcheck make xcheck
+  step xcheck-cases make xcheck-cases
+} &
+lanes+=($!)
+
+# A lane that ends on a signal leaves its remaining steps without a status.
+stopped=0
+for lane in "${lanes[@]}"; do
+  wait "$lane" || stopped=$((stopped + 1))
+done
+
+# verdict
+passed=0
+failed=0
+failures=()
+for file in "$out"/*.status; do
+  [ -e "$file" ] || continue
+  read -r status _ <"$file"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$file" .status)")
+  fi
+done
+if [ "$stopped" -gt 0 ]; then
+  failed=$((failed + stopped))
+  failures+=("(lanes stopped early: $stopped)")
+fi
 
 echo
+echo "wall time $((SECONDS - begin)) s"
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -96,6 +96,44 @@ equivalence check of that netlist with the RTL, the early sign-off of both
 levels, the floorplan check, and the four-state reset check, each also on its
 deliberate bad cases.
 
+The steps run in three lanes side by side, and each prints its verdict and
+time as it ends. Every step runs even when another has failed, and CI fails
+if any step fails. The function checks of the top and of the partition
+take a lane each. Most of their time goes into building the testbench, which
+the bench, coverage and mutant checks each compile for themselves, and into
+the mutant runs. The third lane runs synthesis and the steps that depend on
+it, in order.
+
+The times below come from a local run of `make check` in a clean clone of
+commit `80bd2a1` with this script, held to 8 of the machine's 15 cores
+(`taskset -c 0-7`) while other work shared the machine. It took 782 s from
+start to end, and two earlier runs with the same lanes and core counts took
+732 s and 739 s. The sequential script before it, whose partition step had
+no mutants, took 1662 s in CI.
+
+| step | lane | contents | time (s) |
+|---|---|---|---|
+| `tf-function` | 1 | function checks of the top, `-j 9` | 721 |
+| `sector-function` | 2 | function checks of the partition, `-j 6` | 782 |
+| `synth` | 3 | synthesis of both levels | 11 |
+| `ci-flow` | 3 | partition from floorplan to scan stitching, flow and floorplan checks | 14 |
+| `flow-check-cases` | 3 | flow check on its four bad cases | 5 |
+| `floorplan-check-case` | 3 | floorplan check on its bad case | 0 |
+| `equivalence` | 3 | stitched partition netlist against the RTL | 15 |
+| `sector-early` | 3 | early sign-off of the partition's placed DEF | 76 |
+| `tf-early` | 3 | early sign-off of the top's netlist | 45 |
+| `xcheck` | 3 | four-state reset check | 2 |
+| `xcheck-cases` | 3 | reset check on its bad cases | 1 |
+
+In that run each testbench build took five to six minutes, nearly all of it
+spent compiling the bench's largest generated file. The partition's mutant
+build waited for one of its first two builds to end and finished last, and
+the top's mutant runs took about four minutes after its own mutant build.
+The top catches 29 of 30 mutants drawn over all modules and 20 of 20 in
+control logic, and the partition 29 of 30 and 20 of 20. The partition's
+survivor is the upper saturation of the crossing time in the track fit,
+which the specification's crossing fit section shows can never act.
+
 `make signoff` builds both levels to GDS, runs the sign-off command whole on
 the partition and then on the top, and runs the project's own checks and
 their bad cases. It takes about an hour and a half, and up to 30 GB during
