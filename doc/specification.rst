@@ -453,9 +453,9 @@ Partition
 The partition is as tall as the stack, 936.36 um. With two rows (5.44 um)
 of core margin at each end it has 340 rows, a core 924.80 um tall. Its width
 comes from its cell area at 52% utilization, counting every flop as its scan
-flop: 172,434 um2 / (0.52 x 924.80 um) = 358.57 um, rounded up to 358.80 um
-of core on the site grid, or 367.08 um of die with its side margins. Its
-area, 343,720 um2, stays under the 352,000 um2 that the outline allows.
+flop: 172,867 um2 / (0.52 x 924.80 um) = 359.47 um, rounded up to 359.72 um
+of core on the site grid, or 368.00 um of die with its side margins. Its
+area, 344,580 um2, stays under the 352,000 um2 that the outline allows.
 
 Every pin faces the logic it meets in the top. Clusters enter on the north
 edge under their input registers and candidates leave on the south edge.
@@ -487,7 +487,9 @@ allows. The strips come out at 67.46 um (north) and 59.70 um (south).
 From west to east the core holds a block of about 180 um for the bus
 interface, MBIST sequencer, divider, resets and test control, then four
 columns. The bus interface and the clock unit are held in that block by a
-placement region. The command engine, which drives the table buses of all
+placement region, which ends 60 um below the north strip so that the bus
+interface's link to the command engine runs over sector 0 on met5 and not
+through the strip's corner. The command engine, which drives the table buses of all
 eight collars and takes the end of the read chain, has a region of its own in
 the gap between sector 0 and its tables, from the road table's bottom edge to
 the north strip, with 80 um left along the tables for column 0's collars.
@@ -497,9 +499,11 @@ wide and have no rows, so they are plain channels that carry wires only.
 With soft blockages over them, repair filled them with the buffers of nets
 that cross the columns on met5, and the wires that dropped to those buffers
 left the gaps short of vertical tracks. The width left over goes into the
-gaps between each partition and its stack, 222.64 um each, which have rows
-and hold the port-0 collars and the lane-0 wires. The last road table is
-flush with the core's east edge.
+gaps between each partition and its stack, 214.36 um each, which have rows
+and hold the port-0 collars and the lane-0 wires. The last road table
+stands one column gap from the core's east edge, so that its port-1 pins on
+that edge get a channel like the other tables'. Flush with the edge, their
+wires came down on met5 with no row near for a diode (run 12).
 
 Wire count
 ~~~~~~~~~~
@@ -721,18 +725,18 @@ The least width stays at 56 um.
 on met2 and met4. Partition gap 0 must take 410 wires at 90%, so it must be
 at least 410 / 0.9 / 2.44 = 187 um. The outline gives more: with the
 taller stack the die is 1074.40 um tall and 5371.88 um wide, and less the
-180 um west block, three column gaps of 29.9 um and the core margins, each
-partition gap is 222.64 um.
+180 um west block, four column gaps of 29.9 um (one of them east of the
+last road table) and the core margins, each partition gap is 214.36 um.
 
 ============================  ===========  ============
 size                          run 11       run 12
 ============================  ===========  ============
 table gap                     45.76 um     73.36 um
 stack height                  908.76 um    936.36 um
-partition (die)               378.12 um    367.08 um
+partition (die)               378.12 um    368.00 um
 north strip, least            55 um        63 um
 south strip, least            56 um        56 um
-partition gap                 167.44 um    222.64 um
+partition gap                 167.44 um    214.36 um
 die                           5195 x 1039  5372 x 1074
 ============================  ===========  ============
 
