@@ -93,6 +93,9 @@ on run 12's layout::
 
     FAIL  slack        69 of 70 items passed
             fail pending/*: nothing fails under the pending row lemvig_tf:slack: remove the row
+    FAIL  clocks       21 of 22 items passed
+            fail pending/*: nothing fails under the pending row lemvig_tf:clocks: remove the row
+    figures: period_ns=12.5 setup_slack_ns=0.74244 hold_slack_ns=0.060517
     OPEN  electrical   19 of 28 items passed
             fail slew/func/ss_100C_1v60: 2 pins over; worst clkbuf_0_net9933/A 1.744 ns (at most 0.75), u_clock_reset.u_axi_clock_mux.u_mux/X 1.732 ns
             fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_clock_reset.u_axi_clock_mux.u_mux/X 215.9 fF (at most 186.8)
@@ -101,7 +104,9 @@ on run 12's layout::
             net11888 on met5 at hold14376/A (ratio 7216.19, at most 2956.40), net4421 on via4 at u_road_table3.u_sram/addr1[2] (ratio 10.67, at most 6.00) and 5 more
 
 Setup and hold now pass in every mode: the reset miss is gone, and the
-pending row for it fails only because nothing fails under it. The
+pending row for it fails only because nothing fails under it. The clock
+checks pass too: the AXI registers' leaves, now at most 60 um across, meet
+the clock slew limit at tt. The
 electrical misses fell from 430 pins to 2, and both are the AXI clock's
 root: the multiplexer drives the tree's first buffer over a long
 unbuffered wire. Of the antenna misses, two are clock nets that the flow

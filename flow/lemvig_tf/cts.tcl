@@ -116,10 +116,29 @@ set scan_branch [clock_buffer scan_clock_axi $CLOCK_TRUNK_CELL \
   [ord::dbu_to_microns $axi_mux_x] [ord::dbu_to_microns $axi_mux_y] $scan_root]
 [$axi_mux findITerm A1] connect $scan_branch
 lappend clock_structure_cells [$block findInst scan_clock_root] [$block findInst scan_clock_axi]
+
+# AXI clock root
+# A buffer right at the multiplexer's output drives the AXI tree. Without
+# it the tree builder put its root among the registers, at the end of an
+# unbuffered wire from the multiplexer (run 12: 216 fF and 1.7 ns of slew).
+# The forwarded clock's port stays on the multiplexer's own net.
+set axi_mux_net [[$axi_mux findITerm X] getNet]
+set axi_sinks {}
+foreach iterm [$axi_mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_sinks $iterm
+    $iterm disconnect
+  }
+}
+set axi_net [clock_buffer clock_axi_root $CLOCK_TRUNK_CELL \
+  [ord::dbu_to_microns $axi_mux_x] [ord::dbu_to_microns $axi_mux_y] $axi_mux_net]
+foreach iterm $axi_sinks {
+  $iterm connect $axi_net
+}
+lappend clock_structure_cells [$block findInst clock_axi_root]
 detailed_placement
 
 # Trees below the taps and the AXI clock
-set axi_net [[$axi_mux findITerm X] getNet]
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName]] \
   -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER

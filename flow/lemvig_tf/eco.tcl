@@ -119,7 +119,11 @@ unset_case_analysis [get_ports $TEST_MODE_PORT]
 
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN
+# Hold repair pads only the ends that miss the margin. Left to keep slack in
+# hand at the others too, it put 644 buffers on 11 ends of run 13 that
+# missed the margin by under 0.04 ns, and the hold cells passed 8% of the
+# cell area.
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN -hold_missed_only
 set resized 0
 dict for {inst master} $placed {
   if {[[$inst getMaster] getName] ne $master} {
@@ -159,6 +163,14 @@ proc router_markers {report} {
 }
 detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
+# The clock structure's nets are held as built, which also kept antenna
+# repair off them (run 12: the divider's and the scan clock's branches to
+# the west block). A diode moves no clock cell, so they are freed for it.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    unset_dont_touch [$net getName]
+  }
+}
 for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
   repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1

@@ -32,7 +32,7 @@ set columns_width [expr {$SECTORS * $column_width + ($SECTORS - 1) * $COLUMN_GAP
 set margin_x [snap_up $CORE_MARGIN $site_width]
 set margin_y [snap_up $CORE_MARGIN $row_height]
 set least_height [expr {[dict get $stack height] + $NORTH_STRIP_MIN + $SOUTH_STRIP_MIN + $SRAM_EDGE_GRID + 2 * $margin_y}]
-set height [expr {max($least_height, ($columns_width + $WEST_BLOCK_MIN + 2 * $margin_x) / $DIE_ASPECT)}]
+set height [expr {max($least_height, ($columns_width + $COLUMN_GAP + $WEST_BLOCK_MIN + 2 * $margin_x) / $DIE_ASPECT)}]
 set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height - 1e-9))}]
 set die_height [snap_grid [expr {2 * $margin_y + $rows * $row_height}]]
 set sites [expr {int(round(($DIE_ASPECT * $die_height - 2 * $margin_x) / $site_width))}]
@@ -74,19 +74,21 @@ if {$north_strip < $NORTH_STRIP_MIN || $south_strip < $SOUTH_STRIP_MIN} {
 set road_y [snap_grid [expr {$stack_y + [dict get $stack pt_height] + [dict get $stack gap]}]]
 
 # Columns, packed against the east edge of the core
-# The last road table is flush with the core, since a row strip of under
-# 14 um there would get no taps.
+# The last road table stands one column gap from the core's east edge, so
+# that its port-1 pins on that edge get a channel like the others'. Flush
+# with the edge, their wires came down on met5 with nothing near for a
+# diode (run 12).
 # Width beyond the columns and the least west block widens the gaps between
 # each partition and its stack, which hold the port-0 collars and where
 # lane 1 turns into the table gap, or else the west block.
-set spare [expr {$core_x1 - $core_x0 - $columns_width - $WEST_BLOCK_MIN}]
+set spare [expr {$core_x1 - $core_x0 - $columns_width - $COLUMN_GAP - $WEST_BLOCK_MIN}]
 set partition_gap $PARTITION_GAP
 if {$SPARE_WIDTH eq "partition_gap" && $spare > 0} {
   set partition_gap [expr {$PARTITION_GAP + [snap_down [expr {$spare / $SECTORS}] $site_width]}]
 }
 set column_width [expr {$partition_width + $partition_gap + $road_width}]
 set columns_width [expr {$SECTORS * $column_width + ($SECTORS - 1) * $COLUMN_GAP}]
-set west_block [expr {$core_x1 - $core_x0 - $columns_width}]
+set west_block [expr {$core_x1 - $core_x0 - $columns_width - $COLUMN_GAP}]
 set column_x {}
 for {set sector 0} {$sector < $SECTORS} {incr sector} {
   lappend column_x [snap_grid [expr {$core_x0 + $west_block + $sector * ($column_width + $COLUMN_GAP)}]]
@@ -169,7 +171,7 @@ place_pin_row $muon_pins south [expr {$middle - $half_span}] [expr {$middle + $h
 # the middle of the die begins.
 set clock_y [expr {$die_height - $margin_y - $north_strip / 2.0}]
 place_pin_row [bus_bits clk] west $clock_y $clock_y $IO_PLACER_H
-set west_pins [concat [bus_bits rst_n] [bus_bits axi_rst_n] [bus_bits axi_clk_out]]
+set west_pins [concat [bus_bits scan_clk] [bus_bits test_mode] [bus_bits rst_n] [bus_bits axi_rst_n] [bus_bits axi_clk_out]]
 set axi_pins {}
 foreach prefix {s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
     s_axi_bresp s_axi_bvalid s_axi_bready s_axi_araddr s_axi_arvalid s_axi_arready
@@ -180,11 +182,13 @@ set west_pins [concat $west_pins $axi_pins]
 set top [expr {$clock_y - 4 * $WEST_PIN_PITCH}]
 place_pin_row [lreverse $west_pins] west [expr {$top - ([llength $west_pins] - 1) * $WEST_PIN_PITCH}] $top $IO_PLACER_H
 
-# Pins: test at the south end of the west edge
+# Pins: scan at the south end of the west edge
 # The chain ports of the partitions run along the south strip, which has
 # room to spare, and up the gap east of each partition to its scan pins.
-# From the middle of the edge they took the table gaps as a way east.
-set test_pins [concat [bus_bits scan_clk] [bus_bits test_mode] [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
+# From the middle of the edge they took the table gaps as a way east. The
+# scan clock and test_mode stay by the clock pin, next to the clock
+# multiplexers.
+set test_pins [concat [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
 set bottom [expr {$margin_y + $south_strip / 2.0}]
 place_pin_row $test_pins west $bottom [expr {$bottom + ([llength $test_pins] - 1) * $WEST_PIN_PITCH}] $IO_PLACER_H
 

@@ -21,11 +21,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # Repair on the global route
 # Slew and capacitance are repaired on the routed wires, which run longer
 # than placement estimated where they go round partitions and tables. Hold
-# is repaired again at both corners in every mode.
+# is repaired again at both corners in every mode, at the ends that miss
+# the margin only.
 global_route -start_incremental
 repair_design -slew_margin $GR_SLEW_MARGIN -cap_margin $GR_CAP_MARGIN
 repair_timing -setup -setup_margin $CTS_SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_route_congestion_repaired.rpt
 estimate_parasitics -global_routing

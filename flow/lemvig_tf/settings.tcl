@@ -160,6 +160,8 @@ set ECO_CAP_MARGIN 20
 # Setup is repaired to this slack (ns) on the extracted wires, where the
 # reset's 10 ns bound in mode mbist missed by 0.27 ns at sign-off (run 09).
 set ECO_SETUP_MARGIN 0.1
-set ECO_ANTENNA_ROUNDS 1
+# Rounds of diodes and routing on the routed wires; one left 8 nets of run
+# 12 over the rule
+set ECO_ANTENNA_ROUNDS 3
 # Router passes after the ECO while the router still reports violations
 set ECO_CLEANUP_PASSES 2
