@@ -21,6 +21,7 @@
     "rtl/top/lemvig_muon_output.sv",
     "rtl/top/lemvig_pt_table.sv",
     "rtl/top/lemvig_road_table.sv",
+    "rtl/top/lemvig_reset_stage.sv",
     "rtl/top/lemvig_sorter.sv",
     "rtl/top/lemvig_tf.sv"
   ],

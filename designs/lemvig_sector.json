@@ -38,6 +38,7 @@
       "rtl/top/lemvig_muon_output.sv",
       "rtl/top/lemvig_pt_table.sv",
       "rtl/top/lemvig_road_table.sv",
+      "rtl/top/lemvig_reset_stage.sv",
       "rtl/top/lemvig_sorter.sv",
       "rtl/top/lemvig_tf.sv",
       "tb/lemvig_model_pkg.sv",
