@@ -6,29 +6,12 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/lemvig_tf/parasitics.tcl
 source $::env(FLOW_DIR)/lemvig_tf/clock_tree.tcl
+source $::env(FLOW_DIR)/lemvig_tf/reroute.tcl
 
 open_clocked_stage 9_route
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $CELL_PAD_NPC
 set block [ord::get_db_block]
-
-# Pins and places of every net's cells, to find the nets that the repair
-# touched
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 # Extracted wires of the routed layout, written by the route stage
 read_extracted_wires $build_dir/spef_9_route
@@ -41,13 +24,7 @@ puts "antenna violations before the ECO [check_antennas]"
 # Every placed cell is locked while the new ones are legalized, so that only
 # the repair's own cells move and few routed nets are touched.
 set before [net_signatures]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed $inst [[$inst getMaster] getName]
-    $inst setPlacementStatus LOCKED
-  }
-}
+set placed [lock_placed]
 global_route -start_incremental
 
 # Clock balance on the extracted wires
@@ -124,43 +101,18 @@ repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 # missed the margin by under 0.04 ns, and the hold cells passed 8% of the
 # cell area.
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN -hold_missed_only
-set resized 0
-dict for {inst master} $placed {
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
-}
-puts "ECO: $resized cells resized"
+puts "ECO: [unlock_resized $placed] cells resized"
 detailed_placement
-foreach inst [dict keys $placed] {
-  $inst setPlacementStatus PLACED
-}
+unlock_all $placed
 check_placement
 
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "ECO: $touched nets rerouted"
+puts "ECO: [destroy_touched_wires $before] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
 
 # Detailed route of the changed nets, then antennas
 # Antennas are repaired on the routed wires only. Repaired on the global
 # route before it, they took diodes for some 500 nets that the detailed route
 # left within the rule, and each round of them moved more wires.
-proc router_markers {report} {
-  set text [string trim [exec cat $report]]
-  return [expr {$text eq "" ? 0 : [llength [split $text \n]]}]
-}
 detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
 # The clock structure's nets are held as built, which also kept antenna

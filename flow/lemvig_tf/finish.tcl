@@ -1,7 +1,7 @@
 # Top-level fill, final checks and final layout
 source $::env(FLOW_DIR)/common/setup.tcl
 
-open_clocked_stage 10_eco
+open_clocked_stage 10_slew
 
 # Fill
 filler_placement $FILL_CELLS
