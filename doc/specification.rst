@@ -777,6 +777,21 @@ the latest column. Left in the column's tree, the partition pin made the
 tree builder delay every register of the column by the partition's own
 insertion delay, about 1.7 ns at the slow corner.
 
+The branches are first padded on the placement's estimate of the wires,
+when the tree is built. The routed wires move the columns apart again
+(in run 11 columns 0 and 1 arrived some 0.5 ns after columns 2 and 3 at
+the slow corner), so the ECO on the routed layout measures every column's
+registers and every partition's clock pin with its view's tree on the
+extracted wires, and pads each branch, and the divider's, to the latest.
+
+The insertion delay is about 8.3 ns at the slow corner, about 4.4 ns of
+it in the trunk and the two levels of branches. That part is common to
+every pair of registers, so the timer's removal of reconvergence
+pessimism gives its derate back, and a shorter or stronger trunk would
+gain little. What two registers do not share is a column's tree and the
+partition's own, about 4 ns, and the derate acts there.
+
 The AXI clock is divided in the west block and stays there: the bus
-interface is the only logic on it. Its forwarded copy leaves on
+interface is the only logic on it. Its tree hangs from a buffer right at
+the clock multiplexer's output. Its forwarded copy leaves on
 ``axi_clk_out``, and the bus ports are timed against that pin.

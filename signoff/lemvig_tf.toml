@@ -95,10 +95,10 @@ reason = "lockup latches where a scan chain passes from the AXI clock branch to 
 # Outline, fixed at RTL freeze (specification, Floorplan): 5:1
 [[goal]]
 figure = "die_width_um"
-min = 5195.24
-max = 5195.24
+min = 5371.88
+max = 5371.88
 
 [[goal]]
 figure = "die_height_um"
-min = 1039.04
-max = 1039.04
+min = 1074.40
+max = 1074.40
