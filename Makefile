@@ -319,6 +319,8 @@ check:
 # a verdict is other than SIGNOFF PASS.
 SIGNOFF ?= signoff
 SIGNOFF_LEVELS := $(SECTOR) $(TOP)
+# further options of every sign-off run, such as --record for a release
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff layouts
 layouts: final views-$(SECTOR)
@@ -328,7 +330,7 @@ signoff:
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  mkdir -p $(BUILD)/signoff-logs; \
-	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff-logs/$$level.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-logs/$$level.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff-logs/$$level.log; \
 	  tail -n 1 $(BUILD)/signoff-logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
