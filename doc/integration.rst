@@ -214,8 +214,86 @@ copies, ``u_sector0`` to ``u_sector3``. Each budget's derivation from the
 top's side of the path is given in the partition's port constraints.
 ``make port-budgets-top`` times the top flat with each copy's parasitics and
 reports, for every copy, mode and corner, the worst pin of each group and
-its margin against these budgets. The table of those margins is added here
-from the release run.
+its margin against these budgets. On run 14 the worst margin of each group
+and copy, over modes func and shift at the three corners, is (ns, negative
+outside the budget):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - group
+     - ``u_sector0``
+     - ``u_sector1``
+     - ``u_sector2``
+     - ``u_sector3``
+   * - cluster
+     - +0.016 ``cluster_data[107]`` (shift, ff)
+     - +0.008 ``cluster_data[106]`` (shift, ff)
+     - +0.038 ``cluster_data[0]`` (shift, ff)
+     - -0.000 ``cluster_data[92]`` (shift, ff)
+   * - road request
+     - +0.587 ``road_select[0]`` (func, ff)
+     - +0.493 ``road_address[5]`` (func, ff)
+     - +0.523 ``road_address[7]`` (func, ff)
+     - +0.495 ``road_address[7]`` (func, ff)
+   * - road data
+     - +0.206 ``road_data[7]`` (func, ff)
+     - +0.147 ``road_data[45]`` (func, tt)
+     - +0.214 ``road_data[3]`` (func, ff)
+     - +0.177 ``road_data[37]`` (func, ff)
+   * - pT request
+     - +0.543 ``pt_address[3]`` (func, ff)
+     - +0.498 ``pt_address[6]`` (func, ff)
+     - +0.547 ``pt_address[3]`` (func, ff)
+     - +0.550 ``pt_address[6]`` (func, ff)
+   * - pT data
+     - -0.009 ``pt_data[0]`` (func, ss)
+     - +0.108 ``pt_data[2]`` (func, tt)
+     - +0.176 ``pt_data[1]`` (func, ff)
+     - +0.166 ``pt_data[2]`` (func, ff)
+   * - candidate
+     - -1.232 ``candidate_first`` (func, ss)
+     - +0.453 ``candidate_data[35]`` (func, ff)
+     - +0.377 ``candidate_valid[1]`` (func, ff)
+     - +0.529 ``candidate_data[35]`` (func, ff)
+   * - configuration
+     - +0.196 ``config_time_of_flight[5]`` (shift, ff)
+     - +0.468 ``config_time_of_flight[15]`` (shift, ff)
+     - +0.645 ``config_time_of_flight[0]`` (shift, ff)
+     - +1.039 ``config_time_of_flight[14]`` (shift, ff)
+   * - status
+     - +0.963 ``status_idle`` (func, ss)
+     - +0.903 ``status_idle`` (func, ff)
+     - +0.978 ``status_idle`` (func, ss)
+     - +0.898 ``status_idle`` (func, ss)
+   * - reset
+     - +0.406 ``rst_n`` (func, ff)
+     - +0.201 ``rst_n`` (func, ff)
+     - +0.203 ``rst_n`` (func, ff)
+     - +0.280 ``rst_n`` (func, ff)
+   * - scan in
+     - +0.159 ``scan_in[0]`` (shift, ff)
+     - +0.409 ``scan_in[3]`` (shift, ff)
+     - +0.572 ``scan_in[4]`` (shift, ff)
+     - +0.927 ``scan_in[1]`` (shift, ff)
+   * - scan out
+     - +0.382 ``scan_out[2]`` (func, ff)
+     - +0.621 ``scan_out[0]`` (func, ff)
+     - +0.952 ``scan_out[4]`` (func, ff)
+     - +1.030 ``scan_out[3]`` (func, ff)
+   * - scan enable
+     - +0.354 ``scan_en`` (shift, ff)
+     - +0.598 ``scan_en`` (shift, ff)
+     - +0.571 ``scan_en`` (shift, ff)
+     - +0.585 ``scan_en`` (shift, ff)
+
+Three pins lie outside: ``candidate_first`` of ``u_sector0``, whose fan-out
+to every capture enable of the candidate stage takes 1.23 ns more than the
+budget leaves the top, ``pt_data[0]`` of ``u_sector0``, 9 ps early, and
+``cluster_data[92]`` of ``u_sector3`` in mode shift at the fast corner, under
+a picosecond early. Sign-off of both levels passes with them, since each
+level meets its own constraints; they stay listed as open.
 
 Clocks of the ports
 -------------------

@@ -42,6 +42,10 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 09        lemvig_tf      11_finish       -0.265    -0.265    +0.126   0           1        220,434 um2, 11.3%
 10        lemvig_tf      11_finish       -0.203    -0.203    +0.126   0           1        220,577 um2, 11.4%
 11        lemvig_tf      11_finish       -0.203    -0.203    +0.126   0           0        220,577 um2, 11.4%
+12        lemvig_sector  10_finish       +0.208    0.000     +0.059   0           0        192,029 um2, 57.7%
+12        lemvig_tf      11_finish       +0.742    0.000     +0.061   177         not run  217,481 um2, 9.5%
+13        lemvig_tf      11_finish       +2.188    0.000     +0.049   1,571       0        214,910 um2, 9.5%
+14        lemvig_tf      11_finish       +1.770    0.000     +0.050   1,571       0        215,268 um2, 9.5%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -60,6 +64,15 @@ and four top scan chains, and 04i is the one the flow now builds.
 The RTL is frozen as of commit ``45185b9``. Runs from 05 on are on the
 frozen RTL.
 
+Run 12 is the first layout of the floorplan sized from the wire count; its
+partition row is the partition that runs 12 to 14 use, signed off whole.
+Run 12's top was judged only by the checks slack, electrical, clocks and
+antenna, and run 13's by every check but levels and record. The overflow
+of runs 12 to 14 is that of the placed top's global route (stage
+``7_route_global``); the row variants of run 12 are in its record. Run 14 is
+run 13 with the last electrical round, and is the layout that the flow now
+builds.
+
 Records:
 
 * ``01_lemvig_tf_first_place.rst``: the MBIST paths that led to registered collars
@@ -72,11 +85,13 @@ Records:
 * ``07_lemvig_tf_signoff.rst``: split clock branches, the locked ECO, and two layout variants
 * ``08_lemvig_tf_signoff.rst``: the wider west block, and a chain that ended on a synchronizer ahead of its lockup latch
 * ``09_lemvig_tf_signoff.rst``: the reset's 10 ns bound, a metal hole, and the first flat timing of a routed top
-* ``10_lemvig_tf_signoff.rst``: runs 10 and 11, the layout the flow now builds, with the own checks on it
+* ``10_lemvig_tf_signoff.rst``: runs 10 and 11, with the own checks on them
+* ``12_lemvig_tf_floorplan.rst``: the wire count, the floorplan sized from it, its variants at global route, and the partition's sign-off on it
+* ``13_lemvig_tf_signoff.rst``: runs 13 and 14, the top's last electrical and antenna misses, hold repair, the port budgets, and the whole sign-off of run 14
 
-Pictures are in ``pictures/``: the routed top of run 11, ``lemvig_tf_route.png``, and of
-earlier runs ``lemvig_tf_place.png``,
-``lemvig_sector_place.png``, the routed partition ``lemvig_sector_route.png``
-and the top's congestion map,
+Pictures are in ``pictures/``: the routed top of run 13,
+``lemvig_tf_route.png``, and its global-route congestion map,
 ``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
-layers of a gcell edge).
+layers of a gcell edge), the routed partition of run 12,
+``lemvig_sector_route.png``, and the placements of earlier runs,
+``lemvig_tf_place.png`` and ``lemvig_sector_place.png``.
