@@ -525,8 +525,15 @@ which the partition's own run does not see.
 
 The top's power is taken at ss_100C_1v60 with 5 mW for each SRAM, and each
 partition copy counts with the power of the partition's own sign-off run,
-which is taken at the typical corner. The power and the IR drop of each
-level and supply net are added here from the release run.
+which is taken at the typical corner. From the whole sign-off runs of run
+14 (top) and run 12 (partition), on the sustained workload:
+
+=============  =====================  ===================  ===================  =====
+level          power                  IR drop, VPWR        IR drop, VGND        share
+=============  =====================  ===================  ===================  =====
+partition      19.2 mW (tt)           0.0066% (0.118 mV)   0.0095% (0.171 mV)   1%
+top            173.4 mW (ss)          0.050% (0.799 mV)    0.060% (0.952 mV)    2%
+=============  =====================  ===================  ===================  =====
 
 Antenna protection at the pins
 ------------------------------

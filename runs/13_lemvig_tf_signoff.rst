@@ -152,3 +152,53 @@ the south strip, the north strip over partition gaps 0 and 1, and column
 0's table-gap mouth; the detailed route ends with no marker, and no net
 of those places breaks a limit at sign-off. The rule to route only with no
 overflow was not met, and stays listed in the README.
+
+Whole sign-off of run 14
+------------------------
+
+``signoff run signoff/lemvig_tf.toml --record`` on run 14, after the
+partition's whole run (``signoff run signoff/lemvig_sector.toml --record``,
+SIGNOFF PASS, 28 checks)::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        69 of 69 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS lemvig_tf: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: setup_slack_ns=1.769715 hold_slack_ns=0.049723 power_mw=173.361 ir_drop_pct=0.0595 placed_cells=18476
+
+Own checks on the same layout (each ``make`` target of ``signoff-checks``,
+then the bad cases)::
+
+    PASS hold_buffers: 1391 hold cells, 13029 um2, 6.05% of 215268 um2 of cell area, limit 8%
+    PASS utilization: 9.5% (215268 um2 of cells in 2265524 um2 of rows), ceiling 70%
+    PASS scan_chains: lemvig_tf, 24 chains, 0 failed
+    PASS scan_shift: 24 chains of lemvig_tf, 0 failed
+    PASS macro_slack lemvig_tf (worst 1.774 ns at u_sector1/pt_data[15], limit 1.0 ns)
+    PASS mbist_netlist: March C- on every table took 10250 core cycles, limit 25000
+    PASS flat_timing lemvig_tf with u_sector0, u_sector1, u_sector2, u_sector3: 0 of 6 scenes failed
+    PASS clock_tree lemvig_tf: 0 of 3 corners failed
+    FAIL port_budgets lemvig_sector.toml in u_sector0, u_sector1, u_sector2, u_sector3: 3 pin figures outside their budget, 3 failures in 6 scenes
+    xcheck: 3 passed, 0 failed
+
+The partition's own checks pass on its layout (run 12's record), and every
+bad case was refused, the narrowed port budget among them.
+
+Worst paths of the final flat timing, per mode and corner (run 14, across
+both levels with each copy's parasitics; ``build/checks/lemvig_tf/flat_timing``):
+
+======  ======  ============  ======================================================================
+mode    corner  slack (ns)    worst path
+======  ======  ============  ======================================================================
+func    ss      setup +0.392  ``u_sector0/g_lane[0].u_lane.u_fit.sum_reciprocal[2]`` to ``time_product[21]``
+func    ss      hold +0.428   ``u_muon_output.muon_data[37]`` to the port ``muon_data[37]``
+func    ff      hold +0.050   ``u_muon_output.muon_data[54]`` to ``u_candidate_stage.capture_data[140]`` (scan link)
+mbist   ss      setup +0.392  as in func
+shift   ss      setup +4.174  ``rst_n`` to ``u_sector3/u_select.history_index[5]`` (reset bypass)
+shift   ff      hold +0.050   as in func at ff
+======  ======  ============  ======================================================================

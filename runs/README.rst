@@ -89,7 +89,7 @@ Records:
 * ``12_lemvig_tf_floorplan.rst``: the wire count, the floorplan sized from it, its variants at global route, and the partition's sign-off on it
 * ``13_lemvig_tf_signoff.rst``: runs 13 and 14, the top's last electrical and antenna misses, hold repair, the port budgets, and the whole sign-off of run 14
 
-Pictures are in ``pictures/``: the routed top of run 13,
+Pictures are in ``pictures/``: the routed top of run 14,
 ``lemvig_tf_route.png``, and its global-route congestion map,
 ``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
 layers of a gcell edge), the routed partition of run 12,

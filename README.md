@@ -9,13 +9,16 @@ table and a pT table per sector) and its own logic, with an AXI4-Lite
 interface, scan and memory BIST. It is built in sky130 with the sky130hd
 cells at 80 MHz.
 
-![Top level, routed](runs/pictures/lemvig_tf_route.png)
+![Top level, routed (run 14)](runs/pictures/lemvig_tf_route.png)
 
-The design is **not signed off**. Both levels are routed and have a GDS.
-The partition passes its whole sign-off run (run 05). The top's latest whole
-run (run 11) fails slack, electrical, clocks and antenna and passes the
-other 26 checks, DRC and LVS among them; `signoff/pending` lists every miss with its
-figure and cause, and the table below gives the results.
+Both levels pass their whole sign-off runs: the partition with 28 checks
+(run 12's partition) and the top with 30 (run 14), each SIGNOFF PASS. The
+project's own checks pass on those layouts, flat timing, clock spread,
+scan chains and shift, hold cells, utilization, macro slack, netlist MBIST
+and the four-state reset check among them, except one: three pins lie
+outside the partition's one set of port budgets in its four contexts, which
+`signoff/pending` lists. The design is therefore not fully closed, and the
+open items are listed below the table.
 
 ## Targets and results
 
@@ -27,50 +30,52 @@ typical-only model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | run 05 (second run) |
-| sign-off, top | SIGNOFF PASS | FAIL: slack, electrical, clocks, antenna | run 11 |
-| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.20 ns | run 05 |
-| partition hold, all corners and modes | 0 ns | +0.07 ns | run 05 |
-| top setup, ss, by the partition's views | 0 ns | -0.203 ns on one endpoint (core reset to sector 3) | run 11 |
-| top hold, all corners and modes | 0 ns | +0.126 ns | run 11 |
-| flat setup across both levels, ss | 0 ns | partition alone +0.215 ns; top with four copies -0.082 ns | own check, run 11 |
-| flat hold across both levels | 0 ns | +0.127 ns | own check, run 11 |
-| slew, capacitance | Liberty and SDC limits | partition pass; top 430 pins over slew at ss | run 11 |
-| clock slew at registers, tt | 150 ps | top 273.7 ps on 26 AXI registers | run 11 |
-| core clock spread over both levels and the SRAMs | 0.5 ns | partition 0.075 ns; top 2.49 ns at ss | own check, run 11 |
-| functional macro paths with BIST in | 1.0 ns setup slack | 1.68 ns (estimate, typical-only SRAM views) | own check, run 11 |
+| sign-off, partition | SIGNOFF PASS | PASS, 28 checks | run 12 partition, commit `aaebc2d` |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks | run 14 |
+| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.208 ns | run 12 partition |
+| partition hold, all corners and modes | 0 ns | +0.059 ns | run 12 partition |
+| top setup, ss, by the partition's views | 0 ns | +1.770 ns | run 14 |
+| top hold, all corners and modes | 0 ns | +0.050 ns | run 14 |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.392 ns (func, mbist), +4.174 ns (shift) | own check, run 14 |
+| flat hold across both levels, ss and ff | 0 ns | +0.050 ns (ff) | own check, run 14 |
+| slew, capacitance | Liberty and SDC limits | pass at both levels | runs 12, 14 |
+| clock slew at registers, tt | 150 ps | pass at both levels | runs 12, 14 |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.249 ns ss, 0.169 ns tt, 0.138 ns ff (AXI divider set aside, as the source of its clock) | own check, run 14 |
+| one set of partition port budgets in all four contexts | every pin inside | 3 pins outside (see `signoff/pending`) | own check, run 14 |
+| functional macro paths with BIST in | 1.0 ns setup slack | 2.19 ns (estimate, typical-only SRAM views) | own check, run 13 |
 | latency, cluster port to muon port | at most 32 cycles | 25 cycles, the same for every crossing | bench `test=workload` |
 | seeds resolved per crossing and sector | 4 | 4.00 | bench `test=workload` |
 | MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
-| partition cells | estimate 17,000, ceiling 34,000 | 13,790 synthesized, 16,997 placed | run 05 |
-| top's own cells | estimate 14,000, ceiling 28,000 | 7,977 synthesized, 19,672 placed | run 11 |
-| partition utilization at start | 52% | 52.0% at the floorplan, 57.4% routed | run 05 |
-| top outline | 5:1 | 5195.24 x 1039.04 um | run 11 |
+| partition cells | estimate 17,000 | 13,936 synthesized, 17,194 placed | run 12 partition |
+| top's own cells | estimate 14,000 | 7,987 synthesized, 18,476 placed | run 14 |
+| partition utilization at start | 52% | 52.0% at the floorplan, 57.7% routed | run 12 partition |
+| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | runs 12, 14 |
 | plain channels | at most 30 um | pass | floorplan check |
-| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; top 4 of 751 to 752, 20 through the partitions; every chain shifts | own checks, run 11 |
+| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; top 4 of 752 to 753, 20 through the partitions; every chain shifts | own checks, runs 12, 14 |
 | routing layers | partition met1-met4, top met1-met5 | pass | floorplan check, sign-off |
-| static IR drop | 1% partition, 2% top | 0.0075%; 0.059% | runs 05, 11 |
-| hold buffers | under 8% of cell area | partition 0.71%; top 6.71% of its own cells | own check, runs 05, 11 |
-| DRC, LVS | clean | pass at both levels | runs 05, 11 |
-| line and branch coverage | 90% | 100% of lines at both levels, 98.2% of branches at the top | runs 05, 11 |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | runs 05, 11 |
+| static IR drop | 1% partition, 2% top | 0.0095% (VGND); 0.060% (VGND), 0.050% (VPWR) | runs 12, 14 |
+| power, sustained workload | none | partition 19.2 mW (tt); top 173.4 mW (ss, 5 mW for each SRAM) | runs 12, 14 |
+| hold buffers | under 8% of cell area | partition 0.78%; top 6.05% of its own cells | own check, runs 12, 14 |
+| DRC, LVS | clean | pass at both levels | runs 12, 14 |
+| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | runs 12, 14 |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | runs 12, 14 |
 
-Two mutants survive, one in each draw of the mutant set. One is
-`latched_valid` in the lane losing its reset: the flop samples a signal that
-is itself reset on every edge and the partition's reset lasts at least two
-edges, so no stimulus at the chip's ports can show it. The other is the
-positive saturation of the crossing time in lane 1's fit. The fit cannot
-leave -31 .. 31 (see the specification's fit section), so that branch is
-unreachable; the edges run now drives both extremes on both lanes.
+The partition's mutant survivor is the positive saturation of the crossing
+time in lane 1's fit. The fit cannot leave -31 .. 31 (see the
+specification's fit section), so that branch is unreachable; the edges run
+drives both extremes on both lanes.
 
-The top's misses have one main cause. The gaps between each column's two
-tables, and the corner of the west block with the north strip, carry more
-wires than they have tracks, and the detailed route lays some nets ten to
-twenty times their length round them. Those nets carry most of the slew
-and antenna misses, and their count moved by
-a third between layouts that differed only in the scan stitching (runs 07
-to 10). A taller table gap, which changes the partition's height and both
-floorplans, is the fix that the records point to; it was not attempted.
+## Open items
+
+* The global route of the placed top still overflows (1,571 tracks at the
+  placement stage of run 14, 615 after the clock tree), in the middle of the
+  south strip, the north strip over partition gaps 0 and 1, and column 0's
+  table-gap mouth. The detailed route ends clean and no net there breaks a
+  limit at sign-off, but the rule to route only with no overflow was not
+  met. The count of the narrow places is in the specification's wire count
+  section, and the variants tried in run 12's record.
+* Three pins lie outside the partition's one set of port budgets in its four
+  contexts (`signoff/pending`).
 
 ## RTL freeze
 
@@ -81,7 +86,10 @@ times. At the freeze the bench passes all 12 runs, coverage is
 100% of lines at both levels and 98.2% of branches at the top (100% in the
 partition), and 29 of 30 mutants are caught. From here on, a change to
 `rtl/` names in its commit message the report, review finding or failing
-test that calls for it.
+test that calls for it. One such change has been made: a reset release
+stage per column ahead of each partition's reset pin (`b83969c`), for run
+11's setup miss of 0.203 ns from the core reset synchronizer to sector 3's
+reset pin.
 
 ## Building and testing
 
