@@ -77,6 +77,25 @@ drives both extremes on both lanes.
 * Three pins lie outside the partition's one set of port budgets in its four
   contexts (`signoff/pending`).
 
+## Release 1.0
+
+Release 1.0 is commit `498471b`. Its layouts were built by `make` from the
+flow as committed there: the flow's scripts, settings and constraints have
+not changed since commit `734cc72`, and a rebuild of the top gave the same
+DEF and GDS, byte for byte. On them the sign-off command was run whole at
+each level, first with `--record` and then with `--release`:
+
+| level | `signoff run ... --record` | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The project's own checks and their bad cases were then run on the same
+layouts, each by its `make` target, and pass but for the port budget check
+(three pins). `make signoff` itself, from a clean checkout, was not run for
+this release: the runs above are its steps, made one by one on the working
+build, and a clean checkout rebuilds the same layouts.
+
 ## RTL freeze
 
 The RTL is frozen as of commit `45185b9` ("Sign-extend the fit products by
