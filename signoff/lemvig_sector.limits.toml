@@ -21,6 +21,9 @@ ir_drop_pct = 1.0              # the partition's share of the 3% static drop
 [routing]
 top_layer = "met4"
 
+[power]
+corner = "ss_100C_1v60"          # the targets' corner, as at the top, for power and IR drop
+
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
