@@ -12,11 +12,15 @@ set core [at_mean_arrival core_clk]
 # clusters
 # Top input register in the north strip (0.65 ns clock to output) and up to
 # 300 um of route (1.0 ns), plus 0.2 ns of spread: 1.85 ns, given 4.0 ns. The
-# partition's input register keeps 8.1 ns. The earliest arrival is the fast
-# corner's clock to output (about 0.2 ns) less the spread, so 0.0 ns.
+# partition's input register keeps 8.1 ns. The top's registers stand right
+# above the pins, so at the fast corner their data can reach a pin as soon as
+# the clock's mean arrival (0.003 ns after it at u_sector3 in run 14), and
+# 0.2 ns earlier where they are clocked early within the spread. The budget
+# is therefore -0.2 ns, and the partition delays its own input registers' data
+# to hold against it.
 set cluster_ports [get_ports {cluster_valid cluster_first cluster_data*}]
 set_input_delay {*}$core -max 4.0 $cluster_ports
-set_input_delay {*}$core -min 0.0 $cluster_ports
+set_input_delay {*}$core -min -0.2 $cluster_ports
 
 # table requests
 # Select and address registers to the macro pins, to be latched on the next
@@ -38,12 +42,14 @@ set_output_delay {*}$core -min -0.1 $request_ports
 # (0.529 ns at the full 27.6 fF pin load, 10% up for the typical-only model),
 # 2.72 ns for the bypass multiplexer at the macro pin and the route to the
 # partition edge, and the 1.0 ns that macro paths keep: 4.5 ns. The capture
-# register keeps 1.375 ns of the half cycle. The earliest data come 0.345 ns
-# after the edge (0.383 ns less 10%), plus 0.1 ns in the multiplexer, less the
-# spread: 0.25 ns.
+# register keeps 1.375 ns of the half cycle. Its hold check is against the
+# rising edge half a period before the falling edge that launches the data,
+# so the data may change as early as 6.25 ns before that falling edge. Less
+# 0.2 ns of spread, the register's hold (up to 0.05 ns) and the 1.0 ns that
+# macro paths keep, the earliest data may come 5.0 ns before the falling edge.
 set read_ports [get_ports {road_data* pt_data*}]
 set_input_delay {*}$core -clock_fall -max 4.5 $read_ports
-set_input_delay {*}$core -clock_fall -min 0.25 $read_ports
+set_input_delay {*}$core -clock_fall -min -5.0 $read_ports
 
 # candidates
 # To the top's candidate registers in the south strip: up to 500 um of route

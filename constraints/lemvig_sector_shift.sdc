@@ -18,9 +18,15 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-set scan_inputs [get_ports {scan_en scan_in* cluster_valid cluster_first cluster_data* road_data* pt_data* config_enable config_time_of_flight*}]
+set scan_inputs [get_ports {scan_en scan_in* road_data* pt_data* config_enable config_time_of_flight*}]
 set_input_delay {*}$scan -max 20.0 $scan_inputs
 set_input_delay {*}$scan -min 0.0 $scan_inputs
+
+# The cluster inputs come from the same top registers as in mode func, so
+# they keep that mode's least delay of -0.2 ns.
+set cluster_ports [get_ports {cluster_valid cluster_first cluster_data*}]
+set_input_delay {*}$scan -max 20.0 $cluster_ports
+set_input_delay {*}$scan -min -0.2 $cluster_ports
 
 set scan_outputs [get_ports {scan_out* road_select* road_address* pt_select* pt_address* candidate_valid* candidate_first candidate_data* status_idle}]
 set_output_delay {*}$scan -max 20.0 $scan_outputs

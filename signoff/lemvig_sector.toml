@@ -35,17 +35,17 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 [[timing.port]]
 name = "cluster_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.2, 4.0]
 
 [[timing.port]]
 name = "road_data*"
 modes = ["func"]
-input_ns = [0.25, 4.5]
+input_ns = [-5.0, 4.5]
 
 [[timing.port]]
 name = "pt_data*"
 modes = ["func"]
-input_ns = [0.25, 4.5]
+input_ns = [-5.0, 4.5]
 
 [[timing.port]]
 name = "config_*"
@@ -101,6 +101,11 @@ output_ns = [0.0, 8.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [-0.2, 10.0]
+
+[[timing.port]]
+name = "cluster_*"
+modes = ["shift"]
+input_ns = [-0.2, 20.0]
 
 [[timing.port]]
 name = "*"
