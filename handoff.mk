@@ -41,8 +41,8 @@ define handoff_top_view
 	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
 	@mkdir -p $(HANDOFF_TOP_WORK)/logs
 	@echo "$(TOP) $(2)"
-	@DESIGN_NAME=$(TOP) BUILD_DIR=$(CURDIR)/$(TOP_DIR) NETLIST=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/$(HANDOFF_TOP_SDC) \
-	  PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) VIEW_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_TOP_WORK) $(3) \
+	@DESIGN_NAME=$(TOP) BUILD_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(HANDOFF_TOP_SDC)) \
+	  PARTITION_DIR=$(abspath $(SECTOR_DIR)) VIEW_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_DIR=$(abspath $(HANDOFF_TOP_WORK)) $(3) \
 	  $(PNR) flow/$(TOP)/$(1).tcl </dev/null >$(HANDOFF_TOP_WORK)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_TOP_WORK)/logs/$(2).log; echo "$(TOP) $(2) failed, see $(HANDOFF_TOP_WORK)/logs/$(2).log"; exit 1; }
 endef
@@ -58,19 +58,57 @@ $(HANDOFF_TOP_WORK)/$(TOP)_%.lib: $(HANDOFF_TOP_WORK)/stamps/views
 	$(call handoff_top_view,timing_view,timing_view_$*,VIEW_CORNER=$*)
 
 # Constraints of every mode
-# The SDC files that a level's sign-off configuration names, and those that
-# they source from constraints/, in turn.
+# Each mode of the level's sign-off configuration, constraints/LEVEL_MODE.sdc
+# with the files of constraints/ that it sources, is written once for every
+# corner. Its port budgets count from a mean clock arrival that the sign-off
+# command's helper measures, and the hand-off cannot source that helper, so
+# every port delay is resolved from the finished layout's arrival at the
+# corner. The top's functional session also writes the table of clock
+# arrivals at the port registers. HANDOFF_RUN names the run in both, and a
+# new name writes them again.
+HANDOFF_SDC_SCRIPT := scripts/handoff_sdc.tcl
+HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_RUN ?= an unnamed run
+HANDOFF_ARRIVALS := $(HANDOFF_WORK)/$(TOP)/clock_arrivals.rst
+HANDOFF_RUN_STAMP := $(HANDOFF_WORK)/stamps/run
+
+$(HANDOFF_RUN_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_RUN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 handoff_mode_sdc = $(shell sed -n 's/^sdc *= *\[\(.*\)\]/\1/p' signoff/$(1).toml | tr -d '",')
+handoff_modes = $(patsubst constraints/$(1)_%.sdc,%,$(call handoff_mode_sdc,$(1)))
 handoff_sourced_sdc = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
 # $(1) files to visit, $(2) files seen
 handoff_sdc_closure = $(if $(filter-out $(2),$(1)),$(call handoff_sdc_closure,$(call handoff_sourced_sdc,$(filter-out $(2),$(1))),$(sort $(2) $(1))),$(sort $(2) $(1)))
-handoff_level_sdc = $(call handoff_sdc_closure,$(call handoff_mode_sdc,$(1)),)
+# $(1) level, $(2) mode
+handoff_mode_files = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(1)/sdc/$(1)_$(2)_$(corner).sdc)
+handoff_level_sdc = $(foreach mode,$(call handoff_modes,$(1)),$(call handoff_mode_files,$(1),$(mode)))
+
+# $(1) level, $(2) mode, $(3) stage folder, $(4) stage, $(5) macro views, $(6) arrival table or nothing
+define handoff_mode
+$(call handoff_mode_files,$(1),$(2)) $(6) &: $(HANDOFF_SDC_SCRIPT) $(HANDOFF_RUN_STAMP) $(call handoff_sdc_closure,constraints/$(1)_$(2).sdc,) \
+	  $(3)/$(4).odb $(foreach rc,$(HANDOFF_RC_CORNERS),$(3)/final/$(1)_$(rc).spef) $(5) flow/$(1)/settings.tcl $(FLOW_COMMON)
+	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/$(1)/sdc $(HANDOFF_WORK)/$(1)/logs
+	@echo "$(1) constraints $(2)"
+	@DESIGN_NAME=$(1) BUILD_DIR=$(abspath $(3)) PARTITION_DIR=$(abspath $(SECTOR_DIR)) HANDOFF_STAGE=$(4) \
+	  HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNERS="$(VIEW_CORNERS)" \
+	  HANDOFF_SDC_HELPER=$(HANDOFF_SDC_HELPER) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC_DIR=$(abspath $(HANDOFF_WORK)/$(1)/sdc) \
+	  HANDOFF_ARRIVALS=$(if $(6),$(abspath $(6))) $(PNR) $(HANDOFF_SDC_SCRIPT) </dev/null >$(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log; echo "$(1) constraints $(2) failed, see $(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log"; exit 1; }
+	$(if $(6),@cat $(6))
+endef
+
+$(foreach mode,$(call handoff_modes,$(SECTOR)),$(eval $(call handoff_mode,$(SECTOR),$(mode),$(SECTOR_DIR),10_finish,,)))
+$(foreach mode,$(call handoff_modes,$(TOP)),$(eval $(call handoff_mode,$(TOP),$(mode),$(TOP_DIR),$(HANDOFF_TOP_STAGE),$(PARTITION_LIBS) $(SRAM_VIEWS),$(if $(filter func,$(mode)),$(HANDOFF_ARRIVALS)))))
 
 # Collection
 # $(1) level, $(2) views, $(3) further files already in the folder
 define handoff_level
 $(HANDOFF_DIR)/$(1)/SHA256SUMS: $(2) $(call handoff_level_sdc,$(1)) $(3)
-	@test -n "$(call handoff_level_sdc,$(1))" || { echo "signoff/$(1).toml names no SDC"; exit 1; }
+	@test -n "$(call handoff_modes,$(1))" || { echo "signoff/$(1).toml names no SDC"; exit 1; }
 	@mkdir -p $$(@D)
 	@rm -rf $$(@D)/constraints
 	@mkdir $$(@D)/constraints
@@ -79,12 +117,12 @@ $(HANDOFF_DIR)/$(1)/SHA256SUMS: $(2) $(call handoff_level_sdc,$(1)) $(3)
 	@cd $$(@D) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "$(1) hand-off in $$(@D):"
 	@cd $$(@D) && ls -l --block-size=K $$$$(cut -c67- SHA256SUMS) | awk '{ printf "  %10s  %s\n", $$$$5, $$$$9 }'
-	@grep -h '^ *source ' $(call handoff_level_sdc,$(1)) | grep -v ' constraints/' | sort -u | sed 's/^ */  sourced from outside the hand-off: /'
 endef
 
 HANDOFF_SECTOR_FILES := $(PARTITION_LEF) $(PARTITION_LIBS) $(SECTOR_FINAL)/$(SECTOR).gds $(SECTOR_FINAL)/$(SECTOR).v \
 	$(foreach rc,$(HANDOFF_RC_CORNERS),$(SECTOR_FINAL)/$(SECTOR)_$(rc).spef)
-HANDOFF_TOP_FILES := $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).v $(HANDOFF_TOP_SPEF)
+HANDOFF_TOP_FILES := $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).v $(HANDOFF_TOP_SPEF) \
+	$(HANDOFF_ARRIVALS)
 
 # Memory BIST map
 # Slot, collar and placement of each table macro, from the final netlist and
@@ -121,10 +159,11 @@ $(TOP_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(TOP_FINAL_NETLIST) $(SECTOR_FINAL_NETLI
 $(eval $(call handoff_level,$(SECTOR),$(HANDOFF_SECTOR_FILES),$(SECTOR_SCAN_MAP)))
 $(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_FILES),$(BIST_MAP) $(TOP_SCAN_MAP)))
 
-.PHONY: handoff handoff-$(SECTOR) handoff-$(TOP) views-$(TOP) bist-map bist-map-case scan-map scan-map-case
+.PHONY: handoff handoff-$(SECTOR) handoff-$(TOP) handoff-constraints views-$(TOP) bist-map bist-map-case scan-map scan-map-case
 handoff: handoff-$(SECTOR) handoff-$(TOP)
 handoff-$(SECTOR): $(HANDOFF_DIR)/$(SECTOR)/SHA256SUMS
 handoff-$(TOP): $(HANDOFF_DIR)/$(TOP)/SHA256SUMS
+handoff-constraints: $(call handoff_level_sdc,$(SECTOR)) $(call handoff_level_sdc,$(TOP)) $(HANDOFF_ARRIVALS)
 views-$(TOP): $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS)
 bist-map: $(BIST_MAP)
 scan-map: $(SECTOR_SCAN_MAP) $(TOP_SCAN_MAP)
