@@ -66,8 +66,8 @@ module lemvig_tf_tb;
   logic scan_clk = 0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [23:0] scan_in = '0;
-  wire [23:0] scan_out;
+  logic [24:0] scan_in = '0;
+  wire [24:0] scan_out;
 
   lemvig_tf dut (
     .clk(clk),

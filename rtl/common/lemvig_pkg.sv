@@ -11,7 +11,7 @@ package lemvig_pkg;
   localparam int WINDOW_CLUSTERS = 12;
   localparam int CANDIDATE_BITS = 32;
   localparam int SECTOR_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 5;
   localparam int SCAN_CHAINS = SECTORS * SECTOR_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // table sizes

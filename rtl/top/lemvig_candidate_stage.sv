@@ -1,9 +1,10 @@
 // Candidate capture beside each column and transport to the sorter.
 //
-// Each column's candidates are captured beside it on its own candidate_first and then cross the
-// south strip to the sorter in one more register, the same two stages for every column, so the
-// eight candidates of a crossing arrive together. A capture register holds a crossing until the
-// next one, which is two cycles at the least, so every later stage holds it for two cycles too.
+// Each column registers its candidate_first beside the partition, captures its candidates on that
+// registered flag one cycle later (the partition holds them for two cycles), and sends them across
+// the south strip to the sorter in one more register. Every column takes the same three stages,
+// so the eight candidates of a crossing arrive together. A capture register holds a crossing until
+// the next one, which is two cycles at the least, so every later stage holds it for two cycles too.
 
 module lemvig_candidate_stage
   import lemvig_pkg::*;
@@ -22,9 +23,20 @@ module lemvig_candidate_stage
 
   localparam int SECTOR_BITS = 2 * CANDIDATE_BITS;
 
+  logic [SECTORS-1:0]                  landed_first;
   logic                                capture_first;
   logic [2*SECTORS-1:0]                capture_valid;
   logic [2*SECTORS*CANDIDATE_BITS-1:0] capture_data;
+
+  // The partition's candidate_first reaches one register only, since its output budget leaves no
+  // time for the buffer tree to every capture enable of the column.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_first <= '0;
+    end else begin
+      landed_first <= candidate_first;
+    end
+  end
 
   // capture beside each column
   for (genvar s = 0; s < SECTORS; s++) begin : g_capture
@@ -32,7 +44,7 @@ module lemvig_candidate_stage
       if (!rst_n) begin
         capture_valid[2*s +: 2] <= 2'b00;
         capture_data[s*SECTOR_BITS +: SECTOR_BITS] <= '0;
-      end else if (candidate_first[s]) begin
+      end else if (landed_first[s]) begin
         capture_valid[2*s +: 2] <= candidate_valid[2*s +: 2];
         capture_data[s*SECTOR_BITS +: SECTOR_BITS] <= candidate_data[s*SECTOR_BITS +: SECTOR_BITS];
       end
@@ -44,7 +56,7 @@ module lemvig_candidate_stage
     if (!rst_n) begin
       capture_first <= 1'b0;
     end else begin
-      capture_first <= candidate_first[0];
+      capture_first <= landed_first[0];
     end
   end
 

@@ -43,7 +43,7 @@ module lemvig_tf
   input  logic                         scan_clk,
   input  logic                         test_mode,
   input  logic                         scan_en,
-  // The top's own four chains have no flops before stitching, so their inputs stay unread.
+  // The top's own five chains have no flops before stitching, so their inputs stay unread.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]       scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
