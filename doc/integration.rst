@@ -66,12 +66,12 @@ the test pins in a row that starts level with the south strip.
      - ``scan_clk`` 40 ns, ``test_mode`` static
      -
    * - scan, in ``shift``
-     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``scan_en``, ``scan_in[24:0]``, ``scan_out[24:0]``
      - west, south end
      - ``scan_clk``
      - 10.0 ns, 0.0 ns each way
    * - scan, in ``func`` and ``mbist``
-     - ``scan_in[23:0]``, ``scan_out[23:0]`` (``scan_en`` held at 0)
+     - ``scan_in[24:0]``, ``scan_out[24:0]`` (``scan_en`` held at 0)
      - west, south end
      - ``core_clk``
      - 4.0 ns, 0.0 ns each way
@@ -145,13 +145,13 @@ ns.
      - ``shift`` max
    * - ``cluster_*``
      - in
-     - 0.0
+     - -0.2
      - 4.0
-     - 0.0
+     - -0.2
      - 20.0
    * - ``road_data*``, ``pt_data*`` (falling edge in ``func``)
      - in
-     - 0.25
+     - -5.0
      - 4.5
      - 0.0
      - 20.0
@@ -464,7 +464,7 @@ every mode.
    * - ``scan_en``
      - 1 shifts, 0 captures. It is also the test enable of every clock
        gate.
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[24:0]``, ``scan_out[24:0]``
      - chain inputs and outputs.
 
 The partition has no ``test_mode`` pin. In test mode the top puts
@@ -476,11 +476,65 @@ Scan and MBIST access
 
 Scan is full scan, shifted on ``scan_clk`` with ``test_mode`` and
 ``scan_en`` at 1 and both resets high. Partition ``s`` has five chains on
-``scan_in[5*s+i]`` and ``scan_out[5*s+i]``, and the top's own four chains use
-``scan_in[23:20]`` and ``scan_out[23:20]``. The AXI clock divider is the one
+``scan_in[5*s+i]`` and ``scan_out[5*s+i]``, and the top's own five chains use
+``scan_in[24:20]`` and ``scan_out[24:20]``. The AXI clock divider is the one
 flop off the chains. In test mode every collar returns its macro's port-0
 write data in place of the read data, so no scan flop captures a macro
 output. The scan map under Hand-off lists every chain in shift order.
+
+All 25 chains at the top's pins, each counted through the partition chain
+that it passes, must lie within 10% of each other, and none may be longer
+than 1,000 flops. The partition's chains are stitched inside it and run
+straight from the top's pins to the partition's pins on its east edge. The
+top's own flops are stitched by location after the first global
+placement. Because the partitions and tables close met1 to met4, the order
+walks the free regions of the floor, so that no chain wire has to cross a
+block. It climbs the west block and then takes each column in turn. It enters the
+north strip from the west, comes down the east half of the gap between the
+partition and its tables, turns into the gap between the tables and back,
+goes west and back east along the south strip with a turn up the area east
+of the pT table, climbs the west half of the partition gap and leaves
+along the north strip to the east. This walk is cut into five pieces, and
+each piece shifts from its east end to its west end, so the first chain
+ends in the west block. The bus interface's flops on the AXI clock follow
+there behind one lockup latch, and the first piece is shorter by their
+number, so that the five chains differ by one flop at most. No chain ends on a
+synchronizer's first stage, nor on a flop that drives an output port.
+
+The stage writes each chain's length, wire estimate and regions to
+``reports/5_scan_stitch_chains.txt``. On the placement of the current
+netlist the chains run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 65
+
+   * - pins
+     - flops
+     - where the chain runs, in shift order
+   * - ``scan_in[5*s+i]``, ``scan_out[5*s+i]``
+     - 644
+     - chain ``i`` of ``u_sectorS``
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - 603
+     - column 0 (south strip, partition gap, gap between the tables, north
+       strip), then the west block, where 186 of them are on the AXI clock
+   * - ``scan_in[21]``, ``scan_out[21]``
+     - 603
+     - column 1 (partition gap, north strip), then column 0 (north strip,
+       partition gap, south strip)
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - 603
+     - column 1 (area east of the pT table, south strip, partition gap)
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - 602
+     - column 2 (south strip, gap between the tables, partition gap, north
+       strip), then column 1 (north strip, partition gap, south strip, area
+       east of the pT table)
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - 602
+     - column 3 (partition gap, south strip, north strip), then column 2
+       (north strip, partition gap, south strip, area east of the pT table)
 
 MBIST runs in the functional clocks with ``test_mode`` at 0, and is started
 and read over AXI4-Lite. Its slots, macros and register sequence are under
@@ -597,9 +651,12 @@ writes only the top's abstract and timing views. Each folder gets a
      - ``lemvig_tf_max.spef``, ``_nom.spef``, ``_min.spef``
      - extraction of the finished layout
    * - SDC
-     - ``constraints/``: modes ``func`` and ``shift``
-     - ``constraints/``: modes ``func``, ``mbist`` and ``shift``
-     - the modes of the level's sign-off configuration
+     - ``constraints/lemvig_sector_MODE_CORNER.sdc``, modes ``func`` and
+       ``shift``
+     - ``constraints/lemvig_tf_MODE_CORNER.sdc``, modes ``func``,
+       ``mbist`` and ``shift``
+     - the modes of the level's sign-off configuration, with the port
+       delays resolved on the finished layout (see below)
    * - BIST map
      -
      - ``bist_map.csv``
@@ -608,6 +665,10 @@ writes only the top's abstract and timing views. Each folder gets a
      - ``scan_map.csv``, ``scan_map_chains.csv``
      - ``scan_map.csv``, ``scan_map_chains.csv``
      - final netlist, at the top with the partition's (``make scan-map``)
+   * - clock arrivals
+     -
+     - ``clock_arrivals.rst``
+     - finished layout, in the same session as the functional SDC
 
 The SPEF files come from the extraction rules of the three interconnect
 corners: ``max`` goes with ``ss_100C_1v60``, ``nom`` with ``tt_025C_1v80``
@@ -629,13 +690,47 @@ partition's views of the same corner and the tables' typical view with a 10%
 derate, so the top's figures through the tables are estimates. The limits
 of the views are listed under Limits of the views.
 
-The SDC files are those that the sign-off configuration names for each mode
-(``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` and, at the top,
-``lemvig_tf_mbist.sdc``) and the files that they source. They source each
-other as ``constraints/NAME.sdc``, so they are read from the level's hand-off
-folder. The port budgets also source ``/opt/signoff/sdc.tcl``, the sign-off
-command's helper whose ``at_mean_arrival`` counts a port delay from the mean
-clock arrival at the level's registers. It is not part of the hand-off.
+Each mode of a level's sign-off configuration is handed off as one SDC file
+for each corner. The port budgets in ``constraints/`` count from the mean
+clock arrival at the level's own registers, which the sign-off command's
+helper ``at_mean_arrival`` measures inside the timing session that reads
+them. The hand-off cannot carry that helper, so ``make handoff`` resolves
+every port delay to a number. One timing session for each mode loads the
+finished layout with its SPEF of all three corners and takes the mean
+arrival of the clock over the same registers as the helper, each register
+at the mean of its early and late arrival. It checks that mean against the
+helper's own figure and then writes each corner's file with the mean added
+to every input delay and taken off every output delay. A delay on the
+falling edge (the partition's table read data in ``func``) counts from the
+falling edge's own mean. For example, the partition's registers see the
+core clock 2.002 ns after ``clk`` at ss_100C_1v60 in run 14, so the
+cluster inputs' maximum budget of 4.0 ns becomes an input delay of 6.002 ns
+in ``lemvig_sector_func_ss_100C_1v60.sdc``.
+
+Each file holds the mode's own constraints and those of the files that it
+sources, with the mean arrivals of all three corners in a comment at its
+head. It ends with ``set_propagated_clock [all_clocks]``, because its
+delays include the clock tree's latency, and it names no other file, so it
+reads from the hand-off folder alone. ``HANDOFF_RUN`` names the run in
+these comments and in the table of clock arrivals below, as in
+``make handoff HANDOFF_RUN="run 14"``.
+
+Note that the sign-off command counts each budget from the arrival at one
+register near the mean, and that arrival carries the 5% derate of its clock
+path. Its input checks are therefore stricter than these files by about 5%
+of the mean arrival, and its output checks differ from them by less, in
+either direction. Timed at ss_100C_1v60 on run 14, these files gave the
+partition's inputs 0.10 ns and the top's inputs 0.38 to 0.39 ns more slack
+than the sign-off constraints, and the outputs of both levels between
+0.16 ns less and 0.11 ns more.
+
+``make handoff-sdc`` brings the hand-off up to date and reads every SDC of
+it in a clean timing session of its own, with the level's hand-off netlist,
+the partition's hand-off views at the top, and the PDK's cell and SRAM views. It fails on an error, on a
+warning about an object that the design does not have, on a sourced file and
+on a path outside the folder. ``make handoff-sdc-case`` shows it refusing
+two spoiled copies of the partition's files, one that sources the helper
+again and one with a misspelt port.
 
 The scan map ``scan_map.csv`` lists every flop and lockup latch of the
 level's chains in shift order, with the columns ``chain``, ``scan_in``,
@@ -644,6 +739,62 @@ level's chains in shift order, with the columns ``chain``, ``scan_in``,
 (``flop`` or ``lockup``), and ``scan_map_chains.csv`` gives each chain's
 ports, flop and lockup latch counts and the partition chain that it passes
 through.
+
+Clock arrivals at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster and muon budgets of the top count from the mean core clock
+arrival over all of the top's own registers, and the registers at those
+ports are clocked a little apart from it. The cluster input registers are
+the first registers behind ``cluster_valid``, ``cluster_first`` and
+``cluster_data``, and the muon output registers the last ones ahead of
+``muon_valid``, ``muon_first`` and ``muon_data``. Both groups are found from
+the ports in the finished layout, and each register counts at the mean of
+its early and late arrival, so the 5% derates do not widen the spread. The
+session that writes the top's functional SDC measures them and writes the
+table below, with the sentence that names its run, to
+``clock_arrivals.rst`` in the top's hand-off folder. The table is taken
+from there whole when a later run is handed off.
+
+Measured by ``make handoff`` on run 14 (``lemvig_tf`` at ``11_finish``), in ns
+from the rising edge at ``clk``, over 525 cluster input registers,
+66 muon output registers and all 2824 registers of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clusters, mean
+     - min
+     - max
+     - muons, mean
+     - min
+     - max
+     - every register, mean
+   * - ss_100C_1v60
+     - 7.701
+     - 7.578
+     - 7.816
+     - 7.658
+     - 7.621
+     - 7.721
+     - 7.677
+   * - tt_025C_1v80
+     - 4.258
+     - 4.191
+     - 4.328
+     - 4.231
+     - 4.208
+     - 4.279
+     - 4.241
+   * - ff_n40C_1v95
+     - 2.798
+     - 2.752
+     - 2.857
+     - 2.777
+     - 2.760
+     - 2.825
+     - 2.785
 
 Limits of the views
 -------------------

@@ -29,8 +29,8 @@ port                   dir   width   clock        meaning
 ``scan_clk``           in    1                    scan clock, 25 MHz, asynchronous
 ``test_mode``          in    1       static       scan clock and reset bypass
 ``scan_en``            in    1       scan_clk     shift enable
-``scan_in``            in    24      scan_clk     chain inputs
-``scan_out``           out   24      scan_clk     chain outputs
+``scan_in``            in    25      scan_clk     chain inputs
+``scan_out``           out   25      scan_clk     chain outputs
 =====================  ====  ======  ===========  =========================================
 
 AXI4-Lite has no ``awprot`` or ``arprot``: the interface treats every access

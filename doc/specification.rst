@@ -277,10 +277,10 @@ nearest-cluster search                                     4
 bend and crossing fits                                     3
 pT read (address register, half-cycle read, capture)       3
 assemble, cancel, pick best two, output register           4
-top candidate registers and transport to the sorter        2
+top candidate registers and transport to the sorter        3
 cross-sector cancellation, 8-to-4 sort                     3
 muon output registers, second beat                         2
-total budget                                               29
+total budget                                               30
 ========================================================  ======
 
 The table is a budget. The testbench measures the latency and checks that it
@@ -363,6 +363,17 @@ A partition leaves reset one cycle after the rest of the core. Its first
 beat comes through the top's input registers, which take one cycle too, so
 no beat is lost.
 
+However short the pulse on ``rst_n``, a partition stays in reset over at
+least three rising edges of ``clk``, because both synchronizer stages and the
+release stage leave reset only on an edge. A lane's flag for a road read in
+the macro (``latched_valid``) copies only the road select, which the reset
+clears, so the flag is clear after the first of those edges. Before that edge
+it reaches only flops that are held in reset themselves (the next stage of
+the road read and the idle status), so its own reset changes nothing at the
+ports in ``func`` or ``mbist``. The reset is kept for test mode, where
+``rst_n`` reaches the flops directly and can rise again before any
+``scan_clk`` edge, which would leave the flag set.
+
 Flops on one side of the crossing that the other side samples take only a
 synchronous clear, from a second synchronizer of their own reset that has no
 asynchronous reset. Their assertion and release are then both synchronous, so
@@ -402,17 +413,19 @@ most 1,000 flops that lie within 10% of each other at each level. Each
 partition has five chains on its ``scan_in[4:0]`` and ``scan_out[4:0]``
 ports, declared in its RTL with the outputs tied low before stitching. They
 run straight to top-level pins: partition ``s`` chain ``i`` uses
-``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own four chains use
-``scan_in[23:20]`` and ``scan_out[23:20]``, tied low in the RTL like the
-partition's. The top needs four chains because it has 3,006 flops of its
-own after synthesis, more than three chains of at most 1,000 can hold.
+``scan_in[5*s+i]`` and ``scan_out[5*s+i]``. The top's own five chains use
+``scan_in[24:20]`` and ``scan_out[24:20]``, tied low in the RTL like the
+partition's. The 10% rule holds over all 25 chains at the top's pins, those
+through the partitions included. With 3,013 flops on its own chains after
+synthesis, four chains of about 753 would lie 14.5% above the partitions'
+644, while five chains of about 603 lie 6.4% below them.
 
 One top flop stays off the chains: the AXI clock divider. It makes a clock,
 which the scan clock replaces in test mode, and its clock pin runs about
 2 ns ahead of the other registers so that the AXI registers behind it arrive
 with the core's. On a chain it would sit far outside the spread that
 sign-off allows the scan registers in mode ``shift``. The top's chains so
-hold 3,005 flops.
+hold 3,013 of its 3,014 flops.
 
 Floorplan
 ---------

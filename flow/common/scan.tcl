@@ -420,3 +420,250 @@ proc trace_chain {port} {
 proc trace_scan_chains {in_ports} {
   return [lmap port $in_ports {lindex [trace_chain $port] 0}]
 }
+
+# Ordering by free region
+# The procs below take entries {x y inst}, in database units.
+
+proc placed_entries {insts} {
+  return [lmap inst $insts {list {*}[instance_center $inst] $inst}]
+}
+
+# Entries through bands of the given width across an axis, walked forward
+# or backward along it, the bands alternately up and down (axis x) or east
+# and west (axis y)
+proc serpentine_along {entries axis forward width} {
+  set along [expr {$axis eq "x" ? 0 : 1}]
+  set across [expr {1 - $along}]
+  set keyed {}
+  foreach entry $entries {
+    set band [expr {int([lindex $entry $along] / $width)}]
+    if {!$forward} {
+      set band [expr {-$band}]
+    }
+    set position [lindex $entry $across]
+    lappend keyed [list $band [expr {$band % 2 == 0 ? $position : -$position}] $entry]
+  }
+  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+  return [lmap item $ordered {lindex $item 2}]
+}
+
+# Into a pocket and back: the half of the entries on the outward side
+# across the axis is walked forward, the other half backward, so that the
+# walk ends where it began
+proc out_and_back {entries axis forward width outward_high} {
+  set across [expr {$axis eq "x" ? 1 : 0}]
+  set sorted [lsort -real -index $across [expr {$outward_high ? "-decreasing" : "-increasing"}] $entries]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat \
+    [serpentine_along [lrange $sorted 0 [expr {$half - 1}]] $axis $forward $width] \
+    [serpentine_along [lrange $sorted $half end] $axis [expr {!$forward}] $width]]
+}
+
+proc box_distance {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+}
+
+# Entries sorted into named regions, each a list of boxes. An entry in no
+# region, such as a flop that global placement left over a block, goes to
+# the nearest one and is moved to that region's nearest point.
+proc sort_into_regions {entries regions} {
+  set sorted [dict create]
+  foreach name [dict keys $regions] {
+    dict set sorted $name {}
+  }
+  foreach entry $entries {
+    lassign $entry x y inst
+    set best ""
+    dict for {name boxes} $regions {
+      foreach box $boxes {
+        set distance [box_distance $x $y $box]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $name $box]
+        }
+      }
+    }
+    lassign $best distance name box
+    lassign $box x0 y0 x1 y1
+    dict lappend sorted $name [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}] $inst]
+  }
+  return $sorted
+}
+
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getName]]
+    }
+  }
+  return $boxes
+}
+
+# Free regions of the top, each a list of boxes: the west block, and for
+# each partition, with its two tables stacked east of it up to the next
+# partition, the strips above and below, the gap between partition and
+# tables, the gap between the tables with the channel beside the upper
+# table, and the area east of the lower table
+proc column_regions {partition_master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set partitions {}
+  set tables {}
+  foreach box [block_boxes] {
+    if {[lindex $box 4] eq $partition_master} {
+      lappend partitions [lrange $box 0 3]
+    } else {
+      lappend tables [lrange $box 0 3]
+    }
+  }
+  set partitions [lsort -integer -index 0 $partitions]
+  set regions [dict create west [list [list [$core xMin] [$core yMin] [lindex $partitions 0 0] [$core yMax]]]]
+  set column 0
+  foreach partition $partitions {
+    lassign $partition px0 py0 px1 py1
+    set next [lindex $partitions [expr {$column + 1}] 0]
+    set x1 [expr {$next eq "" ? [$core xMax] : $next}]
+    set stack {}
+    foreach box $tables {
+      if {[lindex $box 0] >= $px1 && [lindex $box 2] <= $x1} {
+        lappend stack $box
+      }
+    }
+    if {[llength $stack] != 2} {
+      error "scan: column $column has [llength $stack] tables, not two stacked"
+    }
+    lassign [lsort -integer -index 1 $stack] lower upper
+    lassign $lower lx0 ly0 lx1 ly1
+    lassign $upper ux0 uy0 ux1 uy1
+    set stack_x0 [expr {min($lx0, $ux0)}]
+    set stack_y0 [expr {min($py0, $ly0)}]
+    set stack_y1 [expr {max($py1, $uy1)}]
+    dict set regions north$column [list [list $px0 $stack_y1 $x1 [$core yMax]]]
+    dict set regions south$column [list [list $px0 [$core yMin] $x1 $stack_y0]]
+    dict set regions gap$column [list [list $px1 $stack_y0 $stack_x0 $stack_y1]]
+    dict set regions tables$column [list [list $stack_x0 $ly1 $ux1 $uy0] [list $ux1 $ly1 $x1 $stack_y1]]
+    dict set regions east$column [list [list $lx1 $stack_y0 $x1 $ly1]]
+    incr column
+  }
+  return $regions
+}
+
+# Tour of one column, as {region entries} pairs. It enters the north strip
+# from the west and comes down the east half of the partition gap, turns
+# into the gap between the tables and back, walks the south strip west and
+# back east, with a turn up the area east of the lower table, climbs the
+# partition gap's west half and leaves along the north strip to the east.
+# Successive flops then share a region or face each other across the
+# boundary between two, and no chain wire has to cross a block.
+proc column_tour {regions sorted column width} {
+  lassign [lindex [dict get $regions gap$column] 0] gx0 gy0 gx1 gy1
+  lassign [lindex [dict get $regions tables$column] 0] tx0 ty0 tx1 ty1
+  set middle [expr {($gx0 + $gx1) / 2}]
+  set mouth [expr {($ty0 + $ty1) / 2}]
+  set parts [dict create]
+  foreach part {north_west north_east south_west south_east gap_west gap_upper gap_lower} {
+    dict set parts $part {}
+  }
+  foreach name {north south gap} {
+    foreach entry [dict get $sorted $name$column] {
+      lassign $entry x y
+      if {$x < $middle} {
+        dict lappend parts ${name}_west $entry
+      } elseif {$name ne "gap"} {
+        dict lappend parts ${name}_east $entry
+      } elseif {$y >= $mouth} {
+        dict lappend parts gap_upper $entry
+      } else {
+        dict lappend parts gap_lower $entry
+      }
+    }
+  }
+  set south_east [lsort -real -index 1 [dict get $parts south_east]]
+  set half [expr {([llength $south_east] + 1) / 2}]
+  return [list \
+    north$column [serpentine_along [dict get $parts north_west] x 1 $width] \
+    gap$column [serpentine_along [dict get $parts gap_upper] y 0 $width] \
+    tables$column [out_and_back [dict get $sorted tables$column] x 1 $width 1] \
+    gap$column [serpentine_along [dict get $parts gap_lower] y 0 $width] \
+    south$column [out_and_back [dict get $parts south_west] x 0 $width 0] \
+    south$column [serpentine_along [lrange $south_east 0 [expr {$half - 1}]] x 1 $width] \
+    east$column [out_and_back [dict get $sorted east$column] y 1 $width 1] \
+    south$column [serpentine_along [lrange $south_east $half end] x 0 $width] \
+    gap$column [serpentine_along [dict get $parts gap_west] y 1 $width] \
+    north$column [serpentine_along [dict get $parts north_east] x 1 $width]]
+}
+
+# Whether the straight line between two points passes through a box
+proc line_crosses {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  set low 0.0
+  set high 1.0
+  foreach {step room} [list [expr {$x0 - $x1}] [expr {$x0 - $bx0}] [expr {$x1 - $x0}] [expr {$bx1 - $x0}] \
+      [expr {$y0 - $y1}] [expr {$y0 - $by0}] [expr {$y1 - $y0}] [expr {$by1 - $y0}]] {
+    if {$step == 0} {
+      if {$room <= 0} {
+        return 0
+      }
+    } elseif {$step < 0} {
+      set low [expr {max($low, double($room) / $step)}]
+    } else {
+      set high [expr {min($high, double($room) / $step)}]
+    }
+  }
+  return [expr {$high - $low > 1e-9}]
+}
+
+proc port_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Wire estimate of a chain of points from its input port to its output
+# port: the sum of Manhattan distances, and the steps whose straight line
+# crosses a block, those from and to the ports apart
+proc chain_wire {points boxes} {
+  set length 0
+  set crossings {}
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach box $boxes {
+      if {[line_crosses $x0 $y0 $x1 $y1 $box]} {
+        lappend crossings [expr {$index == 1 || $index == [llength $points] - 1 ? "port" : "inner"}]
+        break
+      }
+    }
+  }
+  return [list $length [llength [lsearch -all $crossings inner]] [llength [lsearch -all $crossings port]]]
+}
+
+# A chain's last flop must also drive no output port, where its scan output
+# would share a net with a functional one and a trace may take either.
+# Such a flop, or a synchronizer's first stage, at the end trades places
+# with the nearest one before it that is neither.
+proc settle_chain_end {chain patterns} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set flop [lindex $chain $index]
+    set avoid 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$flop getName]]} {
+        set avoid 1
+      }
+    }
+    set net [[$flop findITerm Q] getNet]
+    if {$net ne "NULL" && [llength [lsearch -all -index 0 [scan_loads $net] port]] > 0} {
+      set avoid 1
+    }
+    if {!$avoid} {
+      break
+    }
+  }
+  if {$index < 0 || $index == $last} {
+    return $chain
+  }
+  set flop [lindex $chain $index]
+  return [concat [lreplace $chain $index $index] [list $flop]]
+}

@@ -48,20 +48,20 @@ MBIST_MAX_CYCLES := 25000
 .PHONY: signoff-checks signoff-check-cases \
 	scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
 	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
-	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top \
-	scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
-	clock-tree-case mbist-netlist-case port-budgets-case
+	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top handoff-sdc \
+	scan-shift-case scan-chains-case scan-chains-top-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
+	clock-tree-case mbist-netlist-case port-budgets-case handoff-sdc-case
 
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
 	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
-	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top
+	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top handoff-sdc
 signoff-checks:
 	@failed=""; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-SIGNOFF_CASES := scan-shift-case scan-chains-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
-	clock-tree-case mbist-netlist-case port-budgets-case
+SIGNOFF_CASES := scan-shift-case scan-chains-case scan-chains-top-case hold-buffers-case utilization-case macro-slack-case \
+	flat-timing-case clock-tree-case mbist-netlist-case port-budgets-case handoff-sdc-case
 signoff-check-cases:
 	@failed=""; for check in $(SIGNOFF_CASES); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -158,6 +158,24 @@ MBIST_NETLIST = $(PYTHON) scripts/signoff/mbist_netlist.py --simulator '$(SIM)' 
 mbist-netlist-top:
 	$(MBIST_NETLIST) --max-cycles $(MBIST_MAX_CYCLES) --out $(CHECK_DIR)/lemvig_tf/mbist_netlist
 
+# Hand-off constraints
+# Each SDC of the hand-off is read alone in a clean session with the level's
+# hand-off netlist, the top with the partition's hand-off views. The target
+# brings the hand-off up to date first, and checks both levels before it
+# fails.
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC = $(PYTHON) scripts/signoff/handoff_sdc.py --timer '$(CHECK_TIMER)' --tech-lef $(CHECK_TECH_LEF) \
+	--cell-lef $(CHECK_CELL_LEF) --cell-lib '$(CHECK_CELL_LIB)'
+SECTOR_HANDOFF_SDC = --top lemvig_sector --folder $(HANDOFF_CHECK_DIR)/lemvig_sector
+TOP_HANDOFF_SDC = --top lemvig_tf --folder $(HANDOFF_CHECK_DIR)/lemvig_tf $(CHECK_SRAM_VIEWS) \
+	--macro '$(HANDOFF_CHECK_DIR)/lemvig_sector/lemvig_sector.lef:$(HANDOFF_CHECK_DIR)/lemvig_sector/lemvig_sector_{corner}.lib'
+
+handoff-sdc: handoff
+	@status=0; \
+	$(HANDOFF_SDC) $(SECTOR_HANDOFF_SDC) --mode func --mode shift --out $(CHECK_DIR)/lemvig_sector/handoff_sdc || status=1; \
+	$(HANDOFF_SDC) $(TOP_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(CHECK_DIR)/lemvig_tf/handoff_sdc || status=1; \
+	exit $$status
+
 # Bad cases
 # Each is made from a final layout of the partition by one deliberate fault,
 # or is a file of its own, and its target passes only when the check refuses it.
@@ -177,6 +195,17 @@ scan-chains-case:
 	@$(PYTHON) tests/cases/scan_chains_bad/make_case.py $(SECTOR_FINAL_NETLIST) lemvig_sector $(CASE_OUT)/scan_chains_bad/lemvig_sector.v
 	@$(call expect_failure,$(PYTHON) scripts/signoff/scan_chains.py --netlist $(CASE_OUT)/scan_chains_bad/lemvig_sector.v --top lemvig_sector,scan_chains_bad)
 	@grep -q '^FAIL scan_balance' $(CASE_OUT)/scan_chains_bad.log || { echo "scan_chains_bad: not refused on balance"; exit 1; }
+
+# The top's own chains are left as they are, so only the balance across
+# the levels can refuse this case.
+scan-chains-top-case:
+	@mkdir -p $(CASE_OUT)
+	@$(PYTHON) tests/cases/scan_chains_top_bad/make_case.py $(TOP_FINAL_NETLIST) lemvig_tf $(SECTOR_FINAL_NETLIST) lemvig_sector \
+	  $(CASE_OUT)/scan_chains_top_bad/lemvig_sector.v
+	@$(call expect_failure,$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf \
+	  --block $(CASE_OUT)/scan_chains_top_bad/lemvig_sector.v --settings flow/lemvig_tf/settings.tcl,scan_chains_top_bad)
+	@grep -q '^FAIL scan_balance: .* through partitions of ' $(CASE_OUT)/scan_chains_top_bad.log || { echo "scan_chains_top_bad: not refused on balance across the levels"; exit 1; }
+	@! grep -q '^FAIL scan_chain \|^FAIL scan_coverage' $(CASE_OUT)/scan_chains_top_bad.log || { echo "scan_chains_top_bad: refused for another fault"; exit 1; }
 
 hold-buffers-case:
 	@mkdir -p $(CASE_OUT)
@@ -220,3 +249,17 @@ port-budgets-case:
 	  --mode func=constraints/lemvig_tf_func.sdc --corner ss_100C_1v60 --out $(CASE_OUT)/port_budgets_narrow,port_budgets_narrow)
 	@grep -q '^FAIL port_budgets func_ss_100C_1v60 u_sector[0-3] pT data: .* against max 1.500 ns' $(CASE_OUT)/port_budgets_narrow.log \
 	  || { echo "port_budgets_narrow: not refused on the narrowed pT data budget"; exit 1; }
+
+# Two spoiled copies of the partition's hand-off SDC, read with its hand-off
+# netlist: the functional one sources the budget helper again, and the shift
+# one names a port that the partition does not have.
+HANDOFF_SDC_CASE := tests/cases/handoff_sdc_bad
+
+handoff-sdc-case: handoff-lemvig_sector
+	@mkdir -p $(CASE_OUT)
+	@$(call expect_failure,$(HANDOFF_SDC) $(SECTOR_HANDOFF_SDC) --sdc-dir $(HANDOFF_SDC_CASE) --mode func --mode shift \
+	  --corner ss_100C_1v60 --out $(CASE_OUT)/handoff_sdc_bad,handoff_sdc_bad)
+	@grep -q '^FAIL handoff_sdc lemvig_sector_func_ss_100C_1v60.sdc: .*sources /opt/signoff/sdc.tcl' $(CASE_OUT)/handoff_sdc_bad.log \
+	  || { echo "handoff_sdc_bad: the sourced helper was not refused"; exit 1; }
+	@grep -q '^FAIL handoff_sdc lemvig_sector_shift_ss_100C_1v60.sdc: .*config_time_of_flite' $(CASE_OUT)/handoff_sdc_bad.log \
+	  || { echo "handoff_sdc_bad: the renamed port was not refused"; exit 1; }

@@ -27,7 +27,7 @@ def scan_out_bit(module, bit):
 def check(args, module, chains):
     # every chain
     failures = 0
-    own = {}
+    traced = {}
     for bit, chain in sorted(chains.items()):
         through = [element for element in chain.elements if "/scan_in[" in element]
         kind = f"through {', '.join(through)}" if through else "own"
@@ -44,19 +44,28 @@ def check(args, module, chains):
         if not ends_right:
             detail += f", expected to end at {scan_out_bit(module, bit)}"
         failures += verdict(f"scan_chain {bit}", passed, detail)
-        if not through:
-            own[bit] = chain
+        traced[bit] = (chain, bool(through))
 
-    # the level's own chains
-    if own:
-        lengths = [chain.length for chain in own.values()]
+    # Length and balance over every chain at the level's ports, those
+    # through a partition counted with the partition's chain
+    if traced:
+        lengths = [chain.length for chain, _ in traced.values()]
         longest, shortest = max(lengths), min(lengths)
         failures += verdict("scan_length", longest <= args.max_length,
-                            f"longest own chain {longest} flops, limit {args.max_length}")
+                            f"longest chain {longest} flops, limit {args.max_length}")
+        groups = []
+        for name, through in (("own", False), ("through partitions", True)):
+            group = [chain.length for chain, passes in traced.values() if passes == through]
+            if group:
+                span = f"{min(group)}" if min(group) == max(group) else f"{min(group)} to {max(group)}"
+                groups.append(f"{len(group)} {name} of {span}")
         spread = (longest - shortest) / longest if longest else 1.0
-        failures += verdict("scan_balance", spread <= args.balance,
-                            f"own chains {shortest} to {longest} flops, {100 * spread:.1f}% apart, limit {100 * args.balance:.0f}%")
-    chained = {name for chain in own.values() for name in chain.elements}
+        missing = len(chains) - len(traced)
+        failures += verdict("scan_balance", spread <= args.balance and not missing,
+                            f"{len(traced)} chains of {shortest} to {longest} flops ({', '.join(groups)}), "
+                            f"{100 * spread:.1f}% apart, limit {100 * args.balance:.0f}%"
+                            + (f", {missing} chains not traced" if missing else ""))
+    chained = {name for chain, _ in traced.values() for name in chain.elements if "/scan_in[" not in name}
     flops = {name for name, (master, pins) in module.instances.items() if netlist.is_scan_flop(pins)}
     plain = [name for name, (master, pins) in module.instances.items()
              if "__df" in master or "__edf" in master or "__dlxtp" in master]
@@ -67,6 +76,18 @@ def check(args, module, chains):
                         + (f", {len(excluded)} left off by the flow's SCAN_EXCLUDE ({', '.join(excluded)})" if excluded else ""))
     print(f"{'PASS' if failures == 0 else 'FAIL'} scan_chains: {args.top}, {len(chains)} chains, {failures} failed")
     return 1 if failures else 0
+
+
+def join_port_aliases(module):
+    """Puts an output port bit that an assign gives another net's name
+    (assign scan_out[3] = flop_q;) in place of that net on every pin."""
+    sources = [source for target, source in module.aliases.items() if module.ports.get(target.split("[")[0]) == "output"]
+    renamed = {source: target for target, source in module.aliases.items()
+               if module.ports.get(target.split("[")[0]) == "output" and not source.startswith("1'b")
+               and sources.count(source) == 1}
+    for master, pins in module.instances.values():
+        for pin, nets in pins.items():
+            pins[pin] = [renamed.get(net, net) for net in nets]
 
 
 # Scan map
@@ -207,11 +228,13 @@ def main():
     blocks = {}
     for path in args.block:
         for block_name, block in netlist.read_netlist(path).items():
+            join_port_aliases(block)
             blocks[block_name] = (block, drivers(block), netlist.trace_level(block))
     modules = netlist.read_netlist(args.netlist)
     if args.top not in modules:
         return verdict(name, False, f"no module {args.top} in {args.netlist}")
     module = modules[args.top]
+    join_port_aliases(module)
     chains = netlist.trace_level(module, {block_name: traced for block_name, (_, _, traced) in blocks.items()})
     if not chains:
         return verdict(name, False, f"{args.top} has no scan_in port")

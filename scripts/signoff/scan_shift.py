@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+from scan_chains import join_port_aliases  # noqa: E402
 
 FLUSH_GAP = 16
 RANDOM_BITS = 256
@@ -129,12 +130,14 @@ def main():
     blocks = {}
     for path in args.block:
         for name, module in netlist.read_netlist(path).items():
+            join_port_aliases(module)
             blocks[name] = netlist.trace_level(module)
     modules = netlist.read_netlist(args.netlist)
     if args.top not in modules:
         print(f"FAIL scan_shift: no module {args.top} in {args.netlist}")
         return 1
     module = modules[args.top]
+    join_port_aliases(module)
     chains = netlist.trace_level(module, blocks)
     faults = [f"chain {bit}: {chain.fault}" for bit, chain in sorted(chains.items()) if chain.fault]
     if not chains or faults:
