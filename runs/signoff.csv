@@ -1,22 +1,22 @@
 name,figure,value
-lemvig_sector,bench_latency_cycles,25
+lemvig_sector,bench_latency_cycles,26
 lemvig_sector,bench_mbist_cycles,10250
 lemvig_sector,bench_seeds_per_crossing,4
 lemvig_sector,bench_workload_end_ns,248550
 lemvig_sector,bench_workload_start_ns,227550
-lemvig_sector,cell_area_um2,192029
+lemvig_sector,cell_area_um2,192956
 lemvig_sector,core_area_um2,332669
 lemvig_sector,die_area_um2,344580
 lemvig_sector,excepted_endpoints,2442
 lemvig_sector,exceptions,3
-lemvig_sector,hold_slack_ns,0.059311
+lemvig_sector,hold_slack_ns,0.05481
 lemvig_sector,max_delays_ns,6
 lemvig_sector,period_ns,12.5
-lemvig_sector,power_mw,19.2389
-lemvig_sector,setup_slack_ns,0.207785
+lemvig_sector,power_mw,15.3999
+lemvig_sector,setup_slack_ns,0.205194
 lemvig_sector,synth_cells,13936
 lemvig_sector,timed_endpoints,18733
-lemvig_sector,wire_length_um,630183
+lemvig_sector,wire_length_um,630652
 lemvig_tf,bench_latency_cycles,25
 lemvig_tf,bench_mbist_cycles,10250
 lemvig_tf,bench_seeds_per_crossing,4
