@@ -28,6 +28,13 @@ set target_sides [dict create \
     south {candidate_*}} \
   lemvig_tf {north {cluster_*} south {muon_*}
     west {s_axi_* clk axi_clk_out rst_n axi_rst_n scan_clk test_mode scan_en scan_in* scan_out*}}]
+# The partitions' chain ports stand on the south edge, the top's own on the west.
+set partition_chain_ports {}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend partition_chain_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+}
+dict set target_sides lemvig_tf [list north {cluster_*} south [concat {muon_*} $partition_chain_ports] \
+  west {s_axi_* clk axi_clk_out rst_n axi_rst_n scan_clk test_mode scan_en scan_in* scan_out*}]
 set sram_edge_offset {0.8 1.5}
 
 set failures 0

@@ -132,11 +132,12 @@ set groups {
   config {/config_ /status_idle$ time_of_flight enable}
   candidates {/candidate_ u_candidate_stage u_duplicate_cancel u_sorter}
   cluster {cluster_ u_input_stage}
+  bus {^s_axi_ u_control\.u_axi_interface}
   scan {^scan_ /scan_ /SCE$ /SCD$}
 }
 set group_names [concat [dict keys $groups] other]
 set group_titles [dict create clock clock reset_test reset dout0 dout0 dout1 dout1 lane1 lane1 write din0 \
-  bist bist port0 port0 config config candidates cand cluster clust scan scan other other]
+  bist bist port0 port0 config config candidates cand cluster clust bus bus scan scan other other]
 
 proc match_group {net} {
   set names [list [$net getName]]
@@ -147,6 +148,9 @@ proc match_group {net} {
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   foreach {group patterns} $::groups {
+    if {$group eq "scan" && ![scan_only $net]} {
+      continue
+    }
     foreach pattern $patterns {
       foreach name $names {
         if {[regexp -- $pattern $name]} {
@@ -156,6 +160,30 @@ proc match_group {net} {
     }
   }
   return ""
+}
+
+# A net is a scan wire only if it loads nothing but scan inputs. A flop's
+# output that also feeds the next flop's scan input is counted with its
+# function.
+proc scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_buffer $inst]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL" && $pin in {SCD SCE}} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock] && [string match scan_* $pin]} {
+      continue
+    }
+    return 0
+  }
+  return 1
 }
 
 proc is_buffer {inst} {

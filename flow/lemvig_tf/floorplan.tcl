@@ -182,13 +182,24 @@ set west_pins [concat $west_pins $axi_pins]
 set top [expr {$clock_y - 4 * $WEST_PIN_PITCH}]
 place_pin_row [lreverse $west_pins] west [expr {$top - ([llength $west_pins] - 1) * $WEST_PIN_PITCH}] $top $IO_PLACER_H
 
-# Pins: scan at the south end of the west edge
-# The chain ports of the partitions run along the south strip, which has
-# room to spare, and up the gap east of each partition to its scan pins.
-# From the middle of the edge they took the table gaps as a way east. The
-# scan clock and test_mode stay by the clock pin, next to the clock
-# multiplexers.
-set test_pins [concat [bus_bits scan_en] [bus_bits scan_in] [bus_bits scan_out]]
+# Pins: scan
+# Each partition's chain ports stand on the south edge, in the mouth of the
+# gap east of it and below its own scan pins, so that their wires cross the
+# south strip instead of running along it, which the candidates' transport
+# to the sorter fills (run 14 and its rebuild). The top's own chains and
+# scan_en stay at the south end of the west edge, where the first chain
+# starts beside the bus interface. The scan clock and test_mode stay by the
+# clock pin, next to the clock multiplexers.
+for {set sector 0} {$sector < $SECTORS} {incr sector} {
+  set chain_pins {}
+  for {set chain 0} {$chain < $SECTOR_SCAN_CHAINS} {incr chain} {
+    set bit [expr {$SECTOR_SCAN_CHAINS * $sector + $chain}]
+    lappend chain_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set from [expr {[lindex $column_x $sector] + $partition_width + $PIN_CORNER_CLEARANCE}]
+  place_pin_row $chain_pins south $from [expr {$from + ([llength $chain_pins] - 1) * $MUON_PIN_PITCH}] $IO_PLACER_V
+}
+set test_pins [concat [bus_bits scan_en] $SCAN_IN_PORTS $SCAN_OUT_PORTS]
 set bottom [expr {$margin_y + $south_strip / 2.0}]
 place_pin_row $test_pins west $bottom [expr {$bottom + ([llength $test_pins] - 1) * $WEST_PIN_PITCH}] $IO_PLACER_H
 

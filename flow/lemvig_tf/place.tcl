@@ -11,7 +11,8 @@ buffer_ports -inputs -outputs
 # leave groups by rules of their own. So before each legalization the groups
 # are settled again: a gate or buffer stays in a group only while every load
 # it drives is in it, and one that only links members of one group joins it.
-# The buffers of the west pins join the west block. Left outside, they were
+# A register placed in a group stays there, since its scan output alone
+# leads out of most groups. The buffers of the west pins join the west block. Left outside, they were
 # pushed to the corners of the strips, up to 600 um from their pins, and a
 # member buffer that fed registers at the east end held its wire 4 mm long.
 set region_modules [dict create west_block $WEST_BLOCK_MODULES engine_block $ENGINE_MODULES]
@@ -84,7 +85,7 @@ proc settle_regions {} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || [$master getType] ne "CORE" || [region_of_name [$inst getName]] ne ""
-          || [dict exists $pinned [$inst getName]]} {
+          || [dict exists $pinned [$inst getName]] || ([$master isSequential] && [$inst getGroup] ne "NULL")} {
         continue
       }
       lassign [cell_links $inst] loads sources
@@ -101,8 +102,8 @@ proc settle_regions {} {
       }
     }
   }
-  foreach name [dict keys $::region_modules] {
-    puts "$name: [llength [[$block findGroup $name] getInsts]] cells"
+  foreach group [$block getGroups] {
+    puts "[$group getName]: [llength [$group getInsts]] cells"
   }
 }
 

@@ -52,6 +52,7 @@ set PDN_MACRO_HALO 2.0
 
 # scan
 set SCAN_ENABLE_PORT scan_en
+set SECTOR_SCAN_CHAINS 5
 set SCAN_IN_PORTS {scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]}
 set SCAN_OUT_PORTS {scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}
 set SCAN_MAX_LENGTH 1000
