@@ -102,25 +102,6 @@ lassign [instance_box $ENGINE_PT_TABLE] pt_x0 pt_y0 pt_x1 pt_y1
 make_region engine_block [module_members $ENGINE_MODULES] [list [expr {$sector_x1 + $MACRO_HALO}] $road_y0 \
   [expr {$road_x0 - $ENGINE_COLLAR_ROOM}] $core_y1]
 
-# Each column's candidate registers (the landing flag, capture and transport
-# registers) stay in the south strip under its partition and gap. Left free,
-# those of columns 0 and 1 joined the sorter in gap 1 (run 14), 1.4 mm from
-# sector 0's pins, and their capture enables crowded that gap's mouth.
-set column_registers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_candidate_stage\.(landed_first|capture_valid|capture_data|gathered_valid|gathered_data)\\?\[(\d+)\\?\]} \
-        [$inst getName] -> register bit]} {
-    set width [dict get {landed_first 1 capture_valid 2 gathered_valid 2 capture_data 64 gathered_data 64} $register]
-    dict set column_registers [expr {$bit / $width}] [$inst getName] $inst
-  }
-}
-for {set sector 0} {$sector < $SECTORS} {incr sector} {
-  lassign [instance_box u_sector$sector] column_x0 column_y0 column_x1 column_y1
-  lassign [instance_box u_road_table$sector.u_sram] table_x0 table_y0 table_x1 table_y1
-  make_region candidates$sector [dict get $column_registers $sector] \
-    [list $column_x0 $core_y0 [expr {$table_x0 - $MACRO_HALO}] [expr {$column_y0 - $MACRO_HALO}]]
-}
-
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 set options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {
