@@ -147,8 +147,9 @@ $(eval $(call late_stage,$(SECTOR),$(SECTOR_DIR),10_finish,9_route,$(SECTOR_NETL
 $(eval $(call late_stage,$(TOP),$(TOP_DIR),8_cts,6_place,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/clock_tree.tcl))
 $(eval $(call late_stage,$(TOP),$(TOP_DIR),9_route,8_cts,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl))
 $(eval $(call late_stage,$(TOP),$(TOP_DIR),10_eco,9_route,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
-$(eval $(call late_stage,$(TOP),$(TOP_DIR),10_slew,10_eco,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl flow/$(TOP)/reroute.tcl))
-$(eval $(call late_stage,$(TOP),$(TOP_DIR),11_finish,10_slew,$(TOP_NETLIST),$(TOP_SDC),))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),10_slew,10_eco,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),10_reslew,10_slew,$(TOP_NETLIST),$(TOP_SDC),flow/$(TOP)/slew.tcl flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
+$(eval $(call late_stage,$(TOP),$(TOP_DIR),11_finish,10_reslew,$(TOP_NETLIST),$(TOP_SDC),))
 
 # Final layout of the partition: DEF and netlist from the last stage, and
 # the GDS streamed by KLayout with the cells' layouts from the PDK
@@ -191,7 +192,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(SECTOR_FINAL)/$(SECTOR).gds f
 .PHONY: cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) final
 cts-$(TOP): $(TOP_DIR)/8_cts.odb
 route-$(TOP): $(TOP_DIR)/9_route.odb
-eco-$(TOP): $(TOP_DIR)/10_slew.odb
+eco-$(TOP): $(TOP_DIR)/10_reslew.odb
 final-$(TOP): $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).gds
 final: final-$(SECTOR) final-$(TOP)
 

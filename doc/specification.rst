@@ -797,8 +797,25 @@ the slow corner), so the ECO on the routed layout measures every column's
 registers and every partition's clock pin with its view's tree on the
 extracted wires, and pads each branch, and the divider's, to the latest.
 
-The insertion delay is about 8.3 ns at the slow corner, about 4.4 ns of
-it in the trunk and the two levels of branches. That part is common to
+Every clock net is then held to a slew bound at the slow corner: 0.23 ns
+where it drives register, table or partition clock pins (sign-off allows
+150 ps at the typical corner, about 0.25 ns at the slow one) and 0.6 ns
+elsewhere. The bound is checked right after the tree is built, before the
+stage is saved, in the ECO and after each electrical round on the routed
+wires. A net over it gets a stronger driver, or a buffer halfway along
+where the driver is already the strongest, and a stage that cannot mend a
+net stops with an error instead of saving its layout. Clock buffers whose
+loads all lie in one placement region join that region, so that the
+legalizer no longer pushes them out to its edge, hundreds of microns from
+their registers. On run 14's placement it had moved one such buffer
+244 um, and on another placement a column's leaves drove 400 to 450 um
+across sector 0. Run 13b's 900 um net on a clkbuf_2 is of that kind,
+though its database was not kept to show which buffer it was. The trunk
+repeaters stand 600 um apart, so that no branch node drives both of its
+taps on one long net.
+
+The insertion delay is about 9 ns at the slow corner, about half of it
+in the trunk and the two levels of branches. That part is common to
 every pair of registers, so the timer's removal of reconvergence
 pessimism gives its derate back, and a shorter or stronger trunk would
 gain little. What two registers do not share is a column's tree and the

@@ -71,7 +71,8 @@ proc register_pins_below {net} {
       }
       if {[$master isSequential]} {
         lappend pins $iterm
-      } elseif {[is_repeater $master]} {
+      } elseif {[is_repeater $master] && [repeater_output $inst] ne "NULL"} {
+        # antenna repair may hang a gate with an open output on a clock net
         lappend queue [repeater_output $inst]
       }
     }
@@ -170,4 +171,347 @@ proc pad_clock_net {net measure target prefix {estimate 1}} {
     incr added
   }
   return $added
+}
+
+# Clock nets
+# Every net from a clock pin of a register, latch, table or partition back
+# through repeaters, the clock multiplexers and the divider to the ports
+proc clock_nets {} {
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  set nets [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set repeater [is_repeater $master]
+    set mux [string match *mux2* [$master getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set mterm [$iterm getMTerm]
+      if {$repeater || [$mterm getSigType] eq "CLOCK" || ($mux && [$mterm getName] ne "S")} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Cells of the designed structure: trunk, branches, taps, roots and their pads
+proc is_designed_clock_cell {inst} {
+  return [expr {[string match clock_* [$inst getName]] || [string match scan_clock_* [$inst getName]]}]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Middle of the loads' pins, in um
+proc load_center {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
+# Group that every load belongs to, or ""
+proc common_group {loads} {
+  set names {}
+  foreach iterm $loads {
+    set group [[$iterm getInst] getGroup]
+    lappend names [expr {$group eq "NULL" ? "" : [$group getName]}]
+  }
+  set names [lsort -unique $names]
+  return [expr {[llength $names] == 1 ? [lindex $names 0] : ""}]
+}
+
+# Group membership of the clock cells
+# The west block and the engine block are regions that keep every cell of
+# other groups out, and the tree builder's buffers belong to no group. The
+# legalizer then puts a buffer meant for registers deep in the west block
+# above the region or east of sector 0, hundreds of microns from them, with
+# the size that the tree builder chose for its planned place (run 14: the
+# divider's buffer went 244 um, and the AXI tree's leaves drove 400 um
+# each). So a clock buffer whose loads all belong to one group joins it,
+# leaves first, and with move it is also put in the middle of its loads.
+# The designed cells keep their places, and locked cells are left as they
+# are.
+proc settle_clock_groups {move} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [clock_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set loads [clock_loads $net]
+      if {[$inst getGroup] ne "NULL" || ![is_repeater [$inst getMaster]] || [llength $loads] == 0
+          || [$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER}} {
+        continue
+      }
+      set group [common_group $loads]
+      if {$group eq ""} {
+        continue
+      }
+      [$block findGroup $group] addInst $inst
+      if {$move && ![is_designed_clock_cell $inst]} {
+        lassign [load_center $loads] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+          [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+      }
+      incr joined
+      set changed 1
+    }
+  }
+  return $joined
+}
+
+# Worst slew at a net's loads over all scenes (ns)
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_loads $net] {
+    set pin [get_pins [pin_name $iterm]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Routed length of a net, or the half perimeter of its pins (um)
+proc net_length {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    return [ord::dbu_to_microns [$wire getLength]]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Slew of every clock net with its bound, worst first, each as {net slew
+# bound}. A net into clock pins of registers, tables or partitions is held
+# to CLOCK_SINK_MAX_SLEW, any other clock net to CLOCK_NET_MAX_SLEW.
+proc clock_slews {} {
+  set slews {}
+  foreach net [clock_nets] {
+    set bound $::CLOCK_NET_MAX_SLEW
+    foreach iterm [clock_loads $net] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set bound $::CLOCK_SINK_MAX_SLEW
+      }
+    }
+    lappend slews [list $net [net_load_slew $net] $bound]
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}
+
+proc clock_limit_misses {} {
+  set misses {}
+  foreach entry [clock_slews] {
+    if {[lindex $entry 1] > [lindex $entry 2]} {
+      lappend misses $entry
+    }
+  }
+  return $misses
+}
+
+# A new buffer takes over every load of a net. It stands halfway between
+# the driver and the loads, and joins their group if they share one. Held
+# loads are freed while it goes in, which the buffer insertion requires.
+proc split_clock_net {net} {
+  set loads [clock_loads $net]
+  lassign [load_center $loads] load_x load_y
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set x [expr {([ord::dbu_to_microns $driver_x] + $load_x) / 2.0}]
+  set y [expr {([ord::dbu_to_microns $driver_y] + $load_y) / 2.0}]
+  set group [common_group $loads]
+  set held {}
+  foreach iterm $loads {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend held [[$iterm getInst] getName]
+      unset_dont_touch [[$iterm getInst] getName]
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -load_pins [lmap iterm $loads {pin_name $iterm}] \
+    -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split]
+  set block [ord::get_db_block]
+  set inst [$block findInst [$buffer getName]]
+  set output [[$inst findITerm X] getNet]
+  $output setSigType CLOCK
+  if {$group ne ""} {
+    [$block findGroup $group] addInst $inst
+  }
+  foreach name $held {
+    set_dont_touch $name
+  }
+  return $output
+}
+
+# Clock net repair
+# Each net over its bound gets the strongest clock buffer as its driver
+# where a weaker buffer drives it, and a buffer halfway to its loads where
+# the strongest already does. A cell of the designed structure, or any
+# driver but a buffer, is left as it is. On a placement the nets are
+# measured again after each round, up to rounds; on routed wires one round
+# is made and the next extraction judges it. Returns the nets whose pins
+# changed.
+proc repair_clock_limits {rounds estimate} {
+  set touched {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [clock_limit_misses]
+    if {[llength $misses] == 0} {
+      break
+    }
+    set mended 0
+    foreach miss $misses {
+      lassign $miss net slew bound
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[is_designed_clock_cell $inst] || ![is_repeater $master] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set held [expr {[$inst isDoNotTouch] || [$net isDoNotTouch]}]
+      set held_cells [list $inst $net]
+      unset_dont_touch [$inst getName]
+      unset_dont_touch [$net getName]
+      if {[$master getName] ne $::CLOCK_PAD_CELL} {
+        replace_cell [$inst getName] $::CLOCK_PAD_CELL
+        set action "driver [$master getName] to $::CLOCK_PAD_CELL"
+        lappend touched $input $net
+      } else {
+        set output [split_clock_net $net]
+        set split [[$output getFirstOutput] getInst]
+        lappend held_cells $split $output
+        set action "split by [$split getName]"
+        lappend touched $net $output
+      }
+      if {$held} {
+        foreach object $held_cells {
+          set_dont_touch [$object getName]
+        }
+      }
+      puts [format "clock: %s at %.3f ns (bound %.2f ns), %.0f um: %s" [$net getName] $slew $bound [net_length $net] $action]
+      incr mended
+    }
+    if {$mended == 0 || !$estimate} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return [lsort -unique $touched]
+}
+
+# Worst clock nets into the stage's report; returns the misses
+proc report_clock_limits {stage} {
+  global build_dir
+  set slews [clock_slews]
+  set misses 0
+  set report [open $build_dir/reports/${stage}_clock_nets.txt w]
+  puts $report [format "%-44s %8s %8s %8s  %s" net "slew ns" "bound" "um" driver]
+  foreach entry $slews {
+    lassign $entry net slew bound
+    if {$slew > $bound} {
+      incr misses
+    }
+    set driver [$net getFirstOutput]
+    set cell [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+    puts $report [format "%-44s %8.3f %8.2f %8.0f  %s" [$net getName] $slew $bound [net_length $net] $cell]
+  }
+  close $report
+  lassign [lindex $slews 0] net slew bound
+  puts [format "clock: %d clock nets, %d over their slew bound, worst %s at %.3f ns (bound %.2f ns)" \
+    [llength $slews] $misses [$net getName] $slew $bound]
+  return $misses
+}
+
+# The clock buffers and their nets are held as built through every repair.
+proc hold_clock_tree {} {
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_repeater [[$driver getInst] getMaster]]} {
+      set_dont_touch [[$driver getInst] getName]
+      set_dont_touch [$net getName]
+    }
+  }
+}
+
+proc set_clock_nets_free {free} {
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_repeater [[$driver getInst] getMaster]]} {
+      if {$free} {
+        unset_dont_touch [$net getName]
+      } else {
+        set_dont_touch [$net getName]
+      }
+    }
+  }
+}
+
+# Takes out the wires of nets whose driver changed size, for the router
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }

@@ -136,14 +136,17 @@ foreach iterm $axi_sinks {
   $iterm connect $axi_net
 }
 lappend clock_structure_cells [$block findInst clock_axi_root]
+settle_clock_groups 0
 detailed_placement
 
 # Trees below the taps and the AXI clock
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName]] \
   -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+puts "clock: [settle_clock_groups 1] tree buffers put among their loads in groups"
 detailed_placement
 estimate_parasitics -placement
+repair_clock_limits $CLOCK_REPAIR_ROUNDS 1
 
 # Balance in functional mode
 # In each column the partition's clock pin and the column's tree get a
@@ -157,6 +160,7 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports $TEST_MODE_PORT]
 set view_lib [lindex $MACRO_LIBS end]
 set column_pins {}
+set column_buffers {}
 foreach net $tap_nets column {0 1 2 3} {
   set tree_loads [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -173,6 +177,7 @@ foreach net $tap_nets column {0 1 2 3} {
   set partition_net [[$partition_buffer findITerm X] getNet]
   $partition_net setSigType CLOCK
   lappend clock_structure_cells $tree_buffer $partition_buffer
+  lappend column_buffers $tree_buffer
   estimate_parasitics -placement
 
   set pins [register_pins_below $tree_net]
@@ -216,6 +221,20 @@ set divider_net [clock_buffer clock_divider $CLOCK_PAD_CELL \
   [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns $divider_y] [[[lindex $tap_buffers 0] findITerm X] getNet]]
 $divider_clock connect $divider_net
 lappend clock_structure_cells [$block findInst clock_divider]
+settle_clock_groups 0
+
+# The divider's wire runs from tap 0 down into the west block and makes
+# column 0 later (run 14: some 0.3 ns). The columns are padded once more
+# behind their taps, which leaves the divider's branch where it is.
+set target 0.0
+foreach pins $column_pins {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+foreach buffer $column_buffers pins $column_pins column {0 1 2 3} {
+  set added [pad_clock_net [[$buffer findITerm A] getNet] [list mean_arrival $pins] $target clock_tap${column}]
+  puts [format "clock: column %d padded with %d more buffers behind the divider's branch, registers at %.3f ns" \
+    $column $added [mean_arrival $pins]]
+}
 
 # The divider's output is a clock, which repair leaves alone, and it also
 # feeds the next flop of its scan chain. That load gets a buffer of its own,
@@ -245,7 +264,8 @@ puts [format "clock: scan branch padded with %d buffers, AXI registers at %.3f n
   $added [offset_arrival $axi_test_pin $axi_tree_delay] $shift_target]
 unset_case_analysis [get_ports $TEST_MODE_PORT]
 
-# The designed structure stays as built through every repair.
+# The designed structure and the trees below it stay as built through
+# every repair.
 foreach inst [$block getInsts] {
   if {[lsearch -exact $clock_structure_cells $inst] >= 0 || [string match *_pad* [$inst getName]]} {
     set_dont_touch [$inst getName]
@@ -254,6 +274,8 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [$source_net getName]
 set_dont_touch [$scan_port_net getName]
+hold_clock_tree
+settle_clock_groups 0
 detailed_placement
 
 # Port budgets behind the tree
@@ -272,7 +294,13 @@ repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLA
 detailed_placement
 check_placement
 
+# Clock nets over their slew bounds
 estimate_parasitics -placement
+repair_clock_limits $CLOCK_REPAIR_ROUNDS 1
+if {[report_clock_limits 8_cts] > 0} {
+  error "clock nets over their slew bounds after the tree, see $build_dir/reports/8_cts_clock_nets.txt"
+}
+
 save_stage 8_cts
 report_stage 8_cts
 report_corner_slack 8_cts

@@ -27,6 +27,11 @@ set before [net_signatures]
 set placed [lock_placed]
 global_route -start_incremental
 
+# Clock nets over their slew bounds
+# They are mended ahead of the balance below, which then takes in the
+# delay of the new drivers and buffers.
+set clock_touched [repair_clock_limits 1 0]
+
 # Clock balance on the extracted wires
 # The branches were padded on the placement's estimate, and the routed wires
 # moved the columns apart (run 11: columns 0 and 1 some 0.5 ns after columns
@@ -74,24 +79,25 @@ proc pad_routed_branch {net measure target prefix} {
 }
 foreach entry $measures {
   lassign $entry kind column net measure
-  set before [{*}$measure]
+  set arrival [{*}$measure]
   set added [pad_routed_branch $net $measure $target clock_${kind}${column}_eco]
   puts [format "ECO: column %d %s branch %.3f ns, %d buffers, %.3f ns, latest %.3f ns" \
-    $column $kind $before $added [{*}$measure] $target]
+    $column $kind $arrival $added [{*}$measure] $target]
 }
 # The divider's branch follows, so that the AXI registers stay in step
 # with the core's.
 set axi_pins [register_pins_below [[[$block findInst $AXI_CLOCK_MUX] findITerm X] getNet]]
 set divider_net [[[$block findInst clock_divider] findITerm X] getNet]
-set before [mean_arrival $axi_pins]
+set arrival [mean_arrival $axi_pins]
 set added [pad_routed_branch $divider_net [list mean_arrival $axi_pins] $target clock_divider_eco]
-puts [format "ECO: divider branch, AXI registers %.3f ns, %d buffers, %.3f ns" $before $added [mean_arrival $axi_pins]]
+puts [format "ECO: divider branch, AXI registers %.3f ns, %d buffers, %.3f ns" $arrival $added [mean_arrival $axi_pins]]
 foreach inst [$block getInsts] {
   if {[string match clock_*_eco_pad* [$inst getName]]} {
     set_dont_touch [$inst getName]
     set_dont_touch [[[$inst findITerm X] getNet] getName]
   }
 }
+settle_clock_groups 0
 unset_case_analysis [get_ports $TEST_MODE_PORT]
 
 repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
@@ -107,6 +113,7 @@ unlock_all $placed
 check_placement
 
 puts "ECO: [destroy_touched_wires $before] nets rerouted"
+destroy_wires $clock_touched
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_congestion.rpt
 
 # Detailed route of the changed nets, then antennas
@@ -115,16 +122,15 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco_
 # left within the rule, and each round of them moved more wires.
 detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
-# The clock structure's nets are held as built, which also kept antenna
-# repair off them (run 12: the divider's and the scan clock's branches to
-# the west block). A diode moves no clock cell, so they are freed for it.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    unset_dont_touch [$net getName]
-  }
-}
+# The clock nets are held as built, which also keeps antenna repair off
+# them (run 12: the divider's and the scan clock's branches to the west
+# block). Freed, they could get a repeater of the repair's own choice, so
+# they are freed only for a pass with diodes, which move no clock cell.
 for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
   repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
+  set_clock_nets_free 1
+  repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN -diode_only
+  set_clock_nets_free 0
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
 }
@@ -136,6 +142,7 @@ puts "antenna violations after the ECO $violations, router markers [router_marke
 save_stage 10_eco
 write_extracted_wires $build_dir/spef_10_eco
 read_extracted_wires $build_dir/spef_10_eco
+report_clock_limits 10_eco
 report_stage 10_eco
 report_corner_slack 10_eco
 report_hold_buffers 10_eco

@@ -1,7 +1,7 @@
 # Top-level fill, final checks and final layout
 source $::env(FLOW_DIR)/common/setup.tcl
 
-open_clocked_stage 10_slew
+open_clocked_stage 10_reslew
 
 # Fill
 filler_placement $FILL_CELLS

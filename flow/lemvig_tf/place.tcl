@@ -6,6 +6,21 @@ open_stage 5_scan_stitch
 # Port buffers
 buffer_ports -inputs -outputs
 
+# The partitions' chain ports stand beside their scan pins, so at ff a
+# chain's data reached a pin 0.005 ns sooner than the partition's budget
+# allows (run 15, shift mode). Their port buffers are delay cells, which the
+# 40 ns scan period and the chain inputs' 10.5 ns budget in mode func spare.
+# They are kept from repair, which would size them back to buffers.
+set delay_master [[ord::get_db] findMaster $SCAN_PORT_DELAY_CELL]
+for {set bit 0} {$bit < $SECTORS * $SECTOR_SCAN_CHAINS} {incr bit} {
+  foreach iterm [[[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] swapMaster $delay_master
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
+
 # Region membership
 # A region keeps every cell of other groups out, and repair buffers join or
 # leave groups by rules of their own. So before each legalization the groups

@@ -53,6 +53,7 @@ set PDN_MACRO_HALO 2.0
 # scan
 set SCAN_ENABLE_PORT scan_en
 set SECTOR_SCAN_CHAINS 5
+set SCAN_PORT_DELAY_CELL sky130_fd_sc_hd__dlygate4sd3_1
 set SCAN_IN_PORTS {scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]}
 set SCAN_OUT_PORTS {scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}
 set SCAN_MAX_LENGTH 1000
@@ -99,12 +100,15 @@ set LAYER_ADJUSTMENTS {met5 0.1}
 # The core clock runs unloaded from its multiplexer at the west pin along the
 # north strip to the middle of the columns, and splits there into matched
 # branches to one tap per column. The trunk repeaters stand this far apart.
+# At 900 um each branch node drove both of its taps, 1.3 mm apart, on one
+# net with up to 0.58 ns of slew, and clock net repair leaves the designed
+# nets as they are.
 set CORE_CLOCK_MUX u_clock_reset.u_core_clock_mux.u_mux
 set AXI_CLOCK_MUX u_clock_reset.u_axi_clock_mux.u_mux
 set SCAN_CLOCK_PORT scan_clk
 set TEST_MODE_PORT test_mode
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK_SPACING 900.0
+set CLOCK_TRUNK_SPACING 600.0
 set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_MAX_SKEW 0.15
 # Sign-off holds the clock slew at the registers to 150 ps at the typical
@@ -122,6 +126,15 @@ set CTS_CLUSTER_DIAMETER 60.0
 set CLOCK_PAD_CELL sky130_fd_sc_hd__clkbuf_16
 set CLOCK_PAD_TOLERANCE 0.05
 set CLOCK_PAD_MAX 40
+# Every clock net is held to these slews (ns) at the slow corner once the
+# tree is built, in the ECO and after the last electrical round: a net into
+# clock pins of registers, tables or partitions to the first (sign-off allows
+# 150 ps at the typical corner, some 0.25 ns here), any other to the second
+# (the SDC's limit is 0.75 ns).
+set CLOCK_SINK_MAX_SLEW 0.23
+set CLOCK_NET_MAX_SLEW 0.6
+# Rounds of clock net repair on the placement before the stage stops
+set CLOCK_REPAIR_ROUNDS 4
 set SCAN_LINK_BUFFER sky130_fd_sc_hd__buf_2
 
 # repair behind the tree
@@ -164,5 +177,6 @@ set ECO_SETUP_MARGIN 0.1
 # Rounds of diodes and routing on the routed wires; one left 8 nets of run
 # 12 over the rule
 set ECO_ANTENNA_ROUNDS 3
+set ANTENNA_BUFFER_CELL sky130_fd_sc_hd__buf_6
 # Router passes after the ECO while the router still reports violations
 set ECO_CLEANUP_PASSES 2
