@@ -68,7 +68,7 @@ $(HANDOFF_TOP_WORK)/$(TOP)_%.lib: $(HANDOFF_TOP_WORK)/stamps/views
 # new name writes them again.
 HANDOFF_SDC_SCRIPT := scripts/handoff_sdc.tcl
 HANDOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
-HANDOFF_RUN ?= an unnamed run
+HANDOFF_RUN ?= the build of commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 HANDOFF_ARRIVALS := $(HANDOFF_WORK)/$(TOP)/clock_arrivals.rst
 HANDOFF_RUN_STAMP := $(HANDOFF_WORK)/stamps/run
 

@@ -214,7 +214,7 @@ copies, ``u_sector0`` to ``u_sector3``. Each budget's derivation from the
 top's side of the path is given in the partition's port constraints.
 ``make port-budgets-top`` times the top flat with each copy's parasitics and
 reports, for every copy, mode and corner, the worst pin of each group and
-its margin against these budgets. On run 14 the worst margin of each group
+its margin against these budgets. On run 16 the worst margin of each group
 and copy, over modes func and shift at the three corners, is (ns, negative
 outside the budget):
 
@@ -228,72 +228,77 @@ outside the budget):
      - ``u_sector2``
      - ``u_sector3``
    * - cluster
-     - +0.016 ``cluster_data[107]`` (shift, ff)
-     - +0.008 ``cluster_data[106]`` (shift, ff)
-     - +0.038 ``cluster_data[0]`` (shift, ff)
-     - -0.000 ``cluster_data[92]`` (shift, ff)
+     - +0.184 ``cluster_data[78]`` (shift, ff)
+     - +0.207 ``cluster_data[61]`` (shift, ff)
+     - +0.248 ``cluster_data[87]`` (shift, ff)
+     - +0.149 ``cluster_data[107]`` (shift, ff)
    * - road request
-     - +0.587 ``road_select[0]`` (func, ff)
-     - +0.493 ``road_address[5]`` (func, ff)
-     - +0.523 ``road_address[7]`` (func, ff)
-     - +0.495 ``road_address[7]`` (func, ff)
+     - +0.469 ``road_address[8]`` (func, ff)
+     - +0.436 ``road_address[8]`` (func, ff)
+     - +0.412 ``road_address[8]`` (func, ff)
+     - +0.507 ``road_address[6]`` (func, ff)
    * - road data
-     - +0.206 ``road_data[7]`` (func, ff)
-     - +0.147 ``road_data[45]`` (func, tt)
-     - +0.214 ``road_data[3]`` (func, ff)
-     - +0.177 ``road_data[37]`` (func, ff)
+     - +0.435 ``road_data[51]`` (shift, ff)
+     - +0.298 ``road_data[46]`` (shift, ff)
+     - +0.471 ``road_data[5]`` (shift, ff)
+     - +0.263 ``road_data[45]`` (shift, ff)
    * - pT request
-     - +0.543 ``pt_address[3]`` (func, ff)
-     - +0.498 ``pt_address[6]`` (func, ff)
-     - +0.547 ``pt_address[3]`` (func, ff)
-     - +0.550 ``pt_address[6]`` (func, ff)
+     - +0.544 ``pt_address[6]`` (func, ff)
+     - +0.500 ``pt_address[4]`` (func, ff)
+     - +0.482 ``pt_address[4]`` (func, ff)
+     - +0.517 ``pt_address[8]`` (func, ff)
    * - pT data
-     - -0.009 ``pt_data[0]`` (func, ss)
-     - +0.108 ``pt_data[2]`` (func, tt)
-     - +0.176 ``pt_data[1]`` (func, ff)
-     - +0.166 ``pt_data[2]`` (func, ff)
+     - +0.468 ``pt_data[12]`` (shift, ff)
+     - +0.465 ``pt_data[11]`` (shift, ff)
+     - +0.534 ``pt_data[15]`` (shift, ff)
+     - +0.395 ``pt_data[1]`` (shift, ff)
    * - candidate
-     - -1.232 ``candidate_first`` (func, ss)
-     - +0.453 ``candidate_data[35]`` (func, ff)
-     - +0.377 ``candidate_valid[1]`` (func, ff)
-     - +0.529 ``candidate_data[35]`` (func, ff)
+     - +0.581 ``candidate_first`` (func, ff)
+     - +0.542 ``candidate_first`` (func, ff)
+     - +0.332 ``candidate_first`` (func, ff)
+     - +0.574 ``candidate_data[6]`` (func, ff)
    * - configuration
-     - +0.196 ``config_time_of_flight[5]`` (shift, ff)
-     - +0.468 ``config_time_of_flight[15]`` (shift, ff)
-     - +0.645 ``config_time_of_flight[0]`` (shift, ff)
-     - +1.039 ``config_time_of_flight[14]`` (shift, ff)
+     - +0.098 ``config_time_of_flight[7]`` (shift, ff)
+     - +0.516 ``config_time_of_flight[6]`` (shift, ff)
+     - +0.784 ``config_time_of_flight[8]`` (shift, ff)
+     - +1.029 ``config_time_of_flight[15]`` (shift, ff)
    * - status
-     - +0.963 ``status_idle`` (func, ss)
-     - +0.903 ``status_idle`` (func, ff)
-     - +0.978 ``status_idle`` (func, ss)
-     - +0.898 ``status_idle`` (func, ss)
+     - +0.732 ``status_idle`` (func, ff)
+     - +0.943 ``status_idle`` (func, ff)
+     - +1.089 ``status_idle`` (func, ff)
+     - +0.408 ``status_idle`` (func, ss)
    * - reset
-     - +0.406 ``rst_n`` (func, ff)
-     - +0.201 ``rst_n`` (func, ff)
-     - +0.203 ``rst_n`` (func, ff)
-     - +0.280 ``rst_n`` (func, ff)
+     - +0.323 ``rst_n`` (func, ff)
+     - +0.166 ``rst_n`` (func, ff)
+     - +0.228 ``rst_n`` (func, ff)
+     - +0.043 ``rst_n`` (func, ff)
    * - scan in
-     - +0.159 ``scan_in[0]`` (shift, ff)
-     - +0.409 ``scan_in[3]`` (shift, ff)
-     - +0.572 ``scan_in[4]`` (shift, ff)
-     - +0.927 ``scan_in[1]`` (shift, ff)
+     - +0.295 ``scan_in[0]`` (shift, ff)
+     - +0.334 ``scan_in[0]`` (shift, ff)
+     - +0.333 ``scan_in[0]`` (shift, ff)
+     - +0.287 ``scan_in[0]`` (shift, ff)
    * - scan out
-     - +0.382 ``scan_out[2]`` (func, ff)
-     - +0.621 ``scan_out[0]`` (func, ff)
-     - +0.952 ``scan_out[4]`` (func, ff)
-     - +1.030 ``scan_out[3]`` (func, ff)
+     - +0.399 ``scan_out[2]`` (func, ff)
+     - +0.494 ``scan_out[1]`` (func, ff)
+     - +0.328 ``scan_out[0]`` (func, ff)
+     - +0.347 ``scan_out[0]`` (func, ff)
    * - scan enable
-     - +0.354 ``scan_en`` (shift, ff)
-     - +0.598 ``scan_en`` (shift, ff)
-     - +0.571 ``scan_en`` (shift, ff)
-     - +0.585 ``scan_en`` (shift, ff)
+     - +0.389 ``scan_en`` (shift, ff)
+     - +0.529 ``scan_en`` (shift, ff)
+     - +0.517 ``scan_en`` (shift, ff)
+     - +0.545 ``scan_en`` (shift, ff)
 
-Three pins lie outside: ``candidate_first`` of ``u_sector0``, whose fan-out
-to every capture enable of the candidate stage takes 1.23 ns more than the
-budget leaves the top, ``pt_data[0]`` of ``u_sector0``, 9 ps early, and
-``cluster_data[92]`` of ``u_sector3`` in mode shift at the fast corner, under
-a picosecond early. Sign-off of both levels passes with them, since each
-level meets its own constraints; they stay listed as open.
+Every pin lies inside its budget. The smallest margins are 43 ps on
+``u_sector3``'s ``rst_n`` (func, ff), the release stage's short wire beside
+the partition, and 98 ps on ``u_sector0``'s configuration in mode shift.
+Run 14 left three pins outside: ``candidate_first`` of ``u_sector0``, whose
+fan-out to every capture enable took 1.23 ns more than the budget left the
+top (it now lands in one register per column), ``pt_data[0]`` 9 ps before
+a least delay that asked more than the partition's capture register needs,
+and ``cluster_data[92]`` under a picosecond early. Those two least budgets
+were derived again (the port constraints' comments give the derivations),
+and the partitions' chain
+inputs, whose ports now stand beside them, enter through delay cells.
 
 Clocks of the ports
 -------------------

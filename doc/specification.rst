@@ -550,7 +550,8 @@ port 0    SRAM ``addr0``, ``csb0``, ``web0``, partition ``road_address[8:0]``, `
 config    partition ``config_*``, ``status_idle``, ``time_of_flight``, ``enable``
 cand.     partition ``candidate_*``, ``u_candidate_stage``, ``u_duplicate_cancel``, ``u_sorter``
 cluster   ``cluster_*``, ``u_input_stage``
-scan      ``scan_*``, pins ``SCE``, ``SCD`` (last, because a flop's output often also feeds the next scan input)
+bus       ``s_axi_*``, ``u_control.u_axi_interface`` (from run 15)
+scan      ``scan_*``, pins ``SCE``, ``SCD``, only for a net that loads scan inputs alone (from run 15)
 ========  ==============================================================================
 
 The ``enable`` pattern also takes some clock-gate enables, so the
@@ -756,6 +757,83 @@ die                           5195 x 1039  5372 x 1074
 These counts are taken on run 11's placement. A new floorplan moves the
 cells that make the demand, so ``make wire-demand`` counts them again on
 each placed top, and the run records give its figures.
+
+Count on run 16
+^^^^^^^^^^^^^^^
+
+Since run 15 the count takes a net as scan only when it loads nothing but
+scan inputs, and it counts the bus interface's nets (``s_axi_*``,
+``u_control.u_axi_interface``) as a group of their own. Of run 11's 157
+scan nets at ``P0w.M`` most were that link, whose flops also feed the next
+scan input. Run 16 places the partitions' chain ports on the south edge
+beside their scan pins and lets candidate_first land in one register per
+column. Its placed top (``6_place.odb``) counts as below, with the main
+groups, the total and the global route of the placement (*GR 16*, with its
+worst gcell edge and the edges over 90%).
+
+=========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
+place      cand.   bus    scan   dout0   din0    config   total    adjusted   GR 16    worst    >90%
+=========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
+P0w.N      0       0      0      0       0       0        3        207        70       0.76     0
+P0w.M      3       83     5      4       2       2        110      124        20       1.11     1
+P0w.S      0       0      6      0       0       0        6        185        11       0.23     0
+G0m        0       0      5      68      45      4        231      227        221      1.08     9
+Pg0.top    0       22     22     56      36      57       309      522        363      0.98     6
+Pg0.mid    0       13     13     89      49      23       340      496        339      0.98     3
+Pg0.bot    3       0      12     3       0       1        32       496        79       0.54     0
+R0e.N      0       0      1      39      28      37       130      207        124      0.79     0
+R0e.M      28      0      5      13      11      4        101      1653       82       0.56     0
+R0e.S      47      0      4      2       0       1        58       184        69       0.53     0
+P1w.N      0       0      1      39      28      37       130      188        132      0.81     0
+P1w.M      28      0      5      13      11      4        95       124        36       1.11     1
+P1w.S      47      0      4      2       0       1        58       168        90       0.62     0
+G1m        50      0      3      58      50      4        222      227        171      0.86     0
+Pg1.top    0       0      1      49      19      16       155      524        173      0.92     1
+Pg1.mid    2       0      5      68      54      3        216      498        231      0.98     4
+Pg1.bot    363     0      29     7       0       2        513      502        303      0.98     3
+R1e.N      0       0      0      40      23      20       97       207        107      0.72     0
+R1e.M      112     0      5      10      14      6        228      1653       213      0.58     0
+R1e.S      58      0      6      1       0       0        83       184        111      0.78     0
+P2w.N      0       0      0      40      22      20       96       207        112      0.80     0
+P2w.M      92      0      3      9       15      5        163      124        44       1.11     1
+P2w.S      62      0      8      1       0       0        75       185        144      0.92     1
+G2m        4       0      4      51      53      2        167      227        161      0.86     0
+Pg2.top    0       0      2      57      34      15       179      524        207      0.92     1
+Pg2.mid    0       0      3      58      51      1        197      498        201      0.98     4
+Pg2.bot    67      0      13     1       0       0        101      502        134      0.60     0
+R2e.N      0       0      1      28      16      8        63       207        80       0.68     0
+R2e.M      4       0      2      21      18      4        86       1653       86       0.45     0
+R2e.S      63      0      1      0       0       0        64       184        42       0.53     0
+P3w.N      0       0      1      29      16      8        65       207        95       0.84     0
+P3w.M      4       0      2      19      18      4        78       124        40       1.11     1
+P3w.S      63      0      1      0       0       0        64       185        64       0.80     0
+G3m        0       0      0      40      41      0        106      227        102      0.79     0
+Pg3.top    0       0      0      35      27      13       155      524        174      0.98     3
+Pg3.mid    0       0      1      39      48      3        163      498        158      0.71     0
+Pg3.bot    0       0      10     0       0       0        23       502        22       0.26     0
+NW.strip   0       5      0      0       0       0        24       207        78       0.80     0
+NW.block   0       21     3      1       1       0        37       442        90       0.82     0
+=========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
+
+The strips need no more height. Every cut of the north strip is under half
+used on average and at most 84% on its worst edge. The bus link is 83 of
+the 110 nets that want met5 over sector 0, where the placement's route
+lays 20 wires and sends the rest through the north strip. The south strip reaches 92% on
+one edge at sector 2's west edge, where the candidates of columns 2 and 3
+turn toward the sorter.
+
+The cuts over 90% are the mouths of the gaps by the command engine
+(``G0m``, 231 nets against 227 adjusted tracks, and ``Pg0.top``/``Pg0.mid``),
+the bottom of partition gap 1, which every column's candidates cross into
+the sorter's corner (363 candidate nets as placed, 303 routed), and one
+gcell edge of met5 over each partition, where a power strap leaves less
+than two tracks. The global route of the placement overflows by 798 tracks
+in run 16 and the one ahead of the detailed route, after the clock tree
+and repair, by 613 (run 14: 1,571 and 702). The hot spots are local: the
+north strip above the west ends of road tables 0 and 1, the west mouth of
+table gap 0 and the south strip under gap 1 and at sector 2's west edge.
+The rule to start the detailed route only without overflow is not met, and
+the outline is kept, because no cut asks for a wider strip.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

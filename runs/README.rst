@@ -46,6 +46,14 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 12        lemvig_tf      11_finish       +0.742    0.000     +0.061   177         not run  217,481 um2, 9.5%
 13        lemvig_tf      11_finish       +2.188    0.000     +0.049   1,571       0        214,910 um2, 9.5%
 14        lemvig_tf      11_finish       +1.770    0.000     +0.050   1,571       0        215,268 um2, 9.5%
+15        lemvig_sector  10_finish       +0.205    0.000     +0.055   0           0        192,956 um2, 58.0%
+15a       lemvig_tf      11_finish       -4.814    -45.966   +0.062   510         not run  234,957 um2, 10.4%
+15b       lemvig_tf      9_route         -7.030    -30.121   not run  459         not run  218,206 um2, 9.6%
+15c       lemvig_tf      7_route_global  not run   not run   not run  3,760       not run  not run
+15d       lemvig_tf      9_route         -4.055    -11.877   not run  396         not run  215,881 um2, 9.5%
+15e       lemvig_tf      7_route_global  not run   not run   not run  459         not run  not run
+15        lemvig_tf      11_finish       +0.939    0.000     +0.040   650         not run  210,761 um2, 9.3%
+16        lemvig_tf      11_finish       +1.808    0.000     +0.058   798         0        208,905 um2, 9.2%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -88,10 +96,18 @@ Records:
 * ``10_lemvig_tf_signoff.rst``: runs 10 and 11, with the own checks on them
 * ``12_lemvig_tf_floorplan.rst``: the wire count, the floorplan sized from it, its variants at global route, and the partition's sign-off on it
 * ``13_lemvig_tf_signoff.rst``: runs 13 and 14, the top's last electrical and antenna misses, hold repair, the port budgets, and the whole sign-off of run 14
+* ``15_lemvig_tf_release_1_1.rst``: runs 15 and 16, the port budgets in four contexts, the routing demand and its variants, scan balance at the top's ports, clock nets bounded on any rebuild, and the second electrical round
 
-Pictures are in ``pictures/``: the routed top of run 14,
-``lemvig_tf_route.png``, and its global-route congestion map,
+Runs 15a to 15e differ from run 15 in the placement of the candidate and
+sorter registers, as their record says, and were stopped at the stage
+given. Run 15's top was judged by the timing checks and the port budget
+check only. The overflow of runs 15 and 16 is that of the placed top's
+global route; the record also gives it after the clock tree and ahead of
+the detailed route. Run 16 is the layout that the flow now builds.
+
+Pictures are in ``pictures/``: the routed top of run 16,
+``lemvig_tf_route.png``, and its global-route congestion map at placement,
 ``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
-layers of a gcell edge), the routed partition of run 12,
+layers of a gcell edge), the routed partition of run 15,
 ``lemvig_sector_route.png``, and the placements of earlier runs,
 ``lemvig_tf_place.png`` and ``lemvig_sector_place.png``.

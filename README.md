@@ -9,16 +9,15 @@ table and a pT table per sector) and its own logic, with an AXI4-Lite
 interface, scan and memory BIST. It is built in sky130 with the sky130hd
 cells at 80 MHz.
 
-![Top level, routed (run 14)](runs/pictures/lemvig_tf_route.png)
+![Top level, routed (run 16)](runs/pictures/lemvig_tf_route.png)
 
-Both levels pass their whole sign-off runs: the partition with 28 checks
-(run 12's partition) and the top with 30 (run 14), each SIGNOFF PASS. The
-project's own checks pass on those layouts, flat timing, clock spread,
-scan chains and shift, hold cells, utilization, macro slack, netlist MBIST
-and the four-state reset check among them, except one: three pins lie
-outside the partition's one set of port budgets in its four contexts, which
-`signoff/pending` lists. The design is therefore not fully closed, and the
-open items are listed below the table.
+Release 1.1 is built and signed off from a clean checkout by `make signoff`;
+the section Release 1.1 below gives that run. On the working build, run 16
+of the top and run 15 of the partition pass their whole sign-off runs
+(SIGNOFF PASS, 30 and 28 checks), and every project check passes on them,
+the port budgets of the partition in all four contexts included. The global
+route ahead of the detailed route still overflows (613 tracks), which the
+flow's rule does not allow; it is listed under Open items.
 
 ## Targets and results
 
