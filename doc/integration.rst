@@ -761,9 +761,9 @@ table below, with the sentence that names its run, to
 ``clock_arrivals.rst`` in the top's hand-off folder. The table is taken
 from there whole when a later run is handed off.
 
-Measured by ``make handoff`` on run 14 (``lemvig_tf`` at ``11_finish``), in ns
+Measured by ``make handoff`` on the release 1.1 build, commit bcbb50b (``lemvig_tf`` at ``11_finish``), in ns
 from the rising edge at ``clk``, over 525 cluster input registers,
-66 muon output registers and all 2824 registers of the top:
+66 muon output registers and all 2828 registers of the top:
 
 .. list-table::
    :header-rows: 1
@@ -777,29 +777,29 @@ from the rising edge at ``clk``, over 525 cluster input registers,
      - max
      - every register, mean
    * - ss_100C_1v60
-     - 7.701
-     - 7.578
-     - 7.816
-     - 7.658
-     - 7.621
-     - 7.721
-     - 7.677
+     - 7.812
+     - 7.740
+     - 7.915
+     - 7.781
+     - 7.750
+     - 7.831
+     - 7.790
    * - tt_025C_1v80
-     - 4.258
-     - 4.191
      - 4.328
-     - 4.231
-     - 4.208
-     - 4.279
-     - 4.241
+     - 4.283
+     - 4.376
+     - 4.323
+     - 4.306
+     - 4.360
+     - 4.321
    * - ff_n40C_1v95
-     - 2.798
-     - 2.752
-     - 2.857
-     - 2.777
-     - 2.760
+     - 2.854
      - 2.825
-     - 2.785
+     - 2.897
+     - 2.854
+     - 2.842
+     - 2.888
+     - 2.851
 
 Limits of the views
 -------------------

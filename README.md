@@ -11,74 +11,110 @@ cells at 80 MHz.
 
 ![Top level, routed (run 16)](runs/pictures/lemvig_tf_route.png)
 
-Release 1.1 is built and signed off from a clean checkout by `make signoff`;
-the section Release 1.1 below gives that run. On the working build, run 16
-of the top and run 15 of the partition pass their whole sign-off runs
-(SIGNOFF PASS, 30 and 28 checks), and every project check passes on them,
-the port budgets of the partition in all four contexts included. The global
-route ahead of the detailed route still overflows (613 tracks), which the
-flow's rule does not allow; it is listed under Open items.
+Release 1.1 was built and signed off from a clean checkout by `make signoff`
+(section Release 1.1): SIGNOFF PASS at both levels, and every project check
+passes, the partition's port budgets in all four contexts included. The
+global route ahead of the detailed route still overflows (613 tracks),
+which the flow's rule does not allow; it is listed under Open items.
 
 ## Targets and results
 
-Figures come from the run named in the last column (records in `runs/`), from
-the project's own checks on that run's layout (`make signoff-checks`, see
-[scripts/signoff/README.rst](scripts/signoff/README.rst)) or from the bench
-test named there. Figures on paths through the SRAMs rest on their
-typical-only model and are estimates.
+Figures come from the release 1.1 run (see Release 1.1 below): the
+sign-off command's whole runs of both levels, the project's own checks on
+the same layouts (`make signoff-checks`, see
+[scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench tests
+named there. The layouts are those of run 15 (partition) and run 16 (top),
+rebuilt from the release commit. Figures on paths through the SRAMs rest on
+their typical-only model and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 28 checks | run 12 partition, commit `aaebc2d` |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks | run 14 |
-| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.208 ns | run 12 partition |
-| partition hold, all corners and modes | 0 ns | +0.059 ns | run 12 partition |
-| top setup, ss, by the partition's views | 0 ns | +1.770 ns | run 14 |
-| top hold, all corners and modes | 0 ns | +0.050 ns | run 14 |
-| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.392 ns (func, mbist), +4.174 ns (shift) | own check, run 14 |
-| flat hold across both levels, ss and ff | 0 ns | +0.050 ns (ff) | own check, run 14 |
-| slew, capacitance | Liberty and SDC limits | pass at both levels | runs 12, 14 |
-| clock slew at registers, tt | 150 ps | pass at both levels | runs 12, 14 |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.249 ns ss, 0.169 ns tt, 0.138 ns ff (AXI divider set aside, as the source of its clock) | own check, run 14 |
-| one set of partition port budgets in all four contexts | every pin inside | 3 pins outside (see `signoff/pending`) | own check, run 14 |
-| functional macro paths with BIST in | 1.0 ns setup slack | 2.19 ns (estimate, typical-only SRAM views) | own check, run 13 |
-| latency, cluster port to muon port | at most 32 cycles | 25 cycles, the same for every crossing | bench `test=workload` |
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | release run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks | release run |
+| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | release run |
+| partition hold, all corners and modes | 0 ns | +0.055 ns | release run |
+| top setup, ss, by the partition's views | 0 ns | +1.808 ns | release run |
+| top hold, all corners and modes | 0 ns | +0.058 ns | release run |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +6.410 ns (shift) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.058 ns (ff) | own check |
+| slew, capacitance | Liberty and SDC limits | pass at both levels | release run |
+| clock slew at registers, tt | 150 ps | 78 ps at the top | release run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.396 ns ss, 0.228 ns tt, 0.137 ns ff (AXI divider set aside, as the source of its clock) | own check |
+| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 43 ps | own check |
+| functional macro paths with BIST in | 1.0 ns setup slack | 1.811 ns (estimate, typical-only SRAM views) | own check |
+| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | bench `test=workload` |
 | seeds resolved per crossing and sector | 4 | 4.00 | bench `test=workload` |
 | MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
-| partition cells | estimate 17,000 | 13,936 synthesized, 17,194 placed | run 12 partition |
-| top's own cells | estimate 14,000 | 7,987 synthesized, 18,476 placed | run 14 |
-| partition utilization at start | 52% | 52.0% at the floorplan, 57.7% routed | run 12 partition |
-| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | runs 12, 14 |
+| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | release run |
+| top's own cells | estimate 14,000 | 8,009 synthesized, 17,402 placed | release run |
+| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | release run |
+| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | release run |
 | plain channels | at most 30 um | pass | floorplan check |
-| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; top 4 of 752 to 753, 20 through the partitions; every chain shifts | own checks, runs 12, 14 |
+| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | own checks |
 | routing layers | partition met1-met4, top met1-met5 | pass | floorplan check, sign-off |
-| static IR drop | 1% partition, 2% top | 0.0095% (VGND); 0.060% (VGND), 0.050% (VPWR) | runs 12, 14 |
-| power, sustained workload | none | partition 19.2 mW (tt); top 173.4 mW (ss, 5 mW for each SRAM) | runs 12, 14 |
-| hold buffers | under 8% of cell area | partition 0.78%; top 6.05% of its own cells | own check, runs 12, 14 |
-| DRC, LVS | clean | pass at both levels | runs 12, 14 |
-| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | runs 12, 14 |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | runs 12, 14 |
+| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | release run |
+| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157 mW (5 mW for each SRAM) | release run |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.44% of its own cells | own check |
+| DRC, LVS | clean | pass at both levels | release run |
+| hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | own check |
+| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | release run |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | release run |
 
 The partition's mutant survivor is the positive saturation of the crossing
 time in lane 1's fit. The fit cannot leave -31 .. 31 (see the
 specification's fit section), so that branch is unreachable; the edges run
-drives both extremes on both lanes.
+drives both extremes on both lanes. The top's survivor is the reset of a
+lane's road-read flag (`latched_valid` in `lemvig_sector_lane.sv`). However
+short the reset pulse, a partition stays in reset over at least three clock
+edges, and the flag copies only the cleared road select, so in modes func
+and mbist it can change no port (the specification's clocks and resets
+section gives the argument). In test mode, where `rst_n` reaches the flops
+directly, a reset pulse between two scan clock edges leaves the mutant's
+flag set, and a status read then differs; the specification defines no
+test-mode reset behaviour, so no test checks it.
 
 ## Open items
 
-* The global route of the placed top still overflows (1,571 tracks at the
-  placement stage of run 14, 615 after the clock tree), in the middle of the
-  south strip, the north strip over partition gaps 0 and 1, and column 0's
-  table-gap mouth. The detailed route ends clean and no net there breaks a
-  limit at sign-off, but the rule to route only with no overflow was not
-  met. The count of the narrow places is in the specification's wire count
-  section, and the variants tried in run 12's record.
-* Three pins lie outside the partition's one set of port budgets in its four
-  contexts (`signoff/pending`).
+* The global route ahead of the detailed route overflows by 613 tracks
+  (run 16; 798 at the placement stage, against 702 and 1,571 in run 14), in
+  local hot spots: the north strip above the west ends of road tables 0 and
+  1, the west mouth of table gap 0 by the command engine, and the south
+  strip under gap 1 and at sector 2's west edge. Some counted cuts have a
+  gcell edge above 90%. The detailed route ends clean and sign-off passes,
+  but the rule to route only without overflow is not met. Run 15's record
+  gives the variants tried, and the specification's wire count section the
+  count of run 16.
+* The clock spread at ss is 0.396 ns (limit 0.5 ns), up from 0.249 ns in
+  run 14, since the west block's clock buffers now stand among their
+  registers.
+
+## Release 1.1
+
+Release 1.1 is commit `bcbb50b`. A clean checkout of it, with `build/`
+empty, ran `make signoff` once on the machine's 15 cores: both levels built
+to GDS (the DEF and GDS of both came out equal, byte for byte, to those of
+the working build of runs 15 and 16), the sign-off command whole at each
+level, every project check and every bad case. It took 55 min 51 s, with
+6.1 GB in its largest process, and ended with "sign-off passed at every
+level":
+
+| level | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+Every project check passed on those layouts: port budgets in all four
+contexts, flat timing, clock spread, scan chains and balance at each
+level's ports, scan shift, hold cells, utilization, macro slack, netlist
+MBIST, the hand-off SDC check and the maps, and each check's bad case was
+refused. The `--release` runs were made on the same build afterwards, each
+in a folder of its own (`--out`). The design is signed off by the sign-off
+command at both levels; the flow's rule against routing with global-route
+overflow is the one item not met (see Open items).
 
 ## Release 1.0
 
-Release 1.0 is commit `498471b`. Its layouts were built by `make` from the
+Release 1.0 is commit `498471b`, and a checkout of it rebuilds its layouts. Its layouts were built by `make` from the
 flow as committed there: the flow's scripts, settings and constraints have
 not changed since commit `734cc72`, and a rebuild of the top gave the same
 DEF and GDS, byte for byte. On them the sign-off command was run whole at
@@ -104,10 +140,15 @@ times. At the freeze the bench passes all 12 runs, coverage is
 100% of lines at both levels and 98.2% of branches at the top (100% in the
 partition), and 29 of 30 mutants are caught. From here on, a change to
 `rtl/` names in its commit message the report, review finding or failing
-test that calls for it. One such change has been made: a reset release
+test that calls for it. Two such changes have been made: a reset release
 stage per column ahead of each partition's reset pin (`b83969c`), for run
 11's setup miss of 0.203 ns from the core reset synchronizer to sector 3's
-reset pin.
+reset pin, and (`a1bc8c4`) a register per column that takes
+`candidate_first` before it enables the capture registers, for run 14's
+port budget miss of 1.23 ns on sector 0's `candidate_first` (latency 26
+cycles), with a fifth own scan chain at the top, for the 14.5% spread of
+the 24 chains at the top's ports. The bench, coverage, mutants and the
+MBIST cycle count pass after both.
 
 ## Building and testing
 
@@ -135,7 +176,9 @@ commit `80bd2a1` with this script, held to 8 of the machine's 15 cores
 (`taskset -c 0-7`) while other work shared the machine. It took 782 s from
 start to end, and two earlier runs with the same lanes and core counts took
 732 s and 739 s. The sequential script before it, whose partition step had
-no mutants, took 1662 s in CI.
+no mutants, took 1662 s in CI. A later run in a clean clone of commit
+`bb1d878`, on 11 cores (`taskset -c 4-14`) beside layout runs, took 842 s
+(14 min), its function lanes 813 s and 842 s.
 
 | step | lane | contents | time (s) |
 |---|---|---|---|
@@ -162,8 +205,8 @@ which the specification's crossing fit section shows can never act.
 
 `make signoff` builds both levels to GDS, runs the sign-off command whole on
 the partition and then on the top, and runs the project's own checks and
-their bad cases. It takes about an hour and a half, and up to 30 GB during
-the top's run. `make handoff` collects the hand-off views of each level in
+their bad cases. From a clean checkout of release 1.1 on 15 cores it took
+56 minutes, with 6.1 GB in its largest process. `make handoff` collects the hand-off views of each level in
 `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF,
 SDC, scan map, and at the top the BIST map); `doc/integration.rst`
 describes them.
