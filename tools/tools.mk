@@ -6,6 +6,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 # layout runs stop at the end of their script or at the first error
 PNR ?= $(LAYPNR) -exit
+# Where tracks run short, laypnr's global route moves the upper layers off
+# them (GRT-9013) and counts overflow against that larger capacity. This
+# option keeps them on the tracks; OpenROAD's router takes no such option.
+export GLOBAL_ROUTE_OPTIONS ?= -keep_to_tracks
 POPPY ?= poppy
 # four-state simulation of a file list, used by the reset check
 SIM ?= tools/simulate_four_state.sh
