@@ -31,7 +31,7 @@ if {[info exists ::env(WIRE_DEMAND_GLOBAL_ROUTE)] && $::env(WIRE_DEMAND_GLOBAL_R
   foreach {layer value} $LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $value
   }
-  global_route -allow_congestion
+  global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS
 }
 
 # Columns, found by master and numbered by sector

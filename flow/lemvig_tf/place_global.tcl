@@ -7,15 +7,17 @@ open_stage 3_scan_swap
 # The bus interface and the clock unit stay in the block west of sector 0,
 # next to their pins, and below the north strip: from its corner the bus
 # interface's link to the command engine filled the strip (run 12), where
-# from lower down it runs straight over sector 0 on met5. The command engine gets a region of its own in the
-# upper part of the gap between sector 0 and its tables, where the collars'
-# read chain ends. It starts at the road table's bottom edge, so that the
+# from lower down it runs straight over sector 0 on met5. The command engine
+# gets a region of its own in the upper part of the gap between sector 0 and
+# its tables, where the collars' read chain ends. It starts at the road table's bottom edge, so that the
 # west mouth of the table gap is left to column 0's collars: reaching down
-# beside it, the engine's cells took the mouth's tracks too. Left free, it spread along 1.7 mm of the north strip, with
-# its response multiplexer. Held in the west block, it sent its table buses,
-# the partitions' configuration and the read chain across sector 0, whose
-# crossing then ran short of tracks, and the block itself ran short of
-# vertical tracks. The room left by the tables' west edges keeps column 0's
+# beside it, the engine's cells took the mouth's tracks too. It ends at the
+# road table's top edge: reaching into the north strip, its cells stood where
+# the strip's wires turn down into the gap (run 16). Left free, it spread
+# along 1.7 mm of the north strip, with its response multiplexer. Held in
+# the west block, it sent its table buses, the partitions' configuration and
+# the read chain across sector 0, whose crossing then ran short of tracks,
+# and the block itself ran short of vertical tracks. The room left by the tables' west edges keeps column 0's
 # port-0 collars outside the engine's region. The MBIST sequencer stays free,
 # in the middle of the eight collars that it drives.
 #
@@ -100,7 +102,30 @@ make_region west_block [module_members $WEST_BLOCK_MODULES] [list $core_x0 $core
 lassign [instance_box $ENGINE_ROAD_TABLE] road_x0 road_y0 road_x1 road_y1
 lassign [instance_box $ENGINE_PT_TABLE] pt_x0 pt_y0 pt_x1 pt_y1
 make_region engine_block [module_members $ENGINE_MODULES] [list [expr {$sector_x1 + $MACRO_HALO}] $road_y0 \
-  [expr {$road_x0 - $ENGINE_COLLAR_ROOM}] $core_y1]
+  [expr {$road_x0 - $ENGINE_COLLAR_ROOM}] [expr {$road_y1 + $MACRO_HALO}]]
+
+# Routing room
+# The north strip's wires turn down into each partition gap, and a road
+# table's port-1 data joins them from its top edge. Cells packed there took
+# the tracks of both (run 16: 450 of the 613 tracks over ahead of the
+# detailed route lay in the strip at the gaps and the tables' west ends), so
+# the global placement keeps that corner sparse. The blockages go again
+# before legalization, since the taps under them would fail its check.
+set room_blockages {}
+for {set sector 0} {$sector < $SECTORS} {incr sector} {
+  lassign [instance_box u_sector$sector] - - gap_x0 -
+  lassign [instance_box u_road_table$sector.u_sram] gap_x1 - - strip_y0
+  lappend room_blockages [create_blockage -region [list [expr {$gap_x0 + $MACRO_HALO}] [expr {$strip_y0 + $MACRO_HALO}] \
+    [expr {$gap_x1 + $ROOM_TABLE_REACH}] $core_y1] -max_density $ROOM_MAX_DENSITY]
+}
+
+# The candidates of columns 2 and 3 reach the sorter's pocket along the
+# south strip, past the column gap east of road table 1, where the strip's
+# every track was taken (run 17). Cells are kept sparse there too.
+lassign [instance_box u_road_table1.u_sram] - - entry_x0 -
+lassign [instance_box u_sector2] entry_x1 entry_y1 - -
+lappend room_blockages [create_blockage -region [list [expr {$entry_x0 - $SORTER_ENTRY_WEST}] $core_y0 \
+  [expr {$entry_x1 + $SORTER_ENTRY_EAST}] [expr {$entry_y1 - $MACRO_HALO}]] -max_density $ROOM_MAX_DENSITY]
 
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 set options [list -density $PLACE_DENSITY]
@@ -111,6 +136,9 @@ if {$GPL_ROUTABILITY_DRIVEN} {
   lappend options -routability_driven
 }
 global_placement {*}$options
+foreach blockage $room_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 save_stage 4_place_global
 report_stage 4_place_global

@@ -12,7 +12,11 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 foreach {layer adjustment} $LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/9_route_congestion.rpt
+# Where the tracks run short, a router may move the upper layers off them to
+# a closer pitch and count the overflow against that larger capacity. The
+# tool settings' GLOBAL_ROUTE_OPTIONS keep the wires on the tracks, so that
+# the overflow is counted against the tracks themselves.
+global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS -verbose -congestion_report_file $build_dir/reports/9_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_route_global
 report_corner_slack 9_route_global

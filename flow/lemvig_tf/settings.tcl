@@ -82,6 +82,14 @@ set ENGINE_COLLAR_ROOM 80.0
 # over their tracks in the global route; at 0.25 the sorter spread along the
 # south strip and overflowed it.
 set PLACE_DENSITY 0.35
+# cell density, in percent, over the north strip's corner at each partition
+# gap, which reaches this far over the road table
+set ROOM_MAX_DENSITY 15
+set ROOM_TABLE_REACH 150.0
+# and over the south strip from this far west of the column gap east of
+# road table 1 to this far east of it
+set SORTER_ENTRY_WEST 60.0
+set SORTER_ENTRY_EAST 90.0
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 0
 
@@ -95,6 +103,8 @@ set UTILIZATION_CEILING 70
 # straps are already taken off as blockages, so it keeps more of its tracks.
 set ROUTING_LAYER_ADJUSTMENT 0.2
 set LAYER_ADJUSTMENTS {met5 0.1}
+# options of every full global route, from the tool settings
+set GLOBAL_ROUTE_OPTIONS [expr {[info exists ::env(GLOBAL_ROUTE_OPTIONS)] ? $::env(GLOBAL_ROUTE_OPTIONS) : {}}]
 
 # clock tree
 # The core clock runs unloaded from its multiplexer at the west pin along the
