@@ -758,82 +758,91 @@ These counts are taken on run 11's placement. A new floorplan moves the
 cells that make the demand, so ``make wire-demand`` counts them again on
 each placed top, and the run records give its figures.
 
-Count on run 16
+Count on run 17
 ^^^^^^^^^^^^^^^
 
 Since run 15 the count takes a net as scan only when it loads nothing but
 scan inputs, and it counts the bus interface's nets (``s_axi_*``,
 ``u_control.u_axi_interface``) as a group of their own. Of run 11's 157
 scan nets at ``P0w.M`` most were that link, whose flops also feed the next
-scan input. Run 16 places the partitions' chain ports on the south edge
-beside their scan pins and lets candidate_first land in one register per
-column. Its placed top (``6_place.odb``) counts as below, with the main
-groups, the total and the global route of the placement (*GR 16*, with its
-worst gcell edge and the edges over 90%).
+scan input. The partitions' chain ports stand on the south edge beside
+their scan pins, and candidate_first lands in one register per column.
+Since run 17 the command engine's region ends at road table 0's top edge,
+and the first global placement keeps cells sparse in the north strip's
+corner at each partition gap and in the south strip where the candidates of
+columns 2 and 3 enter the sorter's pocket (see the flow's settings). The
+global routes keep to the tracks. Run 17's placed top (``6_place.odb``)
+counts as below, with the main groups, the total and the global route of
+the placement (*GR 17*, with its worst gcell edge and the edges over 90%).
 
 =========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
-place      cand.   bus    scan   dout0   din0    config   total    adjusted   GR 16    worst    >90%
+place      cand.   bus    scan   dout0   din0    config   total    adjusted   GR 17    worst    >90%
 =========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
-P0w.N      0       0      0      0       0       0        3        207        70       0.76     0
-P0w.M      3       83     5      4       2       2        110      124        20       1.11     1
-P0w.S      0       0      6      0       0       0        6        185        11       0.23     0
-G0m        0       0      5      68      45      4        231      227        221      1.08     9
-Pg0.top    0       22     22     56      36      57       309      522        363      0.98     6
-Pg0.mid    0       13     13     89      49      23       340      496        339      0.98     3
-Pg0.bot    3       0      12     3       0       1        32       496        79       0.54     0
-R0e.N      0       0      1      39      28      37       130      207        124      0.79     0
-R0e.M      28      0      5      13      11      4        101      1653       82       0.56     0
-R0e.S      47      0      4      2       0       1        58       184        69       0.53     0
-P1w.N      0       0      1      39      28      37       130      188        132      0.81     0
-P1w.M      28      0      5      13      11      4        95       124        36       1.11     1
-P1w.S      47      0      4      2       0       1        58       168        90       0.62     0
-G1m        50      0      3      58      50      4        222      227        171      0.86     0
-Pg1.top    0       0      1      49      19      16       155      524        173      0.92     1
-Pg1.mid    2       0      5      68      54      3        216      498        231      0.98     4
-Pg1.bot    363     0      29     7       0       2        513      502        303      0.98     3
-R1e.N      0       0      0      40      23      20       97       207        107      0.72     0
-R1e.M      112     0      5      10      14      6        228      1653       213      0.58     0
-R1e.S      58      0      6      1       0       0        83       184        111      0.78     0
-P2w.N      0       0      0      40      22      20       96       207        112      0.80     0
-P2w.M      92      0      3      9       15      5        163      124        44       1.11     1
-P2w.S      62      0      8      1       0       0        75       185        144      0.92     1
-G2m        4       0      4      51      53      2        167      227        161      0.86     0
-Pg2.top    0       0      2      57      34      15       179      524        207      0.92     1
-Pg2.mid    0       0      3      58      51      1        197      498        201      0.98     4
-Pg2.bot    67      0      13     1       0       0        101      502        134      0.60     0
-R2e.N      0       0      1      28      16      8        63       207        80       0.68     0
-R2e.M      4       0      2      21      18      4        86       1653       86       0.45     0
-R2e.S      63      0      1      0       0       0        64       184        42       0.53     0
-P3w.N      0       0      1      29      16      8        65       207        95       0.84     0
-P3w.M      4       0      2      19      18      4        78       124        40       1.11     1
-P3w.S      63      0      1      0       0       0        64       185        64       0.80     0
-G3m        0       0      0      40      41      0        106      227        102      0.79     0
-Pg3.top    0       0      0      35      27      13       155      524        174      0.98     3
-Pg3.mid    0       0      1      39      48      3        163      498        158      0.71     0
+P0w.N      0       0      1      0       1       0        5        207        76       0.73     0
+P0w.M      3       82     4      0       4       7        112      124        17       1.11     1
+P0w.S      0       0      6      0       0       0        6        185        18       0.49     0
+G0m        4       0      1      70      51      4        225      227        211      1.02     9
+Pg0.top    0       27     25     61      47      43       290      522        341      0.98     3
+Pg0.mid    0       4      25     97      41      20       367      496        353      0.98     4
+Pg0.bot    7       0      13     4       0       0        41       496        70       0.53     0
+R0e.N      0       0      1      42      28      36       126      207        125      0.74     0
+R0e.M      16      0      2      29      15      6        113      1653       113      0.85     0
+R0e.S      59      0      3      3       0       0        66       184        65       0.53     0
+P1w.N      0       0      1      39      28      36       122      188        129      0.84     0
+P1w.M      16      0      2      18      15      6        93       124        42       1.11     3
+P1w.S      59      0      3      3       0       0        66       168        86       0.76     0
+G1m        51      0      2      57      47      2        224      227        164      0.91     1
+Pg1.top    0       0      1      27      15      13       131      524        170      0.98     1
+Pg1.mid    0       0      1      79      31      5        193      498        217      0.98     3
+Pg1.bot    326     0      42     6       0       0        478      502        266      0.98     1
+R1e.N      0       0      0      41      25      22       101      207        122      0.73     0
+R1e.M      121     0      5      38      23      7        269      1653       251      0.67     0
+R1e.S      43      0      6      1       0       0        59       184        97       0.67     0
+P2w.N      0       0      0      39      21      22       93       207        117      0.84     0
+P2w.M      82      0      2      12      18      7        155      124        41       1.11     1
+P2w.S      59      0      4      1       0       0        72       185        135      0.86     0
+G2m        8       0      0      48      51      1        157      227        150      0.85     0
+Pg2.top    0       0      1      57      37      20       166      524        188      0.87     0
+Pg2.mid    0       0      1      57      53      1        194      498        206      0.98     4
+Pg2.bot    77      0      11     1       0       0        109      502        133      0.71     0
+R2e.N      0       0      1      35      12      9        68       207        94       0.73     0
+R2e.M      8       0      0      12      22      7        81       1653       68       0.49     0
+R2e.S      59      0      1      0       0       0        60       184        44       0.62     0
+P3w.N      0       0      1      40      12      9        73       207        103      0.84     0
+P3w.M      8       0      0      12      22      7        75       124        38       1.11     1
+P3w.S      59      0      1      0       0       0        60       185        61       0.84     0
+G3m        0       0      0      43      38      0        106      227        102      0.73     0
+Pg3.top    0       0      2      42      28      18       141      524        147      0.92     1
+Pg3.mid    0       0      1      51      44      1        163      498        164      0.82     0
 Pg3.bot    0       0      10     0       0       0        23       502        22       0.26     0
-NW.strip   0       5      0      0       0       0        24       207        78       0.80     0
-NW.block   0       21     3      1       1       0        37       442        90       0.82     0
+NW.strip   0       0      2      0       1       0        20       207        91       0.77     0
+NW.block   0       18     2      0       3       1        38       442        93       0.92     1
 =========  ======  =====  =====  ======  ======  =======  =======  =========  =======  =======  ======
 
-The strips need no more height. Every cut of the north strip is under half
-used on average and at most 84% on its worst edge. The bus link is 83 of
-the 110 nets that want met5 over sector 0, where the placement's route
-lays 20 wires and sends the rest through the north strip. The south strip reaches 92% on
-one edge at sector 2's west edge, where the candidates of columns 2 and 3
-turn toward the sorter.
+The strips need no more height. Every cut of the north strip is under
+two thirds used on average and at most 84% on its worst edge, and the south
+strip reaches 86% at sector 2's west edge. The bus link is 82 of the 112
+nets that want met5 over sector 0.
 
-The cuts over 90% are the mouths of the gaps by the command engine
-(``G0m``, 231 nets against 227 adjusted tracks, and ``Pg0.top``/``Pg0.mid``),
-the bottom of partition gap 1, which every column's candidates cross into
-the sorter's corner (363 candidate nets as placed, 303 routed), and one
-gcell edge of met5 over each partition, where a power strap leaves less
-than two tracks. The global route of the placement overflows by 798 tracks
-in run 16 and the one ahead of the detailed route, after the clock tree
-and repair, by 613 (run 14: 1,571 and 702). The hot spots are local: the
-north strip above the west ends of road tables 0 and 1, the west mouth of
-table gap 0 and the south strip under gap 1 and at sector 2's west edge.
-The rule to start the detailed route only without overflow is not met, and
-the outline is kept, because no cut asks for a wider strip.
+The west mouths of table gaps 0 and 1 are full: 225 and 224 nets against
+227 adjusted tracks. Mouth 0 carries the port-0 data of both tables of
+column 0 to the command engine and to sector 0 (70 read and 51 write
+wires), with 30 BIST and 24 lane-1 address wires, and mouth 1 also carries
+51 candidate wires on their way to the sorter. The other cuts over 90% are
+partition gap 0 by the engine, the bottom of partition gap 1, which every
+column's candidates cross into the sorter's corner (326 candidate nets as
+placed, 266 routed), and one gcell edge of met5 over each partition, where
+a power strap leaves less than two tracks.
+
+The global route of the placement overflows by 78 tracks in run 17 and the
+one ahead of the detailed route, after the clock tree and repair, by 15, of
+which 10 lie in table gap 0's west mouth (run 16: 798 and 613). The rule to
+start the detailed route only without overflow is not met. At 90% the mouths
+need about 250 tracks, which one more step of the 6.9 um grid gives the
+table gap (80.26 um). The stack would then be 943.26 um tall, and since the
+partition is as tall as its stack, that asks for a new partition layout,
+and a die of about 5406 x 1081 um at 5:1 (5.85 mm2), over the outline goal
+of 5.80 mm2. That outline has not been built.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

@@ -54,6 +54,20 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 15e       lemvig_tf      7_route_global  not run   not run   not run  459         not run  not run
 15        lemvig_tf      11_finish       +0.939    0.000     +0.040   650         not run  210,761 um2, 9.3%
 16        lemvig_tf      11_finish       +1.808    0.000     +0.058   798         0        208,905 um2, 9.2%
+17a       lemvig_tf      9_route GR      +1.668    0.000     not run  3,322 *     not run  185,811 um2, 8.2%
+17b       lemvig_tf      9_route GR      +1.600    0.000     not run  not read    not run  186,090 um2, 8.2%
+17c       lemvig_tf      9_route GR      +1.210    0.000     not run  779         not run  180,960 um2, 8.0%
+17d       lemvig_tf      9_route GR      +2.148    0.000     not run  114 *       not run  180,290 um2, 8.0%
+17d'      lemvig_tf      9_route GR      +1.822    0.000     not run  179         not run  180,290 um2, 8.0%
+17e       lemvig_tf      9_route GR      +1.213    0.000     not run  388         not run  180,174 um2, 8.0%
+17f       lemvig_tf      9_route GR      +1.627    0.000     not run  335 *       not run  178,559 um2, 7.9%
+17g       lemvig_tf      9_route GR      +2.148    0.000     not run  114 *       not run  180,290 um2, 8.0%
+17m       lemvig_tf      9_route GR      +1.801    0.000     not run  381         not run  180,018 um2, 7.9%
+17r       lemvig_tf      9_route GR      -3.244    -45.940   not run  464         not run  180,290 um2, 8.0%
+17s       lemvig_tf      9_route GR      +2.261    0.000     not run  588         not run  182,719 um2, 8.1%
+17k       lemvig_tf      9_route GR      +1.934    0.000     not run  637         not run  181,639 um2, 8.0%
+17t       lemvig_tf      9_route GR      +1.628    0.000     not run  91          not run  180,078 um2, 7.9%
+17        lemvig_tf      11_finish       +1.928    0.000     +0.059   78          0        211,814 um2, 9.3%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -97,17 +111,29 @@ Records:
 * ``12_lemvig_tf_floorplan.rst``: the wire count, the floorplan sized from it, its variants at global route, and the partition's sign-off on it
 * ``13_lemvig_tf_signoff.rst``: runs 13 and 14, the top's last electrical and antenna misses, hold repair, the port budgets, and the whole sign-off of run 14
 * ``15_lemvig_tf_release_1_1.rst``: runs 15 and 16, the port budgets in four contexts, the routing demand and its variants, scan balance at the top's ports, clock nets bounded on any rebuild, and the second electrical round
+* ``17_lemvig_tf_routing.rst``: run 17 and its variants, the routing overflow ahead of the detailed route, and the table gap mouths that are left full
 
 Runs 15a to 15e differ from run 15 in the placement of the candidate and
 sorter registers, as their record says, and were stopped at the stage
 given. Run 15's top was judged by the timing checks and the port budget
 check only. The overflow of runs 15 and 16 is that of the placed top's
 global route; the record also gives it after the clock tree and ahead of
-the detailed route. Run 16 is the layout that the flow now builds.
+the detailed route.
 
-Pictures are in ``pictures/``: the routed top of run 16,
-``lemvig_tf_route.png``, and its global-route congestion map at placement,
-``lemvig_tf_congestion.png`` (yellow at full use, red at twice, over all
-layers of a gcell edge), the routed partition of run 15,
+Runs 17a to 17t differ from run 16 in the placement settings that their
+record names, and were taken through the route stage's global route and
+repair. Their WNS and area are those of the placement's global route, whose
+overflow the table gives; the record also gives each one's overflow ahead
+of the detailed route. A star marks a route in which the router moved the
+upper layers off their tracks, which counts overflow against a larger
+capacity; from run 17 on the routes keep to the tracks. Run 17 is the layout
+that the flow now builds.
+
+Pictures are in ``pictures/``: the routed top of run 17,
+``lemvig_tf_run17_route.png``, and its global-route congestion map at
+placement, ``lemvig_tf_run17_congestion.png`` (yellow at full use, red at
+twice, over all layers of a gcell edge), those of run 16,
+``lemvig_tf_route.png`` and ``lemvig_tf_congestion.png``, the routed
+partition of run 15,
 ``lemvig_sector_route.png``, and the placements of earlier runs,
 ``lemvig_tf_place.png`` and ``lemvig_sector_place.png``.

@@ -22,16 +22,16 @@ lemvig_tf,bench_mbist_cycles,10250
 lemvig_tf,bench_seeds_per_crossing,4
 lemvig_tf,bench_workload_end_ns,248550
 lemvig_tf,bench_workload_start_ns,227550
-lemvig_tf,cell_area_um2,208905
+lemvig_tf,cell_area_um2,211814
 lemvig_tf,core_area_um2,5.70234e+06
 lemvig_tf,die_area_um2,5.77155e+06
 lemvig_tf,excepted_endpoints,4538
 lemvig_tf,exceptions,8
-lemvig_tf,hold_slack_ns,0.057919
+lemvig_tf,hold_slack_ns,0.059074
 lemvig_tf,max_delays_ns,30
 lemvig_tf,period_ns,12.5
-lemvig_tf,power_mw,156.997
-lemvig_tf,setup_slack_ns,1.80783
+lemvig_tf,power_mw,157.799
+lemvig_tf,setup_slack_ns,1.92841
 lemvig_tf,synth_cells,8009
 lemvig_tf,timed_endpoints,33362
-lemvig_tf,wire_length_um,2.59068e+06
+lemvig_tf,wire_length_um,2.60084e+06
