@@ -214,7 +214,7 @@ copies, ``u_sector0`` to ``u_sector3``. Each budget's derivation from the
 top's side of the path is given in the partition's port constraints.
 ``make port-budgets-top`` times the top flat with each copy's parasitics and
 reports, for every copy, mode and corner, the worst pin of each group and
-its margin against these budgets. On run 16 the worst margin of each group
+its margin against these budgets. On run 17 the worst margin of each group
 and copy, over modes func and shift at the three corners, is (ns, negative
 outside the budget):
 
@@ -228,69 +228,69 @@ outside the budget):
      - ``u_sector2``
      - ``u_sector3``
    * - cluster
-     - +0.184 ``cluster_data[78]`` (shift, ff)
-     - +0.207 ``cluster_data[61]`` (shift, ff)
-     - +0.248 ``cluster_data[87]`` (shift, ff)
-     - +0.149 ``cluster_data[107]`` (shift, ff)
+     - +0.219 ``cluster_data[9]`` (shift, ff)
+     - +0.201 ``cluster_data[75]`` (shift, ff)
+     - +0.173 ``cluster_data[84]`` (shift, ff)
+     - +0.187 ``cluster_data[107]`` (shift, ff)
    * - road request
-     - +0.469 ``road_address[8]`` (func, ff)
-     - +0.436 ``road_address[8]`` (func, ff)
-     - +0.412 ``road_address[8]`` (func, ff)
-     - +0.507 ``road_address[6]`` (func, ff)
+     - +0.565 ``road_address[8]`` (func, ff)
+     - +0.457 ``road_address[8]`` (func, ff)
+     - +0.534 ``road_address[8]`` (func, ff)
+     - +0.528 ``road_address[7]`` (func, ff)
    * - road data
-     - +0.435 ``road_data[51]`` (shift, ff)
-     - +0.298 ``road_data[46]`` (shift, ff)
-     - +0.471 ``road_data[5]`` (shift, ff)
-     - +0.263 ``road_data[45]`` (shift, ff)
+     - +0.489 ``road_data[2]`` (shift, ff)
+     - +0.500 ``road_data[35]`` (shift, ff)
+     - +0.458 ``road_data[37]`` (shift, ff)
+     - +0.457 ``road_data[62]`` (shift, ff)
    * - pT request
-     - +0.544 ``pt_address[6]`` (func, ff)
-     - +0.500 ``pt_address[4]`` (func, ff)
-     - +0.482 ``pt_address[4]`` (func, ff)
-     - +0.517 ``pt_address[8]`` (func, ff)
+     - +0.551 ``pt_select[0]`` (func, ff)
+     - +0.534 ``pt_address[5]`` (func, ff)
+     - +0.637 ``pt_address[4]`` (func, ff)
+     - +0.570 ``pt_select[0]`` (func, ff)
    * - pT data
-     - +0.468 ``pt_data[12]`` (shift, ff)
-     - +0.465 ``pt_data[11]`` (shift, ff)
-     - +0.534 ``pt_data[15]`` (shift, ff)
-     - +0.395 ``pt_data[1]`` (shift, ff)
+     - +0.515 ``pt_data[6]`` (shift, ff)
+     - +0.452 ``pt_data[4]`` (shift, ff)
+     - +0.468 ``pt_data[1]`` (shift, ff)
+     - +0.427 ``pt_data[6]`` (shift, ff)
    * - candidate
+     - +0.519 ``candidate_first`` (func, ff)
+     - +0.528 ``candidate_data[59]`` (func, ff)
+     - +0.436 ``candidate_data[18]`` (func, ff)
      - +0.581 ``candidate_first`` (func, ff)
-     - +0.542 ``candidate_first`` (func, ff)
-     - +0.332 ``candidate_first`` (func, ff)
-     - +0.574 ``candidate_data[6]`` (func, ff)
    * - configuration
-     - +0.098 ``config_time_of_flight[7]`` (shift, ff)
-     - +0.516 ``config_time_of_flight[6]`` (shift, ff)
-     - +0.784 ``config_time_of_flight[8]`` (shift, ff)
-     - +1.029 ``config_time_of_flight[15]`` (shift, ff)
+     - +0.201 ``config_time_of_flight[5]`` (shift, ff)
+     - +0.448 ``config_time_of_flight[15]`` (shift, ff)
+     - +0.763 ``config_time_of_flight[7]`` (shift, ff)
+     - +0.414 ``config_time_of_flight[11]`` (func, ss)
    * - status
-     - +0.732 ``status_idle`` (func, ff)
-     - +0.943 ``status_idle`` (func, ff)
-     - +1.089 ``status_idle`` (func, ff)
-     - +0.408 ``status_idle`` (func, ss)
+     - +0.765 ``status_idle`` (func, ff)
+     - +0.965 ``status_idle`` (func, ff)
+     - +0.750 ``status_idle`` (func, ss)
+     - +0.634 ``status_idle`` (func, ss)
    * - reset
-     - +0.323 ``rst_n`` (func, ff)
-     - +0.166 ``rst_n`` (func, ff)
-     - +0.228 ``rst_n`` (func, ff)
-     - +0.043 ``rst_n`` (func, ff)
+     - +0.279 ``rst_n`` (func, ff)
+     - +0.132 ``rst_n`` (func, ff)
+     - +0.144 ``rst_n`` (func, ff)
+     - +0.232 ``rst_n`` (func, ff)
    * - scan in
-     - +0.295 ``scan_in[0]`` (shift, ff)
-     - +0.334 ``scan_in[0]`` (shift, ff)
-     - +0.333 ``scan_in[0]`` (shift, ff)
-     - +0.287 ``scan_in[0]`` (shift, ff)
+     - +0.318 ``scan_in[0]`` (shift, ff)
+     - +0.315 ``scan_in[2]`` (shift, ff)
+     - +0.338 ``scan_in[0]`` (shift, ff)
+     - +0.290 ``scan_in[0]`` (shift, ff)
    * - scan out
-     - +0.399 ``scan_out[2]`` (func, ff)
-     - +0.494 ``scan_out[1]`` (func, ff)
-     - +0.328 ``scan_out[0]`` (func, ff)
-     - +0.347 ``scan_out[0]`` (func, ff)
+     - +0.474 ``scan_out[0]`` (func, ff)
+     - +0.423 ``scan_out[4]`` (func, ff)
+     - +0.330 ``scan_out[0]`` (func, ff)
+     - +0.365 ``scan_out[1]`` (func, ff)
    * - scan enable
-     - +0.389 ``scan_en`` (shift, ff)
-     - +0.529 ``scan_en`` (shift, ff)
-     - +0.517 ``scan_en`` (shift, ff)
-     - +0.545 ``scan_en`` (shift, ff)
+     - +0.671 ``scan_en`` (shift, ff)
+     - +0.604 ``scan_en`` (shift, ff)
+     - +0.636 ``scan_en`` (shift, ff)
+     - +0.768 ``scan_en`` (shift, ff)
 
-Every pin lies inside its budget. The smallest margins are 43 ps on
-``u_sector3``'s ``rst_n`` (func, ff), the release stage's short wire beside
-the partition, and 98 ps on ``u_sector0``'s configuration in mode shift.
+Every pin lies inside its budget. The smallest margins are 132 ps on
+``u_sector1``'s ``rst_n`` (func, ff), the release stage's short wire beside
+the partition, and 173 ps on ``u_sector2``'s cluster inputs in mode shift.
 Run 14 left three pins outside: ``candidate_first`` of ``u_sector0``, whose
 fan-out to every capture enable took 1.23 ns more than the budget left the
 top (it now lands in one register per column), ``pt_data[0]`` 9 ps before
@@ -582,16 +582,17 @@ the straps itself. Note also that inside the top the partition's met4 straps
 are fed only where a met5 strap crosses them, every 27.2 um for each net,
 which the partition's own run does not see.
 
-The top's power is taken at ss_100C_1v60 with 5 mW for each SRAM, and each
-partition copy counts with the power of the partition's own sign-off run,
-which is taken at the typical corner. From the whole sign-off runs of run
-14 (top) and run 12 (partition), on the sustained workload:
+Both levels take their power at ss_100C_1v60, the top with 5 mW for each
+SRAM, and each partition copy counts with the power of the partition's own
+sign-off run. From the whole sign-off runs of release 1.2 (commit
+``ed5cfd1``: run 15's partition and run 17's top), on the sustained workload
+(bench ``test=workload`` from 227,550 to 248,550 ns):
 
 =============  =====================  ===================  ===================  =====
 level          power                  IR drop, VPWR        IR drop, VGND        share
 =============  =====================  ===================  ===================  =====
-partition      19.2 mW (tt)           0.0066% (0.118 mV)   0.0095% (0.171 mV)   1%
-top            173.4 mW (ss)          0.050% (0.799 mV)    0.060% (0.952 mV)    2%
+partition      15.4 mW (ss)           0.0073% (0.117 mV)   0.0094% (0.151 mV)   1%
+top            157.8 mW (ss)          0.050% (0.799 mV)    0.060% (0.952 mV)    2%
 =============  =====================  ===================  ===================  =====
 
 Antenna protection at the pins
@@ -761,7 +762,7 @@ table below, with the sentence that names its run, to
 ``clock_arrivals.rst`` in the top's hand-off folder. The table is taken
 from there whole when a later run is handed off.
 
-Measured by ``make handoff`` on the release 1.1 build, commit bcbb50b (``lemvig_tf`` at ``11_finish``), in ns
+Measured by ``make handoff`` on the release 1.2 build, commit ed5cfd1 (``lemvig_tf`` at ``11_finish``), in ns
 from the rising edge at ``clk``, over 525 cluster input registers,
 66 muon output registers and all 2828 registers of the top:
 
@@ -777,29 +778,29 @@ from the rising edge at ``clk``, over 525 cluster input registers,
      - max
      - every register, mean
    * - ss_100C_1v60
-     - 7.812
-     - 7.740
-     - 7.915
-     - 7.781
-     - 7.750
-     - 7.831
-     - 7.790
+     - 8.128
+     - 8.013
+     - 8.211
+     - 8.163
+     - 8.066
+     - 8.199
+     - 8.116
    * - tt_025C_1v80
-     - 4.328
-     - 4.283
-     - 4.376
-     - 4.323
-     - 4.306
-     - 4.360
-     - 4.321
+     - 4.494
+     - 4.431
+     - 4.537
+     - 4.520
+     - 4.452
+     - 4.537
+     - 4.488
    * - ff_n40C_1v95
-     - 2.854
-     - 2.825
-     - 2.897
-     - 2.854
-     - 2.842
-     - 2.888
-     - 2.851
+     - 2.959
+     - 2.919
+     - 2.991
+     - 2.975
+     - 2.927
+     - 2.987
+     - 2.953
 
 Limits of the views
 -------------------

@@ -126,6 +126,39 @@ a die of about 5406 x 1081 um at 5:1, 5.85 mm2, over the outline goal of
 5.80 mm2. That outline was not built in this run. Run 17's detailed route
 ends with no violations.
 
+Before and after
+----------------
+
+Run 16's figures are those of release 1.1, run 17's those of release 1.2
+(commit ``ed5cfd1``, ``make signoff`` from a clean checkout), whose DEF and
+GDS equal the working build's byte for byte.
+
+==========================================  ==================  ==================
+figure                                      run 16              run 17
+==========================================  ==================  ==================
+global route overflow, placement            798                 78
+global route overflow, ahead of the route   613                 15
+worst gcell, ahead of the route             124%                113%
+detailed route violations                   0                   0
+top setup / hold, sign-off                  +1.808 / +0.058 ns  +1.928 / +0.059 ns
+flat setup, ss, func                        +0.428 ns           +0.428 ns
+flat hold, ff                               +0.058 ns           +0.022 ns
+core clock spread, ss                       0.396 ns            0.308 ns
+least port budget margin                    43 ps               132 ps
+macro slack                                 1.811 ns            1.972 ns
+top power, ss                               157 mW              157.8 mW
+hold cells, top                             6.44%               6.46%
+top cell area                               208,905 um2         211,814 um2
+==========================================  ==================  ==================
+
+Flat hold at ff fell to 22 ps (func and mbist), at the output port
+``muon_data[55]``; it stays positive. The sign-off command gives that port
+0.251 ns of output hold at ff, and its worst hold is 59 ps.
+
+Not done: the global route ahead of the detailed route still overflows by
+15 tracks, and the table gap mouths of columns 0 and 1 are at 99% of their
+tracks by the count.
+
 Pictures
 --------
 

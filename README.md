@@ -9,21 +9,21 @@ table and a pT table per sector) and its own logic, with an AXI4-Lite
 interface, scan and memory BIST. It is built in sky130 with the sky130hd
 cells at 80 MHz.
 
-![Top level, routed (run 16)](runs/pictures/lemvig_tf_route.png)
+![Top level, routed (run 17)](runs/pictures/lemvig_tf_run17_route.png)
 
-Release 1.1 was built and signed off from a clean checkout by `make signoff`
-(section Release 1.1): SIGNOFF PASS at both levels, and every project check
-passes, the partition's port budgets in all four contexts included. The
-global route ahead of the detailed route still overflows (613 tracks),
-which the flow's rule does not allow; it is listed under Open items.
+Release 1.2 was built and signed off from a clean checkout by `make signoff`
+(section Release 1.2): SIGNOFF PASS at both levels, and every project check
+passes. The global route ahead of the detailed route still overflows, by 15
+tracks (613 in release 1.1), which the flow's rule does not allow; it is
+listed under Open items.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (see Release 1.1 below): the
+Figures come from the release 1.2 run (see Release 1.2 below): the
 sign-off command's whole runs of both levels, the project's own checks on
 the same layouts (`make signoff-checks`, see
 [scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench tests
-named there. The layouts are those of run 15 (partition) and run 16 (top),
+named there. The layouts are those of run 15 (partition) and run 17 (top),
 rebuilt from the release commit. Figures on paths through the SRAMs rest on
 their typical-only model and are estimates.
 
@@ -33,28 +33,28 @@ their typical-only model and are estimates.
 | sign-off, top | SIGNOFF PASS | PASS, 31 checks | release run |
 | partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | release run |
 | partition hold, all corners and modes | 0 ns | +0.055 ns | release run |
-| top setup, ss, by the partition's views | 0 ns | +1.808 ns | release run |
-| top hold, all corners and modes | 0 ns | +0.058 ns | release run |
-| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +6.410 ns (shift) | own check |
-| flat hold across both levels, ss and ff | 0 ns | +0.058 ns (ff) | own check |
+| top setup, ss, by the partition's views | 0 ns | +1.928 ns | release run |
+| top hold, all corners and modes | 0 ns | +0.059 ns | release run |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | own check |
 | slew, capacitance | Liberty and SDC limits | pass at both levels | release run |
-| clock slew at registers, tt | 150 ps | 78 ps at the top | release run |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.396 ns ss, 0.228 ns tt, 0.137 ns ff (AXI divider set aside, as the source of its clock) | own check |
-| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 43 ps | own check |
-| functional macro paths with BIST in | 1.0 ns setup slack | 1.811 ns (estimate, typical-only SRAM views) | own check |
+| clock slew at registers, tt | 150 ps | 79 ps at the top | release run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | own check |
+| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | own check |
+| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | own check |
 | latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | bench `test=workload` |
 | seeds resolved per crossing and sector | 4 | 4.00 | bench `test=workload` |
 | MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
 | partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | release run |
-| top's own cells | estimate 14,000 | 8,009 synthesized, 17,402 placed | release run |
+| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | release run |
 | partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | release run |
 | outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | release run |
 | plain channels | at most 30 um | pass | floorplan check |
 | scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | own checks |
 | routing layers | partition met1-met4, top met1-met5 | pass | floorplan check, sign-off |
 | static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | release run |
-| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157 mW (5 mW for each SRAM) | release run |
-| hold buffers | under 8% of cell area | partition 1.29%; top 6.44% of its own cells | own check |
+| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | release run |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | own check |
 | DRC, LVS | clean | pass at both levels | release run |
 | hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | own check |
 | line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | release run |
@@ -75,22 +75,52 @@ test-mode reset behaviour, so no test checks it.
 
 ## Open items
 
-* The global route ahead of the detailed route overflows by 613 tracks
-  (run 16; 798 at the placement stage, against 702 and 1,571 in run 14), in
-  local hot spots: the north strip above the west ends of road tables 0 and
-  1, the west mouth of table gap 0 by the command engine, and the south
-  strip under gap 1 and at sector 2's west edge. Some counted cuts have a
-  gcell edge above 90%. The detailed route ends clean and sign-off passes,
-  but the rule to route only without overflow is not met. Run 15's record
-  gives the variants tried, and the specification's wire count section the
-  count of run 16.
-* The clock spread at ss is 0.396 ns (limit 0.5 ns), up from 0.249 ns in
-  run 14, since the west block's clock buffers now stand among their
-  registers.
+* The global route ahead of the detailed route overflows by 15 tracks on 15
+  gcell edges (run 17; 78 at the placement stage, against 613 and 798 in
+  run 16), 10 of them in the west mouth of table gap 0. By the wire count
+  the west mouths of table gaps 0 and 1 carry 225 and 224 nets against 227
+  adjusted tracks, and some counted cuts have a gcell edge above 90%. At
+  90% the mouths would need one more 6.9 um step of table gap, which makes
+  the stack, and with it the partition, 943.26 um tall and the die about
+  5.85 mm2, over the outline goal of 5.80 mm2; that outline has not been
+  built. The detailed route ends clean and sign-off passes, but the rule to
+  route only without overflow is not met. Run 17's record gives the
+  variants tried, and the specification's wire count section the count.
+* Small changes of placement move this overflow widely (29 to 422 tracks in
+  run 17's variants), so a later change to the RTL or the flow can bring it
+  back up.
+
+## Release 1.2
+
+Release 1.2 is commit `ed5cfd1`. It differs from release 1.1 in the top's
+placement (run 17: the command engine's region, cells kept sparse in the
+north strip's corners and at the sorter's east entry, and global routes kept
+on the tracks). A clean checkout of it, with `build/` empty, ran
+`make signoff` once on the machine's 15 cores, the first 15 minutes of it
+beside a local CI run: both levels built to GDS (the DEF and GDS of both
+came out equal, byte for byte, to those of the working build of run 17),
+the sign-off command whole at each level, every project check and every bad
+case. It took 70 min 34 s, with 5.9 GB in its largest process, and ended
+with "sign-off passed at every level":
+
+| level | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+Every project check passed on those layouts: port budgets in all four
+contexts, flat timing, clock spread, scan chains and balance at each
+level's ports, scan shift, hold cells, utilization, macro slack, netlist
+MBIST, the hand-off SDC check and the maps, and each check's bad case was
+refused. The `--release` runs were made on the same build afterwards, each
+in a folder of its own (`--out`). The design is signed off by the sign-off
+command at both levels; the flow's rule against routing with global-route
+overflow is the one item not met (see Open items).
 
 ## Release 1.1
 
-Release 1.1 is commit `bcbb50b`. A clean checkout of it, with `build/`
+Release 1.1 is commit `bcbb50b`, with the top of run 16, and a checkout of
+it rebuilds its layouts. A clean checkout of it, with `build/`
 empty, ran `make signoff` once on the machine's 15 cores: both levels built
 to GDS (the DEF and GDS of both came out equal, byte for byte, to those of
 the working build of runs 15 and 16), the sign-off command whole at each
@@ -178,7 +208,9 @@ start to end, and two earlier runs with the same lanes and core counts took
 732 s and 739 s. The sequential script before it, whose partition step had
 no mutants, took 1662 s in CI. A later run in a clean clone of commit
 `bb1d878`, on 11 cores (`taskset -c 4-14`) beside layout runs, took 842 s
-(14 min), its function lanes 813 s and 842 s.
+(14 min), its function lanes 813 s and 842 s. The latest, in a clean
+clone of commit `ed5cfd1` at a lower priority beside the release 1.2 build,
+passed all 11 steps in 953 s.
 
 | step | lane | contents | time (s) |
 |---|---|---|---|
@@ -205,8 +237,9 @@ which the specification's crossing fit section shows can never act.
 
 `make signoff` builds both levels to GDS, runs the sign-off command whole on
 the partition and then on the top, and runs the project's own checks and
-their bad cases. From a clean checkout of release 1.1 on 15 cores it took
-56 minutes, with 6.1 GB in its largest process. `make handoff` collects the hand-off views of each level in
+their bad cases. From a clean checkout of release 1.2 on 15 cores it took
+71 minutes, with 5.9 GB in its largest process (release 1.1: 56 minutes,
+without other work beside it). `make handoff` collects the hand-off views of each level in
 `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF,
 SDC, scan map, and at the top the BIST map); `doc/integration.rst`
 describes them.
