@@ -84,6 +84,7 @@ run    change                                                            placeme
 17s    17 and the front of each table gap mouth at 15%                   588        271
 17k    17 and no rows over the last 8 um of each table gap mouth         637        422
 17t    17 and no cells in the last 14 um of each mouth at legalization   91         29
+17v    17 and the MBIST sequencer in the command engine's region          801        377
 =====  ================================================================  =========  ========
 
 Whole-strip density (17a, 17b) pushed the cluster input registers out of
@@ -117,11 +118,13 @@ adjusted tracks, 99%. Mouth 0 takes port-0 data of both tables of column
 1 also takes 51 candidate wires on their way to the sorter. With so little
 room, a small change of placement moves the overflow widely (17s, 17k and
 17t: 29 to 422 tracks), and cells kept out of the mouth's last gcells
-(17t) only moved the crowded gcells one step into the gap.
+(17t) only moved the crowded gcells one step into the gap. The MBIST
+sequencer, which sends 30 wires through mouth 0, was put in the command
+engine's region (17v), and mouth 0 then overflowed by 107 tracks.
 
 For 90% the mouths need about 250 tracks, one more step of the 6.9 um grid
-in the table gap (80.26 um). The stack would then be 943.26 um tall, and since the
-partition is as tall as its stack, that asks for a new partition layout, and
+in the table gap (80.26 um). The stack would then be 943.26 um tall, and
+since the partition is as tall as its stack, that asks for a new partition layout, and
 a die of about 5406 x 1081 um at 5:1, 5.85 mm2, over the outline goal of
 5.80 mm2. That outline was not built in this run. Run 17's detailed route
 ends with no violations.

@@ -67,6 +67,7 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 17s       lemvig_tf      9_route GR      +2.261    0.000     not run  588         not run  182,719 um2, 8.1%
 17k       lemvig_tf      9_route GR      +1.934    0.000     not run  637         not run  181,639 um2, 8.0%
 17t       lemvig_tf      9_route GR      +1.628    0.000     not run  91          not run  180,078 um2, 7.9%
+17v       lemvig_tf      9_route GR      +1.688    0.000     not run  801         not run  182,011 um2, 8.0%
 17        lemvig_tf      11_finish       +1.928    0.000     +0.059   78          0        211,814 um2, 9.3%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
@@ -120,7 +121,7 @@ check only. The overflow of runs 15 and 16 is that of the placed top's
 global route; the record also gives it after the clock tree and ahead of
 the detailed route.
 
-Runs 17a to 17t differ from run 16 in the placement settings that their
+Runs 17a to 17v differ from run 16 in the placement settings that their
 record names, and were taken through the route stage's global route and
 repair. Their WNS and area are those of the placement's global route, whose
 overflow the table gives; the record also gives each one's overflow ahead
