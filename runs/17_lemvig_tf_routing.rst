@@ -124,9 +124,9 @@ engine's region (17v), and mouth 0 then overflowed by 107 tracks.
 
 For 90% the mouths need about 250 tracks, one more step of the 6.9 um grid
 in the table gap (80.26 um). The stack would then be 943.26 um tall, and
-since the partition is as tall as its stack, that asks for a new partition layout, and
-a die of about 5406 x 1081 um at 5:1, 5.85 mm2, over the outline goal of
-5.80 mm2. That outline was not built in this run. Run 17's detailed route
+since the partition is as tall as its stack, that asks for a new partition
+layout, and a die of about 5406 x 1081 um at 5:1, 5.85 mm2, over the
+outline goal of 5.80 mm2. That outline was not built in this run. Run 17's detailed route
 ends with no violations.
 
 Before and after
