@@ -291,8 +291,12 @@ foreach inst $blocks {
 verdict macros [expr {[llength $faults] == 0}] "[llength $blocks] blocks, faults: [lrange $faults 0 5]"
 
 if {$design eq "lemvig_tf"} {
-  # Each pT table flush west under its road table, one gap below it
+  # Each pT table flush west under its road table, one gap below it: the
+  # top's gap where the column is widened, else the one that makes the
+  # stack as tall as the partition
   set stack [stack_geometry]
+  lassign [master_size $PARTITION_MASTER] - partition_height
+  set base_gap [expr {$partition_height - [dict get $stack pt_height] - [dict get $stack road_height]}]
   set faults {}
   set pairs 0
   foreach road $blocks {
@@ -306,7 +310,8 @@ if {$design eq "lemvig_tf"} {
       incr pairs
       lassign [box_um [$road getBBox]] rx0 ry0 rx1 ry1
       lassign [box_um [$pt getBBox]] px0 py0 px1 py1
-      if {abs($rx0 - $px0) > 0.001 || abs($ry0 - $py1 - [dict get $stack gap]) > 0.001} {
+      set gap [expr {[lindex $TABLE_STEP_SIDES $sector] eq "none" ? $base_gap : [dict get $stack gap]}]
+      if {abs($rx0 - $px0) > 0.001 || abs($ry0 - $py1 - $gap) > 0.001} {
         lappend faults "sector $sector"
       }
     }

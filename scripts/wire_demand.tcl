@@ -52,8 +52,6 @@ set partitions [sector_boxes $PARTITION_MASTER]
 set road_tables [sector_boxes $ROAD_TABLE_MASTER]
 set pt_tables [sector_boxes $PT_TABLE_MASTER]
 set core [$block getCoreArea]
-lassign [dict get $pt_tables 0] - stack_y0
-lassign [dict get $road_tables 0] - - - stack_y1
 
 # Block outlines close met1 to met4 for the top
 set blocked_boxes {}
@@ -287,8 +285,10 @@ proc inside {point box} {
 
 # Pins on both sides of a vertical line; the nearest pin on each side picks
 # the band: both in the north strip, both in the south strip, or else the
-# band between the strips.
-proc cross_vertical {points x band} {
+# band between the strips. The strips end at the edges (low, high) of the
+# block at the cut: a partition, or a stack, which may reach beyond its
+# partition.
+proc cross_vertical {points x band low high} {
   set west ""
   set east ""
   foreach point $points {
@@ -304,9 +304,9 @@ proc cross_vertical {points x band} {
   }
   set west_y [lindex $west 2]
   set east_y [lindex $east 2]
-  if {$west_y > $::stack_y1 && $east_y > $::stack_y1} {
+  if {$west_y > $high && $east_y > $high} {
     set found north
-  } elseif {$west_y < $::stack_y0 && $east_y < $::stack_y0} {
+  } elseif {$west_y < $low && $east_y < $low} {
     set found south
   } else {
     set found middle
@@ -372,14 +372,20 @@ for {set sector 0} {$sector < $SECTORS} {incr sector} {
 
   # column boundary: stack side (east edge of the previous road table) and partition side
   if {$sector > 0} {
-    set x [lindex [dict get $road_tables [expr {$sector - 1}]] 2]
-    add_place "R[expr {$sector - 1}]e.N" v $x $stack_y1 $core_y1 [list cross_vertical $x north] -1
-    add_place "R[expr {$sector - 1}]e.M" v $x $stack_y0 $stack_y1 [list cross_vertical $x middle] -1
-    add_place "R[expr {$sector - 1}]e.S" v $x $core_y0 $stack_y0 [list cross_vertical $x south] -1
+    lassign [dict get $road_tables [expr {$sector - 1}]] - - x sy1
+    lassign [dict get $pt_tables [expr {$sector - 1}]] - sy0
+    add_place "R[expr {$sector - 1}]e.N" v $x $sy1 $core_y1 [list cross_vertical $x north $sy0 $sy1] -1
+    add_place "R[expr {$sector - 1}]e.M" v $x $sy0 $sy1 [list cross_vertical $x middle $sy0 $sy1] -1
+    add_place "R[expr {$sector - 1}]e.S" v $x $core_y0 $sy0 [list cross_vertical $x south $sy0 $sy1] -1
   }
-  add_place "P${sector}w.N" v $px0 $stack_y1 $core_y1 [list cross_vertical $px0 north] 1
-  add_place "P${sector}w.M" v $px0 $stack_y0 $stack_y1 [list cross_vertical $px0 middle] 1
-  add_place "P${sector}w.S" v $px0 $core_y0 $stack_y0 [list cross_vertical $px0 south] 1
+  add_place "P${sector}w.N" v $px0 $py1 $core_y1 [list cross_vertical $px0 north $py0 $py1] 1
+  add_place "P${sector}w.M" v $px0 $py0 $py1 [list cross_vertical $px0 middle $py0 $py1] 1
+  add_place "P${sector}w.S" v $px0 $core_y0 $py0 [list cross_vertical $px0 south $py0 $py1] 1
+
+  # north strip over the road table's west end, where its port-1 data and
+  # the wires that pass the column share the strip
+  set x [expr {$rx0 + 80 * $::micron}]
+  add_place "R${sector}w.N" v $x $ry1 $core_y1 [list cross_vertical $x north $ty0 $ry1]
 
   # table gap west mouth, with the gap and the area east of the pT table behind it
   set pockets [list [list $rx0 $ty1 $rx1 $ry0] [list $tx1 $ty0 $rx1 $ty1]]
@@ -396,8 +402,8 @@ for {set sector 0} {$sector < $SECTORS} {incr sector} {
 # north strip over the middle of sector 0
 lassign [dict get $partitions 0] px0 py0 px1 py1
 set x [expr {($px0 + $px1) / 2}]
-add_place "NW.strip" v $x $stack_y1 $core_y1 [list cross_vertical $x north]
-add_place "NW.block" h $stack_y1 $core_x0 $px0 [list cross_horizontal $stack_y1 [list $core_x0 $core_y0 $px0 $core_y1] either]
+add_place "NW.strip" v $x $py1 $core_y1 [list cross_vertical $x north $py0 $py1]
+add_place "NW.block" h $py1 $core_x0 $px0 [list cross_horizontal $py1 [list $core_x0 $core_y0 $px0 $core_y1] either]
 
 # Demand by group
 set demand [dict create]

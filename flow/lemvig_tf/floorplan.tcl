@@ -16,22 +16,36 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 # From west to east a column holds its partition, one gap, and the macro
 # stack (road table on top, pT table mirrored and flush west under it).
 # The partition's size is read from its own abstract.
+# The top's table gap may be wider than the one that the partition's height
+# was sized for. In a column that TABLE_STEP_SIDES widens, the stack then
+# reaches that much beyond the partition, into the strip on the side named;
+# in the others the gap is the partition's.
 set stack [stack_geometry]
 lassign [master_size $PARTITION_MASTER] partition_width partition_height
-if {abs($partition_height - [dict get $stack height]) > 0.01} {
-  error "partition is $partition_height um tall, the macro stack [dict get $stack height] um"
+set table_step [expr {[dict get $stack height] - $partition_height}]
+set base_gap [snap_grid [expr {$partition_height - [dict get $stack pt_height] - [dict get $stack road_height]}]]
+if {$table_step < -0.01 || $base_gap < 0} {
+  error "partition is $partition_height um tall, taller than the macro stack of [dict get $stack height] um"
+}
+if {[llength $TABLE_STEP_SIDES] != $SECTORS} {
+  error "TABLE_STEP_SIDES names [llength $TABLE_STEP_SIDES] columns, not $SECTORS"
+}
+foreach side $TABLE_STEP_SIDES {
+  if {$side ni {north south none}} {
+    error "TABLE_STEP_SIDES has $side, not north, south or none"
+  }
 }
 set road_width [dict get $stack road_width]
 set column_width [expr {$partition_width + $PARTITION_GAP + $road_width}]
 set columns_width [expr {$SECTORS * $column_width + ($SECTORS - 1) * $COLUMN_GAP}]
 
 # Outline
-# The die is held to 5:1. Its height is at least the stack with both
-# strips and one step of the 6.9 um grid, by which the stack may move, and
+# The die is held to 5:1. Its height is at least the partition with both
+# strips and one step of the 6.9 um grid, by which the column may move, and
 # the width that this asks for beyond the columns goes to the west block.
 set margin_x [snap_up $CORE_MARGIN $site_width]
 set margin_y [snap_up $CORE_MARGIN $row_height]
-set least_height [expr {[dict get $stack height] + $NORTH_STRIP_MIN + $SOUTH_STRIP_MIN + $SRAM_EDGE_GRID + 2 * $margin_y}]
+set least_height [expr {$partition_height + $NORTH_STRIP_MIN + $SOUTH_STRIP_MIN + $SRAM_EDGE_GRID + 2 * $margin_y}]
 set height [expr {max($least_height, ($columns_width + $COLUMN_GAP + $WEST_BLOCK_MIN + 2 * $margin_x) / $DIE_ASPECT)}]
 set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height - 1e-9))}]
 set die_height [snap_grid [expr {2 * $margin_y + $rows * $row_height}]]
@@ -47,31 +61,55 @@ initialize_floorplan -site $PLACE_SITE \
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-# Stack height in the core
-# Both strips get half of the height left over beyond their least widths.
-# The stack then moves by less than one grid step so that both table top
-# edges sit at the offset that routed cleanly above the 6.9 um grid.
-set strips [expr {$core_y1 - $core_y0 - [dict get $stack height]}]
-set road_top [expr {$core_y0 + $SOUTH_STRIP_MIN + ($strips - $NORTH_STRIP_MIN - $SOUTH_STRIP_MIN) / 2.0 + [dict get $stack height]}]
-set step [expr {floor(($road_top - $SRAM_EDGE_OFFSET) / $SRAM_EDGE_GRID)}]
+# Column height in the core
+# Both strips get half of the height left over beyond their least widths,
+# over and under the partition. The column then moves by less than one grid
+# step so that the partition's edge on the stack's far side sits at the
+# offset that routed cleanly above the 6.9 um grid; the partition's other
+# edge is flush with the stack's, and the table beyond the partition reaches
+# the table step into its strip.
+set strips [expr {$core_y1 - $core_y0 - $partition_height}]
+set column_top [expr {$core_y0 + $SOUTH_STRIP_MIN + ($strips - $NORTH_STRIP_MIN - $SOUTH_STRIP_MIN) / 2.0 + $partition_height}]
+set step [expr {floor(($column_top - $SRAM_EDGE_OFFSET) / $SRAM_EDGE_GRID)}]
 set best ""
 foreach candidate [list $step [expr {$step + 1}]] {
   set top [expr {$candidate * $SRAM_EDGE_GRID + $SRAM_EDGE_OFFSET}]
-  set south [expr {$top - [dict get $stack height] - $core_y0}]
+  set south [expr {$top - $partition_height - $core_y0}]
   set north [expr {$core_y1 - $top}]
   set spare [expr {min($north - $NORTH_STRIP_MIN, $south - $SOUTH_STRIP_MIN)}]
   if {$best eq "" || $spare > $best} {
     set best $spare
-    set road_top $top
+    set column_top $top
   }
 }
-set stack_y [snap_grid [expr {$road_top - [dict get $stack height]}]]
-set north_strip [expr {$core_y1 - $stack_y - [dict get $stack height]}]
-set south_strip [expr {$stack_y - $core_y0}]
+set partition_y [snap_grid [expr {$column_top - $partition_height}]]
+set north_strip [expr {$core_y1 - $partition_y - $partition_height}]
+set south_strip [expr {$partition_y - $core_y0}]
 if {$north_strip < $NORTH_STRIP_MIN || $south_strip < $SOUTH_STRIP_MIN} {
   error "strips of $north_strip and $south_strip um are too narrow"
 }
-set road_y [snap_grid [expr {$stack_y + [dict get $stack pt_height] + [dict get $stack gap]}]]
+# per column: the pT table's and the road table's y and the gap between them
+set pt_ys {}
+set road_ys {}
+set table_gaps {}
+set table_north_strip $north_strip
+set table_south_strip $south_strip
+foreach side $TABLE_STEP_SIDES {
+  switch $side {
+    south { set gap [dict get $stack gap] ; set pt_y [snap_grid [expr {$column_top - [dict get $stack height]}]] }
+    north { set gap [dict get $stack gap] ; set pt_y $partition_y }
+    none { set gap $base_gap ; set pt_y $partition_y }
+  }
+  set road_y [snap_grid [expr {$pt_y + [dict get $stack pt_height] + $gap}]]
+  lappend pt_ys $pt_y
+  lappend road_ys $road_y
+  lappend table_gaps $gap
+  set table_north_strip [expr {min($table_north_strip, $core_y1 - $road_y - [dict get $stack road_height])}]
+  set table_south_strip [expr {min($table_south_strip, $pt_y - $core_y0)}]
+}
+if {min($table_north_strip, $table_south_strip) < $TABLE_STRIP_MIN} {
+  error "strips of $table_north_strip and $table_south_strip um beside the tables are too narrow"
+}
 
 # Columns, packed against the east edge of the core
 # The last road table stands one column gap from the core's east edge, so
@@ -95,8 +133,10 @@ for {set sector 0} {$sector < $SECTORS} {incr sector} {
 }
 puts [format "top: die %.2f x %.2f um, core %.2f x %.2f um, west block %.2f um, strips %.2f (north) and %.2f (south) um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $west_block $north_strip $south_strip]
-puts [format "top: partition %.2f x %.2f um, gap %.2f um, column %.2f um, stack at y %.2f, road table at y %.2f" \
-  $partition_width $partition_height $partition_gap $column_width $stack_y $road_y]
+puts [format "top: partition %.2f x %.2f um at y %.2f, gap %.2f um, column %.2f um" \
+  $partition_width $partition_height $partition_y $partition_gap $column_width]
+puts "top: table gaps $table_gaps um, pT tables at y $pt_ys, road tables at y $road_ys"
+puts [format "top: strips beside the tables at least %.2f (north) and %.2f (south) um" $table_north_strip $table_south_strip]
 
 # Macros and partitions, found by master and numbered by sector
 proc sector_instances {master_name} {
@@ -114,17 +154,17 @@ proc sector_instances {master_name} {
 
 foreach entry [sector_instances $PARTITION_MASTER] {
   lassign $entry sector inst
-  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $sector] $stack_y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $sector] $partition_y] -orientation R0 -exact
 }
 foreach entry [sector_instances $ROAD_TABLE_MASTER] {
   lassign $entry sector inst
   set x [snap_grid [expr {[lindex $column_x $sector] + $partition_width + $partition_gap}]]
-  place_macro -macro_name [$inst getName] -location [list $x $road_y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x [lindex $road_ys $sector]] -orientation R0 -exact
 }
 foreach entry [sector_instances $PT_TABLE_MASTER] {
   lassign $entry sector inst
   set x [snap_grid [expr {[lindex $column_x $sector] + $partition_width + $partition_gap}]]
-  place_macro -macro_name [$inst getName] -location [list $x $stack_y] -orientation MX -exact
+  place_macro -macro_name [$inst getName] -location [list $x [lindex $pt_ys $sector]] -orientation MX -exact
 }
 
 # Rows around the blocks

@@ -27,6 +27,21 @@ set COLUMN_GAP 29.9
 # at 52.8 um.
 set NORTH_STRIP_MIN 63.0
 set SOUTH_STRIP_MIN 56.0
+# The table gap's west mouth took up to 225 nets in run 17 against 227
+# adjusted tracks at 73.36 um, the gap that the partition's height was sized
+# for. A column given a side here (north or south, one entry per column)
+# gets a gap one step of the 6.9 um grid wider (80.26 um, some 249 tracks):
+# its stack then reaches that far beyond its partition, into the strip on
+# that side, while the partition keeps its layout and the die its outline.
+# In run 18 the new placements filled the wider mouths again and crowded the
+# strips beside them, so no column takes the step (none).
+set TABLE_GAP_MIN 78.0
+set TABLE_STEP_SIDES {none none none none}
+# Beside the tables the strips carry only the wires that pass the column
+# and the tables' port-1 pins, at most 126 nets at a road table's east
+# edge in the north and 66 in the south (run 17's count); 50 um give some
+# 150 adjusted tracks.
+set TABLE_STRIP_MIN 50.0
 set DIE_ASPECT 5.0
 set SRAM_EDGE_OFFSET 1.0
 set MACRO_HALO 2.0
