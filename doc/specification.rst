@@ -844,6 +844,42 @@ partition is as tall as its stack, that asks for a new partition layout,
 and a die of about 5406 x 1081 um at 5:1 (5.85 mm2), over the outline goal
 of 5.80 mm2. That outline has not been built.
 
+Table gap step (run 18)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The step fits inside the outline if the partition keeps its 936.36 um and
+the stack alone grows: the table beyond the partition then reaches 6.9 um
+into a strip, which keeps at least 52.80 um under a pT table or 60.56 um
+over a road table, and the die stays 5371.88 x 1074.40 um. The floorplan
+takes it per column (see the flow's settings); the flow builds it in no
+column, since no placement with it came out better than run 17:
+
+=============================================  =========  ============
+variant                                        mouth 0    ahead of the
+                                               (nets /    detailed
+                                               tracks)    route
+=============================================  =========  ============
+run 17, gap 73.36 um                           225 / 227  15
+every pT table 6.9 um lower (18a)              269 / 249  238
+every road table 6.9 um higher (18b)           232 / 249  162
+column 0's pT table alone 6.9 um lower (18c)   274 / 249  241
+=============================================  =========  ============
+
+The wider mouths filled again, with candidate and port-0 wires from cells
+that the new placement put in the gap and in the area east of the pT
+table, and the overflow moved to the north strip over road table 0's west
+end and the south strip at partition 1's east edge. A new cut there,
+``R0w.N`` (80 um into the strip over road table 0), asks for only 91
+crossings on run 17's placement, but the global route lays 160 wires over
+it (91% on the worst edge), because wires turn up into the strip where the
+table gap and partition gap 0 are full. About 23 of mouth 0's 225 nets are
+repair-buffer links that pass column 0 between the command engine and
+columns 1 to 3, for which the table gap and the area east of the pT table
+are the only rows between partition gaps 0 and 1. The command engine, the
+mouth, partition gap 0 and the north strip over table 0 are near their
+tracks together, so the rule to start the detailed route only without
+overflow stays unmet inside the outline.
+
 Layers and power
 ~~~~~~~~~~~~~~~~
 

@@ -69,6 +69,11 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 17t       lemvig_tf      9_route GR      +1.628    0.000     not run  91          not run  180,078 um2, 7.9%
 17v       lemvig_tf      9_route GR      +1.688    0.000     not run  801         not run  182,011 um2, 8.0%
 17        lemvig_tf      11_finish       +1.928    0.000     +0.059   78          0        211,814 um2, 9.3%
+18a       lemvig_tf      9_route GR      +1.458    0.000     not run  607         not run  181,680 um2, 8.0%
+18b       lemvig_tf      9_route GR      +1.595    0.000     not run  541         not run  182,609 um2, 8.1%
+18c       lemvig_tf      9_route GR      +2.004    0.000     not run  611         not run  181,366 um2, 8.0%
+18d       lemvig_tf      9_route GR      +1.266    0.000     not run  1,462       not run  184,263 um2, 8.1%
+18e       lemvig_tf      9_route GR      -0.161    -0.161    not run  437         not run  182,332 um2, 8.0%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -113,6 +118,7 @@ Records:
 * ``13_lemvig_tf_signoff.rst``: runs 13 and 14, the top's last electrical and antenna misses, hold repair, the port budgets, and the whole sign-off of run 14
 * ``15_lemvig_tf_release_1_1.rst``: runs 15 and 16, the port budgets in four contexts, the routing demand and its variants, scan balance at the top's ports, clock nets bounded on any rebuild, and the second electrical round
 * ``17_lemvig_tf_routing.rst``: run 17 and its variants, the routing overflow ahead of the detailed route, and the table gap mouths that are left full
+* ``18_lemvig_tf_table_step.rst``: a table gap one grid step wider inside the outline (runs 18a to 18e), what fills table gap 0's mouth, and why the overflow ahead of the detailed route is left open
 
 Runs 15a to 15e differ from run 15 in the placement of the candidate and
 sorter registers, as their record says, and were stopped at the stage
@@ -130,7 +136,13 @@ upper layers off their tracks, which counts overflow against a larger
 capacity; from run 17 on the routes keep to the tracks. Run 17 is the layout
 that the flow now builds.
 
-Pictures are in ``pictures/``: the routed top of run 17,
+Runs 18a to 18e differ from run 17 in the table gaps or the placement
+setting that their record names, and were judged in the same way; 18c was
+also taken through the detailed route. None did better than run 17, which
+the flow still builds.
+
+Pictures are in ``pictures/``: the congestion map of run 18c's placement,
+``lemvig_tf_run18c_congestion.png``, the routed top of run 17,
 ``lemvig_tf_run17_route.png``, and its global-route congestion map at
 placement, ``lemvig_tf_run17_congestion.png`` (yellow at full use, red at
 twice, over all layers of a gcell edge), those of run 16,

@@ -86,9 +86,18 @@ test-mode reset behaviour, so no test checks it.
   built. The detailed route ends clean and sign-off passes, but the rule to
   route only without overflow is not met. Run 17's record gives the
   variants tried, and the specification's wire count section the count.
-* Small changes of placement move this overflow widely (29 to 422 tracks in
-  run 17's variants), so a later change to the RTL or the flow can bring it
-  back up.
+* Run 18 took that step inside the outline, with the partition unchanged
+  and the stack reaching 6.9 um into a strip (runs 18a to 18c), and judged
+  each placement at global route: 162 to 241 tracks over ahead of the
+  detailed route, since the new placements filled the wider mouths again
+  and crowded the north strip over road table 0 and the south strip at
+  partition 1. The flow keeps run 17's floorplan (its rebuild gives release
+  1.2's DEF and GDS), and the item stands in `signoff/pending` as the
+  project's own row `layout-flow:route-overflow`. Run 18's record gives the
+  count and the cause.
+* Small changes of placement move this overflow widely (15 to 2,067 tracks
+  over runs 17 and 18 and their variants), so a later change to the RTL or
+  the flow can bring it back up.
 
 ## Release 1.2
 
