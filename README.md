@@ -14,8 +14,8 @@ cells at 80 MHz.
 Release 1.2 was built and signed off from a clean checkout by `make signoff`
 (section Release 1.2): SIGNOFF PASS at both levels, and every project check
 passes. The global route ahead of the detailed route still overflows, by 15
-tracks (613 in release 1.1), which the flow's rule does not allow; it is
-listed under Open items.
+tracks (613 in release 1.1), which the flow's rule does not allow: that rule
+is not met, and it stands under Open items and in `signoff/pending`.
 
 ## Targets and results
 
