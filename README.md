@@ -126,6 +126,14 @@ in a folder of its own (`--out`). The design is signed off by the sign-off
 command at both levels; the flow's rule against routing with global-route
 overflow is the one item not met (see Open items).
 
+Later commits change documents, the wire count and the floorplan script,
+which can now widen a column's table gap (run 18) and by default builds run
+17's floorplan: the top rebuilt from them in a copy of the working tree
+gave release 1.2's DEF and GDS byte for byte. With the overflow rule's
+pending row in place, `signoff run signoff/lemvig_sector.toml --release` on
+release 1.2's build still gave SIGNOFF PASS (29 checks); the top's was not
+run again.
+
 ## Release 1.1
 
 Release 1.1 is commit `bcbb50b`, with the top of run 16, and a checkout of
