@@ -130,9 +130,8 @@ Later commits change documents, the wire count and the floorplan script,
 which can now widen a column's table gap (run 18) and by default builds run
 17's floorplan: the top rebuilt from them in a copy of the working tree
 gave release 1.2's DEF and GDS byte for byte. With the overflow rule's
-pending row in place, `signoff run signoff/lemvig_sector.toml --release` on
-release 1.2's build still gave SIGNOFF PASS (29 checks); the top's was not
-run again.
+pending row in place, `signoff run NAME --release` on release 1.2's build
+still gave SIGNOFF PASS at both levels (29 and 31 checks).
 
 ## Release 1.1
 
