@@ -1,6 +1,6 @@
-# Synthesis of lemvig_sector or lemvig_tf: gatesyn tools/synthesis.tcl LEVEL OUT_DIR, from the project root
+# Synthesis of lemvig_sector or lemvig_tf: gatesyn tools/synthesis.tcl LEVEL OUT_DIR [REVISION], from the project root
 
-lassign $argv level out_dir
+lassign $argv level out_dir revision
 if {$level ni {lemvig_sector lemvig_tf}} {
     error "synthesis.tcl: LEVEL must be lemvig_sector or lemvig_tf, not '$level'"
 }
@@ -51,6 +51,21 @@ if {$level eq "lemvig_sector"} {
     read_rtl -top lemvig_sector {*}$sources
 } else {
     lappend sources {*}[lsort [glob rtl/top/*.sv]] rtl/sector/lemvig_sector.sv
+    # A revision takes its changed modules, whole files, from eco/REVISION/rtl.
+    if {$revision ne ""} {
+        set changed [glob -nocomplain eco/$revision/rtl/top/*.sv]
+        if {[llength $changed] == 0} {
+            error "synthesis.tcl: revision '$revision' has no modules in eco/$revision/rtl/top"
+        }
+        foreach file $changed {
+            set index [lsearch -exact $sources rtl/top/[file tail $file]]
+            if {$index < 0} {
+                error "synthesis.tcl: $file replaces no module of the top"
+            }
+            lset sources $index $file
+        }
+    }
+    puts "synthesis.tcl: sources $sources"
     read_rtl -top lemvig_tf -blackbox lemvig_sector {*}$sources
 }
 

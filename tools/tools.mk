@@ -39,11 +39,20 @@ TOP_FLOW_SDC := $(addprefix constraints/lemvig_tf_,flow.sdc common.sdc ports.sdc
 SECTOR_NETLIST ?= $(BUILD)/lemvig_sector/synth/lemvig_sector.v
 TOP_NETLIST ?= $(BUILD)/lemvig_tf/synth/lemvig_tf.v
 
-.PHONY: synth synth-sector synth-top equivalence equivalence-sector equivalence-top
+# revision B: the top's RTL with the changed modules of eco/revb/rtl
+REVB_RTL := $(sort $(wildcard eco/revb/rtl/top/*.sv))
+REVB_TOP_RTL := $(filter-out $(addprefix rtl/top/,$(notdir $(REVB_RTL))),$(TOP_RTL)) $(REVB_RTL)
+REVB_NETLIST ?= $(BUILD)/lemvig_tf_revb/synth/lemvig_tf.v
+REVB_PATCH_SOURCE := eco/revb/patch/lemvig_tf_revb_patch.sv
+REVB_PATCH_NETLIST ?= $(BUILD)/lemvig_tf_revb/patch/lemvig_tf_revb_patch.v
+
+.PHONY: synth synth-sector synth-top synth-revb synth-revb-patch equivalence equivalence-sector equivalence-top equivalence-revb
 
 synth: synth-sector synth-top
 synth-sector: $(SECTOR_NETLIST)
 synth-top: $(TOP_NETLIST)
+synth-revb: $(REVB_NETLIST)
+synth-revb-patch: $(REVB_PATCH_NETLIST)
 equivalence: equivalence-sector equivalence-top
 equivalence-sector: $(BUILD)/lemvig_sector/eqcheck/passed
 equivalence-top: $(BUILD)/lemvig_tf/eqcheck/passed
@@ -58,6 +67,18 @@ $(SECTOR_NETLIST): tools/synthesis.tcl $(SECTOR_RTL) $(SECTOR_FLOW_SDC)
 $(TOP_NETLIST): tools/synthesis.tcl $(TOP_RTL) $(TOP_FLOW_SDC)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synthesis.tcl lemvig_tf $(@D) > $(@D)/synthesis.log 2>&1 || (tail -20 $(@D)/synthesis.log; exit 1)
+	grep 'FLOW-040' $(@D)/synthesis.log
+
+$(REVB_NETLIST): tools/synthesis.tcl $(REVB_TOP_RTL) $(TOP_FLOW_SDC)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synthesis.tcl lemvig_tf $(@D) revb > $(@D)/synthesis.log 2>&1 || (tail -20 $(@D)/synthesis.log; exit 1)
+	grep 'FLOW-040' $(@D)/synthesis.log
+
+# Revision B's patch module, alone, for the ECO on the routed top
+$(REVB_PATCH_NETLIST): tools/patch_synthesis.tcl $(REVB_PATCH_SOURCE) $(REVB_PATCH_SOURCE:.sv=.sdc)
+	mkdir -p $(@D)
+	$(GATESYN) tools/patch_synthesis.tcl lemvig_tf_revb_patch $(REVB_PATCH_SOURCE) $(REVB_PATCH_SOURCE:.sv=.sdc) $(@D) \
+	  > $(@D)/synthesis.log 2>&1 || (tail -20 $(@D)/synthesis.log; exit 1)
 	grep 'FLOW-040' $(@D)/synthesis.log
 
 # equivalence
