@@ -196,6 +196,67 @@ eco-$(TOP): $(TOP_DIR)/10_reslew.odb
 final-$(TOP): $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).gds
 final: final-$(SECTOR) final-$(TOP)
 
+# Revision B
+# An ECO on the released routed top: the patch module's cells go into free
+# sites beside the logic that they serve, two electrical rounds repair what
+# the patch touched on its extracted wires, and fill ends it. Release 1.2's
+# layouts are built as before and stay the start.
+REVB_DIR ?= $(BUILD)/lemvig_tf_revb
+REVB_FINAL := $(REVB_DIR)/final
+REVB_PATCH_CELLS := $(REVB_DIR)/patch/cells.tcl
+REVB_SETTINGS := flow/$(TOP)/revb_settings.tcl
+REVB_START := $(TOP_DIR)/11_finish.odb $(foreach rc,max nom min,$(TOP_FINAL)/$(TOP)_$(rc).spef)
+
+$(REVB_PATCH_CELLS): scripts/patch_cells.py $(REVB_PATCH_NETLIST)
+	$(PYTHON) scripts/patch_cells.py $(REVB_PATCH_NETLIST) lemvig_tf_revb_patch $@
+
+$(REVB_DIR)/views/%: $(TOP_DIR)/views/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_FINAL)/$(TOP)_%.spef: $(TOP_DIR)/11_finish.odb
+	@test -f $@
+
+$(REVB_DIR)/12_revb_patch.odb: export START_DIR := $(CURDIR)/$(TOP_DIR)
+$(REVB_DIR)/12_revb_patch.odb: export PATCH_CELLS := $(CURDIR)/$(REVB_PATCH_CELLS)
+REVB_PATCH_INPUTS := flow/$(TOP)/revb_patch.tcl flow/$(TOP)/settings.tcl $(REVB_SETTINGS) $(FLOW_COMMON) $(TOP_SDC) $(call level_constraints,$(TOP)) \
+	$(REVB_START) $(REVB_PATCH_CELLS) $(addprefix $(REVB_DIR)/views/,$(notdir $(SRAM_VIEWS))) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl
+
+$(REVB_DIR)/stamps/12_revb_patch: FORCE $(REVB_PATCH_INPUTS)
+	$(call content_stamp,$@,$(REVB_PATCH_INPUTS))
+
+$(REVB_DIR)/12_revb_patch.odb: $(REVB_DIR)/stamps/12_revb_patch
+	$(call run_stage,$(TOP),$(REVB_DIR),12_revb_patch,$(REVB_NETLIST),$(TOP_SDC))
+$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_slew,12_revb_patch,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
+$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_reslew,12_revb_slew,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/revb_slew.tcl flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
+$(eval $(call late_stage,$(TOP),$(REVB_DIR),13_revb_finish,12_revb_reslew,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS)))
+
+$(REVB_FINAL)/$(TOP).def: $(REVB_DIR)/13_revb_finish.odb
+	@test -f $@
+
+$(REVB_FINAL)/$(TOP).gds: $(REVB_FINAL)/$(TOP).def $(SECTOR_FINAL)/$(SECTOR).gds flow/common/stream_gds.py
+	@echo "$(TOP) revision B gds"
+	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(CELL_LEFS) $(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(abspath $(SECTOR_FINAL)/$(SECTOR).gds)" -rd fill_holes=1 -rd macro_names="$(SRAMS)" </dev/null >$(REVB_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(REVB_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
+
+# Routed revision B with the cells that the ECO added ringed in red
+$(REVB_DIR)/pictures/$(TOP)_revb_route.png: $(REVB_FINAL)/$(TOP).def flow/common/picture.tcl flow/common/mark_cells.py
+	@mkdir -p $(REVB_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(REVB_DIR)/pictures/route.png \
+	  PICTURE_LEFS="$(abspath $(addprefix $(TOP_DIR)/views/,$(addsuffix .lef,$(SRAMS))) $(PARTITION_LEF))" PICTURE_WIDTH=3000 \
+	  $(OPENROAD) -exit flow/common/picture.tcl </dev/null >$(REVB_DIR)/logs/picture_route.log 2>&1
+	$(CONVERT) $(REVB_DIR)/pictures/route.png $(REVB_DIR)/pictures/route.ppm
+	$(PYTHON) flow/common/mark_cells.py --def $< --start $(REVB_DIR)/start_cells.txt \
+	  --picture $(REVB_DIR)/pictures/route.ppm --out $(REVB_DIR)/pictures/marked.ppm
+	$(CONVERT) $(REVB_DIR)/pictures/marked.ppm $@
+
+.PHONY: revb final-revb picture-revb
+revb: final-revb picture-revb
+final-revb: $(REVB_FINAL)/$(TOP).def $(REVB_FINAL)/$(TOP).gds $(REVB_NETLIST)
+picture-revb: $(REVB_DIR)/pictures/$(TOP)_revb_route.png
+
 # Continuous integration: the partition through global placement and
 # stitching, its flow checks and the floorplan check
 ci-flow: $(SECTOR_DIR)/5_scan_stitch.odb

@@ -1,0 +1,104 @@
+{
+  "top": "lemvig_tf",
+  "files": [
+    "rtl/common/lemvig_pkg.sv",
+    "rtl/common/lemvig_clock_mux.sv",
+    "rtl/common/lemvig_reset_sync.sv",
+    "rtl/common/lemvig_sync.sv",
+    "rtl/sector/lemvig_nearest_cluster.sv",
+    "rtl/sector/lemvig_sector.sv",
+    "rtl/sector/lemvig_sector_lane.sv",
+    "rtl/sector/lemvig_track_fit.sv",
+    "rtl/sector/lemvig_track_select.sv",
+    "rtl/top/lemvig_axi_interface.sv",
+    "eco/revb/rtl/top/lemvig_candidate_stage.sv",
+    "rtl/top/lemvig_clock_reset.sv",
+    "eco/revb/rtl/top/lemvig_command_engine.sv",
+    "eco/revb/rtl/top/lemvig_control.sv",
+    "rtl/top/lemvig_duplicate_cancel.sv",
+    "rtl/top/lemvig_input_stage.sv",
+    "rtl/top/lemvig_mbist.sv",
+    "rtl/top/lemvig_muon_output.sv",
+    "rtl/top/lemvig_pt_table.sv",
+    "rtl/top/lemvig_road_table.sv",
+    "rtl/top/lemvig_reset_stage.sv",
+    "rtl/top/lemvig_sorter.sv",
+    "eco/revb/rtl/top/lemvig_tf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lemvig_tf_tb",
+    "files": [
+      "tb/lemvig_model_pkg.sv",
+      "tb/lemvig_stimulus_pkg.sv",
+      "tb/lemvig_tf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1 +second_seed=2",
+      "+test=edges",
+      "+test=cancel",
+      "+test=mbist",
+      "+test=ownership",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=realign",
+      "+test=disable",
+      "+test=registers",
+      "+test=quality"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "LEMVIG_REVB"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/lemvig_model_pkg.sv",
+  "macros": [
+    "lemvig_sector",
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lemvig_tf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
