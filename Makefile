@@ -375,28 +375,36 @@ check:
 	scripts/ci.sh
 
 # Sign-off of every level
-# The layouts are built to GDS with the partition's views, then the sign-off
-# command runs whole on the partition and on the top, and then the project's
-# own checks. Every step runs, and the target fails if any of them failed or
-# a verdict is other than SIGNOFF PASS.
+# The layouts are built to GDS with the partition's views, and revision B's
+# ECO on the released top. The sign-off command then runs whole on the
+# partition, and after it on the released top and on revision B side by
+# side, since both read the partition's run. The project's own checks
+# follow. Every step runs, and the target fails if any of them failed or a
+# verdict is other than SIGNOFF PASS.
 SIGNOFF ?= signoff
-SIGNOFF_LEVELS := $(SECTOR) $(TOP)
+SIGNOFF_TOPS := $(TOP) $(TOP)_revb
+# cores of each sign-off run of a top, two of which run together
+SIGNOFF_TOP_JOBS ?= 7
 # further options of every sign-off run, such as --record for a release
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff layouts
-layouts: final views-$(SECTOR)
+layouts: final views-$(SECTOR) final-revb
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  mkdir -p $(BUILD)/signoff-logs; \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-logs/$$level.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff-logs/$$level.log; \
-	  tail -n 1 $(BUILD)/signoff-logs/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	mkdir -p $(BUILD)/signoff-logs; \
+	$(SIGNOFF) run signoff/$(SECTOR).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-logs/$(SECTOR).log 2>&1; \
+	for config in $(SIGNOFF_TOPS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
 	done; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed checks"; \
+	wait; \
+	for config in $(SECTOR) $(SIGNOFF_TOPS); do \
+	  tail -n 1 $(BUILD)/signoff-logs/$$config.log; \
+	  tail -n 1 $(BUILD)/signoff-logs/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks signoff-checks-revb || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory signoff-check-cases bist-map-case scan-map-case || failed="$$failed cases"; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
 

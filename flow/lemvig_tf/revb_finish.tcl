@@ -46,9 +46,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 exec cat $build_dir/reports/13_revb_finish_checks.txt >> $build_dir/reports/13_revb_finish.txt
 
 # paths through the patch
+report_patch_paths 13_revb_finish
 set report $build_dir/reports/13_revb_finish_paths.txt
 set quality_pins [get_pins {u_control.u_command_engine.quality_min*/CLK u_candidate_stage.crossing_quality_min*/CLK}]
 report_checks -from $quality_pins -path_delay max -group_path_count 4 -digits 3 > $report
-report_checks -to [get_pins {u_candidate_stage.gathered_*/D}] -path_delay max -group_path_count 4 -digits 3 >> $report
+report_checks -from [get_pins {u_candidate_stage.capture_*/CLK}] -to [get_pins {u_candidate_stage.gathered_*/D}] -path_delay max -group_path_count 4 -digits 3 >> $report
 report_checks -to [get_pins {u_control.u_command_engine.response_*/D}] -path_delay max -group_path_count 4 -digits 3 >> $report
 report_checks -to [get_pins {u_candidate_stage.gathered_*/D u_control.u_command_engine.response_*/D}] -path_delay min -group_path_count 4 -digits 3 >> $report

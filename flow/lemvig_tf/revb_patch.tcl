@@ -26,6 +26,7 @@ foreach scene [sta::scenes] {
 set block [ord::get_db_block]
 set db [ord::get_db]
 report_corner_slack 12_revb_start
+report_patch_paths 12_revb_start
 set start_cells [llength [$block getInsts]]
 set start_names [lmap inst [$block getInsts] {$inst getName}]
 set file [open $build_dir/start_cells.txt w]
@@ -37,6 +38,12 @@ set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $C
 remove_fillers
 set before [net_signatures]
 global_route -start_incremental
+
+# Names as the database keeps those read from the netlist, brackets escaped,
+# so that a register's bits stay one name and are not read as a bus
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 
 proc point {inst} {
   set box [$inst getBBox]
@@ -105,9 +112,9 @@ foreach cell $PATCH_CELLS {
     if {$twin eq ""} {
       error "revision B: register $name ($master_name) has no scan twin"
     }
-    set inst [odb::dbInst_create $block $twin [dict get $registers $name]]
+    set inst [odb::dbInst_create $block $twin [db_name [dict get $registers $name]]]
   } else {
-    set inst [odb::dbInst_create $block $master $REVB_PREFIX$name]
+    set inst [odb::dbInst_create $block $master [db_name $REVB_PREFIX$name]]
   }
   lappend patch_insts $inst
   dict set cell_pins $inst $pins
@@ -131,7 +138,7 @@ dict for {port binding} $port_bindings {
     cut {
       regexp {^(.*)\[(\d+)\]$} $port -> base bit
       set old [pin_net $inst $pin]
-      set new [odb::dbNet_create $block "$REVB_PREFIX${base}_next\[$bit\]"]
+      set new [odb::dbNet_create $block [db_name "$REVB_PREFIX${base}_next\[$bit\]"]]
       [$inst findITerm $pin] disconnect
       [$inst findITerm $pin] connect $new
       dict set port_nets "${base}_in\[$bit\]" $old
@@ -165,7 +172,7 @@ proc join_net {iterm net} {
 proc patch_net {wire} {
   global patch_nets block REVB_PREFIX
   if {![dict exists $patch_nets $wire]} {
-    dict set patch_nets $wire [odb::dbNet_create $block $REVB_PREFIX$wire]
+    dict set patch_nets $wire [odb::dbNet_create $block [db_name $REVB_PREFIX$wire]]
   }
   return [dict get $patch_nets $wire]
 }
@@ -434,7 +441,7 @@ proc chain_insert {flops} {
 set groups [dict create]
 foreach inst $patch_insts {
   if {[is_scan_flop [$inst getMaster]]} {
-    regexp {^(.*)\[\d+\]} [$inst getName] -> register
+    regexp {^(.*)\[\d+\]} [string map {\\ {}} [$inst getName]] -> register
     dict lappend groups $register $inst
   }
 }

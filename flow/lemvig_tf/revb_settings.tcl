@@ -89,3 +89,39 @@ proc read_start_cells {} {
   close $file
   return $names
 }
+
+# Paths that the ECO touches, before and after: the candidates through the
+# gating into the transport registers, the read data into the response
+# registers, and the new registers' own paths once they exist
+proc report_patch_paths {stage} {
+  set report [open $::build_dir/reports/${stage}_patch_paths.txt w]
+  set groups [list \
+    capture_to_transport [get_pins -quiet {u_candidate_stage.capture_*/CLK}] [get_pins -quiet {u_candidate_stage.gathered_*/D}] \
+    command_to_response [get_pins -quiet {u_control.u_command_engine.command_*/CLK}] [get_pins -quiet {u_control.u_command_engine.response_*/D}] \
+    any_to_response {} [get_pins -quiet {u_control.u_command_engine.response_*/D}] \
+    quality_to_threshold [get_pins -quiet {u_control.u_command_engine.quality_min*/CLK}] [get_pins -quiet {u_candidate_stage.crossing_quality_min*/D}] \
+    threshold_to_transport [get_pins -quiet {u_candidate_stage.crossing_quality_min*/CLK}] [get_pins -quiet {u_candidate_stage.gathered_*/D}]]
+  foreach {name from to} $groups {
+    if {[llength $to] == 0 || ($name ne "any_to_response" && [llength $from] == 0)} {
+      puts $report [format "%-24s no such registers" $name]
+      continue
+    }
+    foreach scene [sta::scenes] {
+      foreach side {max min} {
+        if {$from eq ""} {
+          set paths [find_timing_paths -to $to -path_delay $side -scenes $scene]
+        } else {
+          set paths [find_timing_paths -from $from -to $to -path_delay $side -scenes $scene]
+        }
+        if {[llength $paths] == 0} {
+          puts $report [format "%-24s %-22s %s no path" $name [$scene name] $side]
+          continue
+        }
+        set path [lindex $paths 0]
+        puts $report [format "%-24s %-22s %s %8.3f ns  %s" $name [$scene name] $side \
+          [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+      }
+    }
+  }
+  close $report
+}
