@@ -8,6 +8,10 @@ holds the eight table macros, their BIST collars and its own logic. Ports and
 registers are specified in *Lemvig-TF interface*, and the design itself in
 *Lemvig-TF specification*.
 
+The top is handed off in two revisions, release 1.2 and revision B, which
+share the partition, the macros, the outline and every pin (section
+Revision B). These notes hold for both unless they say otherwise.
+
 Pins and budgets
 ----------------
 
@@ -624,7 +628,8 @@ Hand-off
 and collects them in ``build/handoff/LEVEL/``. ``make handoff-lemvig_sector``
 and ``make handoff-lemvig_tf`` do one level, and ``make views-lemvig_tf``
 writes only the top's abstract and timing views. Each folder gets a
-``SHA256SUMS`` of its files.
+``SHA256SUMS`` of its files. The top of revision B has a folder of its own
+beside them (section Revision B).
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +806,50 @@ from the rising edge at ``clk``, over 525 cluster input registers,
      - 2.927
      - 2.987
      - 2.953
+
+Revision B
+----------
+
+Revision B is a late functional change to the top, made as an ECO on release
+1.2's routed top without a new placement and route. Where the candidates
+enter the top, it drops every candidate whose quality is below a new
+register, ``QUALITY_MIN``, ahead of cross-sector cancellation and the sort.
+The rule, and the crossing from which a write takes effect, are in
+*Lemvig-TF specification*, section "Quality threshold (revision B)".
+Software tells the two revisions apart by ``IDENTITY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - register
+     - release 1.2
+     - revision B
+   * - ``IDENTITY`` (0x0000)
+     - 0x4C54_4601
+     - 0x4C54_4602
+   * - ``QUALITY_MIN`` (0x001C)
+     - not mapped, every access ends in DECERR
+     - RW, bits [2:0], reset 0 by a core reset and kept through an AXI
+       reset
+
+At its reset value ``QUALITY_MIN`` drops nothing, so revision B sends the
+same muons as release 1.2 until software sets it to 2 or more.
+
+The partition, the eight macros and their collars, the outline, and every
+pin with its edge, layer, place and budget are those of release 1.2. So are the clocks, the resets and their order, the modes, the
+test pins and the latency. A chip floorplan and its connections made for
+release 1.2 take revision B unchanged.
+
+Revision B's hand-off sits beside release 1.2's, in
+``build/handoff/lemvig_tf_revb/``, while release 1.2's top stays in
+``build/handoff/lemvig_tf/``. It holds the top's GDS, its netlist, one
+standalone SDC file for each mode (``func``, ``mbist``, ``shift``) and
+corner, and its scan and BIST maps, in the forms described under Hand-off.
+The partition's folder, ``build/handoff/lemvig_sector/``, serves both
+revisions. Release 1.2 is still built from the same checkout, because
+revision B's changed modules replace release 1.2's only in revision B's own
+build.
 
 Limits of the views
 -------------------

@@ -3,7 +3,8 @@ Lemvig-TF interface
 
 This is what is seen at the ports and registers of ``lemvig_tf`` and of its
 sector partition ``lemvig_sector``. The track-finding rules themselves are in
-*Lemvig-TF specification*.
+*Lemvig-TF specification*. The top's two revisions, release 1.2 and
+revision B, have the same ports and differ only in the registers marked below.
 
 Top-level ports
 ---------------
@@ -81,25 +82,35 @@ honoured on table words and ignored on registers, which are written whole.
 Bits not listed read as zero and ignore writes. A read of a write-only register is answered OKAY with zero, and a write of a
 read-only register is answered OKAY and changes nothing.
 
-===============================  =========  ===================================================
+===============================  =========  ==========================================================
 address                          access     contents
-===============================  =========  ===================================================
-0x0000 ``IDENTITY``              R          0x4C54_4601
+===============================  =========  ==========================================================
+0x0000 ``IDENTITY``              R          release 1.2: 0x4C54_4601, revision B: 0x4C54_4602
 0x0004 ``SECTOR_ENABLE``         RW         [3:0] enable of sector 0 to 3, reset 0
 0x0008 ``STATUS``                R          [3:0] sector idle, [4] MBIST busy, [5] MBIST done
 0x000C ``MBIST_CONTROL``         W          [0] start
 0x0010 ``MBIST_RESULT``          R          [7:0] port-0 fail, [15:8] port-1 fail, by macro
 0x0014 ``EDGE_WIDTH``            RW         [5:0] duplicate edge width E, reset 0
 0x0018 ``REALIGN_COUNT``         R          [15:0] realignments since core reset
+0x001C ``QUALITY_MIN``           RW         revision B only, [2:0] least quality kept, reset 0
 0x0100 + 0x40 s, TIME_OF_FLIGHT  RW         sector s, [15:0] station times of flight, reset 0
 0x2000 + 0x800 s                 RW         road table s, word ``(address - base) / 4``
 0x4000 + 0x1000 s                RW         pT table s, word ``(address - base) / 4``, bits [7:0]
-===============================  =========  ===================================================
+===============================  =========  ==========================================================
 
 Macro ``m`` in ``MBIST_RESULT`` is ``2*s`` for the road table of sector ``s``
 and ``2*s+1`` for its pT table. Any other address ends in DECERR, with read
-data zero. All registers, the realign count and the MBIST result are cleared
-by a core reset and are not touched by an AXI reset.
+data zero. In release 1.2 that includes 0x001C, which revision B answers OKAY
+like any register. All registers, the realign count and the MBIST result are
+cleared by a core reset and are not touched by an AXI reset.
+
+In revision B, a candidate whose quality is below ``QUALITY_MIN`` never
+appears in ``muon_data``. The top takes ``QUALITY_MIN`` once for each
+crossing, on the edge on which it captures the crossing's candidates, so a
+write that lands on that edge does not apply to that crossing and applies to
+every crossing captured after it. The threshold, and the crossing from which
+a write takes effect counted from BVALID and from the ports, are specified in
+*Lemvig-TF specification*, section "Quality threshold (revision B)".
 
 Table words are read and written through port 0 of the macro. A pT table
 word reads as zero in bits [31:8], and a write to it takes bits [7:0] when

@@ -14,6 +14,15 @@ in sky130 with the sky130hd cells. Port and register behaviour is in
 *Lemvig-TF interface*, and the findings of the plan review are in
 *Lemvig-TF design review*.
 
+The top comes in two revisions. Release 1.2 is the signed-off design.
+Revision B is a late functional change, made as an ECO on release 1.2's
+routed top without a new placement and route. It adds a quality threshold
+where the candidates enter the top (section "Quality threshold
+(revision B)") and one register to set it. The partitions, the macros, the
+outline and every pin are those of release 1.2, and both revisions are built
+from the same checkout. The rest of this specification holds for both, and
+what holds for one revision alone is marked.
+
 Data formats
 ------------
 
@@ -240,6 +249,88 @@ cycle in which ``candidate_first`` is high, and stay there for the next cycle.
 Top level
 ---------
 
+Quality threshold (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B drops weak candidates where they enter the top. A candidate whose
+quality (bits [7:5]) is below ``QUALITY_MIN`` becomes an empty slot, an
+all-zero word with its valid low. This happens ahead of cross-sector
+cancellation and the sort, so a dropped candidate cancels no candidate of
+the neighbouring sector, takes no place in the sort and is never sent. A
+track always has a non-zero quality, so with ``QUALITY_MIN`` at 0 (its reset
+value) or 1 nothing is dropped and the muons are those of release 1.2.
+
+The sector does not see the threshold. A candidate that the top drops has
+already taken part in its sector's cancellation and in the choice of the
+best two, and it stays in the sector's history of sent candidates. So it can
+still cancel a track of its own sector, in its own crossing or in the next
+two, and a third track that it kept out of the sector's best two is not sent
+in its place.
+
+All eight candidates of a crossing are judged against one value. On the edge
+on which the candidate stage captures a crossing beside the columns, a
+threshold register of the stage takes the value of ``QUALITY_MIN``, and on
+the way from the capture registers to the transport registers each candidate
+is compared with it. The compare adds no register stage.
+
+=======  ====================================  ======================================================
+address  release 1.2                           revision B
+=======  ====================================  ======================================================
+0x0000   ``IDENTITY``, reads 0x4C54_4601       ``IDENTITY``, reads 0x4C54_4602
+0x001C   not mapped, every access ends in      ``QUALITY_MIN``, RW, [2:0] least quality of a
+         DECERR                                candidate that is kept, reset 0
+=======  ====================================  ======================================================
+
+Like the other registers, ``QUALITY_MIN`` is cleared by a core reset and not
+by an AXI reset, and a write takes bits [2:0] whatever ``wstrb`` holds.
+
+When a write takes effect
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The command engine writes ``QUALITY_MIN`` in the core cycle after it takes
+the write, on the same edge on which it answers it. Call that edge the write
+edge. A crossing is judged against the value that ``QUALITY_MIN`` holds just
+before the crossing's capture edge. So a crossing captured on the write edge
+is still judged against the old value, and every crossing captured after it
+against the new one.
+
+Take the cycle in which beat 0 of a crossing is at the cluster port as its
+cycle 0. The crossing is then captured on the rising edge that starts its
+cycle 20, and the first beat of its muons is at the muon port in cycle 25
+(the second in cycle 26, the latency).
+
+The write edge is a rising edge of the AXI clock, because the core takes a
+request on the core edge after the AXI edge that issued it and writes on the
+edge after that. The answer then crosses to the bus interface, which asserts
+BVALID on the next rising edge of the AXI clock, two core cycles after the
+write edge. With B the rising edge on which BVALID is first asserted, this
+gives:
+
+* Every crossing whose beat 0 is at the cluster port in the cycle that B
+  starts, or later, is judged against the new value. The rule has a margin
+  of ten crossings, because such a crossing is captured 20 cycles after B
+  at the earliest.
+* Every crossing whose first muon beat leaves the muon port six or more
+  cycles after B is judged against the new value, and every crossing whose
+  first muon beat leaves three or fewer cycles after B, or before B, is
+  judged against the old value.
+* The one crossing between them, whose first muon beat leaves four or five
+  cycles after B, is captured one cycle before B or on B. That is after the
+  write edge, so it is judged against the new value.
+
+In a simulation without delays (RTL, or a netlist without its timing), the
+AXI registers already see the answer on the write edge itself, because the
+AXI clock comes from a register on the core clock. BVALID is then asserted one
+AXI clock cycle earlier, on the write edge, and the crossing between them is
+judged against the old value. The first two rules hold in both cases.
+
+For example, let beat 0 of a crossing be at the cluster port in cycle 162,
+so that the crossing is captured on edge 182 and its first muon beat leaves
+in cycle 187. A write whose write edge is edge 180 applies to it. BVALID is
+asserted on edge 182, and the muon beat leaves five cycles after it. A write
+whose write edge is edge 182 does not apply to it. BVALID is asserted on
+edge 184, and the muon beat leaves three cycles after it.
+
 Cross-sector cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -248,7 +339,8 @@ low strips of sector ``s+1``. With ``EDGE_WIDTH`` = E (0 to 63), a candidate of
 sector ``s`` with ``strip >= 512 - E`` and a candidate of sector ``s+1`` with
 ``strip < E`` of the same crossing are duplicates, and the lower-ranked of the
 two is cancelled. As in the sector, a candidate is cancelled by any
-higher-ranked duplicate, cancelled or not. E = 0 turns this off.
+higher-ranked duplicate, cancelled or not. E = 0 turns this off. In
+revision B only the candidates that the quality threshold has kept take part.
 
 Sort and output
 ~~~~~~~~~~~~~~~
@@ -284,7 +376,8 @@ total budget                                               30
 ========================================================  ======
 
 The table is a budget. The testbench measures the latency and checks that it
-is the same for every crossing and at most 32 cycles.
+is the same for every crossing and at most 32 cycles. Revision B adds no
+register stage, so its latency is that of release 1.2.
 
 Memories
 --------
@@ -425,7 +518,9 @@ which the scan clock replaces in test mode, and its clock pin runs about
 2 ns ahead of the other registers so that the AXI registers behind it arrive
 with the core's. On a chain it would sit far outside the spread that
 sign-off allows the scan registers in mode ``shift``. The top's chains so
-hold 3,013 of its 3,014 flops.
+hold 3,013 of its 3,014 flops in release 1.2. Revision B adds its six
+registers (``QUALITY_MIN`` and the crossing threshold) to two of the top's own
+chains, so they hold 3,019 of 3,020.
 
 Floorplan
 ---------
