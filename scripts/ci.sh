@@ -43,21 +43,27 @@ signoff_step() {
   step "$name" signoff run "$@" --out "$out/signoff-$name" -j "$cores"
 }
 
-# Three lanes run side by side on the machine's 15 cores. A function step
+# Four lanes run side by side on the machine's 15 cores. A function step
 # compiles the testbench three times (bench, coverage and mutants), each for
 # minutes in mostly one compiler process, and then runs its mutants on every
 # core it has. The sign-off command books four cores for each compile, so
-# -j 9 lets the top's mutant build start before its first two builds end. The
-# partition, with far fewer mutant runs, keeps the other six. The flow lane's
-# four threads are done within the first three minutes.
+# at -j 6 a top step builds two benches at once and starts its mutant build
+# when the first of them ends. Release 1.2 and revision B of the top take six
+# cores each and the partition, with far fewer mutant runs, four. That is one
+# more than the machine has, which the flow lane leaves room for: its four
+# threads are done within the first three minutes, while the builds keep few
+# cores busy.
 lanes=()
 
-# function of the top
-signoff_step tf-function 9 signoff/lemvig_tf.toml --only lock,design,bench,mutants,coverage &
+# function of the top, release 1.2 and revision B
+signoff_step tf-function 6 signoff/lemvig_tf.toml --only lock,design,bench,mutants,coverage &
+lanes+=($!)
+
+signoff_step tf-revb-function 6 signoff/lemvig_tf_revb.toml --only lock,design,bench,mutants,coverage &
 lanes+=($!)
 
 # function of the partition
-signoff_step sector-function 6 signoff/lemvig_sector.toml --only lock,design,bench,mutants,coverage &
+signoff_step sector-function 4 signoff/lemvig_sector.toml --only lock,design,bench,mutants,coverage &
 lanes+=($!)
 
 # synthesis, the partition's flow and its checks, early sign-off, reset check

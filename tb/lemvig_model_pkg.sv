@@ -28,6 +28,9 @@ package lemvig_model_pkg;
   int count_cancel_across_blank = 0;
   int count_opposite_tie = 0;
   int count_near_tie = 0;
+  int count_quality[8][8];
+  int count_quality_dropped = 0;
+  int count_rescued[2] = '{0, 0};
 
   function automatic void clear_counts();
     count_tracks = 0;
@@ -46,6 +49,9 @@ package lemvig_model_pkg;
     count_cancel_across_blank = 0;
     count_opposite_tie = 0;
     count_near_tie = 0;
+    foreach (count_quality[t, q]) count_quality[t][q] = 0;
+    count_quality_dropped = 0;
+    count_rescued = '{0, 0};
   endfunction
 
   function automatic void print_counts();
@@ -61,6 +67,15 @@ package lemvig_model_pkg;
              count_cancel_late_view, count_cancel_across_blank);
     $display("model: %0d hits with a cluster as near on the other side of the road centre, %0d with one a strip further",
              count_opposite_tie, count_near_tie);
+`ifdef LEMVIG_REVB
+    for (int t = 0; t < 8; t++) begin
+      $display("model: QUALITY_MIN %0d judged candidates of quality 1 to 7: %0d %0d %0d %0d %0d %0d %0d", t,
+               count_quality[t][1], count_quality[t][2], count_quality[t][3], count_quality[t][4], count_quality[t][5],
+               count_quality[t][6], count_quality[t][7]);
+    end
+    $display("model: %0d candidates dropped below QUALITY_MIN, %0d and %0d neighbours kept because the higher-ranked duplicate was dropped on the west and on the east side",
+             count_quality_dropped, count_rescued[0], count_rescued[1]);
+`endif
   endfunction
 
   typedef struct {
@@ -443,17 +458,26 @@ package lemvig_model_pkg;
   endclass
 
   // Cross-sector cancellation and the sort of the top. Candidates: sector s slot k at bits 64*s+32*k.
-  // Returns muons 0 to 3 at bits 32*m; sources gets the same muons with their candidate tags.
-  function automatic bit [127:0] merge_candidates(bit [255:0] candidates, int edge_width, output bit [127:0] sources);
+  // Returns muons 0 to 3 at bits 32*m; sources gets the same muons with their candidate tags. A candidate
+  // of a quality below quality_min is an empty slot from the start, so it cancels no neighbour. counted
+  // clear leaves the stimulus counts alone, for a second look at the same crossing.
+  function automatic bit [127:0] merge_candidates(bit [255:0] candidates, int edge_width, output bit [127:0] sources,
+                                                  input int quality_min = 0, input bit counted = 1);
     bit [31:0] word[8];
     int rank[8];
+    bit dropped[8];
     bit cancelled[8];
+    bit spared[8][2];
     int order[$];
     bit [127:0] muons;
     for (int i = 0; i < 8; i++) begin
       word[i] = candidates[32*i +: 32];
       rank[i] = top_rank(word[i], i / 2, i % 2);
-      cancelled[i] = word[i][7:5] == 0;
+      dropped[i] = word[i][7:5] != 0 && int'(word[i][7:5]) < quality_min;
+      cancelled[i] = word[i][7:5] == 0 || dropped[i];
+      spared[i] = '{0, 0};
+      if (counted && word[i][7:5] != 0 && quality_min >= 0 && quality_min < 8) count_quality[quality_min][word[i][7:5]]++;
+      if (counted && dropped[i]) count_quality_dropped++;
     end
     for (int s = 0; s < SECTORS - 1; s++) begin
       for (int k = 0; k < 2; k++) begin
@@ -464,16 +488,26 @@ package lemvig_model_pkg;
           low_edge = 2 * (s + 1) + n;
           if (word[high_edge][7:5] == 0 || word[low_edge][7:5] == 0) continue;
           if (int'(word[high_edge][16:8]) < 512 - edge_width || int'(word[low_edge][16:8]) >= edge_width) continue;
-          count_edge_duplicate++;
-          if (word[high_edge][7:0] == word[low_edge][7:0] && word[high_edge][31:30] == word[low_edge][31:30]) count_edge_equal++;
+          if (dropped[high_edge] || dropped[low_edge]) begin
+            if (!dropped[low_edge] && rank[high_edge] > rank[low_edge]) spared[low_edge][0] = 1;
+            if (!dropped[high_edge] && rank[high_edge] < rank[low_edge]) spared[high_edge][1] = 1;
+            continue;
+          end
+          if (counted) count_edge_duplicate++;
+          if (counted && word[high_edge][7:0] == word[low_edge][7:0] && word[high_edge][31:30] == word[low_edge][31:30]) begin
+            count_edge_equal++;
+          end
           if (rank[high_edge] > rank[low_edge]) cancelled[low_edge] = 1;
           else cancelled[high_edge] = 1;
         end
       end
     end
-    for (int i = 0; i < 8; i++) if (!cancelled[i]) order.push_back(i);
+    for (int i = 0; i < 8; i++) begin
+      if (!cancelled[i]) order.push_back(i);
+      for (int side = 0; side < 2; side++) if (counted && spared[i][side] && !cancelled[i]) count_rescued[side]++;
+    end
     order.sort(i) with (-rank[i]);
-    if (order.size() > 4 && (rank[order[3]] >> 3) == (rank[order[4]] >> 3)) count_cut_equal++;
+    if (counted && order.size() > 4 && (rank[order[3]] >> 3) == (rank[order[4]] >> 3)) count_cut_equal++;
     muons = '0;
     sources = '0;
     foreach (order[m]) begin
@@ -501,10 +535,10 @@ package lemvig_model_pkg;
       edge_width = 0;
     endfunction
 
-    // seeds: the number of seeds of each sector, sector s at bits 4*s
-    function bit push(bit [1023:0] clusters, longint id, int realignments, output bit [127:0] muons,
-                      output bit [127:0] sources, output bit [15:0] seeds);
-      bit [255:0] candidates;
+    // The sectors alone: candidates of crossing N, sector s at bits 64*s. seeds: the number of seeds of
+    // each sector, sector s at bits 4*s.
+    function bit push_sectors(bit [1023:0] clusters, longint id, int realignments, output bit [255:0] candidates,
+                              output bit [15:0] seeds);
       bit ready;
       ready = 0;
       seeds = 0;
@@ -516,6 +550,14 @@ package lemvig_model_pkg;
         candidates[64*s +: 64] = sector_candidates;
         seeds[4*s +: 4] = 4'(sector_seeds);
       end
+      return ready;
+    endfunction
+
+    function bit push(bit [1023:0] clusters, longint id, int realignments, output bit [127:0] muons,
+                      output bit [127:0] sources, output bit [15:0] seeds);
+      bit [255:0] candidates;
+      bit ready;
+      ready = push_sectors(clusters, id, realignments, candidates, seeds);
       muons = merge_candidates(candidates, edge_width, sources);
       return ready;
     endfunction
@@ -709,6 +751,31 @@ package lemvig_model_pkg;
       $display("ERROR model self-test: case C without edges gave %h", muons);
       errors++;
     end
+`ifdef LEMVIG_REVB
+    // Case C with QUALITY_MIN 2 drops the three quality-1 candidates first: sector 2's 509 and sector 3's 3
+    //   cancel nobody, sector 0's 510 still cancels sector 1's 2, and the three pT 10 ones are left.
+    //   With 0 or 1 the muons are those of case C.
+    muons = merge_candidates(top_candidates, 4, sources, 2);
+    if (muons != {32'h0, 32'hC000646A, 32'h40012C6A, 32'h0001FE6A}) begin
+      $display("ERROR model self-test: case C with QUALITY_MIN 2 gave %h", muons);
+      errors++;
+    end
+    if (merge_candidates(top_candidates, 4, sources, 1) != {32'hC000646A, 32'h40012C6A, 32'h0001FE6A, 32'h8001FD2C}) begin
+      $display("ERROR model self-test: case C with QUALITY_MIN 1 differs");
+      errors++;
+    end
+    // Case E, E = 4: sector 0's 510 (pT 20, q 2) cancels sector 1's 2 (pT 10, q 6), 0x0001FE54 alone.
+    //   With QUALITY_MIN 3 the first is dropped and the second is kept, 0x400002CA. With 7 neither.
+    top_candidates = '0;
+    top_candidates[31:0] = make_word(20, 2, 510, 0, 0, 0);
+    top_candidates[95:64] = make_word(10, 6, 2, 0, 0, 0);
+    if (merge_candidates(top_candidates, 4, sources, 0) != {96'h0, 32'h0001FE54} ||
+        merge_candidates(top_candidates, 4, sources, 3) != {96'h0, 32'h400002CA} ||
+        merge_candidates(top_candidates, 4, sources, 7) != 128'h0) begin
+      $display("ERROR model self-test: case E");
+      errors++;
+    end
+`endif
 
     // the counts are for the bench's own stimulus
     clear_counts();

@@ -95,6 +95,14 @@ package lemvig_stimulus_pkg;
       road_planned[s][strip] = 1;
     endfunction
 
+    // A straight track in crossing n: seed j of sector s on the strip, and hits on the same strip in slot j of
+    // the stations of pattern (bit 0 station 1, bit 1 station 3, bit 2 station 4), so that its bend is 0
+    // and it reads pT word 128 * pattern.
+    function void put_straight_track(int n, int s, int j, int strip, int pattern);
+      put(n, s, 1, j, make_cluster(strip, 2, 8));
+      for (int h = 0; h < 3; h++) if (pattern[h]) put(n, s, h == 0 ? 0 : h + 1, j, make_cluster(strip, 2, 8));
+    endfunction
+
     function bit [15:0] random_cluster(int strip);
       return make_cluster(strip, random.range(1, 7), random.range(0, 15));
     endfunction

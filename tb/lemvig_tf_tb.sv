@@ -12,7 +12,12 @@ module lemvig_tf_tb;
   localparam bit [15:0] MBIST_RESULT = 16'h0010;
   localparam bit [15:0] EDGE_WIDTH = 16'h0014;
   localparam bit [15:0] REALIGN_COUNT = 16'h0018;
+`ifdef LEMVIG_REVB
+  localparam bit [15:0] QUALITY_MIN = 16'h001C;
+  localparam bit [31:0] IDENTITY_VALUE = 32'h4C54_4602;
+`else
   localparam bit [31:0] IDENTITY_VALUE = 32'h4C54_4601;
+`endif
 
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
@@ -153,6 +158,8 @@ module lemvig_tf_tb;
     bit [127:0] sources;
     bit [15:0] seeds;
     int drops_after;
+    bit [255:0] candidates;
+    int edge_width;
   } expected_t;
 
   expected_t expected[$];
@@ -217,7 +224,73 @@ module lemvig_tf_tb;
     realign_run = 0;
     first_hold = 8;
     last_closed_id = -1;
+`ifdef LEMVIG_REVB
+    quality_changes.delete();
+    quality_held = 0;
+`endif
   endfunction
+
+`ifdef LEMVIG_REVB
+  // QUALITY_MIN as the core holds it, from the bench's writes. The register takes a write on the sixth
+  // edge after the edge of the write's last AW or W handshake. A crossing is judged against the value
+  // from before its capture edge in the candidate stage, five edges before the edge that puts its beat 0
+  // on the muon port. Edge k is the core clock edge after which core_cycle reads k.
+  localparam int WRITE_TO_UPDATE = 6;
+  localparam int CAPTURE_TO_MUON = 5;
+
+  typedef struct {
+    longint edge_number;
+    int value;
+    bit reported;
+  } quality_change_t;
+
+  quality_change_t quality_changes[$];
+  int quality_held = 0;
+  int shadow_quality = 0;
+  // Crossings beside an update whose muons differ between the old and the new value, by capture edge
+  // less update edge from -1 to 2, so that a check there tells which of the two the crossing took.
+  int quality_boundary[4] = '{default: 0};
+
+  function automatic void note_quality_write(longint handshake_edge, bit [2:0] value);
+    quality_change_t change;
+    change.edge_number = handshake_edge + WRITE_TO_UPDATE;
+    change.value = int'(value);
+    change.reported = 0;
+    quality_changes.push_back(change);
+  endfunction
+
+  function automatic bit [127:0] judge_crossing(expected_t entry, longint capture_edge, output bit [127:0] sources);
+    int value;
+    bit [127:0] scratch;
+    // Captures come at least one edge apart, so a change more than two edges before this capture is
+    // beside no later one and applies to every crossing still to come.
+    while (quality_changes.size() > 0 && quality_changes[0].edge_number < capture_edge - 2) begin
+      quality_held = quality_changes[0].value;
+      void'(quality_changes.pop_front());
+    end
+    value = quality_held;
+    foreach (quality_changes[i]) begin
+      int previous_value;
+      int offset;
+      previous_value = i == 0 ? quality_held : quality_changes[i - 1].value;
+      offset = int'(capture_edge - quality_changes[i].edge_number);
+      if (offset >= -1 && offset <= 2 && previous_value != quality_changes[i].value &&
+          merge_candidates(entry.candidates, entry.edge_width, scratch, previous_value, 0) !=
+          merge_candidates(entry.candidates, entry.edge_width, scratch, quality_changes[i].value, 0)) begin
+        quality_boundary[offset + 1]++;
+      end
+      if (quality_changes[i].edge_number < capture_edge) begin
+        value = quality_changes[i].value;
+        if (!quality_changes[i].reported) begin
+          $display("QUALITY_MIN %0d to %0d on edge %0d: crossing %0d, captured on edge %0d, is the first to take it",
+                   previous_value, quality_changes[i].value, quality_changes[i].edge_number, entry.id, capture_edge);
+          quality_changes[i].reported = 1;
+        end
+      end
+    end
+    return merge_candidates(entry.candidates, entry.edge_width, sources, value);
+  endfunction
+`endif
 
   function automatic void check_muons();
     // Data flops may start random in a netlist, so muon_data is held to zero while not valid only once a
@@ -246,6 +319,13 @@ module lemvig_tf_tb;
       end
       entry = expected.pop_front();
       measured = core_cycle + 1 - entry.start;
+`ifdef LEMVIG_REVB
+      begin
+        bit [127:0] sources;
+        entry.muons = judge_crossing(entry, core_cycle - CAPTURE_TO_MUON, sources);
+        entry.sources = sources;
+      end
+`endif
       if (latency < 0) begin
         latency = measured;
         $display("latency %0d cycles, from crossing %0d", latency, entry.id);
@@ -303,6 +383,8 @@ module lemvig_tf_tb;
     entry.sources = '0;
     entry.seeds = 0;
     entry.drops_after = 0;
+    entry.candidates = '0;
+    entry.edge_width = 0;
     expected.push_back(entry);
     previous_beat_zero = 1;
   endfunction
@@ -312,7 +394,11 @@ module lemvig_tf_tb;
     bit [127:0] muons;
     bit [127:0] sources;
     bit [15:0] seeds;
+    bit ready;
     longint id;
+`ifdef LEMVIG_REVB
+    bit [255:0] candidates;
+`endif
     id = expected[$].id;
     for (int s = 0; s < SECTORS; s++) begin
       bit [127:0] first_beat;
@@ -321,13 +407,25 @@ module lemvig_tf_tb;
       second_beat = valid[s] ? data[128*s +: 128] : '0;
       clusters[256*s +: 256] = crossing_from_beats(first_beat, second_beat);
     end
-    if (chip.push(clusters, id, realign_run, muons, sources, seeds)) begin
+`ifdef LEMVIG_REVB
+    // The top's part waits for the output, when the crossing's QUALITY_MIN is known.
+    ready = chip.push_sectors(clusters, id, realign_run, candidates, seeds);
+    muons = '0;
+    sources = '0;
+`else
+    ready = chip.push(clusters, id, realign_run, muons, sources, seeds);
+`endif
+    if (ready) begin
       for (int i = expected.size() - 1; i >= 0; i--) begin
         if (expected[i].id == last_closed_id) begin
           expected[i].resolved = 1;
           expected[i].muons = muons;
           expected[i].sources = sources;
           expected[i].seeds = seeds;
+`ifdef LEMVIG_REVB
+          expected[i].candidates = candidates;
+          expected[i].edge_width = chip.edge_width;
+`endif
           break;
         end
       end
@@ -356,6 +454,7 @@ module lemvig_tf_tb;
           expected[$].muons = '0;
           expected[$].sources = '0;
           expected[$].seeds = '0;
+          expected[$].candidates = '0;
         end
       end
       open_crossing(valid, data, cycle);
@@ -560,7 +659,9 @@ module lemvig_tf_tb;
     int aw_wait;
     int w_wait;
     int cycles;
+    bit write_taken;
     write_response = '{default: '0};
+    write_taken = 0;
     read_response = '{default: '0};
     aw_open = do_write;
     w_open = do_write;
@@ -603,6 +704,12 @@ module lemvig_tf_tb;
       if (s_axi_arvalid && s_axi_arready) begin
         ar_open = 0;
         axi_ar_accepted = 1;
+      end
+      if (do_write && !aw_open && !w_open && !write_taken) begin
+        write_taken = 1;
+`ifdef LEMVIG_REVB
+        if (write_address == QUALITY_MIN) note_quality_write(core_cycle + 1, write_data[2:0]);
+`endif
       end
       if (s_axi_bvalid && s_axi_bready) begin
         write_response = '{done: 1, aborted: 0, resp: s_axi_bresp, data: '0, edge_number: axi_edge, cycle: core_cycle,
@@ -757,6 +864,14 @@ module lemvig_tf_tb;
     end
   endtask
 
+`ifdef LEMVIG_REVB
+  // The bits above the field and the strobes are random, since the register ignores both.
+  task automatic set_quality_min(int value, int data_lag = 0);
+    write_expect(QUALITY_MIN, {29'(axi_random.next()), 3'(value)}, OKAY, 4'(axi_random.next()), data_lag);
+    shadow_quality = value;
+  endtask
+`endif
+
   task automatic load_road(int s, int index, bit [31:0] value);
     write_expect(road_address(s, index), value, OKAY);
     chip.sector[s].road[index] = value;
@@ -866,6 +981,9 @@ module lemvig_tf_tb;
     shadow_enable = '0;
     shadow_edge = '0;
     shadow_tof = '{default: '0};
+`ifdef LEMVIG_REVB
+    shadow_quality = 0;
+`endif
   endfunction
 
   function automatic void require(int count, string what);
@@ -904,7 +1022,7 @@ module lemvig_tf_tb;
     print_latency();
   endtask
 
-  task automatic test_random();
+  task automatic random_stream();
     int edge_width;
     traffic.plan_random_roads(28);
     void'(traffic.add_crossings(500));
@@ -922,6 +1040,24 @@ module lemvig_tf_tb;
       read_expect(STATUS, 32'h0000_0020);
     end
     drain();
+  endtask
+
+  // +second_seed=N runs a second stream after the first, from its own seed, once the sectors are disabled
+  // and idle.
+  task automatic test_random();
+    int second_seed;
+    random_stream();
+    if ($value$plusargs("second_seed=%d", second_seed)) begin
+      traffic_on = 0;
+      axi_random_ready = 0;
+      change_enables(4'h0);
+      wait_idle(4'hF);
+      $display("random: second stream from seed %0d", second_seed);
+      traffic = new(64'(second_seed) * 64'h1_0001 + 64'(test_name.len()));
+      drive_random = new(64'(second_seed) + 64'h77);
+      axi_random = new(64'(second_seed) + 64'h99);
+      random_stream();
+    end
     print_latency();
   endtask
 
@@ -1581,6 +1717,9 @@ module lemvig_tf_tb;
 
     // core reset alone in traffic, and a write in the first cycle after it
     wait_crossings(40);
+`ifdef LEMVIG_REVB
+    set_quality_min(1);
+`endif
     axi_to_drive();
     rst_n = 0;
     wait_cycles(12);
@@ -1593,6 +1732,9 @@ module lemvig_tf_tb;
     read_expect(SECTOR_ENABLE, 32'h0);
     read_expect(EDGE_WIDTH, 32'h0);
     read_expect(REALIGN_COUNT, 32'h0);
+`ifdef LEMVIG_REVB
+    read_expect(QUALITY_MIN, 32'h0);
+`endif
     read_expect(STATUS, 32'h0000_000F);
 
     // and a read in the first cycle after a third one
@@ -1633,6 +1775,9 @@ module lemvig_tf_tb;
     void'(traffic.add_crossings(1000));
     traffic.fill_random(0, 1000, 70, 70, 100, 100);
     configure_traffic(12);
+`ifdef LEMVIG_REVB
+    set_quality_min(2);
+`endif
     load_planned_tables(4'hF, 0);
     change_enables(4'hF);
     traffic_on = 1;
@@ -1691,6 +1836,9 @@ module lemvig_tf_tb;
     set_register(EDGE_WIDTH, 32'd20);
     read_expect(SECTOR_ENABLE, 32'hF);
     read_expect(EDGE_WIDTH, 32'd20);
+`ifdef LEMVIG_REVB
+    read_expect(QUALITY_MIN, 32'd2);
+`endif
     for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'(shadow_tof[s]));
 
     // Both resets in traffic, the AXI reset first and then the core reset first. The clock monitors
@@ -1717,6 +1865,9 @@ module lemvig_tf_tb;
       read_expect(EDGE_WIDTH, 32'h0);
       read_expect(tof_address(3), 32'h0);
       read_expect(STATUS, 32'h0000_000F);
+`ifdef LEMVIG_REVB
+      read_expect(QUALITY_MIN, 32'h0);
+`endif
       configure_traffic(12);
       change_enables(4'hF);
     end
@@ -1809,8 +1960,19 @@ module lemvig_tf_tb;
     read_expect(EDGE_WIDTH, 32'h0);
     read_expect(REALIGN_COUNT, 32'h0);
     for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), 32'h0);
+`ifdef LEMVIG_REVB
+    read_expect(QUALITY_MIN, 32'h0);
+`endif
 
     // read and write, registers written whole whatever wstrb says
+`ifdef LEMVIG_REVB
+    write_expect(QUALITY_MIN, 32'hFFFF_FFFF, OKAY, 4'hF);
+    read_expect(QUALITY_MIN, 32'h0000_0007);
+    write_expect(QUALITY_MIN, 32'hA5A5_A5A2, OKAY, 4'h0, 2);
+    read_expect(QUALITY_MIN, 32'h0000_0002);
+    write_expect(QUALITY_MIN, 32'h5A5A_5A5D, OKAY, 4'h2, -2);
+    read_expect(QUALITY_MIN, 32'h0000_0005);
+`endif
     write_expect(EDGE_WIDTH, 32'hFFFF_FFFF, OKAY, 4'hF);
     read_expect(EDGE_WIDTH, 32'h0000_003F);
     write_expect(EDGE_WIDTH, 32'hA5A5_A5A5, OKAY, 4'h0, 2);
@@ -1845,8 +2007,13 @@ module lemvig_tf_tb;
     read_expect(STATUS, 32'h0000_000F);
 
     // unmapped addresses
+`ifdef LEMVIG_REVB
+    unmapped = '{16'h0020, 16'h0024, 16'h0080, 16'h00FC, 16'h0104, 16'h013C, 16'h0144, 16'h01C4, 16'h01FC, 16'h0200,
+                 16'h0400, 16'h1000, 16'h1FFC, 16'h8000, 16'hC000, 16'hFFFC};
+`else
     unmapped = '{16'h001C, 16'h0020, 16'h0080, 16'h00FC, 16'h0104, 16'h013C, 16'h0144, 16'h01C4, 16'h01FC, 16'h0200,
                  16'h0400, 16'h1000, 16'h1FFC, 16'h8000, 16'hC000, 16'hFFFC};
+`endif
     foreach (unmapped[i]) begin
       write_expect(unmapped[i], 32'hFFFF_FFFF, DECERR);
       read_expect(unmapped[i], 32'h0, DECERR);
@@ -1854,6 +2021,9 @@ module lemvig_tf_tb;
     read_expect(EDGE_WIDTH, 32'h0000_001A);
     for (int s = 0; s < SECTORS; s++) read_expect(tof_address(s), s == 2 ? 32'h0000_FFFF : 32'(16'h1111 * (s + 1) ^ 16'h8421));
     read_expect(SECTOR_ENABLE, 32'h0);
+`ifdef LEMVIG_REVB
+    read_expect(QUALITY_MIN, 32'h0000_0005);
+`endif
 
     // table words: every sector, first and last words, byte strobes
     for (int s = 0; s < SECTORS; s++) begin
@@ -1885,6 +2055,122 @@ module lemvig_tf_tb;
     read_expect(road_address(1, 0), 32'h2000_0002);
     read_expect(pt_address(3, 1023), 32'h0000_00E3);
   endtask
+
+`ifdef LEMVIG_REVB
+  // Edge duplicates in which the higher-ranked candidate of each pair has the lower quality, so that it is
+  // dropped first and its neighbour is kept from then on. Every track is straight, with the road
+  // -2/4 in each station, so it reads pT word 896 (all stations) or 128 (station 1 alone) of its sector.
+  //   sector 0 510 (pT 20, q 2) over sector 1 1 (pT 10, q 6): sector 1 kept at QUALITY_MIN 3 to 6
+  //   sector 2 2 (pT 28, q 1) over sector 1 509 (pT 4, q 7): sector 1 kept from 2 on
+  //   sector 3 3 (pT 30, q 3) over sector 2 508 (pT 15, q 4): sector 2 kept at 4
+  task automatic plan_quality_pairs();
+    traffic.set_road(0, 510, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(1, 1, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(1, 509, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 2, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(2, 508, make_road(1, -2, 4, -2, 4, -2, 4));
+    traffic.set_road(3, 3, make_road(1, -2, 4, -2, 4, -2, 4));
+  endtask
+
+  task automatic put_quality_pairs(int n);
+    traffic.put_straight_track(n, 0, 0, 510, 7);
+    traffic.put_straight_track(n, 1, 0, 1, 7);
+    traffic.put_straight_track(n, 1, 1, 509, 1);
+    traffic.put_straight_track(n, 2, 0, 2, 7);
+    traffic.put_straight_track(n, 2, 1, 508, 1);
+    traffic.put_straight_track(n, 3, 0, 3, 7);
+  endtask
+
+  task automatic load_quality_pairs();
+    load_pt(0, 896, {3'd2, 5'd20});
+    load_pt(1, 896, {3'd6, 5'd10});
+    load_pt(1, 128, {3'd7, 5'd4});
+    load_pt(2, 896, {3'd1, 5'd28});
+    load_pt(2, 128, {3'd4, 5'd15});
+    load_pt(3, 896, {3'd3, 5'd30});
+  endtask
+
+  task automatic test_quality();
+    int n;
+    int values[$];
+    int blocks;
+
+    // read back
+    read_expect(QUALITY_MIN, 32'h0);
+    for (int value = 7; value >= 0; value--) begin
+      set_quality_min(value, value % 3 - 1);
+      read_expect(QUALITY_MIN, 32'(value));
+    end
+
+    // Blocks of twelve crossings: an empty one, the duplicate pairs, an empty one and nine random ones.
+    // Two crossings are cut short, a third and two thirds of the way, so that the frame moves by one cycle
+    // against the AXI clock each time and the updates land on both kinds of edge, captures and others.
+    blocks = 90;
+    traffic.plan_random_roads(24);
+    plan_quality_pairs();
+    for (int block = 0; block < blocks; block++) begin
+      n = traffic.add_crossings(12);
+      put_quality_pairs(n + 1);
+      traffic.fill_random(n + 3, 9, 70, 70, 100, 100);
+    end
+    traffic.stream[12 * 22 + 6].truncated = 1;
+    traffic.stream[12 * 44 + 6].truncated = 1;
+    configure_traffic(6);
+    load_planned_tables(4'hF, 0);
+    load_quality_pairs();
+    change_enables(4'hF);
+    traffic_on = 1;
+
+    // every value in turn, then changes in random order, each held for a random number of crossings
+    values = '{0, 1, 2, 3, 4, 5, 6, 7};
+    repeat (16) values.push_back(drive_random.range(0, 7));
+    foreach (values[i]) begin
+      set_quality_min(values[i], drive_random.range(-1, 1));
+      if (drive_random.chance(50)) read_expect(QUALITY_MIN, 32'(values[i]));
+      wait_crossings(drive_random.range(12, 30));
+    end
+
+    // An AXI reset alone keeps the value, and the tracks go on being judged against it.
+    set_quality_min(5);
+    wait_crossings(10);
+    axi_to_drive();
+    axi_rst_n = 0;
+    repeat (3) axi_to_drive();
+    axi_rst_n = 1;
+    axi_expect_closed = 1;
+    read_expect(QUALITY_MIN, 32'd5);
+    wait_crossings(30);
+
+    // A core reset clears it, so nothing is dropped once the sectors are enabled again.
+    axi_to_drive();
+    rst_n = 0;
+    wait_cycles(8);
+    axi_to_drive();
+    rst_n = 1;
+    clear_shadows();
+    axi_expect_closed = 1;
+    read_expect(QUALITY_MIN, 32'h0);
+    read_expect(IDENTITY, IDENTITY_VALUE);
+    configure_traffic(6);
+    change_enables(4'hF);
+    wait_crossings(40);
+    set_quality_min(7);
+    if (traffic.stream.size() < 40) fail($sformatf("the stream ran out %0d crossings early", 40 - traffic.stream.size()));
+    drain();
+
+    for (int t = 0; t < 8; t++) begin
+      for (int q = 1; q < 8; q++) require(count_quality[t][q], $sformatf("candidates of quality %0d against QUALITY_MIN %0d", q, t));
+    end
+    require(count_rescued[0], "neighbours kept because the duplicate of the sector to the west was dropped");
+    require(count_rescued[1], "neighbours kept because the duplicate of the sector to the east was dropped");
+    foreach (quality_boundary[k]) begin
+      require(quality_boundary[k], $sformatf("crossings captured %0d edges after a QUALITY_MIN update that it decides", k - 1));
+    end
+    $display("QUALITY_MIN updates deciding a crossing captured -1, 0, 1 and 2 edges after them: %0d %0d %0d %0d",
+             quality_boundary[0], quality_boundary[1], quality_boundary[2], quality_boundary[3]);
+    print_latency();
+  endtask
+`endif
 
   //-------------------------------------------------------------------------------------------------
 
@@ -1923,6 +2209,9 @@ module lemvig_tf_tb;
       "realign": test_realign();
       "disable": test_disable();
       "registers": test_registers();
+`ifdef LEMVIG_REVB
+      "quality": test_quality();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (mbist_cycles >= 0 && test_name != "mbist") $display("FIGURE mbist_cycles %0d", mbist_cycles);
