@@ -35,3 +35,21 @@ lemvig_tf,setup_slack_ns,1.92841
 lemvig_tf,synth_cells,8009
 lemvig_tf,timed_endpoints,33362
 lemvig_tf,wire_length_um,2.60084e+06
+lemvig_tf-revb,bench_latency_cycles,26
+lemvig_tf-revb,bench_mbist_cycles,10250
+lemvig_tf-revb,bench_seeds_per_crossing,4
+lemvig_tf-revb,bench_workload_end_ns,248550
+lemvig_tf-revb,bench_workload_start_ns,227550
+lemvig_tf-revb,cell_area_um2,214852
+lemvig_tf-revb,core_area_um2,5.70234e+06
+lemvig_tf-revb,die_area_um2,5.77155e+06
+lemvig_tf-revb,excepted_endpoints,4550
+lemvig_tf-revb,exceptions,8
+lemvig_tf-revb,hold_slack_ns,0.061827
+lemvig_tf-revb,max_delays_ns,30
+lemvig_tf-revb,period_ns,12.5
+lemvig_tf-revb,power_mw,157.921
+lemvig_tf-revb,setup_slack_ns,1.92116
+lemvig_tf-revb,synth_cells,8470
+lemvig_tf-revb,timed_endpoints,33422
+lemvig_tf-revb,wire_length_um,2.63852e+06
