@@ -72,32 +72,40 @@ HANDOFF_RUN ?= the build of commit $(shell git rev-parse --short HEAD 2>/dev/nul
 HANDOFF_ARRIVALS := $(HANDOFF_WORK)/$(TOP)/clock_arrivals.rst
 HANDOFF_RUN_STAMP := $(HANDOFF_WORK)/stamps/run
 
-$(HANDOFF_RUN_STAMP): FORCE
+define handoff_run_stamp
 	@mkdir -p $(@D)
 	@echo "$(HANDOFF_RUN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
-handoff_mode_sdc = $(shell sed -n 's/^sdc *= *\[\(.*\)\]/\1/p' signoff/$(1).toml | tr -d '",')
-handoff_modes = $(patsubst constraints/$(1)_%.sdc,%,$(call handoff_mode_sdc,$(1)))
+$(HANDOFF_RUN_STAMP): FORCE
+	$(handoff_run_stamp)
+
+# $(1) level, $(2) its sign-off configuration's name, the level's own by default
+handoff_mode_sdc = $(shell sed -n 's/^sdc *= *\[\(.*\)\]/\1/p' signoff/$(or $(2),$(1)).toml | tr -d '",')
+handoff_modes = $(patsubst constraints/$(1)_%.sdc,%,$(call handoff_mode_sdc,$(1),$(2)))
 handoff_sourced_sdc = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
 # $(1) files to visit, $(2) files seen
 handoff_sdc_closure = $(if $(filter-out $(2),$(1)),$(call handoff_sdc_closure,$(call handoff_sourced_sdc,$(filter-out $(2),$(1))),$(sort $(2) $(1))),$(sort $(2) $(1)))
-# $(1) level, $(2) mode
-handoff_mode_files = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(1)/sdc/$(1)_$(2)_$(corner).sdc)
-handoff_level_sdc = $(foreach mode,$(call handoff_modes,$(1)),$(call handoff_mode_files,$(1),$(mode)))
+# $(1) level, $(2) mode, $(3) work folder, the level's own by default
+handoff_mode_files = $(foreach corner,$(VIEW_CORNERS),$(or $(3),$(HANDOFF_WORK)/$(1))/sdc/$(1)_$(2)_$(corner).sdc)
+# $(1) level, $(2) work folder, $(3) sign-off configuration's name
+handoff_level_sdc = $(foreach mode,$(call handoff_modes,$(1),$(3)),$(call handoff_mode_files,$(1),$(mode),$(2)))
 
-# $(1) level, $(2) mode, $(3) stage folder, $(4) stage, $(5) macro views, $(6) arrival table or nothing
+# $(1) level, $(2) mode, $(3) stage folder, $(4) stage, $(5) macro views, $(6) arrival table or nothing,
+# $(7) work folder with a run stamp of its own, or nothing for the level's own and the shared stamp
 define handoff_mode
-$(call handoff_mode_files,$(1),$(2)) $(6) &: $(HANDOFF_SDC_SCRIPT) $(HANDOFF_RUN_STAMP) $(call handoff_sdc_closure,constraints/$(1)_$(2).sdc,) \
+$(call handoff_mode_files,$(1),$(2),$(7)) $(6) &: $(HANDOFF_SDC_SCRIPT) $(if $(7),$(7)/stamps/run,$(HANDOFF_RUN_STAMP)) $(call handoff_sdc_closure,constraints/$(1)_$(2).sdc,) \
 	  $(3)/$(4).odb $(foreach rc,$(HANDOFF_RC_CORNERS),$(3)/final/$(1)_$(rc).spef) $(5) flow/$(1)/settings.tcl $(FLOW_COMMON)
 	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)/$(1)/sdc $(HANDOFF_WORK)/$(1)/logs
-	@echo "$(1) constraints $(2)"
+	@mkdir -p $(or $(7),$(HANDOFF_WORK)/$(1))/sdc $(or $(7),$(HANDOFF_WORK)/$(1))/logs
+	@echo "$(notdir $(or $(7),$(1))) constraints $(2)"
 	@DESIGN_NAME=$(1) BUILD_DIR=$(abspath $(3)) PARTITION_DIR=$(abspath $(SECTOR_DIR)) HANDOFF_STAGE=$(4) \
 	  HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNERS="$(VIEW_CORNERS)" \
-	  HANDOFF_SDC_HELPER=$(HANDOFF_SDC_HELPER) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC_DIR=$(abspath $(HANDOFF_WORK)/$(1)/sdc) \
-	  HANDOFF_ARRIVALS=$(if $(6),$(abspath $(6))) $(PNR) $(HANDOFF_SDC_SCRIPT) </dev/null >$(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log; echo "$(1) constraints $(2) failed, see $(HANDOFF_WORK)/$(1)/logs/sdc_$(2).log"; exit 1; }
+	  HANDOFF_SDC_HELPER=$(HANDOFF_SDC_HELPER) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC_DIR=$(abspath $(or $(7),$(HANDOFF_WORK)/$(1))/sdc) \
+	  HANDOFF_ARRIVALS=$(if $(6),$(abspath $(6))) $(PNR) $(HANDOFF_SDC_SCRIPT) </dev/null >$(or $(7),$(HANDOFF_WORK)/$(1))/logs/sdc_$(2).log 2>&1 \
+	  || { tail -n 30 $(or $(7),$(HANDOFF_WORK)/$(1))/logs/sdc_$(2).log; \
+	    echo "$(notdir $(or $(7),$(1))) constraints $(2) failed, see $(or $(7),$(HANDOFF_WORK)/$(1))/logs/sdc_$(2).log"; exit 1; }
 	$(if $(6),@cat $(6))
 endef
 
@@ -105,17 +113,18 @@ $(foreach mode,$(call handoff_modes,$(SECTOR)),$(eval $(call handoff_mode,$(SECT
 $(foreach mode,$(call handoff_modes,$(TOP)),$(eval $(call handoff_mode,$(TOP),$(mode),$(TOP_DIR),$(HANDOFF_TOP_STAGE),$(PARTITION_LIBS) $(SRAM_VIEWS),$(if $(filter func,$(mode)),$(HANDOFF_ARRIVALS)))))
 
 # Collection
-# $(1) level, $(2) views, $(3) further files already in the folder
+# $(1) level, $(2) views, $(3) further files already in the folder, and, the
+# level's own by default, $(4) hand-off folder, $(5) work folder, $(6) sign-off configuration's name
 define handoff_level
-$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(2) $(call handoff_level_sdc,$(1)) $(3)
-	@test -n "$(call handoff_modes,$(1))" || { echo "signoff/$(1).toml names no SDC"; exit 1; }
+$(or $(4),$(HANDOFF_DIR)/$(1))/SHA256SUMS: $(2) $(call handoff_level_sdc,$(1),$(5),$(6)) $(3)
+	@test -n "$(call handoff_modes,$(1),$(6))" || { echo "signoff/$(or $(6),$(1)).toml names no SDC"; exit 1; }
 	@mkdir -p $$(@D)
 	@rm -rf $$(@D)/constraints
 	@mkdir $$(@D)/constraints
 	cp $(2) $$(@D)/
-	cp $(call handoff_level_sdc,$(1)) $$(@D)/constraints/
+	cp $(call handoff_level_sdc,$(1),$(5),$(6)) $$(@D)/constraints/
 	@cd $$(@D) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "$(1) hand-off in $$(@D):"
+	@echo "$(notdir $(or $(4),$(1))) hand-off in $$(@D):"
 	@cd $$(@D) && ls -l --block-size=K $$$$(cut -c67- SHA256SUMS) | awk '{ printf "  %10s  %s\n", $$$$5, $$$$9 }'
 endef
 
@@ -133,9 +142,14 @@ BIST_MAP_NETLIST ?= $(TOP_FINAL)/$(TOP).v
 BIST_MAP_DEF ?= $(TOP_FINAL)/$(TOP).def
 BIST_MAP_CASE := tests/cases/bist_map_bad
 
-$(BIST_MAP): scripts/bist_map.py $(BIST_MAP_NETLIST) $(BIST_MAP_DEF)
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/bist_map.py --netlist $(BIST_MAP_NETLIST) --def $(BIST_MAP_DEF) --out $@
+# $(1) map, $(2) netlist, $(3) DEF
+define bist_map
+$(1): scripts/bist_map.py $(2) $(3)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/bist_map.py --netlist $(2) --def $(3) --out $$@
+endef
+
+$(eval $(call bist_map,$(BIST_MAP),$(BIST_MAP_NETLIST),$(BIST_MAP_DEF)))
 
 # Scan map
 # Every flop and lockup latch of each level's chains in shift order, and one
@@ -151,10 +165,15 @@ $(SECTOR_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(SECTOR_FINAL_NETLIST)
 	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top $(SECTOR) \
 	  --map $(word 1,$(SECTOR_SCAN_MAP)) --summary $(word 2,$(SECTOR_SCAN_MAP))
 
-$(TOP_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(TOP_FINAL_NETLIST) $(SECTOR_FINAL_NETLIST)
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(TOP_FINAL_NETLIST) --top $(TOP) --block $(SECTOR_FINAL_NETLIST) \
-	  --map $(word 1,$(TOP_SCAN_MAP)) --summary $(word 2,$(TOP_SCAN_MAP))
+# $(1) map and chain list, $(2) netlist of the top
+define top_scan_map
+$(1) &: $(SCAN_MAP_SCRIPTS) $(2) $(SECTOR_FINAL_NETLIST)
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(2) --top $(TOP) --block $(SECTOR_FINAL_NETLIST) \
+	  --map $(word 1,$(1)) --summary $(word 2,$(1))
+endef
+
+$(eval $(call top_scan_map,$(TOP_SCAN_MAP),$(TOP_FINAL_NETLIST)))
 
 $(eval $(call handoff_level,$(SECTOR),$(HANDOFF_SECTOR_FILES),$(SECTOR_SCAN_MAP)))
 $(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_FILES),$(BIST_MAP) $(TOP_SCAN_MAP)))
@@ -197,5 +216,42 @@ scan-map-case:
 	@test ! -e $(SCAN_MAP_CASE)/scan_map.csv || { echo "scan map wrote a map for the bad case"; exit 1; }
 	@grep '^FAIL' $(SCAN_MAP_CASE)/scan_map.log
 	@echo "scan map refused the bad case, as it must"
+
+# Revision B
+# The top's hand-off from revision B's finished layout, in a folder of its
+# own beside release 1.2's: GDS, netlist, parasitics, the constraints of
+# every mode resolved on revision B's clock tree, the clock arrival table,
+# and the scan and BIST maps. It has no abstract or timing view of the top.
+# REVB_TOP_DIR and REVB_TOP_STAGE (checks.mk) name the finished layout.
+REVB_HANDOFF_DIR ?= $(HANDOFF_DIR)/$(TOP)_revb
+REVB_HANDOFF_WORK ?= $(HANDOFF_WORK)/$(TOP)_revb
+REVB_HANDOFF_ARRIVALS := $(REVB_HANDOFF_WORK)/clock_arrivals.rst
+REVB_HANDOFF_SPEF := $(foreach rc,$(HANDOFF_RC_CORNERS),$(REVB_TOP_FINAL_DIR)/$(TOP)_$(rc).spef)
+REVB_HANDOFF_VIEWS := $(PARTITION_LIBS) $(addprefix $(REVB_TOP_DIR)/views/,$(notdir $(SRAM_VIEWS)))
+
+# A run stamp of its own, so that a new run name writes revision B's
+# constraints again without release 1.2's.
+$(REVB_HANDOFF_WORK)/stamps/run: FORCE
+	$(handoff_run_stamp)
+
+$(REVB_FINAL)/$(TOP).v $(foreach rc,$(HANDOFF_RC_CORNERS),$(REVB_FINAL)/$(TOP)_$(rc).spef): $(REVB_DIR)/13_revb_finish.odb
+	@test -f $@
+
+$(foreach mode,$(call handoff_modes,$(TOP),$(TOP)_revb),$(eval $(call handoff_mode,$(TOP),$(mode),$(REVB_TOP_DIR),$(REVB_TOP_STAGE),\
+  $(REVB_HANDOFF_VIEWS),$(if $(filter func,$(mode)),$(REVB_HANDOFF_ARRIVALS)),$(REVB_HANDOFF_WORK))))
+
+REVB_BIST_MAP := $(REVB_HANDOFF_DIR)/bist_map.csv
+REVB_SCAN_MAP := $(REVB_HANDOFF_DIR)/scan_map.csv $(REVB_HANDOFF_DIR)/scan_map_chains.csv
+$(eval $(call bist_map,$(REVB_BIST_MAP),$(REVB_TOP_FINAL_DIR)/$(TOP).v,$(REVB_TOP_FINAL_DIR)/$(TOP).def))
+$(eval $(call top_scan_map,$(REVB_SCAN_MAP),$(REVB_TOP_FINAL_DIR)/$(TOP).v))
+
+REVB_HANDOFF_FILES := $(REVB_TOP_FINAL_DIR)/$(TOP).gds $(REVB_TOP_FINAL_DIR)/$(TOP).v $(REVB_HANDOFF_SPEF) $(REVB_HANDOFF_ARRIVALS)
+$(eval $(call handoff_level,$(TOP),$(REVB_HANDOFF_FILES),$(REVB_BIST_MAP) $(REVB_SCAN_MAP),$(REVB_HANDOFF_DIR),$(REVB_HANDOFF_WORK),$(TOP)_revb))
+
+.PHONY: handoff-revb handoff-constraints-revb bist-map-revb scan-map-revb
+handoff-revb: $(REVB_HANDOFF_DIR)/SHA256SUMS
+handoff-constraints-revb: $(call handoff_level_sdc,$(TOP),$(REVB_HANDOFF_WORK),$(TOP)_revb) $(REVB_HANDOFF_ARRIVALS)
+bist-map-revb: $(REVB_BIST_MAP)
+scan-map-revb: $(REVB_SCAN_MAP)
 
 endif

@@ -43,6 +43,10 @@ TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/{corner}.spef
 MACRO_SLACK_DEF ?= $(TOP_FINAL_DEF)
 MACRO_SLACK_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 
+# Results of the top's checks, and macros that its testbench is compiled with
+TOP_CHECK_DIR ?= $(CHECK_DIR)/lemvig_tf
+BENCH_DEFINES ?=
+
 MBIST_MAX_CYCLES := 25000
 
 .PHONY: signoff-checks signoff-check-cases \
@@ -50,7 +54,9 @@ MBIST_MAX_CYCLES := 25000
 	utilization-sector utilization-top macro-slack-top flat-timing-sector flat-timing-top \
 	clock-tree-sector clock-tree-top mbist-netlist-top port-budgets-top handoff-sdc \
 	scan-shift-case scan-chains-case scan-chains-top-case hold-buffers-case utilization-case macro-slack-case flat-timing-case \
-	clock-tree-case mbist-netlist-case port-budgets-case handoff-sdc-case
+	clock-tree-case mbist-netlist-case port-budgets-case handoff-sdc-case \
+	signoff-checks-revb flat-timing-revb clock-tree-revb port-budgets-revb scan-chains-revb scan-shift-revb \
+	hold-buffers-revb utilization-revb macro-slack-revb mbist-netlist-revb handoff-sdc-revb
 
 # Every check runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := scan-shift-sector scan-shift-top scan-chains-sector scan-chains-top hold-buffers-sector hold-buffers-top \
@@ -70,6 +76,7 @@ signoff-check-cases:
 SCAN_SHIFT = $(PYTHON) scripts/signoff/scan_shift.py --simulator '$(SIM)'
 SECTOR_SHIFT_HOLDS := --clock clk --hold scan_en=1 --hold rst_n=1
 TOP_SHIFT_HOLDS := --clock scan_clk --hold test_mode=1 --hold scan_en=1 --hold rst_n=1 --hold axi_rst_n=1
+BENCH_DEFINE_OPTIONS = $(foreach define,$(BENCH_DEFINES),--define $(define))
 
 scan-shift-sector:
 	$(SCAN_SHIFT) --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector $(SECTOR_SHIFT_HOLDS) \
@@ -77,7 +84,8 @@ scan-shift-sector:
 
 scan-shift-top:
 	$(SCAN_SHIFT) --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST) \
-	  $(foreach model,$(CHECK_SRAM_MODELS),--model $(model)) $(TOP_SHIFT_HOLDS) --out $(CHECK_DIR)/lemvig_tf/scan_shift
+	  $(foreach model,$(CHECK_SRAM_MODELS),--model $(model)) $(TOP_SHIFT_HOLDS) $(BENCH_DEFINE_OPTIONS) \
+	  --out $(TOP_CHECK_DIR)/scan_shift
 
 # Chain lengths and balance
 scan-chains-sector:
@@ -109,7 +117,7 @@ utilization-top:
 MACRO_SLACK = TIMER='$(CHECK_TIMER)' PARTITION_DIR=$(CURDIR)/$(BUILD)/lemvig_sector scripts/signoff/macro_slack.sh
 
 macro-slack-top:
-	DATABASE=$(MACRO_SLACK_DEF) SPEF=$(MACRO_SLACK_SPEF) $(MACRO_SLACK) lemvig_tf func mbist
+	DATABASE=$(MACRO_SLACK_DEF) SPEF=$(MACRO_SLACK_SPEF) CHECK_OUT=$(TOP_CHECK_DIR)/macro_slack $(MACRO_SLACK) lemvig_tf func mbist
 
 # Flat timing with extracted parasitics
 FLAT_SESSION = --timer '$(CHECK_TIMER)' --tech-lef $(CHECK_TECH_LEF) --cell-lef $(CHECK_CELL_LEF) --cell-lib '$(CHECK_CELL_LIB)'
@@ -125,7 +133,7 @@ flat-timing-sector:
 flat-timing-top:
 	$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(TOP_FLAT) \
 	  --mode func=constraints/lemvig_tf_func.sdc --mode mbist=constraints/lemvig_tf_mbist.sdc \
-	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(CHECK_DIR)/lemvig_tf/flat_timing
+	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(TOP_CHECK_DIR)/flat_timing
 
 # Clock insertion and spread per corner
 clock-tree-sector:
@@ -139,24 +147,24 @@ TOP_CLOCK_SOURCES := --generated-source 'u_clock_reset.divider*'
 
 clock-tree-top:
 	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(TOP_FLAT) --sdc constraints/lemvig_tf_func.sdc \
-	  --def $(TOP_LAYOUT_DEF) $(TOP_CLOCK_SOURCES) --out $(CHECK_DIR)/lemvig_tf/clock_tree
+	  --def $(TOP_LAYOUT_DEF) $(TOP_CLOCK_SOURCES) --out $(TOP_CHECK_DIR)/clock_tree
 
 # The partition's port budgets in its four placed copies
 PORT_BUDGETS = $(PYTHON) scripts/signoff/port_budgets.py $(FLAT_SESSION) $(TOP_FLAT)
 
 port-budgets-top:
 	$(PORT_BUDGETS) --config signoff/lemvig_sector.toml --mode func=constraints/lemvig_tf_func.sdc \
-	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(CHECK_DIR)/lemvig_tf/port_budgets
+	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(TOP_CHECK_DIR)/port_budgets
 
 # Memory BIST on the final netlists
 # Registers start from random values, as in the sign-off's netlist runs,
 # because the AXI clock divider has no reset and stays unknown in four states.
 MBIST_NETLIST = $(PYTHON) scripts/signoff/mbist_netlist.py --simulator '$(SIM)' --simulator-options '$(SIM_RANDOM_START)' \
 	--netlist $(TOP_FINAL_NETLIST) --block $(SECTOR_FINAL_NETLIST) $(foreach model,$(CHECK_SRAM_MODELS),--model $(model)) \
-	$(foreach file,$(CHECK_BENCH),--bench $(file))
+	$(foreach file,$(CHECK_BENCH),--bench $(file)) $(BENCH_DEFINE_OPTIONS)
 
 mbist-netlist-top:
-	$(MBIST_NETLIST) --max-cycles $(MBIST_MAX_CYCLES) --out $(CHECK_DIR)/lemvig_tf/mbist_netlist
+	$(MBIST_NETLIST) --max-cycles $(MBIST_MAX_CYCLES) --out $(TOP_CHECK_DIR)/mbist_netlist
 
 # Hand-off constraints
 # Each SDC of the hand-off is read alone in a clean session with the level's
@@ -167,13 +175,14 @@ HANDOFF_CHECK_DIR ?= $(BUILD)/handoff
 HANDOFF_SDC = $(PYTHON) scripts/signoff/handoff_sdc.py --timer '$(CHECK_TIMER)' --tech-lef $(CHECK_TECH_LEF) \
 	--cell-lef $(CHECK_CELL_LEF) --cell-lib '$(CHECK_CELL_LIB)'
 SECTOR_HANDOFF_SDC = --top lemvig_sector --folder $(HANDOFF_CHECK_DIR)/lemvig_sector
-TOP_HANDOFF_SDC = --top lemvig_tf --folder $(HANDOFF_CHECK_DIR)/lemvig_tf $(CHECK_SRAM_VIEWS) \
+TOP_HANDOFF_VIEWS = $(CHECK_SRAM_VIEWS) \
 	--macro '$(HANDOFF_CHECK_DIR)/lemvig_sector/lemvig_sector.lef:$(HANDOFF_CHECK_DIR)/lemvig_sector/lemvig_sector_{corner}.lib'
+TOP_HANDOFF_SDC = --top lemvig_tf --folder $(HANDOFF_CHECK_DIR)/lemvig_tf $(TOP_HANDOFF_VIEWS)
 
 handoff-sdc: handoff
 	@status=0; \
 	$(HANDOFF_SDC) $(SECTOR_HANDOFF_SDC) --mode func --mode shift --out $(CHECK_DIR)/lemvig_sector/handoff_sdc || status=1; \
-	$(HANDOFF_SDC) $(TOP_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(CHECK_DIR)/lemvig_tf/handoff_sdc || status=1; \
+	$(HANDOFF_SDC) $(TOP_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(TOP_CHECK_DIR)/handoff_sdc || status=1; \
 	exit $$status
 
 # Bad cases
@@ -263,3 +272,36 @@ handoff-sdc-case: handoff-lemvig_sector
 	  || { echo "handoff_sdc_bad: the sourced helper was not refused"; exit 1; }
 	@grep -q '^FAIL handoff_sdc lemvig_sector_shift_ss_100C_1v60.sdc: .*config_time_of_flite' $(CASE_OUT)/handoff_sdc_bad.log \
 	  || { echo "handoff_sdc_bad: the renamed port was not refused"; exit 1; }
+
+# Revision B
+# The top's checks again on revision B's final layout and the sign-off
+# command's export of it, each by the release target above with the top's
+# inputs and results moved and the testbench compiled with LEMVIG_REVB. The
+# partition's inputs stay release 1.2's. The stage folder and sign-off
+# folder can be given, to try the targets on another layout.
+REVB_TOP_DIR ?= $(REVB_DIR)
+REVB_TOP_STAGE ?= 13_revb_finish
+REVB_TOP_FINAL_DIR ?= $(REVB_TOP_DIR)/final
+REVB_TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/lemvig_tf-revb
+REVB_TOP_CHECK_DIR ?= $(CHECK_DIR)/lemvig_tf_revb
+REVB_BENCH_DEFINES ?= LEMVIG_REVB
+REVB_CHECK_VARIABLES = TOP_FINAL_DIR=$(REVB_TOP_FINAL_DIR) TOP_SIGNOFF_DIR=$(REVB_TOP_SIGNOFF_DIR) \
+	TOP_CHECK_DIR=$(REVB_TOP_CHECK_DIR) BENCH_DEFINES='$(REVB_BENCH_DEFINES)'
+
+REVB_TOP_CHECKS := flat-timing-top clock-tree-top port-budgets-top scan-chains-top scan-shift-top hold-buffers-top \
+	utilization-top macro-slack-top mbist-netlist-top
+$(foreach check,$(REVB_TOP_CHECKS),$(eval $(check:-top=-revb): ; @$$(MAKE) --no-print-directory $(check) $$(REVB_CHECK_VARIABLES)))
+
+# The hand-off of revision B is checked with the partition's release 1.2
+# hand-off views as they stand, which make handoff-lemvig_sector writes. The
+# target does not bring them up to date, because a new run name would write
+# the partition's release hand-off again.
+REVB_HANDOFF_SDC = --top lemvig_tf --folder $(REVB_HANDOFF_DIR) $(TOP_HANDOFF_VIEWS)
+
+handoff-sdc-revb: handoff-revb
+	$(HANDOFF_SDC) $(REVB_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(REVB_TOP_CHECK_DIR)/handoff_sdc
+
+REVB_CHECKS := $(REVB_TOP_CHECKS:-top=-revb) scan-map-revb bist-map-revb handoff-sdc-revb
+signoff-checks-revb:
+	@failed=""; for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

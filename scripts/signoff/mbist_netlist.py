@@ -16,6 +16,7 @@ def arguments():
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--bench", action="append", required=True, help="testbench file, packages first")
     parser.add_argument("--bench-top", default="lemvig_tf_tb")
+    parser.add_argument("--define", action="append", default=[], help="macro defined in every file")
     parser.add_argument("--test", default="mbist")
     parser.add_argument("--max-cycles", type=int, default=25000)
     parser.add_argument("--simulator", required=True, help="command that runs FILE_LIST TOP PLUSARG")
@@ -36,6 +37,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
+        for define in args.define:
+            handle.write(f"+define+{define}\n")
         for path in inputs:
             handle.write(os.path.abspath(path) + "\n")
 
@@ -64,9 +67,10 @@ def main():
     count = int(cycles[0])
     passed = count <= args.max_cycles
     blocks = len(args.block)
+    defines = f", defines {' '.join(args.define)}" if args.define else ""
     print(f"{'PASS' if passed else 'FAIL'} mbist_netlist: March C- on every table took {count} core cycles, "
           f"limit {args.max_cycles} (test {args.test} on {os.path.basename(args.netlist)} with "
-          f"{blocks} block netlist{'s' if blocks != 1 else ''}, testbench passed)")
+          f"{blocks} block netlist{'s' if blocks != 1 else ''}{defines}, testbench passed)")
     return 0 if passed else 1
 
 

@@ -29,6 +29,7 @@ def arguments():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--define", action="append", default=[], help="macro defined in every file")
     return parser.parse_args()
 
 
@@ -151,6 +152,8 @@ def main():
         handle.write(testbench(module, chains, args.clock, holds, args.period_ns, args.seed))
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
+        for define in args.define:
+            handle.write(f"+define+{define}\n")
         for path in args.model + args.block + [args.netlist, bench]:
             handle.write(os.path.abspath(path) + "\n")
 
