@@ -118,14 +118,15 @@ except = ["u_control.u_command_engine.quality_min[*]$_DFFE_PN0P_", "u_candidate_
 reason = "revision B's QUALITY_MIN and crossing threshold registers are new flops, added as clock sinks on existing leaves of the tree; the ECO removes no cell"
 
 # The ECO's size
-# Synthesis of the patch module gives 340 cells: 264 gates that zero the
-# candidates' bits and valids, 8 comparators, the decode and read-back of
-# QUALITY_MIN, and its six registers. Repair may add at most one buffer,
-# hold buffer or diode for each of them.
+# Synthesis of the patch module gives 342 cells: 264 gates that zero the
+# candidates' bits and valids, 33 comparator cells, the decode, read-back
+# and response gates of QUALITY_MIN and IDENTITY (39), and its six
+# registers. Repair may add at most one buffer, hold buffer or diode for
+# each of them.
 [[goal]]
 figure = "cells_added"
-min = 340
-max = 680
+min = 342
+max = 684
 
 [[goal]]
 figure = "cells_removed"
@@ -139,13 +140,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of its own 340 nets (71 inside it and the 269
+# The patch changes the pins of its own 342 nets (73 inside it and the 269
 # new data-pin nets) and of 301 start nets (the 269 nets it cuts from the
 # data pins, 24 register outputs it reads, two clock leaves, two reset nets,
-# and the chain and scan-enable nets at its two chain places): 641. Each
-# repair cell changes two nets at most, 680 for the bound on added cells.
+# and the chain and scan-enable nets at its two chain places): 643. Each
+# repair cell changes two nets at most, 684 for the bound on added cells.
 # The router may move one untouched neighbour for each net it lays again,
-# so at most 2 x (641 + 680) nets are rerouted.
+# so at most 2 x (643 + 684) nets are rerouted.
 [[goal]]
 figure = "nets_rerouted"
-max = 2642
+max = 2654

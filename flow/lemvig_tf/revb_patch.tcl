@@ -128,6 +128,7 @@ foreach inst $patch_insts {
 # the pin a new net for ..._out.
 set port_nets [dict create]
 set anchors [dict create]
+set cut_ports [dict create]
 set cut_count 0
 dict for {port binding} $port_bindings {
   lassign $binding kind name pin
@@ -145,6 +146,8 @@ dict for {port binding} $port_bindings {
       dict set port_nets "${base}_out\[$bit\]" $new
       dict set anchors "${base}_in\[$bit\]" [point $inst]
       dict set anchors "${base}_out\[$bit\]" [point $inst]
+      dict set cut_ports "${base}_out\[$bit\]" 1
+      dict set cut_ports "${base}_in\[$bit\]" 1
       incr cut_count
     }
     source {
@@ -210,9 +213,10 @@ for {set round 0} {$round < $REVB_PLACE_ROUNDS} {incr round} {
       if {[string match port:* $net]} {
         if {[dict exists $anchors $name]} {
           lassign [dict get $anchors $name] x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-          incr count
+          set weight [expr {[dict exists $cut_ports $name] ? $REVB_CUT_WEIGHT : 1}]
+          set sx [expr {$sx + $weight * $x}]
+          set sy [expr {$sy + $weight * $y}]
+          incr count $weight
         }
       } else {
         set others [dict get $wire_cells $name]
@@ -314,16 +318,45 @@ foreach inst $patch_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Legalization moves only the patch cells
+# Legalization moves only the patch cells. The gates that drive a cut data
+# pin take the free sites first, since the registers they feed end some of
+# the top's latest paths (the response registers, from the partitions'
+# status_idle) and each of their wires lengthens those.
 set placed [lock_placed]
+set ends {}
+set others {}
 foreach inst $patch_insts {
   dict unset placed $inst
+  set end 0
+  foreach {pin net} [dict get $cell_pins $inst] {
+    if {[is_output_pin $inst $pin] && [dict exists $cut_ports [string range $net 5 end]]} {
+      set end 1
+    }
+  }
+  if {$end} {
+    lappend ends $inst
+  } else {
+    lappend others $inst
+  }
+}
+foreach inst $others {
+  $inst setPlacementStatus NONE
+}
+foreach inst $ends {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $ends {
+  $inst setPlacementStatus LOCKED
+}
+foreach inst $others {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $patch_insts {
   $inst setPlacementStatus LOCKED
 }
+puts "revision B: [llength $ends] gates at cut pins legalized ahead of [llength $others] other cells"
 
 # Connections. A source port takes the copy nearest the mean of the cells
 # on it; a nearest port the net of the nearest register of the pattern that

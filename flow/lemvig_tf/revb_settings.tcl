@@ -61,6 +61,9 @@ set REVB_MACRO_MARGIN 5.0
 # most cells on a patch wire whose loads are still pulled to it
 set REVB_PLACE_ROUNDS 40
 set REVB_PLACE_FANOUT 8
+# Weight of the register at a cut pin against the patch's other ends, so
+# that the gate on a register's data pin stands beside it
+set REVB_CUT_WEIGHT 4
 
 # Cells of the start database, held in each repair of the ECO: repair then
 # buffers and sizes only what the ECO added.
