@@ -74,7 +74,7 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 18c       lemvig_tf      9_route GR      +2.004    0.000     not run  611         not run  181,366 um2, 8.0%
 18d       lemvig_tf      9_route GR      +1.266    0.000     not run  1,462       not run  184,263 um2, 8.1%
 18e       lemvig_tf      9_route GR      -0.161    -0.161    not run  437         not run  182,332 um2, 8.0%
-19        lemvig_tf      13_revb_finish  +1.921    0.000     +0.062   1           0        214,852 um2, 9.4%
+19        lemvig_tf      13_revb_finish  +1.920    0.000     +0.065   1           0        214,884 um2, 9.4%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -95,8 +95,7 @@ frozen RTL.
 
 Run 19 is revision B, an ECO on run 17's routed top. Its overflow is the one
 track that the start's own congestion report holds, which the ECO's
-incremental global routes left as it was; its DRC count is that of an
-earlier build with the same GDS.
+incremental global routes left as it was.
 
 Run 12 is the first layout of the floorplan sized from the wire count; its
 partition row is the partition that runs 12 to 14 use, signed off whole.

@@ -11,6 +11,11 @@ cells at 80 MHz.
 
 ![Top level, routed (run 17)](runs/pictures/lemvig_tf_run17_route.png)
 
+Revision B adds a programmable minimum track quality (`QUALITY_MIN` at
+0x001C; `IDENTITY` reads 0x4C54_4602) as a functional ECO on release 1.2's
+routed top, with the partitions, macros, outline and pins as released
+(section Revision B).
+
 Release 1.2 was built and signed off from a clean checkout by `make signoff`
 (section Release 1.2): SIGNOFF PASS at both levels, and every project check
 passes. The global route ahead of the detailed route still overflows, by 15
@@ -95,9 +100,68 @@ test-mode reset behaviour, so no test checks it.
   1.2's DEF and GDS), and the item stands in `signoff/pending` as the
   project's own row `layout-flow:route-overflow`. Run 18's record gives the
   count and the cause.
+* In simulation without delays (the RTL, and netlists without their
+  timing), the AXI-domain registers take core-domain values on the same
+  core edge that changes them, because the AXI clock comes from a register
+  on the core clock. In the layout they take them one AXI cycle later, as
+  timing requires. So the bench sees every bus response (BVALID, RVALID)
+  one AXI cycle earlier than the chip will give it. Every bus rule of the
+  specification holds in both cases, and the bench's cycle counts on the
+  core side do not depend on it; no timed netlist simulation was run to
+  show the difference. This holds for release 1.2 too, and was found by
+  reading the RTL and a probe simulation while revision B's documents were
+  written.
 * Small changes of placement move this overflow widely (15 to 2,067 tracks
   over runs 17 and 18 and their variants), so a later change to the RTL or
   the flow can bring it back up.
+
+## Revision B
+
+Run control can set a least track quality. A candidate whose quality lies
+below `QUALITY_MIN` becomes an empty slot where the candidates enter the
+top, ahead of cross-sector cancellation and the sort, and all eight
+candidates of a crossing are judged against the value that the register
+held at the crossing's capture edge. The specification's section "Quality
+threshold (revision B)" gives the function and the crossing from which a
+write takes effect; the interface's register map and the integration notes
+give both revisions. Latency stays 26 cycles.
+
+The released RTL in `rtl/` is locked and unchanged. Revision B's RTL is the
+released RTL with four modules replaced by whole files in `eco/revb/rtl/top/`
+(command engine, control block, candidate stage and top), named by its own
+design description, `designs/lemvig_tf_revb.json`. Its bench is the
+project's bench compiled with the define `LEMVIG_REVB`, whose run list adds
+`test=quality` and folds the second random seed into the first random run.
+
+The layout is an ECO on release 1.2's routed top as the flow rebuilds it
+(`make revb`, run 19). The netlist change is a patch module,
+`eco/revb/patch/`, synthesized alone into 342 cells: 264 gates that zero
+candidate bits and valids on the way to the transport registers, eight
+comparators, the decode and read-back of the register, and six registers
+(`QUALITY_MIN` and the crossing threshold). The ECO stage places the
+patch's cells in free sites beside the registers they serve, joins the new
+registers to the clock leaf and the scan chain of the start register beside
+them, holds every start cell through repair, and routes again only the nets
+whose pins changed; two electrical rounds on the extracted wires and the
+fill follow. Every stage runs on four threads, and a rebuild gives the same
+GDS. Its sign-off configuration, `signoff/lemvig_tf_revb.toml`
+(`lemvig_tf-revb`), includes the top's locked limits unchanged, and its
+`[frozen]` table keeps ports, pins, pin order, outline, placement and the
+clock tree of release 1.2's routed top, except the six new registers as
+clock sinks. The ECO's figures at sign-off (run 19):
+
+| figure | revision B | goal | derivation |
+|---|---|---|---|
+| `cells_added` | 446 | 342 to 684 | the patch's 342 cells, and at most one repair cell for each |
+| `cells_removed` | 0 | 0 | the ECO removes no cell |
+| `cells_resized` | 0 | 0 | start cells are held through repair |
+| `cells_moved` | 0 | 0 | start cells are locked through legalization |
+| `nets_rerouted` | 1,079 | at most 2,654 | 643 nets whose pins the patch changes and at most 684 of repair cells, doubled for neighbours that the router lays again |
+
+`cells_added` leaves out the five antenna diodes. The run record
+(`runs/19_lemvig_tf_revb_eco.rst`) gives the cells by kind, where they
+stand, the touched paths before and after, and the layout picture with the
+ECO's cells ringed.
 
 ## Release 1.2
 
@@ -202,17 +266,18 @@ The test command, which CI runs on every landing, is
 
     make check
 
-It runs the sign-off command's function checks at both levels (lock,
-design, bench, coverage and mutants), synthesis of both levels, the partition
+It runs the sign-off command's function checks at both levels and on
+revision B (lock, design, bench, coverage and mutants), synthesis of both levels, the partition
 through global placement and stitching with the flow's own checks, the
 equivalence check of that netlist with the RTL, the early sign-off of both
 levels, the floorplan check, and the four-state reset check, each also on its
 deliberate bad cases.
 
-The steps run in three lanes side by side, and each prints its verdict and
+The steps run in four lanes side by side, and each prints its verdict and
 time as it ends. Every step runs even when another has failed, and CI fails
-if any step fails. The function checks of the top and of the partition
-take a lane each. Most of their time goes into building the testbench, which
+if any step fails. The function checks of the top, of revision B and of the
+partition take a lane each (`-j 6`, `-j 6` and `-j 4`; the flow lane's four
+threads are done within its first three minutes). Most of their time goes into building the testbench, which
 the bench, coverage and mutant checks each compile for themselves, and into
 the mutant runs. The third lane runs synthesis and the steps that depend on
 it, in order.
@@ -226,7 +291,9 @@ no mutants, took 1662 s in CI. A later run in a clean clone of commit
 `bb1d878`, on 11 cores (`taskset -c 4-14`) beside layout runs, took 842 s
 (14 min), its function lanes 813 s and 842 s. The latest, in a clean
 clone of commit `ed5cfd1` at a lower priority beside the release 1.2 build,
-passed all 11 steps in 953 s.
+passed all 11 steps in 953 s. With revision B's lane, a clean clone of the
+working tree passed all 12 steps in 810 s (top 600 s, partition 692 s,
+revision B 810 s); the table below is of the three-lane run.
 
 | step | lane | contents | time (s) |
 |---|---|---|---|
@@ -251,18 +318,20 @@ control logic, and the partition 29 of 30 and 20 of 20. The partition's
 survivor is the upper saturation of the crossing time in the track fit,
 which the specification's crossing fit section shows can never act.
 
-`make signoff` builds both levels to GDS, runs the sign-off command whole on
-the partition and then on the top, and runs the project's own checks and
-their bad cases. From a clean checkout of release 1.2 on 15 cores it took
+`make signoff` builds both levels to GDS and revision B's ECO on the
+released top, runs the sign-off command whole on the partition and then on
+the released top and revision B side by side (both read the partition's
+run), and runs the project's own checks on both tops and their bad cases. From a clean checkout of release 1.2 on 15 cores it took
 71 minutes, with 5.9 GB in its largest process (release 1.1: 56 minutes,
 without other work beside it). `make handoff` collects the hand-off views of each level in
 `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF,
-SDC, scan map, and at the top the BIST map); `doc/integration.rst`
-describes them.
+SDC, scan map, and at the top the BIST map); the integration notes
+(*Lemvig-TF integration notes*) describe them.
 
 Other targets: `make synth`, `make place`, `make route-global`,
 `make final`, `make views-lemvig_sector`, `make signoff-checks`,
-`make pictures`, `make check-floorplan`.
+`make pictures`, `make check-floorplan`, and for revision B `make revb`
+(its synthesis, ECO, GDS and picture) and `make signoff-checks-revb`.
 
 Required tools: the sign-off command `signoff`, the open tools of the
 machine (OpenROAD, KLayout, Verilator) and the synthesis, layout,
@@ -273,7 +342,9 @@ simulation and equivalence tools described, with their versions, in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` (package, wrappers), `sector/` (partition), `top/` (top level) |
+| `rtl/` | SystemVerilog: `common/` (package, wrappers), `sector/` (partition), `top/` (top level), locked as of release 1.2 |
+| `eco/` | revision B: its changed modules, whole files (`revb/rtl/`), and its patch module (`revb/patch/`) |
+| `designs/` | design descriptions of the partition and of revision B |
 | `tb/` | reference model, top-level testbench, SRAM simulation models |
 | `tests/` | test inputs the project writes (`cases/`), the reset check (`xcheck/`) |
 | `constraints/` | SDC by level and mode |
