@@ -95,7 +95,11 @@ frozen RTL.
 
 Run 19 is revision B, an ECO on run 17's routed top. Its overflow is the one
 track that the start's own congestion report holds, which the ECO's
-incremental global routes left as it was.
+incremental global routes left as it was. Release 1.3 (commit ``3e05ba8``) rebuilt
+runs 15, 17 and 19 from a clean checkout with ``make signoff`` in 45 min
+47 s, with 6.1 GB in its largest process: SIGNOFF PASS for the partition
+(29 checks), the released top (31) and revision B (32), and again with
+``--release`` for each.
 
 Run 12 is the first layout of the floorplan sized from the wire count; its
 partition row is the partition that runs 12 to 14 use, signed off whole.

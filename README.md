@@ -14,7 +14,11 @@ cells at 80 MHz.
 Revision B adds a programmable minimum track quality (`QUALITY_MIN` at
 0x001C; `IDENTITY` reads 0x4C54_4602) as a functional ECO on release 1.2's
 routed top, with the partitions, macros, outline and pins as released
-(section Revision B).
+(section Revision B). Release 1.3 holds both: from a clean checkout,
+`make signoff` rebuilt release 1.2's layouts byte for byte and revision B's
+ECO on them, and gave SIGNOFF PASS for the partition, the released top and
+revision B, with every project check passing on both tops (section
+Release 1.3).
 
 Release 1.2 was built and signed off from a clean checkout by `make signoff`
 (section Release 1.2): SIGNOFF PASS at both levels, and every project check
@@ -24,46 +28,48 @@ is not met, and it stands under Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release 1.2 run (see Release 1.2 below): the
-sign-off command's whole runs of both levels, the project's own checks on
-the same layouts (`make signoff-checks`, see
+Figures come from the release 1.3 run (see Release 1.3 below): the
+sign-off command's whole runs of the partition, the released top and
+revision B, the project's own checks on the same layouts (`make
+signoff-checks` and `make signoff-checks-revb`, see
 [scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench tests
-named there. The layouts are those of run 15 (partition) and run 17 (top),
-rebuilt from the release commit. Figures on paths through the SRAMs rest on
-their typical-only model and are estimates.
+named there. The layouts are those of run 15 (partition), run 17 (top) and
+run 19 (revision B), rebuilt from the release commit; release 1.2's column
+is the same as release 1.2's own run gave, figure for figure. Figures on
+paths through the SRAMs rest on their typical-only model and are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | release run |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks | release run |
-| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | release run |
-| partition hold, all corners and modes | 0 ns | +0.055 ns | release run |
-| top setup, ss, by the partition's views | 0 ns | +1.928 ns | release run |
-| top hold, all corners and modes | 0 ns | +0.059 ns | release run |
-| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | own check |
-| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | own check |
-| slew, capacitance | Liberty and SDC limits | pass at both levels | release run |
-| clock slew at registers, tt | 150 ps | 79 ps at the top | release run |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | own check |
-| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | own check |
-| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | own check |
-| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | bench `test=workload` |
-| seeds resolved per crossing and sector | 4 | 4.00 | bench `test=workload` |
-| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
-| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | release run |
-| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | release run |
-| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | release run |
-| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | release run |
-| plain channels | at most 30 um | pass | floorplan check |
-| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | own checks |
-| routing layers | partition met1-met4, top met1-met5 | pass | floorplan check, sign-off |
-| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | release run |
-| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | release run |
-| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | own check |
-| DRC, LVS | clean | pass at both levels | release run |
-| hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | own check |
-| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | release run |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | release run |
+| target | limit | release 1.2 | revision B | source |
+|---|---|---|---|---|
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | release run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | release run |
+| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | release run |
+| partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | release run |
+| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.920 ns | release run |
+| top hold, all corners and modes | 0 ns | +0.059 ns | +0.065 ns | release run |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.428 ns (func, mbist), +4.209 ns (shift) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.038 ns (ff) | own check |
+| slew, capacitance | Liberty and SDC limits | pass at both levels | pass | release run |
+| clock slew at registers, tt | 150 ps | 79 ps at the top | 80 ps | release run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (15,729 sinks) | own check |
+| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 605 ps) | own check |
+| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | own check |
+| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | 26 cycles | bench `test=workload` |
+| seeds resolved per crossing and sector | 4 | 4.00 | 4.00 | bench `test=workload` |
+| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | 10,250 cycles on RTL and on the final netlist | bench `test=mbist`, own check |
+| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | release run |
+| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,393 placed (446 added by the ECO) | release run |
+| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | release run |
+| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | release run |
+| plain channels | at most 30 um | pass | unchanged | floorplan check |
+| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | 25 chains of 602 to 644 (own 602 to 606, with the six new registers), 6.5% apart; every chain shifts | own checks |
+| routing layers | partition met1-met4, top met1-met5 | pass | pass | floorplan check, sign-off |
+| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | top 0.060% (VGND), 0.050% (VPWR) | release run |
+| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | top 157.9 mW | release run |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.37% of its own cells | own check |
+| DRC, LVS | clean | pass at both levels | pass | release run |
+| hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | 9 SDC files pass | own check |
+| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines (984) and 98.0% of branches (287 of 293) | release run |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | release run |
 
 The partition's mutant survivor is the positive saturation of the crossing
 time in lane 1's fit. The fit cannot leave -31 .. 31 (see the
@@ -78,6 +84,16 @@ directly, a reset pulse between two scan clock edges leaves the mutant's
 flag set, and a status read then differs; the specification defines no
 test-mode reset behaviour, so no test checks it.
 
+Revision B's draw has two survivors. One is the same `latched_valid` reset.
+The other holds sector 0's slot 0 valid at 1 whenever the candidate stage
+captures a crossing (`lemvig_candidate_stage.sv` of revision B). A slot that
+the partition leaves empty is an all-zero word, so the forced candidate has
+the lowest rank key and quality 0: at a `QUALITY_MIN` of 1 or more the new
+threshold drops it, and at 0 it ranks below every track and leaves the sort
+as an empty slot. This rests on reasoning and on a simulation of the mutant
+by the bench's author, not on a proof; no test of the bench tells it
+apart.
+
 ## Open items
 
 * The global route ahead of the detailed route overflows by 15 tracks on 15
@@ -89,7 +105,9 @@ test-mode reset behaviour, so no test checks it.
   the stack, and with it the partition, 943.26 um tall and the die about
   5.85 mm2, over the outline goal of 5.80 mm2; that outline has not been
   built. The detailed route ends clean and sign-off passes, but the rule to
-  route only without overflow is not met. Run 17's record gives the
+  route only without overflow is not met. Revision B keeps that route,
+  and its ECO's incremental global routes added no overflow to it (run
+  19). Run 17's record gives the
   variants tried, and the specification's wire count section the count.
 * Run 18 took that step inside the outline, with the partition unchanged
   and the stack reaching 6.9 um into a strip (runs 18a to 18c), and judged
@@ -163,6 +181,38 @@ clock sinks. The ECO's figures at sign-off (run 19):
 stand, the touched paths before and after, and the layout picture with the
 ECO's cells ringed.
 
+![Revision B, routed, with the ECO's cells ringed in red (run 19)](runs/pictures/lemvig_tf_run19_revb_route.png)
+
+## Release 1.3
+
+Release 1.3 is commit `3e05ba8`. It adds revision B (run 19) beside
+release 1.2, whose RTL, flow and layouts it keeps. A clean checkout of it,
+with `build/` empty, ran `make signoff` once on the machine's 15 cores, the
+first 20 minutes beside a local CI run of the same commit: both levels of
+release 1.2 built to GDS (DEF and GDS of the top equal to release 1.2's,
+byte for byte), revision B's ECO on them (its DEF and GDS equal to those of
+the working build), the sign-off command whole on the partition and then on
+both tops side by side, every project check on both tops and every bad
+case. It took 45 min 47 s, with 6.1 GB in its largest process, and ended
+with "sign-off passed at every level":
+
+| configuration | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+
+Every project check passed on both tops and on the partition: port budgets
+in all four contexts, flat timing, clock spread, scan chains and balance at
+each level's ports, scan shift, hold cells, utilization, macro slack,
+netlist MBIST, the hand-off SDC check and the scan and BIST maps, and each
+check's bad case was refused. Revision B's hand-off stands beside release
+1.2's in `build/handoff/lemvig_tf_revb/` (GDS, netlist, parasitics, SDC per
+mode and corner, scan and BIST maps). The `--release` runs were made on the
+same build afterwards, each in a folder of its own (`--out`), the
+partition's while the project checks ran. The local CI run (`make check`)
+passed all 12 steps in 690 s.
+
 ## Release 1.2
 
 Release 1.2 is commit `ed5cfd1`. It differs from release 1.1 in the top's
@@ -190,7 +240,10 @@ in a folder of its own (`--out`). The design is signed off by the sign-off
 command at both levels; the flow's rule against routing with global-route
 overflow is the one item not met (see Open items).
 
-Later commits change documents, the wire count and the floorplan script,
+Release 1.3 rebuilds release 1.2's layouts unchanged, and the bench,
+compiled without revision B's define, runs release 1.2's tests with the same
+results. Commits between the two releases change documents, the wire count
+and the floorplan script,
 which can now widen a column's table gap (run 18) and by default builds run
 17's floorplan: the top rebuilt from them in a copy of the working tree
 gave release 1.2's DEF and GDS byte for byte. With the overflow rule's
@@ -293,7 +346,9 @@ no mutants, took 1662 s in CI. A later run in a clean clone of commit
 clone of commit `ed5cfd1` at a lower priority beside the release 1.2 build,
 passed all 11 steps in 953 s. With revision B's lane, a clean clone of the
 working tree passed all 12 steps in 810 s (top 600 s, partition 692 s,
-revision B 810 s); the table below is of the three-lane run.
+revision B 810 s), and a clean clone of release 1.3's commit, at a lower
+priority beside its `make signoff`, in 690 s (551 s, 615 s and 690 s); the
+table below is of the three-lane run.
 
 | step | lane | contents | time (s) |
 |---|---|---|---|
