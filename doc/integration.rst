@@ -845,8 +845,11 @@ Revision B's hand-off sits beside release 1.2's, in
 ``build/handoff/lemvig_tf_revb/``, while release 1.2's top stays in
 ``build/handoff/lemvig_tf/``. It holds the top's GDS, its netlist, one
 standalone SDC file for each mode (``func``, ``mbist``, ``shift``) and
-corner, and its scan and BIST maps, in the forms described under Hand-off.
-The partition's folder, ``build/handoff/lemvig_sector/``, serves both
+corner, and its scan and BIST maps, in the forms described under Hand-off,
+with its parasitics and clock arrivals. It has no abstract or timing views
+of the top of its own: its pins and outline are release 1.2's, and a chip
+that needs timing views of the top takes release 1.2's as an estimate
+only. The partition's folder, ``build/handoff/lemvig_sector/``, serves both
 revisions. Release 1.2 is still built from the same checkout, because
 revision B's changed modules replace release 1.2's only in revision B's own
 build.
