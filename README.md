@@ -211,7 +211,8 @@ check's bad case was refused. Revision B's hand-off stands beside release
 mode and corner, scan and BIST maps). The `--release` runs were made on the
 same build afterwards, each in a folder of its own (`--out`), the
 partition's while the project checks ran. The local CI run (`make check`)
-passed all 12 steps in 690 s.
+passed all 12 steps in 690 s. Commits after `3e05ba8` change only this README and
+the integration notes.
 
 ## Release 1.2
 
