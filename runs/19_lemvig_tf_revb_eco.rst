@@ -117,7 +117,7 @@ those whose pins the patch changes and about 210 those of the repair cells;
 the rest are neighbours that the incremental routes laid again.
 
 Timing of the touched paths, from the flow's extraction (worst slack in ns,
-mode func; the release column is the start database in the same session):
+mode func; the release column is the start database, timed in the same stage):
 
 ==========================================  =========  =========  ==========  ==========
 path                                        setup, ss  setup, ss  hold, ff    hold, ff

@@ -90,9 +90,8 @@ captures a crossing (`lemvig_candidate_stage.sv` of revision B). A slot that
 the partition leaves empty is an all-zero word, so the forced candidate has
 the lowest rank key and quality 0: at a `QUALITY_MIN` of 1 or more the new
 threshold drops it, and at 0 it ranks below every track and leaves the sort
-as an empty slot. This rests on reasoning and on a simulation of the mutant
-by the bench's author, not on a proof; no test of the bench tells it
-apart.
+as an empty slot. This rests on reasoning and on a simulation of the mutant, not on a
+proof; no test of the bench tells it apart.
 
 ## Open items
 
