@@ -206,6 +206,18 @@ REVB_FINAL := $(REVB_DIR)/final
 REVB_PATCH_CELLS := $(REVB_DIR)/patch/cells.tcl
 REVB_SETTINGS := flow/$(TOP)/revb_settings.tcl
 REVB_START := $(TOP_DIR)/11_finish.odb $(foreach rc,max nom min,$(TOP_FINAL)/$(TOP)_$(rc).spef)
+# The routing stages route the changed nets in a session of their own with
+# every other wire held (flow/lemvig_tf/held_route.tcl), which starts the
+# layout tool and the DEF converter by these names.
+REVB_HELD_ROUTE := flow/$(TOP)/held_route.tcl flow/$(TOP)/held_route_scratch.tcl scripts/held_wires.py
+export LAYOUT_COMMAND = $(PNR)
+export SCRIPT_PYTHON = $(PYTHON)
+
+# The DEF converter of the held route, on a small made-up design with bad
+# cases
+.PHONY: test-held-wires
+test-held-wires:
+	$(PYTHON) scripts/test_held_wires.py $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 $(REVB_PATCH_CELLS): scripts/patch_cells.py $(REVB_PATCH_NETLIST)
 	$(PYTHON) scripts/patch_cells.py $(REVB_PATCH_NETLIST) lemvig_tf_revb_patch $@
@@ -220,15 +232,16 @@ $(TOP_FINAL)/$(TOP)_%.spef: $(TOP_DIR)/11_finish.odb
 $(REVB_DIR)/12_revb_patch.odb: export START_DIR := $(CURDIR)/$(TOP_DIR)
 $(REVB_DIR)/12_revb_patch.odb: export PATCH_CELLS := $(CURDIR)/$(REVB_PATCH_CELLS)
 REVB_PATCH_INPUTS := flow/$(TOP)/revb_patch.tcl flow/$(TOP)/settings.tcl $(REVB_SETTINGS) $(FLOW_COMMON) $(TOP_SDC) $(call level_constraints,$(TOP)) \
-	$(REVB_START) $(REVB_PATCH_CELLS) $(addprefix $(REVB_DIR)/views/,$(notdir $(SRAM_VIEWS))) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl
+	$(REVB_START) $(REVB_PATCH_CELLS) $(addprefix $(REVB_DIR)/views/,$(notdir $(SRAM_VIEWS))) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl \
+	$(REVB_HELD_ROUTE)
 
 $(REVB_DIR)/stamps/12_revb_patch: FORCE $(REVB_PATCH_INPUTS)
 	$(call content_stamp,$@,$(REVB_PATCH_INPUTS))
 
 $(REVB_DIR)/12_revb_patch.odb: $(REVB_DIR)/stamps/12_revb_patch
 	$(call run_stage,$(TOP),$(REVB_DIR),12_revb_patch,$(REVB_NETLIST),$(TOP_SDC))
-$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_slew,12_revb_patch,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
-$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_reslew,12_revb_slew,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/revb_slew.tcl flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl))
+$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_slew,12_revb_patch,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl $(REVB_HELD_ROUTE)))
+$(eval $(call late_stage,$(TOP),$(REVB_DIR),12_revb_reslew,12_revb_slew,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS) flow/$(TOP)/revb_slew.tcl flow/$(TOP)/parasitics.tcl flow/$(TOP)/clock_tree.tcl flow/$(TOP)/reroute.tcl $(REVB_HELD_ROUTE)))
 $(eval $(call late_stage,$(TOP),$(REVB_DIR),13_revb_finish,12_revb_reslew,$(REVB_NETLIST),$(TOP_SDC),$(REVB_SETTINGS)))
 
 $(REVB_FINAL)/$(TOP).def: $(REVB_DIR)/13_revb_finish.odb

@@ -66,8 +66,10 @@ lanes+=($!)
 signoff_step sector-function 4 signoff/lemvig_sector.toml --only lock,design,bench,mutants,coverage &
 lanes+=($!)
 
-# synthesis, the partition's flow and its checks, early sign-off, reset check
+# the held route's DEF converter, synthesis, the partition's flow and its
+# checks, early sign-off, reset check
 {
+  step held-wires make test-held-wires
   step synth make synth
   step ci-flow make ci-flow
   step flow-check-cases make check-flow-cases

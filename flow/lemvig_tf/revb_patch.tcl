@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/lemvig_tf/parasitics.tcl
 source $::env(FLOW_DIR)/lemvig_tf/clock_tree.tcl
 source $::env(FLOW_DIR)/lemvig_tf/reroute.tcl
+source $::env(FLOW_DIR)/lemvig_tf/held_route.tcl
 source $::env(FLOW_DIR)/lemvig_tf/revb_settings.tcl
 source $::env(PATCH_CELLS)
 set start_dir $::env(START_DIR)
@@ -36,6 +37,7 @@ close $file
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 set_placement_padding -masters $NPC_PADDED_MASTERS -left $CELL_PAD_NPC -right $CELL_PAD_NPC
 remove_fillers
+set unfilled_cells [llength [$block getInsts]]
 set before [net_signatures]
 global_route -start_incremental
 
@@ -501,21 +503,15 @@ unlock_all $placed
 release_start_cells $held
 check_placement
 
-puts "revision B: [destroy_touched_wires $before] nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/reports/12_revb_congestion.rpt
-detailed_route -output_drc $build_dir/reports/12_revb_drc.rpt -verbose 1
-set violations [check_antennas -report_file $build_dir/reports/12_revb_antenna.rpt]
-for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
-  repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
-  detailed_route -output_drc $build_dir/reports/12_revb_drc.rpt -verbose 1
-  set violations [check_antennas -report_file $build_dir/reports/12_revb_antenna.rpt]
-}
-for {set pass 1} {$pass <= $ECO_CLEANUP_PASSES && [router_markers $build_dir/reports/12_revb_drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $build_dir/reports/12_revb_drc.rpt -verbose 1
-}
-puts "revision B: antenna violations $violations, router markers [router_markers $build_dir/reports/12_revb_drc.rpt]"
+set touched [touched_nets $before]
+puts "revision B: [llength $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/reports/12_revb_patch_congestion.rpt
+route_held 12_revb_patch $touched [list -ratio_margin $ANTENNA_RATIO_MARGIN]
+set block [ord::get_db_block]
+set violations [check_antennas -report_file $build_dir/reports/12_revb_patch_antenna.rpt]
+puts "revision B: antenna violations $violations, router markers [router_markers $build_dir/reports/12_revb_patch_drc.rpt]"
 
-puts "revision B: [llength [$block getInsts]] cells, [expr {[llength [$block getInsts]] - $start_cells}] more than the start, fill taken out"
+puts "revision B: [llength [$block getInsts]] cells, [expr {[llength [$block getInsts]] - $unfilled_cells}] more than the start without its fill"
 
 save_stage 12_revb_patch
 write_extracted_wires $build_dir/spef_12_revb_patch

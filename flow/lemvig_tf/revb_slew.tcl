@@ -1,11 +1,13 @@
 # Revision B: electrical round on the extracted wires of the ECO's layout
 # Repair sees the patch's nets with their routed wires only here. The start's
 # cells stay held, so that it buffers and sizes what the ECO added, and only
-# the nets that it changes are routed again.
+# the nets that it changes are routed again, with every other wire held
+# (held_route.tcl).
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/lemvig_tf/parasitics.tcl
 source $::env(FLOW_DIR)/lemvig_tf/clock_tree.tcl
 source $::env(FLOW_DIR)/lemvig_tf/reroute.tcl
+source $::env(FLOW_DIR)/lemvig_tf/held_route.tcl
 source $::env(FLOW_DIR)/lemvig_tf/revb_settings.tcl
 # A second round (stage 12_revb_reslew) runs this script on the first
 # round's layout, since the antenna cure at the end of a round can lay a net
@@ -33,20 +35,11 @@ detailed_placement
 unlock_all $placed
 release_start_cells $held
 check_placement
-puts "revision B slew: [destroy_touched_wires $before] nets rerouted"
+set touched [touched_nets $before]
+puts "revision B slew: [llength $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${slew_to}_congestion.rpt
-
-# detailed route of the changed nets, then antennas
-detailed_route -output_drc $build_dir/reports/${slew_to}_drc.rpt -verbose 1
+route_held $slew_to $touched [list -ratio_margin $ANTENNA_RATIO_MARGIN -diode_only]
 set violations [check_antennas -report_file $build_dir/reports/${slew_to}_antenna.rpt]
-for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
-  repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN -diode_only
-  detailed_route -output_drc $build_dir/reports/${slew_to}_drc.rpt -verbose 1
-  set violations [check_antennas -report_file $build_dir/reports/${slew_to}_antenna.rpt]
-}
-for {set pass 1} {$pass <= $ECO_CLEANUP_PASSES && [router_markers $build_dir/reports/${slew_to}_drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $build_dir/reports/${slew_to}_drc.rpt -verbose 1
-}
 puts "revision B slew: antenna violations $violations, router markers [router_markers $build_dir/reports/${slew_to}_drc.rpt]"
 
 save_stage $slew_to
