@@ -135,5 +135,6 @@ its passes with the nets around them; after all three routes the only
 congestion marker is the one the start had (a clock net at partition 3's
 north end, one track over, from release 1.2's own ECO stage).
 
-The sign-off results of this layout, and the project's checks on it, are in
-the README's targets table (release 1.3).
+The sign-off results of this layout, and the project's checks on it, were
+the README's targets table for release 1.3. Run 20 replaced this layout: its
+router moved 347 nets whose pins had not changed, and run 20 holds them.

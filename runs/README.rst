@@ -75,6 +75,7 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 18d       lemvig_tf      9_route GR      +1.266    0.000     not run  1,462       not run  184,263 um2, 8.1%
 18e       lemvig_tf      9_route GR      -0.161    -0.161    not run  437         not run  182,332 um2, 8.0%
 19        lemvig_tf      13_revb_finish  +1.920    0.000     +0.065   1           0        214,884 um2, 9.4%
+20        lemvig_tf      13_revb_finish  +1.906    0.000     +0.069   1           0        214,974 um2, 9.5%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -100,6 +101,12 @@ runs 15, 17 and 19 from a clean checkout with ``make signoff`` in 45 min
 47 s, with 6.1 GB in its largest process: SIGNOFF PASS for the partition
 (29 checks), the released top (31) and revision B (32), and again with
 ``--release`` for each.
+
+Run 20 is revision B again, with the changed nets routed in sessions of
+their own around every other wire, and only nets over or beside a new
+cell's pin free to move (984 nets rerouted, against run 19's 1,079). Its
+overflow is the one gcell edge, one track over, that the patch stage's
+routing session left, whose detailed route ended without violations.
 
 Run 12 is the first layout of the floorplan sized from the wire count; its
 partition row is the partition that runs 12 to 14 use, signed off whole.

@@ -40,16 +40,16 @@ lemvig_tf-revb,bench_mbist_cycles,10250
 lemvig_tf-revb,bench_seeds_per_crossing,4
 lemvig_tf-revb,bench_workload_end_ns,248550
 lemvig_tf-revb,bench_workload_start_ns,227550
-lemvig_tf-revb,cell_area_um2,214884
+lemvig_tf-revb,cell_area_um2,214974
 lemvig_tf-revb,core_area_um2,5.70234e+06
 lemvig_tf-revb,die_area_um2,5.77155e+06
 lemvig_tf-revb,excepted_endpoints,4550
 lemvig_tf-revb,exceptions,8
-lemvig_tf-revb,hold_slack_ns,0.064746
+lemvig_tf-revb,hold_slack_ns,0.069492
 lemvig_tf-revb,max_delays_ns,30
 lemvig_tf-revb,period_ns,12.5
-lemvig_tf-revb,power_mw,157.93
-lemvig_tf-revb,setup_slack_ns,1.91955
+lemvig_tf-revb,power_mw,157.948
+lemvig_tf-revb,setup_slack_ns,1.90601
 lemvig_tf-revb,synth_cells,8470
 lemvig_tf-revb,timed_endpoints,33422
-lemvig_tf-revb,wire_length_um,2.64574e+06
+lemvig_tf-revb,wire_length_um,2.6465e+06

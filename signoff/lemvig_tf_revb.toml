@@ -145,8 +145,9 @@ max = 0
 # data pins, 24 register outputs it reads, two clock leaves, two reset nets,
 # and the chain and scan-enable nets at its two chain places): 643. Each
 # repair cell changes two nets at most, 684 for the bound on added cells.
-# The router may move one untouched neighbour for each net it lays again,
-# so at most 2 x (643 + 684) nets are rerouted.
+# Besides the nets whose pins change, the router may move only nets whose
+# wires lie over or beside a new cell's pin; counting at most one such net
+# for each net it lays again, at most 2 x (643 + 684) nets are rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 2654
