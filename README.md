@@ -28,36 +28,37 @@ is not met, and it stands under Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release 1.3 run (see Release 1.3 below): the
-sign-off command's whole runs of the partition, the released top and
-revision B, the project's own checks on the same layouts (`make
-signoff-checks` and `make signoff-checks-revb`, see
-[scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench tests
-named there. The layouts are those of run 15 (partition), run 17 (top) and
-run 19 (revision B), rebuilt from the release commit; release 1.2's column
-is the same as release 1.2's own run gave, figure for figure. Figures on
+Release 1.2's column comes from the release 1.3 run (see Release 1.3
+below): the sign-off command's whole runs of the partition and the released
+top, the project's own checks on the same layouts (`make signoff-checks`,
+see [scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench
+tests named there, on the layouts of run 15 (partition) and run 17 (top)
+rebuilt from the release commit; it is the same as release 1.2's own run
+gave, figure for figure. Revision B's column comes from run 20's working
+build: the sign-off command's whole run with `--record` and `make
+signoff-checks-revb`. Figures on
 paths through the SRAMs rest on their typical-only model and are estimates.
 
 | target | limit | release 1.2 | revision B | source |
 |---|---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | release run |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | release run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks passed (`lemvig_tf-revb` with `--record`, with its frozen table) | release run |
 | partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | release run |
 | partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | release run |
-| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.920 ns | release run |
-| top hold, all corners and modes | 0 ns | +0.059 ns | +0.065 ns | release run |
+| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.906 ns | release run |
+| top hold, all corners and modes | 0 ns | +0.059 ns | +0.069 ns | release run |
 | flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.428 ns (func, mbist), +4.209 ns (shift) | own check |
-| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.038 ns (ff) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.043 ns (ff) | own check |
 | slew, capacitance | Liberty and SDC limits | pass at both levels | pass | release run |
-| clock slew at registers, tt | 150 ps | 79 ps at the top | 80 ps | release run |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (15,729 sinks) | own check |
-| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 605 ps) | own check |
+| clock slew at registers, tt | 150 ps | 79 ps at the top | 79 ps | release run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.197 ns tt, 0.146 ns ff (15,729 sinks) | own check |
+| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 621 ps) | own check |
 | functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | own check |
 | latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | 26 cycles | bench `test=workload` |
 | seeds resolved per crossing and sector | 4 | 4.00 | 4.00 | bench `test=workload` |
 | MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | 10,250 cycles on RTL and on the final netlist | bench `test=mbist`, own check |
 | partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | release run |
-| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,393 placed (446 added by the ECO) | release run |
+| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,407 placed (457 added by the ECO) | release run |
 | partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | release run |
 | outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | release run |
 | plain channels | at most 30 um | pass | unchanged | floorplan check |
@@ -65,7 +66,7 @@ paths through the SRAMs rest on their typical-only model and are estimates.
 | routing layers | partition met1-met4, top met1-met5 | pass | pass | floorplan check, sign-off |
 | static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | top 0.060% (VGND), 0.050% (VPWR) | release run |
 | power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | top 157.9 mW | release run |
-| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.37% of its own cells | own check |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.36% of its own cells | own check |
 | DRC, LVS | clean | pass at both levels | pass | release run |
 | hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | 9 SDC files pass | own check |
 | line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines (984) and 98.0% of branches (287 of 293) | release run |
@@ -104,9 +105,10 @@ proof; no test of the bench tells it apart.
   the stack, and with it the partition, 943.26 um tall and the die about
   5.85 mm2, over the outline goal of 5.80 mm2; that outline has not been
   built. The detailed route ends clean and sign-off passes, but the rule to
-  route only without overflow is not met. Revision B keeps that route,
-  and its ECO's incremental global routes added no overflow to it (run
-  19). Run 17's record gives the
+  route only without overflow is not met. Revision B keeps that route;
+  its ECO's routing sessions, which route only the changed nets, left one
+  gcell edge one track over in the south strip, and their detailed routes
+  ended without violations (run 20). Run 17's record gives the
   variants tried, and the specification's wire count section the count.
 * Run 18 took that step inside the outline, with the partition unchanged
   and the stack reaching 6.9 um into a strip (runs 18a to 18c), and judged
@@ -128,6 +130,13 @@ proof; no test of the bench tells it apart.
   show the difference. This holds for release 1.2 too, and was found by
   reading the RTL and a probe simulation while revision B's documents were
   written.
+* Revision B's ECO does not route only the nets whose pins changed: with
+  every other wire held, 165 pins of new cells had no way in, since the
+  free sites that the patch took lie under other nets' met1 wires, clock
+  leaf wires among them. The router may therefore move the nets whose li1
+  or met1 wires lie over or within met1 spacing of a new pin, and it moved
+  222 of them (30 clock leaf nets); no other net changed (run 20). Placing
+  the patch cells by the wires over each site was not tried.
 * Small changes of placement move this overflow widely (15 to 2,067 tracks
   over runs 17 and 18 and their variants), so a later change to the RTL or
   the flow can bring it back up.
@@ -151,36 +160,45 @@ project's bench compiled with the define `LEMVIG_REVB`, whose run list adds
 `test=quality` and folds the second random seed into the first random run.
 
 The layout is an ECO on release 1.2's routed top as the flow rebuilds it
-(`make revb`, run 19). The netlist change is a patch module,
+(`make revb`, run 20; run 19 was its first build). The netlist change is a patch module,
 `eco/revb/patch/`, synthesized alone into 342 cells: 264 gates that zero
 candidate bits and valids on the way to the transport registers, eight
 comparators, the decode and read-back of the register, and six registers
 (`QUALITY_MIN` and the crossing threshold). The ECO stage places the
 patch's cells in free sites beside the registers they serve, joins the new
 registers to the clock leaf and the scan chain of the start register beside
-them, holds every start cell through repair, and routes again only the nets
-whose pins changed; two electrical rounds on the extracted wires and the
-fill follow. Every stage runs on four threads, and a rebuild gives the same
+them, and holds every start cell through repair; two electrical rounds on
+the extracted wires and the fill follow. Each routing stage routes the nets
+whose pins changed in a routing session of its own, in which every other
+routed net is held as fixed shapes (`flow/lemvig_tf/held_route.tcl`,
+`scripts/held_wires.py`), except the nets whose wires lie over or beside a
+pin of a new cell: the router may move those to reach the pin. Held nets
+come back with their wiring word for word. Every stage runs on four threads, and a rebuild gives the same
 GDS. Its sign-off configuration, `signoff/lemvig_tf_revb.toml`
 (`lemvig_tf-revb`), includes the top's locked limits unchanged, and its
 `[frozen]` table keeps ports, pins, pin order, outline, placement and the
 clock tree of release 1.2's routed top, except the six new registers as
-clock sinks. The ECO's figures at sign-off (run 19):
+clock sinks. The ECO's figures at sign-off (run 20):
 
 | figure | revision B | goal | derivation |
 |---|---|---|---|
-| `cells_added` | 446 | 342 to 684 | the patch's 342 cells, and at most one repair cell for each |
+| `cells_added` | 457 | 342 to 684 | the patch's 342 cells, and at most one repair cell for each |
 | `cells_removed` | 0 | 0 | the ECO removes no cell |
 | `cells_resized` | 0 | 0 | start cells are held through repair |
 | `cells_moved` | 0 | 0 | start cells are locked through legalization |
-| `nets_rerouted` | 1,079 | at most 2,654 | 643 nets whose pins the patch changes and at most 684 of repair cells, doubled for neighbours that the router lays again |
+| `nets_rerouted` | 984 | at most 2,654 | 643 nets whose pins the patch changes and at most 684 of repair cells, doubled for the nets over or beside a new pin, the only others that the router may move |
 
-`cells_added` leaves out the five antenna diodes. The run record
-(`runs/19_lemvig_tf_revb_eco.rst`) gives the cells by kind, where they
-stand, the touched paths before and after, and the layout picture with the
+`cells_added` leaves out the eight antenna diodes. Of the 984 rerouted
+nets, 457 are new and 305 have changed pins; the other 222 (30 of them
+clock leaf nets) have their pins as in the start and lie over or beside a
+new cell's pin. Run 19, whose router could move any neighbour, rerouted
+1,079, 347 of them with unchanged pins. The run records
+(`runs/19_lemvig_tf_revb_eco.rst`, `runs/20_lemvig_tf_revb_held_route.rst`)
+give the cells by kind, where they stand, the touched paths before and
+after, the held route's figures per stage, and the layout picture with the
 ECO's cells ringed.
 
-![Revision B, routed, with the ECO's cells ringed in red (run 19)](runs/pictures/lemvig_tf_run19_revb_route.png)
+![Revision B, routed, with the ECO's cells ringed in red (run 20)](runs/pictures/lemvig_tf_run20_revb_route.png)
 
 ## Release 1.3
 
@@ -323,8 +341,9 @@ It runs the sign-off command's function checks at both levels and on
 revision B (lock, design, bench, coverage and mutants), synthesis of both levels, the partition
 through global placement and stitching with the flow's own checks, the
 equivalence check of that netlist with the RTL, the early sign-off of both
-levels, the floorplan check, and the four-state reset check, each also on its
-deliberate bad cases.
+levels, the floorplan check, the four-state reset check, and the test of
+revision B's held-route DEF converter (`make test-held-wires`), each also on
+its deliberate bad cases.
 
 The steps run in four lanes side by side, and each prints its verdict and
 time as it ends. Every step runs even when another has failed, and CI fails
@@ -332,8 +351,8 @@ if any step fails. The function checks of the top, of revision B and of the
 partition take a lane each (`-j 6`, `-j 6` and `-j 4`; the flow lane's four
 threads are done within its first three minutes). Most of their time goes into building the testbench, which
 the bench, coverage and mutant checks each compile for themselves, and into
-the mutant runs. The third lane runs synthesis and the steps that depend on
-it, in order.
+the mutant runs. The fourth lane runs the converter's test, synthesis and
+the steps that depend on it, in order.
 
 The times below come from a local run of `make check` in a clean clone of
 commit `80bd2a1` with this script, held to 8 of the machine's 15 cores
@@ -386,7 +405,8 @@ SDC, scan map, and at the top the BIST map); the integration notes
 Other targets: `make synth`, `make place`, `make route-global`,
 `make final`, `make views-lemvig_sector`, `make signoff-checks`,
 `make pictures`, `make check-floorplan`, and for revision B `make revb`
-(its synthesis, ECO, GDS and picture) and `make signoff-checks-revb`.
+(its synthesis, ECO, GDS and picture), `make signoff-checks-revb` and
+`make test-held-wires`.
 
 Required tools: the sign-off command `signoff`, the open tools of the
 machine (OpenROAD, KLayout, Verilator) and the synthesis, layout,
@@ -404,7 +424,7 @@ simulation and equivalence tools described, with their versions, in
 | `tests/` | test inputs the project writes (`cases/`), the reset check (`xcheck/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages of both levels |
-| `scripts/` | floorplan check, CI, SRAM view copies, the project's own sign-off checks (`signoff/`), BIST map |
+| `scripts/` | floorplan check, CI, SRAM view copies, the project's own sign-off checks (`signoff/`), BIST map, revision B's patch cells and held-route DEF converter with its test |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
