@@ -120,3 +120,25 @@ the README's targets table.
 .. image:: pictures/lemvig_tf_run20_revb_route.png
 
 The picture shows the routed top with the ECO's 465 cells ringed in red.
+
+Release 1.4
+-----------
+
+A clean checkout of commit ``ddc4b95`` rebuilt this layout with ``make
+signoff`` (DEF and GDS equal to the working build's, byte for byte: GDS
+SHA-256 beginning ``5759bc45``, DEF ``5ba45946``). An excerpt of the
+``--release`` run of ``signoff/lemvig_tf_revb.toml`` on that build, check by
+check (times left out)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        69 of 69 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  goals        14 of 14 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS lemvig_tf-revb: 32 passed; not applicable: rebuilt, faults

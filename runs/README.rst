@@ -107,6 +107,10 @@ their own around every other wire, and only nets over or beside a new
 cell's pin free to move (984 nets rerouted, against run 19's 1,079). Its
 overflow is the one gcell edge, one track over, that the patch stage's
 routing session left, whose detailed route ended without violations.
+Release 1.4 (commit ``ddc4b95``) rebuilt runs 15, 17 and 20 from a clean
+checkout with ``make signoff`` in 40 min 14 s, with 6.0 GB in its largest
+process: SIGNOFF PASS for the partition (29 checks), the released top (31)
+and revision B (32), and again with ``--release`` for each.
 
 Run 12 is the first layout of the floorplan sized from the wire count; its
 partition row is the partition that runs 12 to 14 use, signed off whole.

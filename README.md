@@ -18,7 +18,9 @@ routed top, with the partitions, macros, outline and pins as released
 `make signoff` rebuilt release 1.2's layouts byte for byte and revision B's
 ECO on them, and gave SIGNOFF PASS for the partition, the released top and
 revision B, with every project check passing on both tops (section
-Release 1.3).
+Release 1.3). Release 1.4 builds revision B's ECO again with every wire that
+the ECO does not need to move held in place, and was signed off in the same
+way from a clean checkout (section Release 1.4).
 
 Release 1.2 was built and signed off from a clean checkout by `make signoff`
 (section Release 1.2): SIGNOFF PASS at both levels, and every project check
@@ -28,21 +30,20 @@ is not met, and it stands under Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.2's column comes from the release 1.3 run (see Release 1.3
-below): the sign-off command's whole runs of the partition and the released
-top, the project's own checks on the same layouts (`make signoff-checks`,
-see [scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench
-tests named there, on the layouts of run 15 (partition) and run 17 (top)
-rebuilt from the release commit; it is the same as release 1.2's own run
-gave, figure for figure. Revision B's column comes from run 20's working
-build: the sign-off command's whole run with `--record` and `make
-signoff-checks-revb`. Figures on
+Figures come from the release 1.4 run (see Release 1.4 below): the
+sign-off command's whole runs of the partition, the released top and
+revision B, the project's own checks on the same layouts (`make
+signoff-checks` and `make signoff-checks-revb`, see
+[scripts/signoff/README.rst](scripts/signoff/README.rst)) and the bench tests
+named there. The layouts are those of run 15 (partition), run 17 (top) and
+run 20 (revision B), rebuilt from the release commit; release 1.2's column
+is the same as release 1.2's own run gave, figure for figure. Figures on
 paths through the SRAMs rest on their typical-only model and are estimates.
 
 | target | limit | release 1.2 | revision B | source |
 |---|---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | release run |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks passed (`lemvig_tf-revb` with `--record`, with its frozen table) | release run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | release run |
 | partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | release run |
 | partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | release run |
 | top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.906 ns | release run |
@@ -200,6 +201,38 @@ ECO's cells ringed.
 
 ![Revision B, routed, with the ECO's cells ringed in red (run 20)](runs/pictures/lemvig_tf_run20_revb_route.png)
 
+## Release 1.4
+
+Release 1.4 is commit `ddc4b95`. It keeps release 1.2's RTL, flow and
+layouts and revision B's RTL and patch, and builds revision B's ECO with the
+held route (run 20): only the nets whose pins changed, and nets over or
+beside a new cell's pin, are routed again, 984 in all against release 1.3's
+1,079. A clean checkout of it, with `build/` empty, ran `make signoff` once
+on the machine's 15 cores, the first 12 minutes beside a local CI run of
+the same commit at a lower priority: both levels of release 1.2 built to GDS
+(DEF and GDS of the top equal to release 1.2's, byte for byte), revision
+B's ECO on them (its DEF and GDS equal to those of run 20's working build),
+the sign-off command whole on the partition and then on both tops side by
+side, every project check on both tops and every bad case. It took 40 min
+14 s, with 6.0 GB in its largest process, and ended with "sign-off passed
+at every level":
+
+| configuration | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+
+Every project check passed on both tops and on the partition: port budgets
+in all four contexts, flat timing, clock spread, scan chains and balance at
+each level's ports, scan shift, hold cells, utilization, macro slack,
+netlist MBIST, the hand-off SDC check and the scan and BIST maps, and each
+check's bad case was refused. Revision B's hand-off stands beside release
+1.2's in `build/handoff/lemvig_tf_revb/`. The `--release` runs were made on
+the same build afterwards, the three side by side, each in a folder of its
+own (`--out`). The local CI run (`make check`) passed all 13 steps in
+710 s.
+
 ## Release 1.3
 
 Release 1.3 is commit `3e05ba8`. It adds revision B (run 19) beside
@@ -228,8 +261,9 @@ check's bad case was refused. Revision B's hand-off stands beside release
 mode and corner, scan and BIST maps). The `--release` runs were made on the
 same build afterwards, each in a folder of its own (`--out`), the
 partition's while the project checks ran. The local CI run (`make check`)
-passed all 12 steps in 690 s. Commits after `3e05ba8` change only this README and
-the integration notes.
+passed all 12 steps in 690 s. The commits after `3e05ba8` up to `749ca46`
+changed only this README, the run record and the integration notes;
+release 1.4 replaced its revision B layout.
 
 ## Release 1.2
 
@@ -365,8 +399,10 @@ no mutants, took 1662 s in CI. A later run in a clean clone of commit
 clone of commit `ed5cfd1` at a lower priority beside the release 1.2 build,
 passed all 11 steps in 953 s. With revision B's lane, a clean clone of the
 working tree passed all 12 steps in 810 s (top 600 s, partition 692 s,
-revision B 810 s), and a clean clone of release 1.3's commit, at a lower
-priority beside its `make signoff`, in 690 s (551 s, 615 s and 690 s); the
+revision B 810 s), a clean clone of release 1.3's commit, at a lower
+priority beside its `make signoff`, in 690 s (551 s, 615 s and 690 s), and
+one of release 1.4's, in the same way, passed all 13 steps in 710 s (526 s,
+597 s and 710 s); the
 table below is of the three-lane run.
 
 | step | lane | contents | time (s) |
@@ -395,8 +431,9 @@ which the specification's crossing fit section shows can never act.
 `make signoff` builds both levels to GDS and revision B's ECO on the
 released top, runs the sign-off command whole on the partition and then on
 the released top and revision B side by side (both read the partition's
-run), and runs the project's own checks on both tops and their bad cases. From a clean checkout of release 1.2 on 15 cores it took
-71 minutes, with 5.9 GB in its largest process (release 1.1: 56 minutes,
+run), and runs the project's own checks on both tops and their bad cases. From a clean checkout of release 1.4 on 15 cores it took
+40 minutes, with 6.0 GB in its largest process (release 1.3: 46 minutes;
+release 1.2: 71 minutes, partly beside a CI run; release 1.1: 56 minutes,
 without other work beside it). `make handoff` collects the hand-off views of each level in
 `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF,
 SDC, scan map, and at the top the BIST map); the integration notes
