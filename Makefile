@@ -21,6 +21,10 @@ SECTOR_VIEWS_SDC ?= constraints/$(SECTOR)_views.sdc
 TOP_SDC ?= constraints/$(TOP)_flow.sdc
 level_constraints = $(filter-out constraints/$(1)_views.sdc,$(wildcard constraints/$(1)_*.sdc))
 
+# A flow variant adds the settings in flow/LEVEL/VARIANT.tcl to the level's.
+export FLOW_VARIANT ?=
+variant_settings = $(if $(FLOW_VARIANT),flow/$(1)/$(FLOW_VARIANT).tcl)
+
 STAGES := 1_floorplan 2_power 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_route_global
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl geometry.tcl scan.tcl)
 
@@ -61,14 +65,14 @@ endef
 # $(1) level, $(2) stage folder, $(3) netlist, $(4) constraints, $(5) other inputs of the floorplan
 define level_rules
 $(2)/stamps/1_floorplan: FORCE $(3) $(4) $(5)
-	$$(call content_stamp,$$@,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(3) $(4) $(call level_constraints,$(1)) $(5))
+	$$(call content_stamp,$$@,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) $(3) $(4) $(call level_constraints,$(1)) $(5))
 
 $(2)/1_floorplan.odb: $(2)/stamps/1_floorplan
 	$$(call run_stage,$(1),$(2),1_floorplan,$(3),$(4))
 
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),
 $(2)/stamps/$(stage): FORCE $(2)/$(call previous_stage,$(stage)).odb
-	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(stage)).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(4) $(call level_constraints,$(1)) $(2)/$(call previous_stage,$(stage)).odb)
+	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(stage)).tcl flow/$(1)/settings.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) $(4) $(call level_constraints,$(1)) $(2)/$(call previous_stage,$(stage)).odb)
 
 $(2)/$(stage).odb: $(2)/stamps/$(stage)
 	$$(call run_stage,$(1),$(2),$(stage),$(3),$(4))
@@ -94,7 +98,7 @@ PARTITION_VIEWS := $(PARTITION_LEF) $(PARTITION_LIBS)
 $(PARTITION_VIEWS): export VIEW_STAGE := $(SECTOR_VIEW_STAGE)
 
 $(SECTOR_DIR)/stamps/abstract: FORCE $(SECTOR_DIR)/$(SECTOR_VIEW_STAGE).odb
-	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl flow/$(SECTOR)/timing_view.tcl flow/$(SECTOR)/settings.tcl $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/$(SECTOR_VIEW_STAGE).odb)
+	$(call content_stamp,$@,flow/$(SECTOR)/abstract.tcl flow/$(SECTOR)/timing_view.tcl flow/$(SECTOR)/settings.tcl $(call variant_settings,$(SECTOR)) $(FLOW_COMMON) $(call level_constraints,$(SECTOR)) $(SECTOR_DIR)/$(SECTOR_VIEW_STAGE).odb)
 
 $(PARTITION_LEF): $(SECTOR_DIR)/stamps/abstract
 	$(call run_stage,$(SECTOR),$(SECTOR_DIR),abstract,$(SECTOR_NETLIST),$(SECTOR_VIEWS_SDC))
@@ -135,7 +139,7 @@ route-global: route-global-$(SECTOR) route-global-$(TOP)
 # $(1) level, $(2) stage folder, $(3) stage, $(4) stage before, $(5) netlist, $(6) constraints, $(7) other inputs
 define late_stage
 $(2)/stamps/$(3): FORCE $(2)/$(4).odb $(7)
-	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(3)).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) $(6) $(call level_constraints,$(1)) $(2)/$(4).odb $(7))
+	$$(call content_stamp,$$@,flow/$(1)/$(call stage_script,$(3)).tcl flow/$(1)/settings.tcl $(call variant_settings,$(1)) $(FLOW_COMMON) $(6) $(call level_constraints,$(1)) $(2)/$(4).odb $(7))
 
 $(2)/$(3).odb: $(2)/stamps/$(3)
 	$$(call run_stage,$(1),$(2),$(3),$(5),$(6))

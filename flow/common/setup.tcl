@@ -11,6 +11,10 @@ set sram_lef_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 
 source $flow_dir/common/settings.tcl
 source $flow_dir/$design/settings.tcl
+# A variant of the flow, such as the clock-gated block, adds settings of its own.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $flow_dir/$design/$::env(FLOW_VARIANT).tcl
+}
 source $flow_dir/common/geometry.tcl
 source $flow_dir/common/scan.tcl
 

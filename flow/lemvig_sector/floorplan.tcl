@@ -10,7 +10,8 @@ read_constraints
 # Outline
 # The partition stands beside its macro stack and is exactly as tall. Its
 # width holds the cells, flops counted as their scan twins, at the
-# starting utilization.
+# starting utilization, unless a variant keeps the released width so that
+# its partition replaces the released one pin for pin.
 set stack [stack_geometry]
 set die_height [dict get $stack height]
 set site [find_site $PLACE_SITE]
@@ -22,7 +23,11 @@ set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
 set cell_area [scan_cell_area]
-set core_width [snap_up [expr {$cell_area / ($CORE_UTILIZATION / 100.0) / $core_height}] $site_width]
+if {[info exists PARTITION_DIE_WIDTH]} {
+  set core_width [snap_up [expr {$PARTITION_DIE_WIDTH - 2 * $margin_x}] $site_width]
+} else {
+  set core_width [snap_up [expr {$cell_area / ($CORE_UTILIZATION / 100.0) / $core_height}] $site_width]
+}
 set die_width [snap_grid [expr {$core_width + 2 * $margin_x}]]
 puts [format "partition: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %d rows" \
   $cell_area $core_width $core_height $die_width $die_height $rows]

@@ -218,6 +218,94 @@ proc clock_nets {} {
   return [dict keys $nets]
 }
 
+# Clock gates
+proc is_clock_gate {master} {
+  return [regexp {__s?dlclkp_} [$master getName]]
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate [$inst getMaster]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Clock pins behind a gate: its registers', or else the tables' pins that
+# its output drives
+proc gated_pins {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set pins [register_pins_below $net]
+  if {[llength $pins] == 0} {
+    foreach iterm [clock_loads $net] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Tree net among roots that a gate's clock comes from, or NULL
+proc gate_root {gate roots} {
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[lsearch -exact $roots $net] >= 0} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# The registers behind a gate come the gate's delay and its own tree later
+# than their neighbours. The gate's clock pin moves up the tree, one buffer
+# at a time and never onto its root, whose long wire has the tightest bound,
+# while they are late against the
+# target, and is then padded until they meet it. A tree buffer left without
+# loads goes. Returns the buffers passed and the pads added.
+proc advance_clock_gate {gate target root} {
+  set block [ord::get_db_block]
+  set clock_pin [$gate findITerm CLK]
+  set pins [gated_pins $gate]
+  set moved 0
+  while {[mean_arrival $pins] - $target > $::CLOCK_PAD_TOLERANCE} {
+    set net [$clock_pin getNet]
+    if {$net eq $root} {
+      break
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    if {[is_designed_clock_cell $driver] || $upstream eq $root} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    if {[llength [clock_loads $net]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    incr moved
+  }
+  set added 0
+  if {$target - [mean_arrival $pins] > $::CLOCK_PAD_TOLERANCE} {
+    set name [string map {. _ / _ [ _ ] _ $ _} [$gate getName]]
+    set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -load_pins [pin_name $clock_pin] \
+      -buffer_name ${name}_clock -net_name ${name}_clock]
+    set pad_net [[$buffer findITerm X] getNet]
+    $pad_net setSigType CLOCK
+    set added [expr {1 + [pad_clock_net $pad_net [list mean_arrival $pins] $target ${name}_clock]}]
+  }
+  return [list $moved $added]
+}
+
 # Cells of the designed structure: trunk, branches, taps, roots and their pads
 proc is_designed_clock_cell {inst} {
   return [expr {[string match clock_* [$inst getName]] || [string match scan_clock_* [$inst getName]]}]

@@ -140,7 +140,15 @@ settle_clock_groups 0
 detailed_placement
 
 # Trees below the taps and the AXI clock
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName]] \
+# A clock gate's output gets a tree of its own only if it is listed.
+set gate_nets {}
+foreach gate [clock_gates] {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gate_nets [$net getName]
+  }
+}
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName] $gate_nets] \
   -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 puts "clock: [settle_clock_groups 1] tree buffers put among their loads in groups"
@@ -159,6 +167,19 @@ repair_clock_limits $CLOCK_REPAIR_ROUNDS 1
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports $TEST_MODE_PORT]
 set view_lib [lindex $MACRO_LIBS end]
+
+# Clock gates, each against the registers of its own root
+set gate_roots [concat $tap_nets [list $axi_net]]
+foreach gate [clock_gates] {
+  set root [gate_root $gate $gate_roots]
+  if {$root eq "NULL"} {
+    error "clock gate [$gate getName] hangs on none of the trees below the taps and the AXI root"
+  }
+  set target [mean_arrival [register_pins_below $root]]
+  lassign [advance_clock_gate $gate $target $root] moved added
+  puts [format "clock: gate %s moved up %d buffers, padded with %d, its clock pins at %.3f ns against %.3f ns" \
+    [$gate getName] $moved $added [mean_arrival [gated_pins $gate]] $target]
+}
 set column_pins {}
 set column_buffers {}
 foreach net $tap_nets column {0 1 2 3} {

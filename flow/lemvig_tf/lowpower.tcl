@@ -1,0 +1,1 @@
+# Clock-gated top settings, over the release's
