@@ -223,6 +223,11 @@ export SCRIPT_PYTHON = $(PYTHON)
 test-held-wires:
 	$(PYTHON) scripts/test_held_wires.py $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
+# The power breakdown of a sign-off run, on a made-up out folder with bad cases
+.PHONY: test-power-breakdown
+test-power-breakdown:
+	$(PYTHON) scripts/test_power_breakdown.py
+
 $(REVB_PATCH_CELLS): scripts/patch_cells.py $(REVB_PATCH_NETLIST)
 	$(PYTHON) scripts/patch_cells.py $(REVB_PATCH_NETLIST) lemvig_tf_revb_patch $@
 
