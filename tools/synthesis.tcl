@@ -1,6 +1,17 @@
-# Synthesis of lemvig_sector or lemvig_tf: gatesyn tools/synthesis.tcl LEVEL OUT_DIR [REVISION], from the project root
+# Synthesis of lemvig_sector or lemvig_tf: gatesyn tools/synthesis.tcl LEVEL OUT_DIR [REVISION] [gated], from the project root
 
-lassign $argv level out_dir revision
+lassign $argv level out_dir
+set revision ""
+set gated 0
+foreach word [lrange $argv 2 end] {
+    if {$word eq "gated"} {
+        set gated 1
+    } elseif {$revision eq ""} {
+        set revision $word
+    } else {
+        error "synthesis.tcl: more than one revision in '$argv'"
+    }
+}
 if {$level ni {lemvig_sector lemvig_tf}} {
     error "synthesis.tcl: LEVEL must be lemvig_sector or lemvig_tf, not '$level'"
 }
@@ -97,8 +108,35 @@ if {$level eq "lemvig_tf"} {
     puts "synthesis.tcl: kept [llength $kept] clock multiplexers and synchronizers"
 }
 
+# clock gating
+# Every bank of at least four bits that shares a load enable gets an sdlclkp_4
+# in place of its enable multiplexers. At ss_100C_1v60 the gate's clock pin
+# takes about 0.022 pJ a cycle against 0.031 pJ for a flop's, and its area is
+# that of two multiplexers, so four bits that load every other cycle, as the
+# window and staging banks do, save more than the gate costs.
+#
+# At the top, enables behind registers that the bypassed reset synchronizers
+# clear keep their multiplexers (the candidate captures, the configuration,
+# MBIST and table compare registers). With the clock through the test
+# multiplexer, synthesis takes the bypass's test_mode for an untimed input in
+# their clear, and no constraint or gating option that we tried changes that.
+# The bus interface's banks get no gate either: they run on the 40 MHz clock
+# and save some 0.2 mW, their gates would come some 0.7 ns after the other
+# bus registers (the bus tree has no earlier net to take them from), and
+# their enables stay unknown for several cycles after reset.
+if {$gated} {
+    set except {}
+    if {$level eq "lemvig_tf"} {
+        set except [list -except {u_control.u_axi_interface.*}]
+    }
+    set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 4 {*}$except
+}
+
 # synthesis
 synthesize -stages $out_dir/stages
+if {$gated} {
+    write_hints $out_dir/hints
+}
 
 # netlist and reports
 write_netlist $out_dir/$level.v

@@ -32,7 +32,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, type=Path)
-    parser.add_argument("--stages", required=True, type=Path)
+    guide = parser.add_mutually_exclusive_group(required=True)
+    guide.add_argument("--stages", type=Path)
+    guide.add_argument("--hints", type=Path, help="the folder of write_hints, for a clock-gated netlist")
     parser.add_argument("--reference", required=True, type=Path, help="written by the reference step into FOLDER/in")
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--findings", type=Path, help="the reference step's findings")
@@ -54,10 +56,19 @@ def main():
 
     netlist = inputs / f"{options.top}.net.v"
     netlist.write_text(drop_ports(options.netlist.read_text(), options.top, options.remove_port))
-    stages = inputs / "stages"
-    if stages.exists():
-        shutil.rmtree(stages)
-    shutil.copytree(options.stages.resolve(), stages)
+    guide = inputs / ("hints" if options.hints else "stages")
+    if guide.exists():
+        shutil.rmtree(guide)
+    shutil.copytree((options.hints or options.stages).resolve(), guide)
+
+    # The hints name the keys that their moves need, such as clock gates
+    # standing for enables.
+    needed = []
+    if options.hints:
+        for line in (guide / "hints.lec").read_text().splitlines():
+            match = re.match(r"#\s*the job needs\s+(.*)", line)
+            if match:
+                needed.extend(item.strip() for item in match.group(1).split(","))
 
     # An x that the RTL writes, or a case that it leaves open, may take any
     # value in the netlist; everything else must match whatever it holds.
@@ -82,7 +93,7 @@ def main():
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(options.clock)}",
-        "hints: ['in/stages']",
+        f"hints: ['in/{guide.name}']",
         f"budget_wall_s: {options.wall}",
         f"threads: {options.threads}",
         "report_json: 'report.json'",
@@ -94,6 +105,13 @@ def main():
     if len(options.clock) > 1:
         # Glitches and crossings are left to the crossings check and the timer.
         lines.append("control_rule: off")
+    keys = {line.split(":")[0]: line for line in lines}
+    for line in needed:
+        key = line.split(":")[0].strip()
+        if key in keys and keys[key].replace(" ", "") != line.replace(" ", ""):
+            raise SystemExit(f"prepare.py: the hints need '{line}' where the job has '{keys[key]}'")
+        if key not in keys:
+            lines.append(line)
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
