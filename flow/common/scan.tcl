@@ -261,6 +261,33 @@ proc remove_dangling {insts} {
   }
 }
 
+# Synthesis leaves the test enable of every clock gate tied low. It joins
+# the scan enable here, with the chains, so that every gated clock runs in
+# shift; tie cells left without loads go. Joined in the netlist, ahead of
+# the first global placement, the partition's tree took 376 buffers and the
+# partition 13.08 mW; joined here, 315 and 12.79 mW (run 21). Returns the
+# gates joined.
+proc join_gate_test_enables {enable_port} {
+  set enable_net [port_net $enable_port]
+  set ties {}
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set test [$inst findITerm SCE]
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || [$test getNet] eq $enable_net} {
+      continue
+    }
+    set net [$test getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend ties [[$net getFirstOutput] getInst]
+    }
+    $test disconnect
+    $test connect $enable_net
+    incr joined
+  }
+  remove_dangling [lsort -unique $ties]
+  return $joined
+}
+
 proc output_net {inst pin} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm $pin]

@@ -20,6 +20,7 @@ foreach band $bands in_port $SCAN_IN_PORTS out_port $SCAN_OUT_PORTS {
   stitch_scan_chain [order_band $band $column_width] $in_port $out_port
 }
 puts "scan: chain lengths [trace_scan_chains $SCAN_IN_PORTS]"
+puts "scan: [join_gate_test_enables $SCAN_ENABLE_PORT] clock gates on the scan enable"
 
 save_stage 5_scan_stitch
 write_verilog $build_dir/5_scan_stitch.v

@@ -238,19 +238,58 @@ proc clock_gates {} {
 proc gated_pins {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set pins [register_pins_below $net]
-  if {[llength $pins] == 0} {
+  set queue [list $net]
+  while {[llength $pins] == 0 && [llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
     foreach iterm [clock_loads $net] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
         lappend pins $iterm
+      } elseif {[is_repeater $master] && [repeater_output [$iterm getInst]] ne "NULL"} {
+        lappend queue [repeater_output [$iterm getInst]]
       }
     }
+  }
+  if {[llength $pins] == 0} {
+    error "clock gate [$gate getName] drives no register or table clock pin"
   }
   return $pins
 }
 
-# Tree net among roots that a gate's clock comes from, or NULL
-proc gate_root {gate roots} {
-  set net [[$gate findITerm CLK] getNet]
+# Gates whose output drives table clock pins alone
+proc is_table_gate {gate} {
+  return [expr {[llength [register_pins_below [[$gate findITerm GCLK] getNet]]] == 0}]
+}
+
+# Each gate stands beside what it drives: a table's gate at the table's
+# clock pin, so that its output needs no tree, and a register bank's gate
+# in the middle of the bank, in the bank's group if it has one, since the
+# groups' regions keep other cells out.
+proc place_clock_gates {} {
+  set placed 0
+  foreach gate [clock_gates] {
+    set pins [gated_pins $gate]
+    if {[is_table_gate $gate]} {
+      lassign [[lindex $pins 0] getAvgXY] found x y
+    } else {
+      lassign [load_center $pins] x y
+      set x [ord::microns_to_dbu $x]
+      set y [ord::microns_to_dbu $y]
+      set group [common_group $pins]
+      if {$group ne "" && [$gate getGroup] eq "NULL"} {
+        [[ord::get_db_block] findGroup $group] addInst $gate
+      }
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr placed
+  }
+  return $placed
+}
+
+# Tree net among roots that a net's clock comes from, or NULL
+proc net_root {net roots} {
   while {$net ne "NULL"} {
     if {[lsearch -exact $roots $net] >= 0} {
       return $net
@@ -264,46 +303,86 @@ proc gate_root {gate roots} {
   return NULL
 }
 
-# The registers behind a gate come the gate's delay and its own tree later
-# than their neighbours. The gate's clock pin moves up the tree, one buffer
-# at a time and never onto its root, whose long wire has the tightest bound,
-# while they are late against the
-# target, and is then padded until they meet it. A tree buffer left without
-# loads goes. Returns the buffers passed and the pads added.
-proc advance_clock_gate {gate target root} {
-  set block [ord::get_db_block]
+# Tree net of a root, driven within reach of a gate by a buffer that is not
+# a designed cell (but for the root's own driver where allowed is the root),
+# whose driver's arrival is the latest at or before the wanted one; or NULL
+proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
+  lassign [$gate getLocation] gate_x gate_y
+  set best NULL
+  set best_arrival ""
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ($net eq $root && $net ne $allowed)} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {$net ne $allowed && (![is_repeater [$inst getMaster]] || [is_designed_clock_cell $inst] || [net_root $net $roots] ne $root)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($gate_x - $x) + abs($gate_y - $y)}]] > $reach} {
+      continue
+    }
+    set arrival [clock_arrival $driver]
+    if {$arrival eq "" || $arrival > $wanted + $::CLOCK_PAD_TOLERANCE} {
+      continue
+    }
+    if {$best_arrival eq "" || $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  return $best
+}
+
+# The registers behind a gate come the gate's delay, and its own tree's,
+# later than those of its root. The gate's clock pin is therefore taken from
+# the tree net of the same root whose driver's arrival is the latest that
+# still lets them arrive by the target: directly from one within
+# CLOCK_GATE_REACH of the gate, or else through a buffer of its own beside
+# the driver of one within CLOCK_BRANCH_REACH, the root's included, since a
+# long wire shared with other loads breaks the slew bound at the gate's
+# clock pin once repair splits that net. The pin is then padded until the registers meet the target. A
+# tree buffer left without loads goes. Returns how the pin was taken and the
+# pads added.
+proc retap_clock_gate {gate target root roots} {
   set clock_pin [$gate findITerm CLK]
   set pins [gated_pins $gate]
-  set moved 0
-  while {[mean_arrival $pins] - $target > $::CLOCK_PAD_TOLERANCE} {
-    set net [$clock_pin getNet]
-    if {$net eq $root} {
-      break
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set upstream [[$driver findITerm A] getNet]
-    if {[is_designed_clock_cell $driver] || $upstream eq $root} {
-      break
-    }
+  set wanted [expr {$target - ([mean_arrival $pins] - [clock_arrival $clock_pin])}]
+  set old [$clock_pin getNet]
+  set name [string map {. _ / _ [ _ ] _ $ _} [$gate getName]]
+  set how kept
+  set net [tree_net_for $gate $wanted $root $roots $::CLOCK_GATE_REACH]
+  if {$net ne "NULL" && $net ne $old} {
     $clock_pin disconnect
-    $clock_pin connect $upstream
-    if {[llength [clock_loads $net]] == 0} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
+    $clock_pin connect $net
+    set how moved
+  } elseif {$net eq "NULL" && [mean_arrival $pins] - $target > $::CLOCK_PAD_TOLERANCE} {
+    set net [tree_net_for $gate [expr {$wanted - $::CLOCK_BRANCH_DELAY}] $root $roots $::CLOCK_BRANCH_REACH $root]
+    if {$net ne "NULL"} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -load_pins [pin_name $clock_pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_branch -net_name ${name}_branch]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      set how branched
     }
-    estimate_parasitics -placement
-    incr moved
   }
+  if {$how ne "kept" && [llength [clock_loads $old]] == 0} {
+    odb::dbInst_destroy [[$old getFirstOutput] getInst]
+    odb::dbNet_destroy $old
+  }
+  estimate_parasitics -placement
   set added 0
   if {$target - [mean_arrival $pins] > $::CLOCK_PAD_TOLERANCE} {
-    set name [string map {. _ / _ [ _ ] _ $ _} [$gate getName]]
     set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -load_pins [pin_name $clock_pin] \
       -buffer_name ${name}_clock -net_name ${name}_clock]
     set pad_net [[$buffer findITerm X] getNet]
     $pad_net setSigType CLOCK
     set added [expr {1 + [pad_clock_net $pad_net [list mean_arrival $pins] $target ${name}_clock]}]
   }
-  return [list $moved $added]
+  return [list $how $added]
 }
 
 # Cells of the designed structure: trunk, branches, taps, roots and their pads

@@ -140,13 +140,16 @@ settle_clock_groups 0
 detailed_placement
 
 # Trees below the taps and the AXI clock
-# A clock gate's output gets a tree of its own only if it is listed.
+# A clock gate's output gets a tree of its own only if it is listed. A
+# table's gate drives one clock pin right beside it and needs none.
 set gate_nets {}
 foreach gate [clock_gates] {
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net ne "NULL"} {
-    lappend gate_nets [$net getName]
+  if {![is_table_gate $gate]} {
+    lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
   }
+}
+if {[place_clock_gates] > 0} {
+  detailed_placement
 }
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] [$axi_net getName] $gate_nets] \
   -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW -max_sink_slew $CTS_MAX_SINK_SLEW \
@@ -171,14 +174,14 @@ set view_lib [lindex $MACRO_LIBS end]
 # Clock gates, each against the registers of its own root
 set gate_roots [concat $tap_nets [list $axi_net]]
 foreach gate [clock_gates] {
-  set root [gate_root $gate $gate_roots]
+  set root [net_root [[$gate findITerm CLK] getNet] $gate_roots]
   if {$root eq "NULL"} {
     error "clock gate [$gate getName] hangs on none of the trees below the taps and the AXI root"
   }
   set target [mean_arrival [register_pins_below $root]]
-  lassign [advance_clock_gate $gate $target $root] moved added
-  puts [format "clock: gate %s moved up %d buffers, padded with %d, its clock pins at %.3f ns against %.3f ns" \
-    [$gate getName] $moved $added [mean_arrival [gated_pins $gate]] $target]
+  lassign [retap_clock_gate $gate $target $root $gate_roots] how added
+  puts [format "clock: gate %s %s, padded with %d, its clock pins at %.3f ns against %.3f ns" \
+    [$gate getName] $how $added [mean_arrival [gated_pins $gate]] $target]
 }
 set column_pins {}
 set column_buffers {}

@@ -117,6 +117,7 @@ puts $file [join $report \n]
 close $file
 puts [exec cat $build_dir/reports/5_scan_stitch_chains.txt]
 puts "scan: chain lengths [trace_scan_chains $SCAN_IN_PORTS], $lockups lockup latches"
+puts "scan: [join_gate_test_enables $SCAN_ENABLE_PORT] clock gates on the scan enable"
 
 # supplies of the lockup latches
 global_connect

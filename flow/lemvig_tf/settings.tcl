@@ -151,6 +151,12 @@ set CTS_CLUSTER_DIAMETER 60.0
 set CLOCK_PAD_CELL sky130_fd_sc_hd__clkbuf_16
 set CLOCK_PAD_TOLERANCE 0.05
 set CLOCK_PAD_MAX 40
+# A clock gate's clock pin is taken from a tree buffer within the first
+# reach (um, Manhattan) of the gate, or else through a buffer of its own,
+# whose delay is about CLOCK_BRANCH_DELAY (ns), from one within the second.
+set CLOCK_GATE_REACH 100.0
+set CLOCK_BRANCH_REACH 700.0
+set CLOCK_BRANCH_DELAY 0.25
 # Every clock net is held to these slews (ns) at the slow corner once the
 # tree is built, in the ECO and after the last electrical round: a net into
 # clock pins of registers, tables or partitions to the first (sign-off allows
