@@ -223,6 +223,11 @@ export SCRIPT_PYTHON = $(PYTHON)
 test-held-wires:
 	$(PYTHON) scripts/test_held_wires.py $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
+# The netlist step that gates the table clocks, on a small netlist with bad cases
+.PHONY: test-gate-table-clocks
+test-gate-table-clocks:
+	$(PYTHON) scripts/test_gate_table_clocks.py
+
 # The power breakdown of a sign-off run, on a made-up out folder with bad cases
 .PHONY: test-power-breakdown
 test-power-breakdown:
@@ -279,11 +284,36 @@ revb: final-revb picture-revb
 final-revb: $(REVB_FINAL)/$(TOP).def $(REVB_FINAL)/$(TOP).gds $(REVB_NETLIST)
 picture-revb: $(REVB_DIR)/pictures/$(TOP)_revb_route.png
 
+# Clock-gated block
+# Both levels are laid out again from their clock-gated netlists (the top's
+# is revision B's), in folders of their own, by the same stages with the
+# settings of flow/LEVEL/lowpower.tcl added. The top holds four copies of
+# the new partition and reads its views.
+LOWPOWER_SECTOR_DIR := $(BUILD)/$(SECTOR)_lowpower
+LOWPOWER_TOP_DIR := $(BUILD)/$(TOP)_lowpower
+LOWPOWER_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=lowpower SECTOR_DIR=$(LOWPOWER_SECTOR_DIR) TOP_DIR=$(LOWPOWER_TOP_DIR) \
+	SECTOR_NETLIST=$(SECTOR_LOWPOWER_NETLIST) TOP_NETLIST=$(TOP_LOWPOWER_NETLIST)
+
+.PHONY: lowpower final-lowpower
+lowpower: final-lowpower
+	$(LOWPOWER_MAKE) pictures $(LOWPOWER_SECTOR_DIR)/pictures/$(SECTOR)_route.png
+final-lowpower:
+	$(LOWPOWER_MAKE) final views-$(SECTOR)
+
+# Any target of the variant's run, such as lowpower-place-lemvig_tf
+lowpower-%:
+	$(LOWPOWER_MAKE) $*
+
 # Continuous integration: the partition through global placement and
 # stitching, its flow checks and the floorplan check
 ci-flow: $(SECTOR_DIR)/5_scan_stitch.odb
 	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/5_scan_stitch.odb,flow/common/check_flow.tcl,check_flow)
 	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/5_scan_stitch.odb,scripts/check_floorplan.tcl,check_floorplan)
+
+# The flow check alone, on the partition's last CI database
+.PHONY: check-flow
+check-flow: $(SECTOR_DIR)/5_scan_stitch.odb
+	$(call run_check,$(SECTOR),$(SECTOR_DIR),$(SECTOR_DIR)/5_scan_stitch.odb,flow/common/check_flow.tcl,check_flow)
 
 define run_check
 	@mkdir -p $(2)/logs
@@ -398,36 +428,42 @@ check:
 
 # Sign-off of every level
 # The layouts are built to GDS with the partition's views, and revision B's
-# ECO on the released top. The sign-off command then runs whole on the
-# partition, and after it on the released top and on revision B side by
-# side, since both read the partition's run. The project's own checks
+# ECO on the released top. The sign-off command then runs whole on both
+# partitions side by side, the released one and the clock-gated one, and
+# after them on the released top, revision B and the clock-gated top side by
+# side, since each top reads its partition's run. The project's own checks
 # follow. Every step runs, and the target fails if any of them failed or a
 # verdict is other than SIGNOFF PASS.
 SIGNOFF ?= signoff
-SIGNOFF_TOPS := $(TOP) $(TOP)_revb
-# cores of each sign-off run of a top, two of which run together
-SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_SECTORS := $(SECTOR) $(SECTOR)_lowpower
+SIGNOFF_TOPS := $(TOP) $(TOP)_revb $(TOP)_lowpower
+# cores of each sign-off run, with both partitions and then the three tops run together
+SIGNOFF_SECTOR_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 5
 # further options of every sign-off run, such as --record for a release
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff layouts
-layouts: final views-$(SECTOR) final-revb
+layouts: final views-$(SECTOR) final-revb final-lowpower
 
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
 	mkdir -p $(BUILD)/signoff-logs; \
-	$(SIGNOFF) run signoff/$(SECTOR).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-logs/$(SECTOR).log 2>&1; \
+	for config in $(SIGNOFF_SECTORS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SECTOR_JOBS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
+	done; \
+	wait; \
 	for config in $(SIGNOFF_TOPS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_JOBS) > $(BUILD)/signoff-logs/$$config.log 2>&1 & \
 	done; \
 	wait; \
-	for config in $(SECTOR) $(SIGNOFF_TOPS); do \
+	for config in $(SIGNOFF_SECTORS) $(SIGNOFF_TOPS); do \
 	  tail -n 1 $(BUILD)/signoff-logs/$$config.log; \
 	  tail -n 1 $(BUILD)/signoff-logs/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-checks signoff-checks-revb || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory signoff-check-cases bist-map-case scan-map-case || failed="$$failed cases"; \
+	$(MAKE) --no-print-directory --keep-going signoff-checks signoff-checks-revb signoff-checks-lowpower || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory --keep-going signoff-check-cases bist-map-case scan-map-case xcheck-lowpower-case || failed="$$failed cases"; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
 
 # Hand-off views and the BIST map

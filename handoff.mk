@@ -36,15 +36,16 @@ HANDOFF_TOP_LEF := $(HANDOFF_TOP_WORK)/$(TOP).lef
 HANDOFF_TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_WORK)/$(TOP)_$(corner).lib)
 HANDOFF_TOP_SPEF := $(foreach rc,$(HANDOFF_RC_CORNERS),$(TOP_FINAL)/$(TOP)_$(rc).spef)
 
-# $(1) script, $(2) log, $(3) further variables
+# $(1) script, $(2) log, $(3) further variables, and, the release's by default,
+# $(4) stage folder, $(5) netlist, $(6) partition folder, $(7) stage, $(8) work folder
 define handoff_top_view
 	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
-	@mkdir -p $(HANDOFF_TOP_WORK)/logs
-	@echo "$(TOP) $(2)"
-	@DESIGN_NAME=$(TOP) BUILD_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(HANDOFF_TOP_SDC)) \
-	  PARTITION_DIR=$(abspath $(SECTOR_DIR)) VIEW_STAGE=$(HANDOFF_TOP_STAGE) HANDOFF_DIR=$(abspath $(HANDOFF_TOP_WORK)) $(3) \
-	  $(PNR) flow/$(TOP)/$(1).tcl </dev/null >$(HANDOFF_TOP_WORK)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_TOP_WORK)/logs/$(2).log; echo "$(TOP) $(2) failed, see $(HANDOFF_TOP_WORK)/logs/$(2).log"; exit 1; }
+	@mkdir -p $(or $(8),$(HANDOFF_TOP_WORK))/logs
+	@echo "$(notdir $(or $(8),$(TOP))) $(2)"
+	@DESIGN_NAME=$(TOP) BUILD_DIR=$(abspath $(or $(4),$(TOP_DIR))) NETLIST=$(abspath $(or $(5),$(TOP_NETLIST))) SDC_FILE=$(abspath $(HANDOFF_TOP_SDC)) \
+	  PARTITION_DIR=$(abspath $(or $(6),$(SECTOR_DIR))) VIEW_STAGE=$(or $(7),$(HANDOFF_TOP_STAGE)) HANDOFF_DIR=$(abspath $(or $(8),$(HANDOFF_TOP_WORK))) $(3) \
+	  $(PNR) flow/$(TOP)/$(1).tcl </dev/null >$(or $(8),$(HANDOFF_TOP_WORK))/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(or $(8),$(HANDOFF_TOP_WORK))/logs/$(2).log; echo "$(notdir $(or $(8),$(TOP))) $(2) failed, see $(or $(8),$(HANDOFF_TOP_WORK))/logs/$(2).log"; exit 1; }
 endef
 
 $(HANDOFF_TOP_WORK)/stamps/views: FORCE $(TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_SPEF) $(PARTITION_LIBS) $(SRAM_VIEWS)
@@ -93,14 +94,15 @@ handoff_mode_files = $(foreach corner,$(VIEW_CORNERS),$(or $(3),$(HANDOFF_WORK)/
 handoff_level_sdc = $(foreach mode,$(call handoff_modes,$(1),$(3)),$(call handoff_mode_files,$(1),$(mode),$(2)))
 
 # $(1) level, $(2) mode, $(3) stage folder, $(4) stage, $(5) macro views, $(6) arrival table or nothing,
-# $(7) work folder with a run stamp of its own, or nothing for the level's own and the shared stamp
+# $(7) work folder with a run stamp of its own, or nothing for the level's own and the shared stamp,
+# $(8) partition folder, the release's by default
 define handoff_mode
 $(call handoff_mode_files,$(1),$(2),$(7)) $(6) &: $(HANDOFF_SDC_SCRIPT) $(if $(7),$(7)/stamps/run,$(HANDOFF_RUN_STAMP)) $(call handoff_sdc_closure,constraints/$(1)_$(2).sdc,) \
 	  $(3)/$(4).odb $(foreach rc,$(HANDOFF_RC_CORNERS),$(3)/final/$(1)_$(rc).spef) $(5) flow/$(1)/settings.tcl $(FLOW_COMMON)
 	@test -n "$(PNR)" || { echo "the layout tool is not set: tools/tools.mk is missing"; exit 1; }
 	@mkdir -p $(or $(7),$(HANDOFF_WORK)/$(1))/sdc $(or $(7),$(HANDOFF_WORK)/$(1))/logs
 	@echo "$(notdir $(or $(7),$(1))) constraints $(2)"
-	@DESIGN_NAME=$(1) BUILD_DIR=$(abspath $(3)) PARTITION_DIR=$(abspath $(SECTOR_DIR)) HANDOFF_STAGE=$(4) \
+	@DESIGN_NAME=$(1) BUILD_DIR=$(abspath $(3)) PARTITION_DIR=$(abspath $(or $(8),$(SECTOR_DIR))) HANDOFF_STAGE=$(4) \
 	  HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNERS="$(VIEW_CORNERS)" \
 	  HANDOFF_SDC_HELPER=$(HANDOFF_SDC_HELPER) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC_DIR=$(abspath $(or $(7),$(HANDOFF_WORK)/$(1))/sdc) \
 	  HANDOFF_ARRIVALS=$(if $(6),$(abspath $(6))) $(PNR) $(HANDOFF_SDC_SCRIPT) </dev/null >$(or $(7),$(HANDOFF_WORK)/$(1))/logs/sdc_$(2).log 2>&1 \
@@ -165,11 +167,11 @@ $(SECTOR_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(SECTOR_FINAL_NETLIST)
 	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(SECTOR_FINAL_NETLIST) --top $(SECTOR) \
 	  --map $(word 1,$(SECTOR_SCAN_MAP)) --summary $(word 2,$(SECTOR_SCAN_MAP))
 
-# $(1) map and chain list, $(2) netlist of the top
+# $(1) map and chain list, $(2) netlist of the top, $(3) netlist of the partition, the release's by default
 define top_scan_map
-$(1) &: $(SCAN_MAP_SCRIPTS) $(2) $(SECTOR_FINAL_NETLIST)
+$(1) &: $(SCAN_MAP_SCRIPTS) $(2) $(or $(3),$(SECTOR_FINAL_NETLIST))
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(2) --top $(TOP) --block $(SECTOR_FINAL_NETLIST) \
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(2) --top $(TOP) --block $(or $(3),$(SECTOR_FINAL_NETLIST)) \
 	  --map $(word 1,$(1)) --summary $(word 2,$(1))
 endef
 
@@ -253,5 +255,99 @@ handoff-revb: $(REVB_HANDOFF_DIR)/SHA256SUMS
 handoff-constraints-revb: $(call handoff_level_sdc,$(TOP),$(REVB_HANDOFF_WORK),$(TOP)_revb) $(REVB_HANDOFF_ARRIVALS)
 bist-map-revb: $(REVB_BIST_MAP)
 scan-map-revb: $(REVB_SCAN_MAP)
+
+# Clock-gated block
+# Both levels' hand-offs from the clock-gated layouts, each in a folder of
+# its own beside release 1.2's: GDS, LEF, Liberty, netlist and parasitics,
+# the constraints of every mode resolved on the level's own finished layout,
+# the scan maps, and at the top the clock arrival table and the BIST map.
+# The top's views and constraints are written with the clock-gated
+# partition's views. LOWPOWER_SECTOR_DIR, LOWPOWER_TOP_DIR and their stages
+# (checks.mk) name the finished layouts.
+LOWPOWER_SECTOR_FINAL := $(LOWPOWER_SECTOR_DIR)/final
+LOWPOWER_TOP_FINAL := $(LOWPOWER_TOP_DIR)/final
+LOWPOWER_SECTOR_HANDOFF_DIR ?= $(HANDOFF_DIR)/$(SECTOR)_lowpower
+LOWPOWER_SECTOR_HANDOFF_WORK ?= $(HANDOFF_WORK)/$(SECTOR)_lowpower
+LOWPOWER_TOP_HANDOFF_DIR ?= $(HANDOFF_DIR)/$(TOP)_lowpower
+LOWPOWER_TOP_HANDOFF_WORK ?= $(HANDOFF_WORK)/$(TOP)_lowpower
+LOWPOWER_PARTITION_LEF := $(LOWPOWER_SECTOR_DIR)/views/$(SECTOR).lef
+LOWPOWER_PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LOWPOWER_SECTOR_DIR)/views/$(SECTOR)_$(corner).lib)
+LOWPOWER_SRAM_VIEWS := $(addprefix $(LOWPOWER_TOP_DIR)/views/,$(notdir $(SRAM_VIEWS)))
+LOWPOWER_SECTOR_SPEF := $(foreach rc,$(HANDOFF_RC_CORNERS),$(LOWPOWER_SECTOR_FINAL)/$(SECTOR)_$(rc).spef)
+LOWPOWER_TOP_SPEF := $(foreach rc,$(HANDOFF_RC_CORNERS),$(LOWPOWER_TOP_FINAL)/$(TOP)_$(rc).spef)
+
+# Run stamps of their own, so that a new run name writes these constraints
+# again without release 1.2's.
+$(LOWPOWER_SECTOR_HANDOFF_WORK)/stamps/run $(LOWPOWER_TOP_HANDOFF_WORK)/stamps/run: FORCE
+	$(handoff_run_stamp)
+
+# In the flow's own run of the variant, the release rules above already
+# name these files.
+ifneq ($(LOWPOWER_SECTOR_FINAL),$(SECTOR_FINAL))
+$(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v $(LOWPOWER_SECTOR_SPEF): $(LOWPOWER_SECTOR_DIR)/$(LOWPOWER_SECTOR_STAGE).odb
+	@test -f $@
+endif
+
+ifneq ($(LOWPOWER_TOP_FINAL),$(TOP_FINAL))
+$(LOWPOWER_TOP_FINAL)/$(TOP).v $(LOWPOWER_TOP_SPEF): $(LOWPOWER_TOP_DIR)/$(LOWPOWER_TOP_STAGE).odb
+	@test -f $@
+endif
+
+# Views of the top, as release 1.2's, with the clock-gated partition's views
+LOWPOWER_HANDOFF_TOP_LEF := $(LOWPOWER_TOP_HANDOFF_WORK)/$(TOP).lef
+LOWPOWER_HANDOFF_TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(LOWPOWER_TOP_HANDOFF_WORK)/$(TOP)_$(corner).lib)
+LOWPOWER_TOP_VIEW_INPUTS := $(LOWPOWER_TOP_DIR)/$(LOWPOWER_TOP_STAGE).odb $(LOWPOWER_TOP_SPEF) $(LOWPOWER_PARTITION_LIBS) $(LOWPOWER_SRAM_VIEWS)
+LOWPOWER_TOP_NETLIST := $(LOWPOWER_TOP_DIR)/synth/$(TOP).v
+
+$(LOWPOWER_TOP_HANDOFF_WORK)/stamps/views: FORCE $(LOWPOWER_TOP_VIEW_INPUTS)
+	$(call content_stamp,$@,flow/$(TOP)/abstract.tcl flow/$(TOP)/timing_view.tcl flow/$(TOP)/settings.tcl $(FLOW_COMMON) \
+	  $(HANDOFF_TOP_SDC) constraints/$(TOP)_ports.sdc $(LOWPOWER_TOP_VIEW_INPUTS))
+
+$(LOWPOWER_HANDOFF_TOP_LEF): $(LOWPOWER_TOP_HANDOFF_WORK)/stamps/views
+	$(call handoff_top_view,abstract,abstract,,$(LOWPOWER_TOP_DIR),$(LOWPOWER_TOP_NETLIST),$(LOWPOWER_SECTOR_DIR),$(LOWPOWER_TOP_STAGE),$(LOWPOWER_TOP_HANDOFF_WORK))
+
+$(LOWPOWER_TOP_HANDOFF_WORK)/$(TOP)_%.lib: $(LOWPOWER_TOP_HANDOFF_WORK)/stamps/views
+	$(call handoff_top_view,timing_view,timing_view_$*,VIEW_CORNER=$*,$(LOWPOWER_TOP_DIR),$(LOWPOWER_TOP_NETLIST),$(LOWPOWER_SECTOR_DIR),$(LOWPOWER_TOP_STAGE),$(LOWPOWER_TOP_HANDOFF_WORK))
+
+# Constraints of every mode
+LOWPOWER_HANDOFF_ARRIVALS := $(LOWPOWER_TOP_HANDOFF_WORK)/clock_arrivals.rst
+
+LOWPOWER_TOP_MACRO_VIEWS := $(LOWPOWER_PARTITION_LIBS) $(LOWPOWER_SRAM_VIEWS)
+
+$(foreach mode,$(call handoff_modes,$(SECTOR),$(SECTOR)_lowpower),$(eval $(call handoff_mode,$(SECTOR),$(mode),$(LOWPOWER_SECTOR_DIR),$(LOWPOWER_SECTOR_STAGE),,,$(LOWPOWER_SECTOR_HANDOFF_WORK),$(LOWPOWER_SECTOR_DIR))))
+$(foreach mode,$(call handoff_modes,$(TOP),$(TOP)_lowpower),$(eval $(call handoff_mode,$(TOP),$(mode),$(LOWPOWER_TOP_DIR),$(LOWPOWER_TOP_STAGE),$(LOWPOWER_TOP_MACRO_VIEWS),$(if $(filter func,$(mode)),$(LOWPOWER_HANDOFF_ARRIVALS)),$(LOWPOWER_TOP_HANDOFF_WORK),$(LOWPOWER_SECTOR_DIR))))
+
+# Scan and BIST maps
+LOWPOWER_SECTOR_SCAN_MAP := $(LOWPOWER_SECTOR_HANDOFF_DIR)/scan_map.csv $(LOWPOWER_SECTOR_HANDOFF_DIR)/scan_map_chains.csv
+LOWPOWER_TOP_SCAN_MAP := $(LOWPOWER_TOP_HANDOFF_DIR)/scan_map.csv $(LOWPOWER_TOP_HANDOFF_DIR)/scan_map_chains.csv
+LOWPOWER_BIST_MAP := $(LOWPOWER_TOP_HANDOFF_DIR)/bist_map.csv
+
+$(LOWPOWER_SECTOR_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/signoff/scan_chains.py --netlist $(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v --top $(SECTOR) \
+	  --map $(word 1,$(LOWPOWER_SECTOR_SCAN_MAP)) --summary $(word 2,$(LOWPOWER_SECTOR_SCAN_MAP))
+
+$(eval $(call top_scan_map,$(LOWPOWER_TOP_SCAN_MAP),$(LOWPOWER_TOP_FINAL)/$(TOP).v,$(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v))
+$(eval $(call bist_map,$(LOWPOWER_BIST_MAP),$(LOWPOWER_TOP_FINAL)/$(TOP).v,$(LOWPOWER_TOP_FINAL)/$(TOP).def))
+
+# Collection
+LOWPOWER_HANDOFF_SECTOR_FILES := $(LOWPOWER_PARTITION_LEF) $(LOWPOWER_PARTITION_LIBS) $(LOWPOWER_SECTOR_FINAL)/$(SECTOR).gds \
+	$(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v $(LOWPOWER_SECTOR_SPEF)
+LOWPOWER_HANDOFF_TOP_FILES := $(LOWPOWER_HANDOFF_TOP_LEF) $(LOWPOWER_HANDOFF_TOP_LIBS) $(LOWPOWER_TOP_FINAL)/$(TOP).gds \
+	$(LOWPOWER_TOP_FINAL)/$(TOP).v $(LOWPOWER_TOP_SPEF) $(LOWPOWER_HANDOFF_ARRIVALS)
+LOWPOWER_TOP_MAPS := $(LOWPOWER_BIST_MAP) $(LOWPOWER_TOP_SCAN_MAP)
+$(eval $(call handoff_level,$(SECTOR),$(LOWPOWER_HANDOFF_SECTOR_FILES),$(LOWPOWER_SECTOR_SCAN_MAP),$(LOWPOWER_SECTOR_HANDOFF_DIR),$(LOWPOWER_SECTOR_HANDOFF_WORK),$(SECTOR)_lowpower))
+$(eval $(call handoff_level,$(TOP),$(LOWPOWER_HANDOFF_TOP_FILES),$(LOWPOWER_TOP_MAPS),$(LOWPOWER_TOP_HANDOFF_DIR),$(LOWPOWER_TOP_HANDOFF_WORK),$(TOP)_lowpower))
+
+.PHONY: handoff-lowpower handoff-$(SECTOR)-lowpower handoff-$(TOP)-lowpower handoff-constraints-lowpower views-$(TOP)-lowpower \
+	bist-map-lowpower scan-map-lowpower
+handoff-lowpower: handoff-$(SECTOR)-lowpower handoff-$(TOP)-lowpower
+handoff-$(SECTOR)-lowpower: $(LOWPOWER_SECTOR_HANDOFF_DIR)/SHA256SUMS
+handoff-$(TOP)-lowpower: $(LOWPOWER_TOP_HANDOFF_DIR)/SHA256SUMS
+handoff-constraints-lowpower: $(call handoff_level_sdc,$(SECTOR),$(LOWPOWER_SECTOR_HANDOFF_WORK),$(SECTOR)_lowpower) \
+	$(call handoff_level_sdc,$(TOP),$(LOWPOWER_TOP_HANDOFF_WORK),$(TOP)_lowpower) $(LOWPOWER_HANDOFF_ARRIVALS)
+views-$(TOP)-lowpower: $(LOWPOWER_HANDOFF_TOP_LEF) $(LOWPOWER_HANDOFF_TOP_LIBS)
+bist-map-lowpower: $(LOWPOWER_BIST_MAP)
+scan-map-lowpower: $(LOWPOWER_SECTOR_SCAN_MAP) $(LOWPOWER_TOP_SCAN_MAP)
 
 endif

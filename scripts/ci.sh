@@ -88,6 +88,22 @@ lanes+=($!)
 } &
 lanes+=($!)
 
+# the clock-gated block: synthesis with its netlist step and their bad
+# cases, equivalence, the partition's flow with its flow check and the
+# equivalence of its last netlist, early sign-off of both levels, and the
+# power breakdown's bad cases
+{
+  step gate-table-clocks make test-gate-table-clocks
+  step lowpower-synth make synth-lowpower
+  step lowpower-equivalence make equivalence-lowpower
+  step lowpower-flow make lowpower-check-flow
+  step lowpower-placed-equivalence make equivalence-sector-lowpower-placed
+  signoff_step sector-lowpower-early 4 signoff/lemvig_sector_lowpower.toml --early build/lemvig_sector_lowpower/5_scan_stitch.def
+  signoff_step tf-lowpower-early 4 signoff/lemvig_tf_lowpower.toml --early build/lemvig_tf_lowpower/synth/lemvig_tf.v
+  step power-breakdown make test-power-breakdown
+} &
+lanes+=($!)
+
 # A lane that ends on a signal leaves its remaining steps without a status.
 stopped=0
 for lane in "${lanes[@]}"; do

@@ -21,13 +21,14 @@ CHECK_BENCH := tb/lemvig_model_pkg.sv tb/lemvig_stimulus_pkg.sv tb/lemvig_tf_tb.
 CHECK_TIMER ?= $(PNR)
 
 # final layouts
-SECTOR_FINAL_DIR ?= $(BUILD)/lemvig_sector/final
+SECTOR_BUILD_DIR ?= $(BUILD)/lemvig_sector
+SECTOR_FINAL_DIR ?= $(SECTOR_BUILD_DIR)/final
 TOP_FINAL_DIR ?= $(BUILD)/lemvig_tf/final
 SECTOR_FINAL_NETLIST ?= $(SECTOR_FINAL_DIR)/lemvig_sector.v
 SECTOR_FINAL_DEF ?= $(SECTOR_FINAL_DIR)/lemvig_sector.def
 TOP_FINAL_NETLIST ?= $(TOP_FINAL_DIR)/lemvig_tf.v
 TOP_FINAL_DEF ?= $(TOP_FINAL_DIR)/lemvig_tf.def
-SECTOR_LEF ?= $(BUILD)/lemvig_sector/views/lemvig_sector.lef
+SECTOR_LEF ?= $(SECTOR_BUILD_DIR)/views/lemvig_sector.lef
 
 # Netlists and parasitics that the sign-off command writes from each level's
 # final layout, one SPEF for each corner
@@ -43,8 +44,11 @@ TOP_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/{corner}.spef
 MACRO_SLACK_DEF ?= $(TOP_FINAL_DEF)
 MACRO_SLACK_SPEF ?= $(TOP_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 
-# Results of the top's checks, and macros that its testbench is compiled with
+# Results of each level's checks, the partition's sign-off configuration
+# with its port budgets, and macros that the testbench is compiled with
+SECTOR_CHECK_DIR ?= $(CHECK_DIR)/lemvig_sector
 TOP_CHECK_DIR ?= $(CHECK_DIR)/lemvig_tf
+SECTOR_CONFIG ?= signoff/lemvig_sector.toml
 BENCH_DEFINES ?=
 
 MBIST_MAX_CYCLES := 25000
@@ -80,7 +84,7 @@ BENCH_DEFINE_OPTIONS = $(foreach define,$(BENCH_DEFINES),--define $(define))
 
 scan-shift-sector:
 	$(SCAN_SHIFT) --netlist $(SECTOR_FINAL_NETLIST) --top lemvig_sector $(SECTOR_SHIFT_HOLDS) \
-	  --out $(CHECK_DIR)/lemvig_sector/scan_shift
+	  --out $(SECTOR_CHECK_DIR)/scan_shift
 
 scan-shift-top:
 	$(SCAN_SHIFT) --netlist $(TOP_FINAL_NETLIST) --top lemvig_tf --block $(SECTOR_FINAL_NETLIST) \
@@ -114,7 +118,7 @@ utilization-top:
 	  $(foreach lef,$(CHECK_SRAM_LEFS) $(SECTOR_LEF),--lef $(lef)) --settings flow/lemvig_tf/settings.tcl
 
 # Macro path slack with the BIST in
-MACRO_SLACK = TIMER='$(CHECK_TIMER)' PARTITION_DIR=$(CURDIR)/$(BUILD)/lemvig_sector scripts/signoff/macro_slack.sh
+MACRO_SLACK = TIMER='$(CHECK_TIMER)' PARTITION_DIR=$(CURDIR)/$(SECTOR_BUILD_DIR) scripts/signoff/macro_slack.sh
 
 macro-slack-top:
 	DATABASE=$(MACRO_SLACK_DEF) SPEF=$(MACRO_SLACK_SPEF) CHECK_OUT=$(TOP_CHECK_DIR)/macro_slack $(MACRO_SLACK) lemvig_tf func mbist
@@ -128,7 +132,7 @@ TOP_FLAT = --top lemvig_tf --netlist $(TOP_LAYOUT_NETLIST) --spef '$(TOP_SPEF)' 
 flat-timing-sector:
 	$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(SECTOR_FLAT) \
 	  --mode func=constraints/lemvig_sector_func.sdc --mode shift=constraints/lemvig_sector_shift.sdc \
-	  --out $(CHECK_DIR)/lemvig_sector/flat_timing
+	  --out $(SECTOR_CHECK_DIR)/flat_timing
 
 flat-timing-top:
 	$(PYTHON) scripts/signoff/flat_timing.py $(FLAT_SESSION) $(TOP_FLAT) \
@@ -138,7 +142,7 @@ flat-timing-top:
 # Clock insertion and spread per corner
 clock-tree-sector:
 	$(PYTHON) scripts/signoff/clock_tree.py $(FLAT_SESSION) $(SECTOR_FLAT) --sdc constraints/lemvig_sector_func.sdc \
-	  --out $(CHECK_DIR)/lemvig_sector/clock_tree
+	  --out $(SECTOR_CHECK_DIR)/clock_tree
 
 # The AXI clock divider's clock pin is padded early by design, so it is
 # reported beside the sinks and not among them.
@@ -153,7 +157,7 @@ clock-tree-top:
 PORT_BUDGETS = $(PYTHON) scripts/signoff/port_budgets.py $(FLAT_SESSION) $(TOP_FLAT)
 
 port-budgets-top:
-	$(PORT_BUDGETS) --config signoff/lemvig_sector.toml --mode func=constraints/lemvig_tf_func.sdc \
+	$(PORT_BUDGETS) --config $(SECTOR_CONFIG) --mode func=constraints/lemvig_tf_func.sdc \
 	  --mode shift=constraints/lemvig_tf_shift.sdc --out $(TOP_CHECK_DIR)/port_budgets
 
 # Memory BIST on the final netlists
@@ -181,7 +185,7 @@ TOP_HANDOFF_SDC = --top lemvig_tf --folder $(HANDOFF_CHECK_DIR)/lemvig_tf $(TOP_
 
 handoff-sdc: handoff
 	@status=0; \
-	$(HANDOFF_SDC) $(SECTOR_HANDOFF_SDC) --mode func --mode shift --out $(CHECK_DIR)/lemvig_sector/handoff_sdc || status=1; \
+	$(HANDOFF_SDC) $(SECTOR_HANDOFF_SDC) --mode func --mode shift --out $(SECTOR_CHECK_DIR)/handoff_sdc || status=1; \
 	$(HANDOFF_SDC) $(TOP_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(TOP_CHECK_DIR)/handoff_sdc || status=1; \
 	exit $$status
 
@@ -304,4 +308,66 @@ handoff-sdc-revb: handoff-revb
 REVB_CHECKS := $(REVB_TOP_CHECKS:-top=-revb) scan-map-revb bist-map-revb handoff-sdc-revb
 signoff-checks-revb:
 	@failed=""; for check in $(REVB_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Clock-gated block
+# Every check of both levels again on the clock-gated layouts and the
+# sign-off command's export of them, each by the release target above with
+# the inputs and results of both levels moved, the partition's budgets read
+# from its own configuration, and the testbench compiled with LEMVIG_REVB,
+# since the block is revision B's. The top's checks read the clock-gated
+# partition. The stage and sign-off folders can be given, to try the
+# targets on other layouts.
+LOWPOWER_SECTOR_DIR ?= $(BUILD)/lemvig_sector_lowpower
+LOWPOWER_SECTOR_STAGE ?= 10_finish
+LOWPOWER_SECTOR_SIGNOFF_DIR ?= $(BUILD)/signoff/lemvig_sector-lowpower
+LOWPOWER_SECTOR_CHECK_DIR ?= $(CHECK_DIR)/lemvig_sector_lowpower
+LOWPOWER_TOP_DIR ?= $(BUILD)/lemvig_tf_lowpower
+LOWPOWER_TOP_STAGE ?= 11_finish
+LOWPOWER_TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/lemvig_tf-lowpower
+LOWPOWER_TOP_CHECK_DIR ?= $(CHECK_DIR)/lemvig_tf_lowpower
+LOWPOWER_BENCH_DEFINES ?= LEMVIG_REVB
+LOWPOWER_CHECK_VARIABLES = SECTOR_BUILD_DIR=$(LOWPOWER_SECTOR_DIR) SECTOR_SIGNOFF_DIR=$(LOWPOWER_SECTOR_SIGNOFF_DIR) \
+	SECTOR_CHECK_DIR=$(LOWPOWER_SECTOR_CHECK_DIR) SECTOR_CONFIG=signoff/lemvig_sector_lowpower.toml \
+	TOP_FINAL_DIR=$(LOWPOWER_TOP_DIR)/final TOP_SIGNOFF_DIR=$(LOWPOWER_TOP_SIGNOFF_DIR) \
+	TOP_CHECK_DIR=$(LOWPOWER_TOP_CHECK_DIR) BENCH_DEFINES='$(LOWPOWER_BENCH_DEFINES)'
+
+LOWPOWER_SECTOR_CHECKS := flat-timing-sector clock-tree-sector scan-chains-sector scan-shift-sector hold-buffers-sector \
+	utilization-sector
+LOWPOWER_TOP_CHECKS := flat-timing-top clock-tree-top port-budgets-top scan-chains-top scan-shift-top hold-buffers-top \
+	utilization-top macro-slack-top mbist-netlist-top
+$(foreach check,$(LOWPOWER_SECTOR_CHECKS),$(eval $(check)-lowpower: ; @$$(MAKE) --no-print-directory $(check) $$(LOWPOWER_CHECK_VARIABLES)))
+$(foreach check,$(LOWPOWER_TOP_CHECKS),$(eval $(check:-top=-lowpower): ; @$$(MAKE) --no-print-directory $(check) $$(LOWPOWER_CHECK_VARIABLES)))
+.PHONY: signoff-checks-lowpower handoff-sdc-lowpower xcheck-lowpower xcheck-lowpower-case \
+	$(LOWPOWER_SECTOR_CHECKS:=-lowpower) $(LOWPOWER_TOP_CHECKS:-top=-lowpower)
+
+# Hand-off constraints of both levels, the top's read with the clock-gated
+# partition's hand-off views. The target brings that hand-off up to date
+# first.
+LOWPOWER_SECTOR_HANDOFF_SDC = --top lemvig_sector --folder $(LOWPOWER_SECTOR_HANDOFF_DIR)
+LOWPOWER_TOP_HANDOFF_SDC = --top lemvig_tf --folder $(LOWPOWER_TOP_HANDOFF_DIR) $(CHECK_SRAM_VIEWS) \
+	--macro '$(LOWPOWER_SECTOR_HANDOFF_DIR)/lemvig_sector.lef:$(LOWPOWER_SECTOR_HANDOFF_DIR)/lemvig_sector_{corner}.lib'
+
+handoff-sdc-lowpower: handoff-lowpower
+	@status=0; \
+	$(HANDOFF_SDC) $(LOWPOWER_SECTOR_HANDOFF_SDC) --mode func --mode shift --out $(LOWPOWER_SECTOR_CHECK_DIR)/handoff_sdc || status=1; \
+	$(HANDOFF_SDC) $(LOWPOWER_TOP_HANDOFF_SDC) --mode func --mode mbist --mode shift --out $(LOWPOWER_TOP_CHECK_DIR)/handoff_sdc || status=1; \
+	exit $$status
+
+# The reset check on the top's final netlist with the partition's, every
+# clock gate's enable watched, and its bad case: the first clock gate of the
+# top with its enable pin left open.
+XCHECK_LOWPOWER = lemvig_tf_lowpower $(LOWPOWER_TOP_DIR)/final/lemvig_tf.v $(LOWPOWER_SECTOR_DIR)/final/lemvig_sector.v \
+	$(LOWPOWER_BENCH_DEFINES)
+
+xcheck-lowpower:
+	SIM='$(SIM)' XCHECK_DIR=$(LOWPOWER_TOP_CHECK_DIR)/xcheck tests/xcheck/run.sh netlist $(XCHECK_LOWPOWER)
+
+xcheck-lowpower-case:
+	SIM='$(SIM)' XCHECK_DIR=$(CASE_OUT)/xcheck tests/xcheck/run.sh netlist-bad $(XCHECK_LOWPOWER)
+
+LOWPOWER_CHECKS := $(LOWPOWER_SECTOR_CHECKS:=-lowpower) $(LOWPOWER_TOP_CHECKS:-top=-lowpower) xcheck-lowpower \
+	scan-map-lowpower bist-map-lowpower handoff-sdc-lowpower
+signoff-checks-lowpower:
+	@failed=""; for check in $(LOWPOWER_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

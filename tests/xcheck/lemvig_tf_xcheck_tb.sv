@@ -4,7 +4,11 @@ module lemvig_tf_xcheck_tb;
 
   localparam real PERIOD_NS = 12.5;
   localparam bit [15:0] IDENTITY = 16'h0000;
+`ifdef LEMVIG_REVB
+  localparam bit [31:0] IDENTITY_VALUE = 32'h4C54_4602;
+`else
   localparam bit [31:0] IDENTITY_VALUE = 32'h4C54_4601;
+`endif
   localparam bit [1:0] OKAY = 2'b00;
 
   // The divider hold is taken ten core cycles after both resets go low, and
@@ -149,7 +153,11 @@ module lemvig_tf_xcheck_tb;
       expect_known(9, "s_axi_rresp", s_axi_rresp);
       expect_known(10, "s_axi_rdata", s_axi_rdata);
       expect_known(11, "axi_clk_out", axi_clk_out);
+      // On a stitched netlist each scan output is the last flop of its
+      // chain, which needs no reset, so it is watched on the RTL alone.
+`ifndef LEMVIG_XCHECK_NETLIST
       expect_known(12, "scan_out", scan_out);
+`endif
     end
   end
 
@@ -159,11 +167,29 @@ module lemvig_tf_xcheck_tb;
       failures++;
       $error("muon_valid high at %0t with no crossing sent", $time);
     end
+`ifndef LEMVIG_XCHECK_NETLIST
     if (cycle >= KNOWN_FROM_RESET_CYCLE && scan_out !== '0) begin
       failures++;
       $error("scan_out is %b at %0t, expected tied low", scan_out, $time);
     end
+`endif
   end
+
+`ifdef LEMVIG_XCHECK_NETLIST
+  // clock gate enables, on a netlist
+  // A gate whose enable is unknown passes an unknown clock to its registers,
+  // where the RTL would only hold them, so every enable must be known from
+  // the same cycle as the outputs.
+  int gate_failures;
+
+  lemvig_tf_xcheck_gates gates (
+    .clk(clk),
+    .check(cycle >= KNOWN_FROM_RESET_CYCLE),
+    .failures(gate_failures)
+  );
+`else
+  localparam int gate_failures = 0;
+`endif
 
   // AXI register read
   // Inputs change at a falling clk edge while axi_clk_out is high and are
@@ -222,12 +248,16 @@ module lemvig_tf_xcheck_tb;
     read_identity();
     wait (cycle >= last_release + run_after_release);
     @(negedge clk);
-    if (failures == 0) begin
+    if (failures == 0 && gate_failures == 0) begin
       $display("xcheck PASS: rst_n released at cycle %0d, axi_rst_n at %0d, outputs known from cycle %0d to %0d",
                rst_release, axi_release, KNOWN_FROM_RESET_CYCLE, cycle);
+`ifdef LEMVIG_XCHECK_NETLIST
+      $display("xcheck PASS: %0d clock gate enable pins known from cycle %0d to %0d",
+               gates.COUNT, KNOWN_FROM_RESET_CYCLE, cycle);
+`endif
     end else begin
-      $error("xcheck FAIL: rst_n released at cycle %0d, axi_rst_n at %0d, %0d failed samples",
-             rst_release, axi_release, failures);
+      $error("xcheck FAIL: rst_n released at cycle %0d, axi_rst_n at %0d, %0d failed samples, %0d of them on clock gate enables",
+             rst_release, axi_release, failures + gate_failures, gate_failures);
     end
     $finish;
   end

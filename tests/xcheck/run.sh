@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# Four-state reset check of lemvig_tf: run.sh [check|bad]
-#   check  the RTL, with both resets released together and apart
-#   bad    copies of the RTL with deliberate test bugs, which the check must refuse
+# Four-state reset check of lemvig_tf: run.sh [check|bad|netlist|netlist-bad]
+#   check        the RTL, with both resets released together and apart
+#   bad          copies of the RTL with deliberate test bugs, which the check must refuse
+#   netlist      NAME TOP.v BLOCK.v [DEFINE...]: a final netlist with its partition's, every
+#                clock gate's enable watched as well
+#   netlist-bad  NAME TOP.v BLOCK.v [DEFINE...]: the same with one clock gate's enable cut,
+#                which the check must refuse
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
-scratch=$root/build/xcheck
+scratch=${XCHECK_DIR:-$root/build/xcheck}
 top=lemvig_tf_xcheck_tb
 mode=${1:-check}
 
@@ -58,7 +62,84 @@ run_case() {
   return 1
 }
 
+# write_netlist_list LIST GATES TOP BLOCK [DEFINE...]: defines, models, netlists, watch and harness
+write_netlist_list() {
+  local list=$1
+  local gates=$2
+  local top_netlist=$3
+  local block_netlist=$4
+  shift 4
+  : > "$list"
+  for define in LEMVIG_XCHECK_NETLIST "$@"; do
+    echo "+define+$define" >> "$list"
+  done
+  for file in "$root"/tb/models/*.v "$block_netlist" "$top_netlist" "$gates" "$root/tests/xcheck/$top.sv"; do
+    echo "$(realpath "$file")" >> "$list"
+  done
+}
+
+# run_releases NAME LIST: the three reset orders, counted into passed and failed
+run_releases() {
+  local name=$1
+  local list=$2
+  for release in "together 20 20" "core_first 20 27" "bus_first 29 20"; do
+    set -- $release
+    if run_case "${name}_$1" "$list" "+rst_release=$2" "+axi_release=$3"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+}
+
 case $mode in
+  netlist)
+    name=${2:?usage: $0 netlist NAME TOP.v BLOCK.v [DEFINE...]}
+    top_netlist=${3:?top netlist missing}
+    block_netlist=${4:?block netlist missing}
+    shift 4
+    for file in "$top_netlist" "$block_netlist"; do
+      [ -f "$file" ] || { echo "xcheck FAIL: $file is missing"; exit 1; }
+    done
+    work=$scratch/$name
+    mkdir -p "$work"
+    python3 tests/xcheck/clock_gates.py --netlist "$top_netlist" --block "$block_netlist" --out "$work/gates.sv" \
+      || { echo "xcheck FAIL: the clock gates of $top_netlist cannot be listed"; exit 1; }
+    write_netlist_list "$work/files.f" "$work/gates.sv" "$top_netlist" "$block_netlist" "$@"
+    passed=0
+    failed=0
+    run_releases "$name" "$work/files.f"
+    echo "xcheck $name: $passed passed, $failed failed"
+    [ $failed -eq 0 ]
+    ;;
+
+  netlist-bad)
+    # The first clock gate of the top gets an open enable pin, which must be
+    # reported as unknown, so this mode passes only when the check fails.
+    name=${2:?usage: $0 netlist-bad NAME TOP.v BLOCK.v [DEFINE...]}
+    top_netlist=${3:?top netlist missing}
+    block_netlist=${4:?block netlist missing}
+    shift 4
+    for file in "$top_netlist" "$block_netlist"; do
+      [ -f "$file" ] || { echo "xcheck FAIL: $file is missing"; exit 1; }
+    done
+    work=$scratch/bad_$name
+    mkdir -p "$work"
+    python3 tests/xcheck/clock_gates.py --netlist "$top_netlist" --block "$block_netlist" --out "$work/gates.sv" \
+      --cut "$work/$(basename "$top_netlist")" > "$work/gates.log" \
+      || { cat "$work/gates.log"; echo "bad_$name: the case cannot be made"; exit 1; }
+    cut=$(sed -n 's|^cut: \(.*\)/GATE left open in .*|\1|p' "$work/gates.log")
+    write_netlist_list "$work/files.f" "$work/gates.sv" "$work/$(basename "$top_netlist")" "$block_netlist" "$@"
+    if run_case "bad_$name" "$work/files.f" "+rst_release=20" "+axi_release=20"; then
+      echo "bad_$name: the check passed a clock gate with an open enable"
+      exit 1
+    elif ! grep -qF "clock gate enable $cut/GATE unknown" "$scratch/bad_$name/simulation.log"; then
+      echo "bad_$name: the check failed, but not on $cut/GATE"
+      exit 1
+    fi
+    echo "bad_$name: refused on $cut/GATE, as it must be"
+    ;;
+
   check)
     mkdir -p "$scratch"
     write_file_list "$root/rtl" "$scratch/files.f" || { echo "xcheck FAIL: no file list"; exit 1; }
@@ -108,7 +189,7 @@ case $mode in
     ;;
 
   *)
-    echo "usage: $0 [check|bad]"
+    echo "usage: $0 [check|bad|netlist NAME TOP.v BLOCK.v [DEFINE...]|netlist-bad NAME TOP.v BLOCK.v [DEFINE...]]"
     exit 2
     ;;
 esac
