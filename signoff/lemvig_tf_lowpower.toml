@@ -58,6 +58,18 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the test enables of the clock gates on the SRAM clock pins are tied low in the synthesized netlist and joined to scan_en by scan insertion in layout"
 
+# The RTL drives the tables' clock pins straight from the clock, so the
+# comparison with the RTL holds each table gate open, and compares the rest
+# of the design through it. That a gate left shut changes nothing rests on
+# the macro's behaviour, which the comparison does not see: the macro acts
+# only on clock edges with its chip select low (specification, Clock
+# gating), and the testbench passes on the final netlist with the gates
+# acting (gatesim, with the macro models).
+[[inserted]]
+hold = { "*u_sram_clock_gate*/GATE" = 1 }
+stage = "synthesis"
+reason = "the netlist step after synthesis puts a clock gate on each table clock pin, enabled by that port's chip select, which the RTL lacks; held open, each passes the clock as the RTL does"
+
 # Ports that only the test modes or the flow bring
 [[timing.port]]
 name = "scan_in*"

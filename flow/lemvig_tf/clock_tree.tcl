@@ -346,8 +346,13 @@ proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
 # tree buffer left without loads goes. Returns how the pin was taken and the
 # pads added.
 proc retap_clock_gate {gate target root roots} {
-  set clock_pin [$gate findITerm CLK]
-  set pins [gated_pins $gate]
+  return [retap_clock_input $gate CLK [gated_pins $gate] $target $root $roots]
+}
+
+# The same for any cell of the tree: its clock input, and the pins whose
+# mean arrival is to meet the target
+proc retap_clock_input {gate input pins target root roots} {
+  set clock_pin [$gate findITerm $input]
   set wanted [expr {$target - ([mean_arrival $pins] - [clock_arrival $clock_pin])}]
   set old [$clock_pin getNet]
   set name [string map {. _ / _ [ _ ] _ $ _} [$gate getName]]
@@ -369,9 +374,15 @@ proc retap_clock_gate {gate target root roots} {
       set how branched
     }
   }
-  if {$how ne "kept" && [llength [clock_loads $old]] == 0} {
-    odb::dbInst_destroy [[$old getFirstOutput] getInst]
+  while {$how ne "kept" && $old ne "NULL" && [llength [clock_loads $old]] == 0} {
+    set driver [[$old getFirstOutput] getInst]
+    if {![is_repeater [$driver getMaster]] || [is_designed_clock_cell $driver]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
+    set old $upstream
   }
   estimate_parasitics -placement
   set added 0
@@ -383,6 +394,53 @@ proc retap_clock_gate {gate target root roots} {
     set added [expr {1 + [pad_clock_net $pad_net [list mean_arrival $pins] $target ${name}_clock]}]
   }
   return [list $how $added]
+}
+
+# Leaves of a root's tree, by the nets that drive registers directly
+proc leaf_nets {root roots} {
+  set leaves {}
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $net eq $root} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![is_repeater [$inst getMaster]] || [is_designed_clock_cell $inst] || [net_root $net $roots] ne $root} {
+      continue
+    }
+    foreach iterm [clock_loads $net] {
+      if {[[[$iterm getInst] getMaster] isSequential] && ![is_clock_gate [[$iterm getInst] getMaster]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# Leaves whose registers arrive more than CLOCK_LEAF_TOLERANCE off their
+# root's mean: a late one is taken from an earlier net, as a gate is, and an
+# early one padded. Returns the leaves mended.
+proc mend_clock_leaves {root roots} {
+  set target [mean_arrival [register_pins_below $root]]
+  set mended 0
+  foreach net [leaf_nets $root $roots] {
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set pins {}
+    foreach iterm [clock_loads $net] {
+      if {[[[$iterm getInst] getMaster] isSequential] && ![is_clock_gate [[$iterm getInst] getMaster]]} {
+        lappend pins $iterm
+      }
+    }
+    if {abs([mean_arrival $pins] - $target) > $::CLOCK_LEAF_TOLERANCE} {
+      retap_clock_input $driver A $pins $target $root $roots
+      incr mended
+    }
+  }
+  return $mended
 }
 
 # Cells of the designed structure: trunk, branches, taps, roots and their pads

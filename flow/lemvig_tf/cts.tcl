@@ -183,6 +183,11 @@ foreach gate [clock_gates] {
   puts [format "clock: gate %s %s, padded with %d, its clock pins at %.3f ns against %.3f ns" \
     [$gate getName] $how $added [mean_arrival [gated_pins $gate]] $target]
 }
+if {$CLOCK_LEAF_TOLERANCE > 0} {
+  foreach root $tap_nets column {0 1 2 3} {
+    puts "clock: column $column, [mend_clock_leaves $root $gate_roots] leaves brought to the column's mean"
+  }
+}
 set column_pins {}
 set column_buffers {}
 foreach net $tap_nets column {0 1 2 3} {

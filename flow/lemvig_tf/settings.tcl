@@ -157,6 +157,9 @@ set CLOCK_PAD_MAX 40
 set CLOCK_GATE_REACH 100.0
 set CLOCK_BRANCH_REACH 700.0
 set CLOCK_BRANCH_DELAY 0.25
+# Leaves whose registers arrive further than this (ns) from their column's
+# mean are brought to it in the same way; 0 leaves them as built.
+set CLOCK_LEAF_TOLERANCE 0.0
 # Every clock net is held to these slews (ns) at the slow corner once the
 # tree is built, in the ECO and after the last electrical round: a net into
 # clock pins of registers, tables or partitions to the first (sign-off allows
