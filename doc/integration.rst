@@ -10,7 +10,9 @@ registers are specified in *Lemvig-TF interface*, and the design itself in
 
 The top is handed off in two revisions, release 1.2 and revision B, which
 share the partition, the macros, the outline and every pin (section
-Revision B). These notes hold for both unless they say otherwise.
+Revision B), and revision B also as a clock-gated block, both levels laid
+out again, which replaces it pin for pin (section Clock-gated block). These
+notes hold for all three unless they say otherwise.
 
 Pins and budgets
 ----------------
@@ -853,6 +855,37 @@ only. The partition's folder, ``build/handoff/lemvig_sector/``, serves both
 revisions. Release 1.2 is still built from the same checkout, because
 revision B's changed modules replace release 1.2's only in revision B's own
 build.
+
+Clock-gated block
+-----------------
+
+The clock-gated block is revision B implemented again at both levels for
+less power: its partition and its top are synthesized from revision B's RTL
+with clock gates and laid out again (*Lemvig-TF specification*, section
+"Clock gating"). Its function, ``IDENTITY`` (0x4C54_4602) included, is
+revision B's. The partition keeps release 1.2's outline (368.00 x 936.36
+um), pins, pin order and pin shapes, and the top keeps release 1.2's
+outline, pins, pin order and macro places, so a chip floorplan and its
+connections made for release 1.2 or revision B take the block unchanged.
+The four partition copies are the clock-gated partition's, which does not
+replace the released partition inside a release 1.2 or revision B top.
+
+The partition's port budgets are those of release 1.2 (section Partition),
+and the port budget check holds them in all four placed copies on the
+clock-gated layouts. The clocks, resets and their order, the modes, the
+test pins and the latency are revision B's. In mode ``shift`` every gated
+clock runs, because each gate's test enable is ``scan_en``, so the scan
+maps and the shift procedure are those of the other tops. The top's
+clock arrivals at its port registers are measured again, and stand in
+``clock_arrivals.rst`` of its hand-off folder.
+
+``make handoff-lowpower`` writes both levels' hand-off into
+``build/handoff/lemvig_sector_lowpower/`` and
+``build/handoff/lemvig_tf_lowpower/``, with the files and forms described
+under Hand-off: GDS, LEF, Liberty for each corner, netlist, SPEF, one
+standalone SDC file for each mode and corner, and the scan and BIST maps.
+The top's folder also holds its own abstract and timing views, written from
+its layout as release 1.2's are.
 
 Limits of the views
 -------------------

@@ -522,6 +522,83 @@ hold 3,013 of its 3,014 flops in release 1.2. Revision B adds its six
 registers (``QUALITY_MIN`` and the crossing threshold) to two of the top's own
 chains, so they hold 3,019 of 3,020.
 
+Clock gating
+------------
+
+The clock-gated block (revision B implemented again at both levels, see the
+README) gates the clock of every register bank whose load enable synthesis
+can use, and the clocks of the eight table macros. Each gate is a
+``sky130_fd_sc_hd__sdlclkp`` integrated clock gate: a latch, open while the
+clock is low, holds the enable, and an AND passes the clock. Synthesis puts
+a gate in place of the enable multiplexers of each bank of at least four
+bits that shares an enable, and none of its gates drives more than 16
+registers.
+
+==============================  ====  =====  ===========================  ============
+bank (partition)                bits  gates  enable                       enable duty
+==============================  ====  =====  ===========================  ============
+``window_cluster``              744   47     ``beat_one``                 0.50
+``staging_cluster``             96    6      ``input_first``              0.50
+``u_select.candidate_data``     64    5      ``ranked_first``             0.50
+``u_select.history_index``      48    4      ``ranked_first``             0.50
+``u_select.history_found``      12    1      ``ranked_first``             0.50
+``u_select.candidate_valid``    2     1      ``ranked_first``             0.50
+lane ``road_address`` (x2)      18    4      ``seed_valid``               0.08
+lane ``pt_address`` (x2)        20    4      last fit stage's valid       0.08
+==============================  ====  =====  ===========================  ============
+
+The duty is the share of the bench's workload run (``test=workload``, all
+248,550 ns of it) in which the gate's enable is high, from the sign-off
+command's activity of run 21. The other 2,216 registers of the partition
+load on every cycle in the RTL, the lane and fit pipelines among them, so
+they have no enable to gate.
+
+At the top synthesis gates none of its own banks. Every register there that
+has a load enable is cleared through a reset synchronizer with a test-mode
+bypass and clocked through a test clock multiplexer, and synthesis takes the
+bypass's ``test_mode`` for an untimed input in the clear, so it keeps those
+enable multiplexers. The bus interface's banks, which it could gate, are
+left out: they run on the 40 MHz clock and would save some 0.2 mW, the bus
+tree has no earlier net from which their gates could be clocked, so their
+registers would arrive some 0.7 ns after the other bus registers, and their
+enables stay unknown for several cycles after reset.
+
+Each table macro's ``clk0`` and ``clk1`` get a gate of their own, enabled by
+the inverted chip select of that port (``csb0``, ``csb1``). The macro acts
+only on clock edges with its chip select low: an edge with the select high
+latches inputs that nothing reads before the next selected edge latches them
+again, and writes and reads nothing. Leaving those edges out changes no read
+data and no memory word. The macro's Liberty charges 13.81 pJ (road table)
+or 9.39 pJ (pT table) for every edge of each clock pin whatever the chip
+select, so the gates save what the deselected cycles cost. That figure rests
+on the typical-only macro view and is an estimate.
+
+Test enable
+~~~~~~~~~~~
+
+The test enable ``SCE`` of every gate is ``scan_en``. Synthesis, and the
+netlist step that adds the table gates, leave it tied low, and scan
+insertion joins it to ``scan_en`` with the chains, after the first global
+placement. In mode ``shift`` every gated clock so runs, and the registers
+behind a gate shift with the rest of their chain. In capture
+(``scan_en`` low) each gate follows its functional enable, so the gating
+logic is tested. No clock gate is in a scan chain. In mode ``func`` sign-off
+holds ``scan_en`` at 0, and equivalence compares every gate as the enable it
+replaced.
+
+Gate timing
+~~~~~~~~~~~
+
+Each gate stands beside what it drives: a table's gate at the macro's clock
+pin, a bank's gate among its registers. The gate delays its registers by its
+own delay and by its tree. At the top each gate's clock pin is therefore
+taken from an earlier net of its column's tree, or through a buffer of its
+own from one, and padded until the macro's clock pin arrives with the
+column's registers (``flow/lemvig_tf/clock_tree.tcl``). The partition's tree
+builder balances the gated branches against the rest itself. The gates'
+enables are timed as clock gating checks, setup and hold against the rising
+clock edge at the gate, in every mode at both corners.
+
 Floorplan
 ---------
 
