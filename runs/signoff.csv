@@ -17,6 +17,24 @@ lemvig_sector,setup_slack_ns,0.205194
 lemvig_sector,synth_cells,13936
 lemvig_sector,timed_endpoints,18733
 lemvig_sector,wire_length_um,630652
+lemvig_sector-lowpower,bench_latency_cycles,26
+lemvig_sector-lowpower,bench_mbist_cycles,10250
+lemvig_sector-lowpower,bench_seeds_per_crossing,4
+lemvig_sector-lowpower,bench_workload_end_ns,248550
+lemvig_sector-lowpower,bench_workload_start_ns,227550
+lemvig_sector-lowpower,cell_area_um2,186379
+lemvig_sector-lowpower,core_area_um2,332669
+lemvig_sector-lowpower,die_area_um2,344580
+lemvig_sector-lowpower,excepted_endpoints,2442
+lemvig_sector-lowpower,exceptions,3
+lemvig_sector-lowpower,hold_slack_ns,0.032196
+lemvig_sector-lowpower,max_delays_ns,6
+lemvig_sector-lowpower,period_ns,12.5
+lemvig_sector-lowpower,power_mw,12.7854
+lemvig_sector-lowpower,setup_slack_ns,0.217132
+lemvig_sector-lowpower,synth_cells,12686
+lemvig_sector-lowpower,timed_endpoints,18940
+lemvig_sector-lowpower,wire_length_um,596609
 lemvig_tf,bench_latency_cycles,26
 lemvig_tf,bench_mbist_cycles,10250
 lemvig_tf,bench_seeds_per_crossing,4
@@ -35,6 +53,24 @@ lemvig_tf,setup_slack_ns,1.92841
 lemvig_tf,synth_cells,8009
 lemvig_tf,timed_endpoints,33362
 lemvig_tf,wire_length_um,2.60084e+06
+lemvig_tf-lowpower,bench_latency_cycles,26
+lemvig_tf-lowpower,bench_mbist_cycles,10250
+lemvig_tf-lowpower,bench_seeds_per_crossing,4
+lemvig_tf-lowpower,bench_workload_end_ns,248550
+lemvig_tf-lowpower,bench_workload_start_ns,227550
+lemvig_tf-lowpower,cell_area_um2,216200
+lemvig_tf-lowpower,core_area_um2,5.70234e+06
+lemvig_tf-lowpower,die_area_um2,5.77155e+06
+lemvig_tf-lowpower,excepted_endpoints,4550
+lemvig_tf-lowpower,exceptions,8
+lemvig_tf-lowpower,hold_slack_ns,0.074814
+lemvig_tf-lowpower,max_delays_ns,30
+lemvig_tf-lowpower,period_ns,12.5
+lemvig_tf-lowpower,power_mw,129.011
+lemvig_tf-lowpower,setup_slack_ns,1.86122
+lemvig_tf-lowpower,synth_cells,8340
+lemvig_tf-lowpower,timed_endpoints,33486
+lemvig_tf-lowpower,wire_length_um,2.59961e+06
 lemvig_tf-revb,bench_latency_cycles,26
 lemvig_tf-revb,bench_mbist_cycles,10250
 lemvig_tf-revb,bench_seeds_per_crossing,4
