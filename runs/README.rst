@@ -76,6 +76,14 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 18e       lemvig_tf      9_route GR      -0.161    -0.161    not run  437         not run  182,332 um2, 8.0%
 19        lemvig_tf      13_revb_finish  +1.920    0.000     +0.065   1           0        214,884 um2, 9.4%
 20        lemvig_tf      13_revb_finish  +1.906    0.000     +0.069   1           0        214,974 um2, 9.5%
+21a       lemvig_sector  10_finish       +0.214    0.000     +0.022   0           0        186,760 um2, 56.1%
+21        lemvig_sector  10_finish       +0.217    0.000     +0.032   0           0        186,379 um2, 56.0%
+21a       lemvig_tf      11_finish       +1.216    0.000     +0.050   927         0        220,852 um2, 9.7%
+21b       lemvig_tf      7_route_global  +0.401    0.000     not run  540         not run  182,181 um2, 8.0%
+21c       lemvig_tf      11_finish       +0.879    0.000     +0.078   59          0        214,508 um2, 9.5%
+21d       lemvig_tf      11_finish       +1.789    0.000     +0.077   452         0        216,290 um2, 9.5%
+21e       lemvig_tf      11_finish       +1.518    0.000     +0.085   452         0        216,144 um2, 9.5%
+21        lemvig_tf      11_finish       +1.861    0.000     +0.075   452         0        216,200 um2, 9.5%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -111,6 +119,16 @@ Release 1.4 (commit ``ddc4b95``) rebuilt runs 15, 17 and 20 from a clean
 checkout with ``make signoff`` in 40 min 14 s, with 6.0 GB in its largest
 process: SIGNOFF PASS for the partition (29 checks), the released top (31)
 and revision B (32), and again with ``--release`` for each.
+
+Run 21 is the clock-gated block: revision B synthesized again at both
+levels with clock gates and laid out again (``make lowpower``). Rows 21a
+and 21 of the partition and 21d, 21e and 21 of the top carry the sign-off
+command's figures; rows 21a and 21c of the top carry the flow's own
+(``11_finish`` reports, extracted wires), and 21b is judged at the
+placement's global route. The overflow column is the placement's global
+route; ahead of the detailed route runs 21a, 21c, 21d, 21e and 21 overflow
+by 581, 1, 26, 27 and 11 tracks. Its record gives the power before and
+after, the gated banks and the attempts.
 
 Run 12 is the first layout of the floorplan sized from the wire count; its
 partition row is the partition that runs 12 to 14 use, signed off whole.
@@ -161,7 +179,10 @@ setting that their record names, and were judged in the same way; 18c was
 also taken through the detailed route. None did better than run 17, which
 the flow still builds.
 
-Pictures are in ``pictures/``: the congestion map of run 18c's placement,
+Pictures are in ``pictures/``: the routed clock-gated top and partition of
+run 21, ``lemvig_tf_run21_route.png`` and ``lemvig_sector_run21_route.png``,
+and the congestion map of run 21's placement,
+``lemvig_tf_run21_congestion.png``, the congestion map of run 18c's placement,
 ``lemvig_tf_run18c_congestion.png``, the routed top of run 17,
 ``lemvig_tf_run17_route.png``, and its global-route congestion map at
 placement, ``lemvig_tf_run17_congestion.png`` (yellow at full use, red at

@@ -22,6 +22,12 @@ Release 1.3). Release 1.4 builds revision B's ECO again with every wire that
 the ECO does not need to move held in place, and was signed off in the same
 way from a clean checkout (section Release 1.4).
 
+The clock-gated block implements revision B again at both levels with
+clock gates, for 17 to 18% less power (129.0 mW against 157.9 at the top, 12.8
+against 15.4 mW in the partition), as a pin-compatible replacement with
+release 1.2's outline, pins and macro places (section Clock-gated block,
+run 21).
+
 Release 1.2 was built and signed off from a clean checkout by `make signoff`
 (section Release 1.2): SIGNOFF PASS at both levels, and every project check
 passes. The global route ahead of the detailed route still overflows, by 15
@@ -39,39 +45,42 @@ named there. The layouts are those of run 15 (partition), run 17 (top) and
 run 20 (revision B), rebuilt from the release commit; release 1.2's column
 is the same as release 1.2's own run gave, figure for figure. Figures on
 paths through the SRAMs rest on their typical-only model and are estimates.
+The clock-gated block's column comes from run 21's working build: the
+sign-off command's whole runs of both new configurations (`--record`) and
+`make signoff-checks-lowpower` on those layouts.
 
-| target | limit | release 1.2 | revision B | source |
-|---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | release run |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | release run |
-| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | release run |
-| partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | release run |
-| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.906 ns | release run |
-| top hold, all corners and modes | 0 ns | +0.059 ns | +0.069 ns | release run |
-| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.428 ns (func, mbist), +4.209 ns (shift) | own check |
-| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.043 ns (ff) | own check |
-| slew, capacitance | Liberty and SDC limits | pass at both levels | pass | release run |
-| clock slew at registers, tt | 150 ps | 79 ps at the top | 79 ps | release run |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.197 ns tt, 0.146 ns ff (15,729 sinks) | own check |
-| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 621 ps) | own check |
-| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | own check |
-| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | 26 cycles | bench `test=workload` |
-| seeds resolved per crossing and sector | 4 | 4.00 | 4.00 | bench `test=workload` |
-| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | 10,250 cycles on RTL and on the final netlist | bench `test=mbist`, own check |
-| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | release run |
-| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,407 placed (457 added by the ECO) | release run |
-| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | release run |
-| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | release run |
-| plain channels | at most 30 um | pass | unchanged | floorplan check |
-| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | 25 chains of 602 to 644 (own 602 to 606, with the six new registers), 6.5% apart; every chain shifts | own checks |
-| routing layers | partition met1-met4, top met1-met5 | pass | pass | floorplan check, sign-off |
-| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | top 0.060% (VGND), 0.050% (VPWR) | release run |
-| power, ss_100C_1v60, bench `test=workload` from 227,550 to 248,550 ns | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | top 157.9 mW | release run |
-| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.36% of its own cells | own check |
-| DRC, LVS | clean | pass at both levels | pass | release run |
-| hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | 9 SDC files pass | own check |
-| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines (984) and 98.0% of branches (287 of 293) | release run |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | release run |
+| target | limit | release 1.2 | revision B | clock-gated block | source |
+|---|---|---|---|---|---|
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | PASS, 28 checks (`lemvig_sector-lowpower`) | release run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | PASS, 30 checks (`lemvig_tf-lowpower`) | release run |
+| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | +0.217 ns | release run |
+| partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | +0.032 ns | release run |
+| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.906 ns | +1.861 ns | release run |
+| top hold, all corners and modes | 0 ns | +0.059 ns | +0.069 ns | +0.075 ns | release run |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.483 ns (func, mbist), +6.443 ns (shift) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.043 ns (ff) | +0.075 ns (ff) | own check |
+| slew, capacitance | Liberty and SDC limits | pass at both levels | pass | pass | release run |
+| clock slew at registers, tt | 150 ps | 79 ps at the top | 79 ps | 82 ps | release run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.197 ns tt, 0.146 ns ff (15,729 sinks) | 0.490 ns ss, 0.320 ns tt, 0.217 ns ff | own check |
+| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 621 ps) | every pin inside | own check |
+| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | 1.863 ns (estimate) | own check |
+| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | 26 cycles | 26 cycles | bench `test=workload` |
+| seeds resolved per crossing and sector | 4 | 4.00 | 4.00 | 4.00 | bench `test=workload` |
+| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | 10,250 cycles on RTL and on the final netlist | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
+| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | 12,686 synthesized, 16,117 placed | release run |
+| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,407 placed (457 added by the ECO) | 8,340 synthesized, 18,381 placed | release run |
+| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | 49.7% at the floorplan (missed, Open items), 56.0% routed | release run |
+| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | unchanged | release run |
+| plain channels | at most 30 um | pass | unchanged | pass (partition) | floorplan check |
+| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | 25 chains of 602 to 644 (own 602 to 606, with the six new registers), 6.5% apart; every chain shifts | partition 5 of 644; at the top 25 chains of 603 to 644, 6.4% apart; every chain shifts | own checks |
+| routing layers | partition met1-met4, top met1-met5 | pass | pass | pass | floorplan check, sign-off |
+| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | top 0.060% (VGND), 0.050% (VPWR) | partition 0.0055% (VGND), 0.0068% (VPWR); top 0.039% (VGND), 0.040% (VPWR) | release run |
+| power, ss_100C_1v60, bench `test=workload`, the whole run (0 to 248,550 ns) | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | top 157.9 mW | partition 12.785 mW; top 129.01 mW | release run |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.36% of its own cells | partition 1.38%; top 6.69% of its own cells | own check |
+| DRC, LVS | clean | pass at both levels | pass | pass | release run |
+| hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | 9 SDC files pass | 6 partition and 9 top SDC files pass | own check |
+| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines (984) and 98.0% of branches (287 of 293) | 100% of lines and branches in the partition; the top as revision B (same design and bench) | release run |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | release run |
 
 The partition's mutant survivor is the positive saturation of the crossing
 time in lane 1's fit. The fit cannot leave -31 .. 31 (see the
@@ -138,6 +147,23 @@ proof; no test of the bench tells it apart.
   or met1 wires lie over or within met1 spacing of a new pin, and it moved
   222 of them (30 clock leaf nets); no other net changed (run 20). Placing
   the patch cells by the wires over each site was not tried.
+* The clock-gated top, placed again, overflows by 11 tracks on 11 gcell
+  edges ahead of its detailed route (run 21; 452 at placement), against the
+  same rule; its first placement overflowed by 581 (run 21a), and the room
+  over the north strip and the engine region's collar room brought that to
+  1 track (run 21c) before the test enables left the netlist and the
+  placement moved again. Run 21's record gives the cause of each.
+* The clock-gated partition starts at 49.7% utilization in release 1.2's
+  outline, against the specification's 52%, since it keeps that outline to
+  replace the released partition pin for pin (`signoff/pending`,
+  `partition_start_utilization_lowpower`; the floorplan check fails it on
+  that item alone).
+* The clock-gated block's trees were not built for power and no gate was
+  sized for power; its top's clock power rose by 1.27 mW with the gates'
+  branches and pads. The partition's tree builder balances its gated
+  branches coarsely (skew 141 ps against 21 ps in release 1.2's partition).
+  Its top's clock spread over both levels and the SRAMs is 0.490 ns at
+  ss against the 0.5 ns limit (run 21).
 * Small changes of placement move this overflow widely (15 to 2,067 tracks
   over runs 17 and 18 and their variants), so a later change to the RTL or
   the flow can bring it back up.
@@ -200,6 +226,69 @@ after, the held route's figures per stage, and the layout picture with the
 ECO's cells ringed.
 
 ![Revision B, routed, with the ECO's cells ringed in red (run 20)](runs/pictures/lemvig_tf_run20_revb_route.png)
+
+## Clock-gated block
+
+The clock-gated block is revision B implemented again at both levels for
+less power, as a pin-compatible replacement of release 1.4's block. Both
+levels are synthesized from revision B's RTL with integrated clock gates
+(`sky130_fd_sc_hd__sdlclkp`) in place of the enable multiplexers of every
+register bank of four bits or more that shares a load enable, and a
+netlist step (`scripts/gate_table_clocks.py`) puts a gate on each table
+macro's `clk0` and `clk1`, enabled by that port's chip select. Every gate's
+test enable is `scan_en`, joined by scan stitching, so every gated clock
+runs in shift. Both levels are then laid out again by the release's stages
+(`make lowpower`, folders `build/lemvig_sector_lowpower/` and
+`build/lemvig_tf_lowpower/`) with the settings of `flow/LEVEL/lowpower.tcl`
+added: the partition keeps release 1.2's width, and the top places its
+gates beside what they drive and clocks each from the tree net that lets
+its registers or macro pin arrive with their column. Outline, pins, pin
+order and macro places are release 1.2's at both levels. The
+specification's section "Clock gating" gives the banks, the test enable and
+the gating checks, and the integration notes the replacement.
+
+In the partition 69 gates hold 1,004 of its 3,220 register clock pins
+(window, staging, selection and lane address banks). At the top synthesis
+gates none of its own banks: each register with a load enable is cleared
+through a reset synchronizer with a test-mode bypass, which synthesis
+takes for an untimed input, and the bus interface's banks are left out on
+purpose. The sixteen table gates carry the top's saving.
+
+| power, ss_100C_1v60, whole workload run | release 1.4 | clock-gated block (run 21) | goal |
+|---|---|---|---|
+| partition | 15.400 mW | 12.785 mW (-17.0%) | at most 13.1 mW |
+| top, with four partitions and eight SRAMs | 157.948 mW | 129.01 mW (-18.3%) | at most 134.2 mW |
+| of it: the SRAMs' Liberty power | 29.876 mW | 10.7 mW | |
+| of it: the top's clock tree and gates | 9.211 mW | 10.479 mW | |
+
+The sign-off command's power check counts the whole workload run (all
+248,550 ns of `test=workload`; release 1.4's reports give the same
+`workload_ns`), and neither release sets a window, so the figures compare.
+Counted over the bench's workload window alone (227,550 to 248,550 ns), in
+separate power runs, the partition draws 23.768 mW in release 1.4 and
+21.086 mW in run 21 (11.3% less), and the top 199.2 and 187.5 mW (5.8%
+less, on run 21e's layout, each partition at its window power): there the sector is
+enabled and the tables are selected on 92 to 95% of the cycles, so the
+table gates save little, and 15% is not reached in that window. The saving
+at the tables rests on their typical-only Liberty, which charges every
+clock edge whatever the chip select, and is an estimate.
+
+Sign-off: SIGNOFF PASS for `lemvig_sector-lowpower` (28 checks) and
+`lemvig_tf-lowpower` (30 checks), configurations `signoff/lemvig_sector_lowpower.toml`
+and `signoff/lemvig_tf_lowpower.toml`, each including its level's locked
+limits unchanged. The comparison with the RTL (check `rtl`) compares the
+tables' pins, and the RTL clocks them directly, so it holds each table gate
+open (an `[[inserted]]` entry with its reason). That a shut gate changes
+nothing rests on the macro's behaviour, which the specification argues,
+and on the testbench, which passes on the final netlists with the gates
+acting (check `gatesim`). Equivalence (`make equivalence-lowpower`) proves
+both clock-gated netlists equal to revision B's RTL with the gating hints,
+the top's against a reference that has the same table gates. The record
+`runs/21_lemvig_tf_lowpower.rst` gives the breakdown before and after, the
+estimates against what each measure gave, the gated banks and their enable
+activity, the clock trees, the overflow and the attempts.
+
+![Clock-gated top, routed (run 21)](runs/pictures/lemvig_tf_run21_route.png)
 
 ## Release 1.4
 
@@ -377,9 +466,22 @@ through global placement and stitching with the flow's own checks, the
 equivalence check of that netlist with the RTL, the early sign-off of both
 levels, the floorplan check, the four-state reset check, and the test of
 revision B's held-route DEF converter (`make test-held-wires`), each also on
-its deliberate bad cases.
+its deliberate bad cases. For the clock-gated block it adds, in a fifth
+lane, the netlist step's test (`make test-gate-table-clocks`), the
+clock-gated synthesis of both levels and its equivalence with revision B's
+RTL, the clock-gated partition through global placement and stitching with
+the flow check and the equivalence of that netlist, the early sign-off of
+both new levels and the power breakdown's test (`make
+test-power-breakdown`). The function checks of the clock-gated top are not
+run in CI, because its configuration names revision B's design file and
+bench, whose function checks CI runs. Those of the clock-gated partition
+(its mutants and coverage under revision B's bench) are not run in CI
+either, to keep it within 20 minutes; they run in every whole sign-off of
+`lemvig_sector-lowpower` (run 21, and `make signoff`). The floorplan check is run on the released partition
+only, since the clock-gated one misses its start utilization in the
+released outline (Open items).
 
-The steps run in four lanes side by side, and each prints its verdict and
+The steps run in lanes side by side, and each prints its verdict and
 time as it ends. Every step runs even when another has failed, and CI fails
 if any step fails. The function checks of the top, of revision B and of the
 partition take a lane each (`-j 6`, `-j 6` and `-j 4`; the flow lane's four
@@ -402,8 +504,10 @@ working tree passed all 12 steps in 810 s (top 600 s, partition 692 s,
 revision B 810 s), a clean clone of release 1.3's commit, at a lower
 priority beside its `make signoff`, in 690 s (551 s, 615 s and 690 s), and
 one of release 1.4's, in the same way, passed all 13 steps in 710 s (526 s,
-597 s and 710 s); the
-table below is of the three-lane run.
+597 s and 710 s). With the clock-gated block's lane, a clean clone of
+commit `ec00ffa`, at a lower priority beside sign-off runs of the block,
+passed all 21 steps in 781 s (600 s, 662 s and 781 s; the new lane's
+steps took 87 s together). The table below is of the three-lane run.
 
 | step | lane | contents | time (s) |
 |---|---|---|---|
@@ -428,10 +532,12 @@ control logic, and the partition 29 of 30 and 20 of 20. The partition's
 survivor is the upper saturation of the crossing time in the track fit,
 which the specification's crossing fit section shows can never act.
 
-`make signoff` builds both levels to GDS and revision B's ECO on the
-released top, runs the sign-off command whole on the partition and then on
-the released top and revision B side by side (both read the partition's
-run), and runs the project's own checks on both tops and their bad cases. From a clean checkout of release 1.4 on 15 cores it took
+`make signoff` builds both levels to GDS, revision B's ECO on the
+released top and both clock-gated levels, runs the sign-off command whole
+on both partitions side by side and then on the released top, revision B
+and the clock-gated top side by side (each reads its partition's run), and
+runs the project's own checks on all three tops and both partitions and
+their bad cases. From a clean checkout of release 1.4 on 15 cores it took
 40 minutes, with 6.0 GB in its largest process (release 1.3: 46 minutes;
 release 1.2: 71 minutes, partly beside a CI run; release 1.1: 56 minutes,
 without other work beside it). `make handoff` collects the hand-off views of each level in
@@ -443,7 +549,13 @@ Other targets: `make synth`, `make place`, `make route-global`,
 `make final`, `make views-lemvig_sector`, `make signoff-checks`,
 `make pictures`, `make check-floorplan`, and for revision B `make revb`
 (its synthesis, ECO, GDS and picture), `make signoff-checks-revb` and
-`make test-held-wires`.
+`make test-held-wires`, and for the clock-gated block `make lowpower` (both
+levels to GDS with their pictures), `make synth-lowpower`,
+`make equivalence-lowpower`, `make signoff-checks-lowpower`,
+`make handoff-lowpower` and `make test-gate-table-clocks`; any target of
+the block's own build runs as `make lowpower-TARGET`, for example
+`make lowpower-check-floorplan`. `scripts/power_breakdown.py OUT` sums a
+sign-off run's power by module, cell function and clock enable.
 
 Required tools: the sign-off command `signoff`, the open tools of the
 machine (OpenROAD, KLayout, Verilator) and the synthesis, layout,
