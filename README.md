@@ -47,7 +47,8 @@ is the same as release 1.2's own run gave, figure for figure. Figures on
 paths through the SRAMs rest on their typical-only model and are estimates.
 The clock-gated block's column comes from run 21's working build: the
 sign-off command's whole runs of both new configurations (`--record`) and
-`make signoff-checks-lowpower` on those layouts.
+`make signoff-checks-lowpower` on those layouts, which release 1.5's clean
+run rebuilt byte for byte and signed off again (section Release 1.5).
 
 | target | limit | release 1.2 | revision B | clock-gated block | source |
 |---|---|---|---|---|---|
@@ -289,6 +290,35 @@ estimates against what each measure gave, the gated banks and their enable
 activity, the clock trees, the overflow and the attempts.
 
 ![Clock-gated top, routed (run 21)](runs/pictures/lemvig_tf_run21_route.png)
+
+## Release 1.5
+
+Release 1.5 is commit `403ec4c`. It keeps release 1.2's and revision B's
+RTL, flow results and layouts, and adds the clock-gated block (run 21). A
+clean checkout of it, with `build/` empty, ran `make signoff` once on the
+machine's 15 cores: both levels of release 1.2, revision B's ECO on them,
+and both clock-gated levels built to GDS (every DEF and GDS equal to the
+working build's, byte for byte, release 1.2's and revision B's also to
+release 1.4's), the sign-off command whole on both partitions side by side
+and then on the three tops side by side, every project check on all of
+them and every bad case. It took 1 h 12 min, with 6.1 GB in its largest
+process, and ended with "sign-off passed at every level":
+
+| configuration | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_sector-lowpower` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+| `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+The clock-gated block's power in that run is 12.785 mW for the partition
+and 129.01 mW for the top, against release 1.4's 15.400 and 157.948 mW.
+Every project check passed on the three tops and both partitions, and each
+check's bad case was refused. The `--release` runs were made on the same
+build afterwards, the five side by side, each in a folder of its own
+(`--out`), the first twelve minutes beside the project checks, and all
+five gave SIGNOFF PASS. Release 1.4 (`ddc4b95`) keeps its own section.
 
 ## Release 1.4
 
