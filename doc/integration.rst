@@ -591,8 +591,8 @@ which the partition's own run does not see.
 Both levels take their power at ss_100C_1v60, the top with 5 mW for each
 SRAM, and each partition copy counts with the power of the partition's own
 sign-off run. From the whole sign-off runs of release 1.2 (commit
-``ed5cfd1``: run 15's partition and run 17's top), on the sustained workload
-(bench ``test=workload`` from 227,550 to 248,550 ns):
+``ed5cfd1``: run 15's partition and run 17's top), over the whole workload
+run (bench ``test=workload``, 0 to 248,550 ns):
 
 =============  =====================  ===================  ===================  =====
 level          power                  IR drop, VPWR        IR drop, VGND        share
@@ -856,6 +856,52 @@ revisions. Release 1.2 is still built from the same checkout, because
 revision B's changed modules replace release 1.2's only in revision B's own
 build.
 
+Revision B's layout is an ECO on release 1.2's routed top as the flow
+rebuilds it (``make revb``, run 20; run 19 was its first build). The ECO
+stage places the patch's cells (*Lemvig-TF specification*, section "How
+revision B is built") in free sites beside the registers they serve, joins
+the new registers to the clock leaf and the scan chain of the start register
+beside them, and holds every start cell through repair. Two electrical
+rounds on the extracted wires and the fill follow. Each routing stage
+routes the nets whose pins changed in a router run of its own, in which
+every other routed net is held as fixed shapes
+(``flow/lemvig_tf/held_route.tcl``, ``scripts/held_wires.py``). The
+exception is the nets whose wires lie over or beside a pin of a new cell,
+which the router may move to reach the pin. Held nets come back with their
+wiring word for word. Every stage runs on four threads, and a rebuild gives
+the same GDS.
+
+Revision B's sign-off configuration, ``signoff/lemvig_tf_revb.toml``
+(``lemvig_tf-revb``), includes the top's locked limits unchanged. Its
+``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
+clock tree of release 1.2's routed top, except the six new registers as
+clock sinks. The ECO's figures at sign-off (run 20):
+
+===================  ==========  ============  ==========================================================
+figure               revision B  goal          derivation
+===================  ==========  ============  ==========================================================
+``cells_added``      457         342 to 684    the patch's 342 cells, and at most one repair cell for each
+``cells_removed``    0           0             the ECO removes no cell
+``cells_resized``    0           0             start cells are held through repair
+``cells_moved``      0           0             start cells are locked through legalization
+``nets_rerouted``    984         at most       643 nets whose pins the patch changes and at most 684 of
+                                 2,654         repair cells, doubled for the nets over or beside a new
+                                               pin, the only others that the router may move
+===================  ==========  ============  ==========================================================
+
+``cells_added`` leaves out the eight antenna diodes. Of the 984 rerouted
+nets, 457 are new and 305 have changed pins. The other 222 (30 of them
+clock leaf nets) have their pins as in the start and lie over or beside a
+new cell's pin. Run 19, whose router could move any neighbour, rerouted
+1,079, 347 of them with unchanged pins. The records of runs 19 and 20 give
+the cells by kind, where they stand, the touched paths before and after,
+the held route's figures per stage, and the layout picture with the ECO's
+cells ringed.
+
+.. figure:: ../runs/pictures/lemvig_tf_run20_revb_route.png
+
+   Revision B, routed, with the ECO's cells ringed in red (run 20)
+
 Clock-gated block
 -----------------
 
@@ -886,6 +932,51 @@ under Hand-off: GDS, LEF, Liberty for each corner, netlist, SPEF, one
 standalone SDC file for each mode and corner, and the scan and BIST maps.
 The top's folder also holds its own abstract and timing views, written from
 its layout as release 1.2's are.
+
+Both levels are synthesized from revision B's RTL with clock gates and laid
+out again by the release's stages (``make lowpower``, folders
+``build/lemvig_sector_lowpower/`` and ``build/lemvig_tf_lowpower/``) with
+the settings of ``flow/LEVEL/lowpower.tcl`` added. The partition keeps
+release 1.2's width. The top places its gates beside what they drive and
+clocks each from the tree net that lets its registers or macro pin arrive
+with their column.
+
+The sign-off configurations are ``signoff/lemvig_sector_lowpower.toml``
+(``lemvig_sector-lowpower``) and ``signoff/lemvig_tf_lowpower.toml``
+(``lemvig_tf-lowpower``), each including its level's locked limits
+unchanged. Run 21 gave SIGNOFF PASS for both, with 28 and 30 checks
+(``--record``). Power at ss_100C_1v60, over the whole workload run (bench
+``test=workload``, 0 to 248,550 ns):
+
+===============================================  ============  ==========================  =============
+power                                            release 1.4   clock-gated block (run 21)  goal
+===============================================  ============  ==========================  =============
+partition                                        15.400 mW     12.785 mW (-17.0%)          at most
+                                                                                           13.1 mW
+top, with four partitions and eight SRAMs        157.948 mW    129.01 mW (-18.3%)          at most
+                                                                                           134.2 mW
+of it: the SRAMs' Liberty power                  29.876 mW     10.7 mW
+of it: the top's clock tree and gates            9.211 mW      10.479 mW
+===============================================  ============  ==========================  =============
+
+The sign-off command's power check counts the whole workload run, and
+neither release sets a window, so the figures compare (release 1.4's
+reports give the same ``workload_ns``). Most of that run is the loading of
+the tables over the bus, ahead of the traffic. Counted over the bench's
+traffic window alone (227,550 to 248,550 ns), in separate power runs, the
+partition draws 23.768 mW in release 1.4 and 21.086 mW in run 21 (11.3%
+less), and the top 199.2 and 187.5 mW (5.8% less, on run 21e's layout, each
+partition at its window power). In that window the sector is enabled and
+the tables are selected on 92 to 95% of the cycles, so the table gates save
+little, and 15% is not reached there. The saving at the tables rests on
+their typical-only Liberty, which charges every clock edge whatever the
+chip select, and is an estimate. Run 21's record gives the breakdown before
+and after, the estimates against what each measure gave, the gated banks
+and their enable activity, the clock trees, the overflow and the attempts.
+
+.. figure:: ../runs/pictures/lemvig_tf_run21_route.png
+
+   Clock-gated top, routed (run 21)
 
 Limits of the views
 -------------------
@@ -920,9 +1011,9 @@ The top's views hold ``test_mode`` at 0. Note these limits of them:
 * ``test_mode`` and ``scan_clk`` have no arcs. ``scan_en``, ``scan_in`` and
   ``scan_out`` keep their core clock budgets.
 
-The top is not signed off yet. Its open items, each with its figure and the
-run that measured it, are listed in the sign-off pending list, and in the
-README, section "Targets and results".
+The open items, each with its figure and the run that measured it, are
+listed in the sign-off pending list, and in the README, section "Open
+items".
 
 Memory BIST map
 ---------------

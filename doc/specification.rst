@@ -331,6 +331,29 @@ asserted on edge 182, and the muon beat leaves five cycles after it. A write
 whose write edge is edge 182 does not apply to it. BVALID is asserted on
 edge 184, and the muon beat leaves three cycles after it.
 
+How revision B is built
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The released RTL in ``rtl/`` stays locked. Revision B's RTL is the released
+RTL with four modules replaced by whole files in ``eco/revb/rtl/top/``: the
+command engine, the control block, the candidate stage and the top. Its own
+design description, ``designs/lemvig_tf_revb.json``, names them. The bench
+is the project's bench compiled with the define ``LEMVIG_REVB``, whose run
+list adds ``test=quality`` and folds the second random seed into the first
+random run.
+
+In the layout, the change is a patch module, ``eco/revb/patch/``,
+synthesized alone into 342 cells:
+
+* 264 gates that zero candidate bits and valids on the way to the transport
+  registers;
+* eight comparators;
+* the decode and read-back of ``QUALITY_MIN``;
+* six registers (``QUALITY_MIN`` and the crossing threshold).
+
+*Lemvig-TF integration notes*, section "Revision B", gives how the ECO
+places and routes it on release 1.2's top.
+
 Cross-sector cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -525,9 +548,11 @@ chains, so they hold 3,019 of 3,020.
 Clock gating
 ------------
 
-The clock-gated block (revision B implemented again at both levels, see the
-README) gates the clock of every register bank whose load enable synthesis
-can use, and the clocks of the eight table macros. Each gate is a
+The clock-gated block is revision B implemented again at both levels for
+less power, as a pin-compatible replacement (*Lemvig-TF integration notes*,
+section "Clock-gated block"). It gates the clock of every register bank
+whose load enable synthesis can use, and the clocks of the eight table
+macros. Each gate is a
 ``sky130_fd_sc_hd__sdlclkp`` integrated clock gate: a latch, open while the
 clock is low, holds the enable, and an AND passes the clock. Synthesis puts
 a gate in place of the enable multiplexers of each bank of at least four
@@ -549,9 +574,12 @@ lane ``pt_address`` (x2)        20    4      last fit stage's valid       0.08
 
 The duty is the share of the bench's workload run (``test=workload``, all
 248,550 ns of it) in which the gate's enable is high, from the sign-off
-command's activity of run 21. The other 2,216 registers of the partition
-load on every cycle in the RTL, the lane and fit pipelines among them, so
-they have no enable to gate.
+command's activity of run 21. Two gates of the selection each drive
+registers of two or three of its banks, so the table counts them more than
+once: the partition has 69 gates in all, which hold 1,004 of its 3,220
+register clock pins. The other 2,216 registers of the partition load on
+every cycle in the RTL, the lane and fit pipelines among them, so they have
+no enable to gate.
 
 At the top synthesis gates none of its own banks. Every register there that
 has a load enable is cleared through a reset synchronizer with a test-mode
@@ -561,10 +589,12 @@ enable multiplexers. The bus interface's banks, which it could gate, are
 left out: they run on the 40 MHz clock and would save some 0.2 mW, the bus
 tree has no earlier net from which their gates could be clocked, so their
 registers would arrive some 0.7 ns after the other bus registers, and their
-enables stay unknown for several cycles after reset.
+enables stay unknown for several cycles after reset. The top's saving
+therefore comes from its sixteen table gates alone.
 
 Each table macro's ``clk0`` and ``clk1`` get a gate of their own, enabled by
-the inverted chip select of that port (``csb0``, ``csb1``). The macro acts
+the inverted chip select of that port (``csb0``, ``csb1``). A netlist step
+after synthesis (``scripts/gate_table_clocks.py``) adds these gates. The macro acts
 only on clock edges with its chip select low: an edge with the select high
 latches inputs that nothing reads before the next selected edge latches them
 again, and writes and reads nothing. Leaving those edges out changes no read
@@ -598,6 +628,22 @@ column's registers (``flow/lemvig_tf/clock_tree.tcl``). The partition's tree
 builder balances the gated branches against the rest itself. The gates'
 enables are timed as clock gating checks, setup and hold against the rising
 clock edge at the gate, in every mode at both corners.
+
+Checking the gates
+~~~~~~~~~~~~~~~~~~
+
+Equivalence (``make equivalence-lowpower``) proves both clock-gated
+netlists equal to revision B's RTL, with the hints from synthesis that name
+the enable each gate replaced. The top is proved against a reference that
+has the same table gates, because the proof compares the macros at their
+pins.
+
+The sign-off command's comparison with the RTL (check ``rtl``) also compares
+the tables' pins, and the RTL clocks the tables directly, so the clock-gated
+top's configuration holds each table gate open (an ``[[inserted]]`` entry
+with its reason). That a shut gate changes nothing therefore rests on the
+macro's behaviour, argued above, and on the testbench, which passes on the
+final netlists with the gates acting (check ``gatesim``).
 
 Floorplan
 ---------

@@ -67,15 +67,15 @@ What was gated
 
 The partition's 69 gates hold 1,004 of its 3,220 register clock pins: the
 window (744 bits, 47 gates), the staging register (96, 6), the candidate,
-history and valid registers of the selection (126, 11) and the lanes' road
+history and valid registers of the selection (126, 8) and the lanes' road
 and pT addresses (38, 8). The window, staging and selection gates open on
 every second cycle (enable duty 0.50), the address gates only when a lane
 is busy (0.08). The specification's section "Clock gating" has the table.
 
 Synthesis gates none of the top's banks. It keeps the enable multiplexer of
 every register cleared through a reset synchronizer with a test-mode
-bypass and clocked through the test clock multiplexer (``SEQ-011``: "53 with
-a late or untimed enable"), and no constraint or gating option that was
+bypass and clocked through the test clock multiplexer (it reports 53
+enables as late or untimed), and no constraint or gating option that was
 tried changed that. The bus interface's 121 bits, which it could gate, are
 left out: some 0.2 mW at 40 MHz, their gates came 0.7 to 1.9 ns after the
 other bus registers in the first layouts, and their enables stayed unknown
@@ -168,7 +168,8 @@ Figures
 -------
 
 From the sign-off command's whole runs (``--record``) and the project's
-checks on run 21's layouts:
+checks on run 21's layouts. Hold cells are those that the project's hold
+check counts, buffers named by hold repair and delay cells alike:
 
 =================================  ==========  ==========  ==========  ==========
 figure                             partition   partition   top         top
@@ -179,7 +180,7 @@ setup slack, ss                    +0.205 ns   +0.217 ns   +1.906 ns   +1.861 ns
 hold slack                         +0.055 ns   +0.032 ns   +0.069 ns   +0.075 ns
 cells (synthesized)                13,936      12,686      8,470       8,340
 cell area, um2                     192,956     186,379     214,974     216,200
-hold buffers, of cell area         0.98%       0.80%       6.36%       +0.075 nsBUF
+hold cells, of cell area           1.29%       1.38%       6.36%       6.69%
 =================================  ==========  ==========  ==========  ==========
 
 The worst slack of the gates' enables, as clock gating checks in the
@@ -210,8 +211,8 @@ Not done, or not checked
 ------------------------
 
 * The clock trees were not built for power, and no hold buffer was taken
-  out by the trees' structure (hold buffers +0.075 nsBUF at the top, 0.80% in
-  the partition, within 8%).
+  out by the trees' structure (hold cells 6.69% of the cell area at the top,
+  1.38% in the partition, against the 8% limit).
 * No gate was sized for power on paths with slack.
 * That a table gate left shut changes nothing rests on the macro's model:
   both the sign-off command's comparison with the RTL and the equivalence
