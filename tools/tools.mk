@@ -15,6 +15,8 @@ POPPY ?= poppy
 SIM ?= tools/simulate_four_state.sh
 # netlist simulation from random register values in place of X
 SIM_RANDOM_START ?= --two-state=random:1 --two-state-module lemvig_tf
+# timed netlist simulation with SDF, by scripts/timed_simulation.py
+TIMED_SIM ?= $(PYTHON) tools/simulate_timed.py
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
