@@ -2,6 +2,7 @@
 
 -include tools/tools.mk
 -include scripts/signoff/checks.mk
+-include scripts/timed.mk
 
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd

@@ -1,0 +1,600 @@
+#!/usr/bin/env python3
+"""Timed simulation of a routed top with its extracted delays, judged test by test."""
+
+import argparse
+import fnmatch
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "signoff"))
+import netlist  # noqa: E402
+
+BUILD = "build"
+CONFIGURATIONS = {
+    "lemvig_tf": {"top": f"{BUILD}/lemvig_tf/final/lemvig_tf.v", "partition": f"{BUILD}/lemvig_sector/final/lemvig_sector.v",
+                  "signoff": f"{BUILD}/signoff/lemvig_tf", "defines": []},
+    "lemvig_tf-revb": {"top": f"{BUILD}/lemvig_tf_revb/final/lemvig_tf.v",
+                       "partition": f"{BUILD}/lemvig_sector/final/lemvig_sector.v",
+                       "signoff": f"{BUILD}/signoff/lemvig_tf-revb", "defines": ["LEMVIG_REVB"]},
+    "lemvig_tf-lowpower": {"top": f"{BUILD}/lemvig_tf_lowpower/final/lemvig_tf.v",
+                           "partition": f"{BUILD}/lemvig_sector_lowpower/final/lemvig_sector.v",
+                           "signoff": f"{BUILD}/signoff/lemvig_tf-lowpower", "defines": ["LEMVIG_REVB"]},
+}
+CORNER_DELAYS = {"ss_100C_1v60": "max", "ff_n40C_1v95": "min"}
+TOP = "lemvig_tf"
+PARTITION = "lemvig_sector"
+BENCH_TOP = "lemvig_tf_tb"
+SCOPE = f"{BENCH_TOP}.dut"
+EXCLUSION_MODULE = "lemvig_timed_exclusions"
+WATCH_MODULE = "lemvig_timed_watch"
+
+# Figures that a test must report, with their required values
+FIGURES = {
+    "workload": {"latency_cycles": ("==", 26.0), "seeds_per_crossing": ("==", 4.0)},
+    "mbist": {"mbist_cycles": ("<=", 25000.0)},
+}
+
+# Arcs that make one output transition only, so the other stays empty in the
+# SDF: an active-low reset only clears Q, an active-low set only sets it.
+ONE_TRANSITION_ARCS = {("RESET_B", "Q", 0), ("RESET_B", "Q_N", 1), ("SET_B", "Q", 1), ("SET_B", "Q_N", 0)}
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True, choices=sorted(CONFIGURATIONS))
+    parser.add_argument("--corner", required=True, choices=sorted(CORNER_DELAYS))
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--arrivals", required=True)
+    parser.add_argument("--test", action="append", required=True)
+    parser.add_argument("--exclusions", required=True)
+    parser.add_argument("--cells", action="append", required=True, help="cell models with their timing")
+    parser.add_argument("--macro-model", action="append", default=[], help="SRAM model, timed at its pins")
+    parser.add_argument("--bench", action="append", required=True, help="testbench file, packages first")
+    parser.add_argument("--simulator", required=True, help="adapter that runs the simulator")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--time-limit-ns", type=float, help="stop each run there, which fails it")
+    parser.add_argument("--watch", action="append", default=[], help="instance whose outputs are reported when unknown")
+    parser.add_argument("--top-netlist", help="in place of the configuration's")
+    parser.add_argument("--partition-netlist", help="in place of the configuration's")
+    parser.add_argument("--out", required=True, help="folder of this configuration and corner")
+    return parser.parse_args()
+
+
+# Cell models
+def active_text(path):
+    """Text of a model file as compiled without FUNCTIONAL or USE_POWER_PINS."""
+    defined = set()
+    branches = []
+    lines = []
+    for line in open(path, errors="replace"):
+        words = line.split()
+        directive = words[0] if words else ""
+        if directive in ("`ifdef", "`ifndef"):
+            value = (words[1] in defined) == (directive == "`ifdef")
+            branches.append([value, value])
+        elif directive == "`elsif":
+            value = not branches[-1][1] and words[1] in defined
+            branches[-1] = [value, branches[-1][1] or value]
+        elif directive == "`else":
+            branches[-1] = [not branches[-1][1], True]
+        elif directive == "`endif":
+            branches.pop()
+        elif all(active for active, _ in branches):
+            if directive == "`define":
+                defined.add(words[1])
+            else:
+                lines.append(line)
+    return "".join(lines)
+
+
+def read_models(paths):
+    """Modules of the cell models: whether each is timed and has a notifier."""
+    models = {}
+    body = re.compile(r"^\s*module\s+(\S+?)\s*[(#;](.*?)^\s*endmodule", re.S | re.M)
+    for path in paths:
+        for match in body.finditer(active_text(path)):
+            text = match.group(2)
+            specify = re.search(r"\bspecify\b(.*?)\bendspecify\b", text, re.S)
+            timed = bool(specify and re.search(r"=>|\*>|\$\w+\s*\(", specify.group(1)))
+            models[match.group(1)] = {"timed": timed, "notifier": bool(re.search(r"\breg\s+notifier\b", text))}
+    return models
+
+
+# Netlists
+def census(top_path, partition_path, models, macros):
+    """Instances of the design by level: name under the DUT, cell and whether it takes delays."""
+    top = netlist.read_netlist(top_path)[TOP]
+    partition = netlist.read_netlist(partition_path)[PARTITION]
+    levels = {"top": {}, "sram": {}}
+    untimed = {}
+    unknown = []
+    partition_cells = {}
+    for name, (master, _) in partition.instances.items():
+        if master not in models:
+            unknown.append(f"{PARTITION} {name} ({master})")
+        partition_cells[name] = master
+    for name, (master, _) in top.instances.items():
+        if master == PARTITION:
+            levels[name] = {f"{name}.{local}": cell for local, cell in partition_cells.items()}
+        elif master in macros:
+            levels["sram"][name] = master
+        elif master in models:
+            levels["top"][name] = master
+        else:
+            unknown.append(f"{TOP} {name} ({master})")
+    annotatable = {}
+    for level, cells in levels.items():
+        annotatable[level] = {}
+        for name, master in cells.items():
+            if level == "sram" or models[master]["timed"]:
+                annotatable[level][name] = master
+            else:
+                base = re.sub(r"_\d+$", "", master.split("__")[-1])
+                untimed[base] = untimed.get(base, 0) + 1
+    outputs = {port for port, kind in top.ports.items() if kind == "output"}
+    return levels, annotatable, untimed, unknown, outputs
+
+
+# SDF
+def split_path(text):
+    """Hierarchical path of an SDF name at unescaped dividers, each part unescaped."""
+    parts = re.split(r"(?<!\\)/", text)
+    return [re.sub(r"\\(.)", r"\1", part) for part in parts]
+
+
+def ticks(value):
+    """A limit in ns as whole ps, halves away from zero."""
+    return math.copysign(math.floor(abs(value) * 1000.0 + 0.5), value)
+
+
+def read_sdf(path, delays):
+    """Counts of an SDF file, and the instances whose limit pairs leave no window.
+
+    A setup and hold pair (or recovery and removal) whose sum is negative at
+    the 1 ps resolution of the cell models has no window that delayed
+    signals can realize. The simulator then checks it with the negative
+    limit taken as zero, which can add a violation and never hides one."""
+    figures = {"cells": {}, "design_cells": 0, "iopaths": 0, "interconnects": 0, "port_interconnects": [],
+               "timing_checks": 0, "empty": {}, "divider": None, "header": {}, "no_window": {}, "negative": [],
+               "repeated_rows": [], "port_delay": 0.0}
+    cell_type = None
+    instance_line = re.compile(r"^\s*\(INSTANCE\s*(.*?)\s*\)\s*$")
+    header = re.compile(r"^\s*\((DIVIDER|TIMESCALE|VOLTAGE|TEMPERATURE|PROCESS|DESIGN)\s+(.*?)\)\s*$")
+    check = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW|NOCHANGE)\s")
+    pair = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL) (\(\w+ \S+?\)|\S+) (\(\w+ \S+?\)|\S+) "
+                      r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)\)")
+    selected = {"min": 4, "typ": 5, "max": 6}[delays]
+    limits = {}
+
+    def close_cell():
+        for key, values in limits.items():
+            early = values.get("SETUP", values.get("RECOVERY"))
+            late = values.get("HOLD", values.get("REMOVAL"))
+            if early is not None and late is not None and ticks(early) + ticks(late) < 0:
+                base = re.sub(r"_\d+$", "", cell_type.split("__")[-1])
+                figures["no_window"][base] = figures["no_window"].get(base, 0) + 1
+                break
+        limits.clear()
+        paths.clear()
+
+    paths = {}
+    current = None
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            stripped = line.lstrip()
+            if stripped.startswith("(CELLTYPE"):
+                close_cell()
+                cell_type = stripped.split('"')[1]
+            elif stripped.startswith("(INSTANCE"):
+                name = instance_line.match(line).group(1)
+                if name:
+                    current = ".".join(split_path(name))
+                    figures["cells"][current] = cell_type
+                else:
+                    current = None
+                    figures["design_cells"] += 1
+            elif stripped.startswith("(IOPATH"):
+                figures["iopaths"] += 1
+                words = stripped.split()
+                values = re.findall(r"\(([^()]*)\)", stripped[stripped.index(words[2]) + len(words[2]):])
+                if paths.setdefault((words[1], words[2]), values) != values:
+                    figures["repeated_rows"].append(f"{current} {words[1]} to {words[2]}")
+                for position, value in enumerate(values):
+                    if value == "":
+                        key = (re.sub(r"_\d+$", "", cell_type.split("__")[-1]), words[1], words[2], position)
+                        figures["empty"][key] = figures["empty"].get(key, 0) + 1
+                        continue
+                    component = value.split(":")[selected - 4] if ":" in value else value
+                    if component and float(component) < 0:
+                        figures["negative"].append((float(component), f"{current} {words[1]} to {words[2]}"))
+            elif stripped.startswith("(INTERCONNECT"):
+                figures["interconnects"] += 1
+                target = stripped.split()[2]
+                if len(split_path(target)) == 1:
+                    values = [float(value) for value in re.findall(r"-?[0-9.]+", stripped.split(None, 3)[3])]
+                    figures["port_interconnects"].append(re.sub(r"\\(.)", r"\1", target))
+                    figures["port_delay"] = max([figures["port_delay"]] + values)
+            elif check.match(line):
+                figures["timing_checks"] += 1
+                found = pair.match(line)
+                if found and found.group(selected):
+                    limits.setdefault((found.group(2), found.group(3)), {})[found.group(1)] = float(found.group(selected))
+            else:
+                found = header.match(line)
+                if found:
+                    figures["header"][found.group(1)] = found.group(2)
+    close_cell()
+    figures["divider"] = figures["header"].get("DIVIDER")
+    return figures
+
+
+def annotation_census(sdf, levels, annotatable):
+    """Per level: instances that take delays, those with an SDF cell, and SDF cells matching nothing."""
+    owner = {}
+    for level, cells in levels.items():
+        for name, master in cells.items():
+            owner[name] = (level, master)
+    per_level = {level: {"annotatable": len(cells), "annotated": 0} for level, cells in annotatable.items()}
+    unmatched = []
+    mismatched = []
+    for name, cell_type in sdf["cells"].items():
+        if name not in owner:
+            unmatched.append(name)
+            continue
+        level, master = owner[name]
+        if master != cell_type:
+            mismatched.append(f"{name} ({cell_type} in the SDF, {master} in the netlist)")
+        elif name in annotatable[level]:
+            per_level[level]["annotated"] += 1
+    return per_level, unmatched, mismatched
+
+
+# Exclusions
+def read_exclusions(path):
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split(None, 2)
+        if len(words) < 3:
+            raise ValueError(f"{path}:{number}: an entry needs an instance pattern, its checks and a reason")
+        checks = words[1].split(",")
+        entries.append({"pattern": words[0], "checks": set(checks), "reason": words[2], "line": number, "instances": []})
+    return entries
+
+
+def verilog_path(name, level):
+    """Hierarchical reference of an instance under the DUT, escaping each level."""
+    parts = [level, name[len(level) + 1:]] if level.startswith("u_sector") else [name]
+    escaped = [part if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", part) else f"\\{part} " for part in parts]
+    return f"{SCOPE}." + ".".join(escaped)
+
+
+def force_module(instances, where):
+    lines = [f"module {EXCLUSION_MODULE};", "  initial begin"]
+    for name in instances:
+        lines.append(f"    force {verilog_path(name, where[name])}.notifier = 1'b0;")
+    lines += ["  end", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def watch_module(instances, where):
+    lines = [f"module {WATCH_MODULE};"]
+    for name in instances:
+        reference = verilog_path(name, where[name])
+        lines.append(f"  always @({reference}.Q) if ($isunknown({reference}.Q)) "
+                     f"$display(\"WATCH {name} Q unknown at %0.3f ns\", $realtime);")
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+def read_arrivals(path):
+    values = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2:
+            values[words[0]] = float(words[1])
+    return values
+
+
+# One test
+def judge(test, summary, output, violations, entries, expected, annotatable, limit_ns):
+    """Reasons of failure, counts and figures of one run."""
+    reasons = []
+    for message in summary["unknown_messages"]:
+        reasons.append(f"message not understood: {message[:300]}")
+    if summary["ended"] != "finish":
+        reasons.append(f"the run ended at its {summary['ended']}" + (f" ({limit_ns:g} ns)" if limit_ns else ""))
+
+    # annotation against the netlists and the SDF
+    annotation = summary["annotation"]
+    if len(annotation) != 1:
+        reasons.append(f"{len(annotation)} annotation reports, 1 expected")
+    else:
+        figures = annotation[0]
+        for key, want in expected.items():
+            have = figures.get(key)
+            if have != want:
+                reasons.append(f"annotation {key.replace('_', ' ')} {have}, expected {want}")
+        if "fully_annotated" in figures:
+            if (figures["fully_annotated"], figures["annotatable"]) != (annotatable, annotatable):
+                reasons.append(f"annotation {figures['fully_annotated']} of {figures['annotatable']} instances fully "
+                               f"annotated, {annotatable} take delays in the netlists")
+            for key in ("partially_annotated", "not_annotated", "path_rows_at_default"):
+                if figures[key]:
+                    reasons.append(f"annotation {key.replace('_', ' ')} {figures[key]}")
+    if summary["entries_not_applied"]:
+        reasons.append(f"{summary['entries_not_applied']} SDF entries not applied")
+
+    # timing checks
+    checks = summary["checks"]
+    excluded = []
+    kept = []
+    if not checks:
+        reasons.append("no timing check report")
+    else:
+        if not checks["notifiers_drive_x"]:
+            reasons.append("notifiers do not drive X")
+        if summary["reported_violations"] != checks["violations"]:
+            reasons.append(f"{checks['violations']} violations counted, {summary['reported_violations']} reported")
+        for row in violations:
+            entry = next((entry for entry in entries if row["instance"] in entry["instances"]
+                          and row["check"] in entry["checks"]), None)
+            (excluded if entry else kept).append(row)
+        if kept:
+            first = kept[0]
+            reasons.append(f"{len(kept)} timing violations, first {first['check']} on {first['instance']} at "
+                           f"{int(first['time_ps']) / 1000:.3f} ns, short by {first['short_ps']} ps")
+
+    # testbench
+    passes = sum(1 for line in output if line == "BENCH PASS")
+    failures = [line for line in output if line.startswith("BENCH FAIL") or line.startswith("ERROR")]
+    bench = "BENCH PASS" if passes == 1 and not failures else (failures[0] if failures else "no BENCH PASS")
+    if bench != "BENCH PASS":
+        reasons.append(f"testbench: {bench}")
+    found = {}
+    for line in output:
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            found[words[1]] = words[2]
+    for name, (relation, value) in FIGURES.get(test, {}).items():
+        if name not in found:
+            reasons.append(f"FIGURE {name} missing")
+            continue
+        have = float(found[name])
+        if not (have == value if relation == "==" else have <= value):
+            reasons.append(f"FIGURE {name} {found[name]}, required {relation} {value:g}")
+    for line in output:
+        if line.startswith("WATCH "):
+            reasons.append(line[len("WATCH "):])
+    return reasons, kept, excluded, found, bench
+
+
+def read_violations(path):
+    rows = []
+    if os.path.isfile(path):
+        with open(path) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                rows.append(dict(zip(header, line.rstrip("\n").split("\t"))))
+    return rows
+
+
+def main():
+    args = arguments()
+    config = CONFIGURATIONS[args.config]
+    delays = CORNER_DELAYS[args.corner]
+    label = f"timed_sim {args.config} {args.corner}"
+    os.makedirs(args.out, exist_ok=True)
+    top_path = args.top_netlist or config["top"]
+    partition_path = args.partition_netlist or config["partition"]
+    inputs = [top_path, partition_path, args.sdf, args.arrivals, args.exclusions] + args.cells + args.macro_model + args.bench
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL {label}: inputs missing: {', '.join(missing)}")
+        return 1
+
+    # what should be annotated
+    models = read_models(args.cells)
+    macros = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_model}
+    levels, annotatable, untimed, unknown, outputs = census(top_path, partition_path, models, macros)
+    if unknown:
+        print(f"FAIL {label}: {len(unknown)} instances of no known cell, first {unknown[0]}")
+        return 1
+    sdf = read_sdf(args.sdf, delays)
+    per_level, unmatched, mismatched = annotation_census(sdf, levels, annotatable)
+    setup_reasons = []
+    if sdf["header"].get("DESIGN") != f'"{TOP}"':
+        setup_reasons.append(f"SDF of design {sdf['header'].get('DESIGN')}, {TOP} expected")
+    if sdf["divider"] != "/":
+        setup_reasons.append(f"SDF divider {sdf['divider']}, / expected")
+    if unmatched:
+        setup_reasons.append(f"{len(unmatched)} SDF cells match no instance, first {unmatched[0]}")
+    if mismatched:
+        setup_reasons.append(f"{len(mismatched)} SDF cells of another type, first {mismatched[0]}")
+    for level, counts in per_level.items():
+        if counts["annotated"] != counts["annotatable"]:
+            setup_reasons.append(f"{level}: {counts['annotatable'] - counts['annotated']} of {counts['annotatable']} "
+                                 f"instances without delays")
+    strange_ports = [port for port in sdf["port_interconnects"] if port.split("[")[0] not in outputs]
+    if strange_ports:
+        setup_reasons.append(f"{len(strange_ports)} INTERCONNECT rows end at no output port, first {strange_ports[0]}")
+    for (cell, source, target, position), count in sorted(sdf["empty"].items()):
+        if (source, target, position) not in ONE_TRANSITION_ARCS:
+            setup_reasons.append(f"{count} empty {('rise', 'fall')[position]} delays on {cell} {source} to {target}")
+    empty = sum(sdf["empty"].values())
+    if sdf["repeated_rows"]:
+        setup_reasons.append(f"{len(sdf['repeated_rows'])} IOPATH rows repeat the pins of an earlier row with other delays, "
+                             f"of which the simulator keeps only the later, first {sdf['repeated_rows'][0]}")
+    if sdf["negative"]:
+        value, where_text = min(sdf["negative"])
+        negative_text = (f"{len(sdf['negative'])} negative delays, simulated as zero, the largest {-value * 1000:.1f} ps "
+                         f"({where_text})")
+    else:
+        negative_text = "no negative delays"
+    level_names = ["top"] + sorted(name for name in levels if name.startswith("u_sector")) + ["sram"]
+    annotated_text = ", ".join(f"{'SRAMs' if level == 'sram' else level} {per_level[level]['annotated']}/"
+                               f"{per_level[level]['annotatable']}" for level in level_names)
+    untimed_text = ", ".join(f"{count} {cell}" for cell, count in sorted(untimed.items(), key=lambda item: -item[1]))
+    no_window_text = ", ".join(f"{count} {cell}" for cell, count in sorted(sdf["no_window"].items(), key=lambda item: -item[1]))
+    annotatable_total = sum(counts["annotatable"] for counts in per_level.values())
+    sram_count = len(levels["sram"])
+
+    # what the simulator must report of the annotation
+    sdf_cells = len(sdf["cells"]) + sdf["design_cells"]
+    expected = {"delays": delays, "scope": SCOPE, "cells": sdf_cells, "cells_matched": sdf_cells, "cells_not_found": 0,
+                "celltype_mismatches": 0, "iopaths": sdf["iopaths"], "iopaths_applied": sdf["iopaths"],
+                "interconnects": sdf["interconnects"],
+                "interconnects_applied": sdf["interconnects"] - len(sdf["port_interconnects"]),
+                "interconnects_unresolved": 0, "timing_checks": sdf["timing_checks"],
+                "timing_checks_applied": sdf["timing_checks"], "empty_components": empty,
+                "skipped_constructs": 0, "parse_errors": 0,
+                "macros": sram_count, "macros_matched": sram_count,
+                "infeasible_negative_limits": sum(sdf["no_window"].values()),
+                "negative_delays_clamped": len(sdf["negative"])}
+
+    # exclusions
+    try:
+        entries = read_exclusions(args.exclusions)
+    except ValueError as error:
+        print(f"FAIL {label}: {error}")
+        return 1
+    everything = {name: master for cells in levels.values() for name, master in cells.items()}
+    where = {name: level for level, cells in levels.items() for name in cells}
+    for entry in entries:
+        entry["instances"] = [name for name in everything if fnmatch.fnmatchcase(name, entry["pattern"])]
+        if not entry["instances"]:
+            setup_reasons.append(f"exclusion {entry['pattern']} (line {entry['line']}) matches no instance")
+        for name in entry["instances"]:
+            master = everything[name]
+            if master not in models or not models[master]["notifier"]:
+                setup_reasons.append(f"exclusion {entry['pattern']} matches {name} ({master}), which has no notifier")
+    forced = sorted({name for entry in entries for name in entry["instances"]})
+    for name in args.watch:
+        if name not in everything:
+            setup_reasons.append(f"watched instance {name} is not in the netlist")
+
+    arrivals = read_arrivals(args.arrivals)
+    for key in ("cluster_mean", "muon_mean"):
+        if key not in arrivals:
+            setup_reasons.append(f"arrivals: {key} missing in {args.arrivals}")
+
+    header = [f"{label}: SDF {args.sdf} ({delays} delays, written from {config['signoff']}), "
+              f"netlists {top_path} and {partition_path}",
+              f"  instances with delays: {annotated_text}",
+              f"  without timing in their model: {untimed_text}",
+              f"  SDF: {sdf_cells} cells, {sdf['iopaths']} IOPATH, {sdf['interconnects']} INTERCONNECT "
+              f"({len(sdf['port_interconnects'])} to output ports, at most {sdf['port_delay'] * 1000:.1f} ps, which the simulator "
+              f"does not apply), "
+              f"{sdf['timing_checks']} timing checks, {empty} empty delays on one-transition arcs, {negative_text}",
+              f"  negative limit pairs without a window, checked with the negative limit at zero: "
+              f"{sum(sdf['no_window'].values())} instances ({no_window_text})",
+              f"  exclusions: {len(entries)} entries on {len(forced)} instances ({args.exclusions})"]
+    if setup_reasons:
+        lines = [f"FAIL {label}: {reason}" for reason in setup_reasons]
+        write_summary(args.out, lines + header)
+        print("\n".join(lines + header))
+        return 1
+
+    # files of the simulator
+    extra_tops = []
+    generated = []
+    if forced:
+        generated.append(os.path.join(args.out, "exclusions.sv"))
+        with open(generated[-1], "w") as handle:
+            handle.write(force_module(forced, where))
+        extra_tops.append(EXCLUSION_MODULE)
+    if args.watch:
+        generated.append(os.path.join(args.out, "watch.sv"))
+        with open(generated[-1], "w") as handle:
+            handle.write(watch_module(args.watch, where))
+        extra_tops.append(WATCH_MODULE)
+    file_list = os.path.join(args.out, "files.f")
+    with open(file_list, "w") as handle:
+        for define in ["LEMVIG_TIMED"] + config["defines"]:
+            handle.write(f"+define+{define}\n")
+        for path in args.macro_model + [partition_path, top_path] + args.bench + generated:
+            handle.write(os.path.abspath(path) + "\n")
+    plusargs = [f"+corner={args.corner}", f"+cluster_arrival_ns={arrivals['cluster_mean']}",
+                f"+muon_arrival_ns={arrivals['muon_mean']}"]
+
+    # tests
+    results = []
+    failed = []
+    for test in args.test:
+        folder = os.path.join(args.out, test)
+        os.makedirs(folder, exist_ok=True)
+        command = shlex.split(args.simulator) + ["--files", file_list, "--sdf", f"{SCOPE}={args.sdf}", "--delays", delays,
+                                                 "--threads", str(args.threads), "--out", folder]
+        for path in args.cells:
+            command += ["--library", path]
+        for top in [BENCH_TOP] + extra_tops:
+            command += ["--top", top]
+        for macro in sorted(macros):
+            command += ["--macro", macro]
+        if args.time_limit_ns:
+            command += ["--time-limit-ns", str(args.time_limit_ns)]
+        command += ["--"] + plusargs + [f"+test={test}"]
+        started = time.monotonic()
+        status = subprocess.run(command).returncode
+        summary_path = os.path.join(folder, "simulator_summary.json")
+        if status != 0 or not os.path.isfile(summary_path):
+            line = f"FAIL {label} {test}: the simulator's adapter ended with status {status}"
+            results.append(line)
+            failed.append(test)
+            write_summary(folder, [line])
+            print(line, flush=True)
+            continue
+        summary = json.load(open(summary_path))
+        output = open(os.path.join(folder, "output.txt"), errors="replace").read().splitlines()
+        violations = read_violations(os.path.join(folder, "violations.tsv"))
+        reasons, kept, excluded, figures, bench = judge(test, summary, output, violations, entries, expected,
+                                                        annotatable_total, args.time_limit_ns)
+        annotation = summary["annotation"][0] if summary["annotation"] else {}
+        infeasible = annotation.get("infeasible_negative_limits", "?")
+        macro_checks = summary["checks"]["report_only_macro_checks"] if summary["checks"] else "?"
+        sram_violations = sum(1 for row in violations if row["instance"] in levels["sram"])
+        verdict = "FAIL" if reasons else "PASS"
+        line = (f"{verdict} {label} {test}: annotated {annotated_text}; violations {len(kept)} not excluded, "
+                f"{len(excluded)} excluded ({sram_violations} at SRAMs); bench {bench}; "
+                f"{summary['wall_s']:.0f} s, {summary['peak_memory_mb'] / 1024:.1f} GB peak at {summary['threads']} threads")
+        details = [line] + [f"  FIGURE {name} {value}" for name, value in sorted(figures.items())]
+        details += [f"  reason: {reason}" for reason in reasons]
+        details += [f"  simulated to {summary.get('end_ns', 0):.1f} ns, ended at {summary['ended']}; "
+                    f"{infeasible} instances with negative limits checked at zero; "
+                    f"{macro_checks} SRAM checks report only",
+                    f"  run in {time.monotonic() - started:.0f} s with {len(forced)} instances' notifiers held"]
+        for row in excluded[:5]:
+            details.append(f"  excluded: {row['check']} on {row['instance']} at {int(row['time_ps']) / 1000:.3f} ns, "
+                           f"short by {row['short_ps']} ps")
+        for row in kept[:10]:
+            details.append(f"  violation: {row['check']} on {row['instance']} ({row['cell']}) at "
+                           f"{int(row['time_ps']) / 1000:.3f} ns, limit {row['limit_ps']} ps, short by {row['short_ps']} ps")
+        write_summary(folder, details + header)
+        print("\n".join(details), flush=True)
+        results.append(line)
+        if reasons:
+            failed.append(test)
+
+    passed = len(args.test) - len(failed)
+    closing = (f"{'FAIL' if failed else 'PASS'} {label}: {passed} of {len(args.test)} tests passed"
+               + (f" (failed: {' '.join(failed)})" if failed else ""))
+    write_summary(args.out, [closing] + results + header)
+    print(closing)
+    return 1 if failed else 0
+
+
+def write_summary(folder, lines):
+    with open(os.path.join(folder, "summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
