@@ -467,5 +467,8 @@ signoff:
 	$(MAKE) --no-print-directory --keep-going signoff-check-cases bist-map-case scan-map-case xcheck-lowpower-case || failed="$$failed cases"; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
 
+# Delays for timed simulation
+include scripts/sdf.mk
+
 # Hand-off views and the BIST map
 include handoff.mk

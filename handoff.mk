@@ -177,8 +177,25 @@ endef
 
 $(eval $(call top_scan_map,$(TOP_SCAN_MAP),$(TOP_FINAL_NETLIST)))
 
-$(eval $(call handoff_level,$(SECTOR),$(HANDOFF_SECTOR_FILES),$(SECTOR_SCAN_MAP)))
-$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_FILES),$(BIST_MAP) $(TOP_SCAN_MAP)))
+# Delays for timed simulation
+# The SDF of the slow and fast corners of each level, from its sign-off
+# configuration's rules in scripts/sdf.mk, copied in under the level's name.
+handoff_sdf_files = $(foreach corner,$(SDF_CORNERS),$(1)/$(2)_$(corner).sdf)
+
+# $(1) hand-off folder, $(2) level, $(3) sign-off configuration
+define handoff_sdf
+$(call handoff_sdf_files,$(1),$(2)): $(1)/$(2)_%.sdf: $(TIMED_DIR)/$(3)/%.sdf
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+SECTOR_HANDOFF_SDF := $(call handoff_sdf_files,$(HANDOFF_DIR)/$(SECTOR),$(SECTOR))
+TOP_HANDOFF_SDF := $(call handoff_sdf_files,$(HANDOFF_DIR)/$(TOP),$(TOP))
+$(eval $(call handoff_sdf,$(HANDOFF_DIR)/$(SECTOR),$(SECTOR),$(SECTOR)))
+$(eval $(call handoff_sdf,$(HANDOFF_DIR)/$(TOP),$(TOP),$(TOP)))
+
+$(eval $(call handoff_level,$(SECTOR),$(HANDOFF_SECTOR_FILES),$(SECTOR_SCAN_MAP) $(SECTOR_HANDOFF_SDF)))
+$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_FILES),$(BIST_MAP) $(TOP_SCAN_MAP) $(TOP_HANDOFF_SDF)))
 
 .PHONY: handoff handoff-$(SECTOR) handoff-$(TOP) handoff-constraints views-$(TOP) bist-map bist-map-case scan-map scan-map-case
 handoff: handoff-$(SECTOR) handoff-$(TOP)
@@ -247,8 +264,11 @@ REVB_SCAN_MAP := $(REVB_HANDOFF_DIR)/scan_map.csv $(REVB_HANDOFF_DIR)/scan_map_c
 $(eval $(call bist_map,$(REVB_BIST_MAP),$(REVB_TOP_FINAL_DIR)/$(TOP).v,$(REVB_TOP_FINAL_DIR)/$(TOP).def))
 $(eval $(call top_scan_map,$(REVB_SCAN_MAP),$(REVB_TOP_FINAL_DIR)/$(TOP).v))
 
+REVB_HANDOFF_SDF := $(call handoff_sdf_files,$(REVB_HANDOFF_DIR),$(TOP))
+$(eval $(call handoff_sdf,$(REVB_HANDOFF_DIR),$(TOP),$(TOP)-revb))
+
 REVB_HANDOFF_FILES := $(REVB_TOP_FINAL_DIR)/$(TOP).gds $(REVB_TOP_FINAL_DIR)/$(TOP).v $(REVB_HANDOFF_SPEF) $(REVB_HANDOFF_ARRIVALS)
-$(eval $(call handoff_level,$(TOP),$(REVB_HANDOFF_FILES),$(REVB_BIST_MAP) $(REVB_SCAN_MAP),$(REVB_HANDOFF_DIR),$(REVB_HANDOFF_WORK),$(TOP)_revb))
+$(eval $(call handoff_level,$(TOP),$(REVB_HANDOFF_FILES),$(REVB_BIST_MAP) $(REVB_SCAN_MAP) $(REVB_HANDOFF_SDF),$(REVB_HANDOFF_DIR),$(REVB_HANDOFF_WORK),$(TOP)_revb))
 
 .PHONY: handoff-revb handoff-constraints-revb bist-map-revb scan-map-revb
 handoff-revb: $(REVB_HANDOFF_DIR)/SHA256SUMS
@@ -330,14 +350,20 @@ $(LOWPOWER_SECTOR_SCAN_MAP) &: $(SCAN_MAP_SCRIPTS) $(LOWPOWER_SECTOR_FINAL)/$(SE
 $(eval $(call top_scan_map,$(LOWPOWER_TOP_SCAN_MAP),$(LOWPOWER_TOP_FINAL)/$(TOP).v,$(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v))
 $(eval $(call bist_map,$(LOWPOWER_BIST_MAP),$(LOWPOWER_TOP_FINAL)/$(TOP).v,$(LOWPOWER_TOP_FINAL)/$(TOP).def))
 
+# Delays for timed simulation
+LOWPOWER_SECTOR_HANDOFF_SDF := $(call handoff_sdf_files,$(LOWPOWER_SECTOR_HANDOFF_DIR),$(SECTOR))
+LOWPOWER_TOP_HANDOFF_SDF := $(call handoff_sdf_files,$(LOWPOWER_TOP_HANDOFF_DIR),$(TOP))
+$(eval $(call handoff_sdf,$(LOWPOWER_SECTOR_HANDOFF_DIR),$(SECTOR),$(SECTOR)-lowpower))
+$(eval $(call handoff_sdf,$(LOWPOWER_TOP_HANDOFF_DIR),$(TOP),$(TOP)-lowpower))
+
 # Collection
 LOWPOWER_HANDOFF_SECTOR_FILES := $(LOWPOWER_PARTITION_LEF) $(LOWPOWER_PARTITION_LIBS) $(LOWPOWER_SECTOR_FINAL)/$(SECTOR).gds \
 	$(LOWPOWER_SECTOR_FINAL)/$(SECTOR).v $(LOWPOWER_SECTOR_SPEF)
 LOWPOWER_HANDOFF_TOP_FILES := $(LOWPOWER_HANDOFF_TOP_LEF) $(LOWPOWER_HANDOFF_TOP_LIBS) $(LOWPOWER_TOP_FINAL)/$(TOP).gds \
 	$(LOWPOWER_TOP_FINAL)/$(TOP).v $(LOWPOWER_TOP_SPEF) $(LOWPOWER_HANDOFF_ARRIVALS)
 LOWPOWER_TOP_MAPS := $(LOWPOWER_BIST_MAP) $(LOWPOWER_TOP_SCAN_MAP)
-$(eval $(call handoff_level,$(SECTOR),$(LOWPOWER_HANDOFF_SECTOR_FILES),$(LOWPOWER_SECTOR_SCAN_MAP),$(LOWPOWER_SECTOR_HANDOFF_DIR),$(LOWPOWER_SECTOR_HANDOFF_WORK),$(SECTOR)_lowpower))
-$(eval $(call handoff_level,$(TOP),$(LOWPOWER_HANDOFF_TOP_FILES),$(LOWPOWER_TOP_MAPS),$(LOWPOWER_TOP_HANDOFF_DIR),$(LOWPOWER_TOP_HANDOFF_WORK),$(TOP)_lowpower))
+$(eval $(call handoff_level,$(SECTOR),$(LOWPOWER_HANDOFF_SECTOR_FILES),$(LOWPOWER_SECTOR_SCAN_MAP) $(LOWPOWER_SECTOR_HANDOFF_SDF),$(LOWPOWER_SECTOR_HANDOFF_DIR),$(LOWPOWER_SECTOR_HANDOFF_WORK),$(SECTOR)_lowpower))
+$(eval $(call handoff_level,$(TOP),$(LOWPOWER_HANDOFF_TOP_FILES),$(LOWPOWER_TOP_MAPS) $(LOWPOWER_TOP_HANDOFF_SDF),$(LOWPOWER_TOP_HANDOFF_DIR),$(LOWPOWER_TOP_HANDOFF_WORK),$(TOP)_lowpower))
 
 .PHONY: handoff-lowpower handoff-$(SECTOR)-lowpower handoff-$(TOP)-lowpower handoff-constraints-lowpower views-$(TOP)-lowpower \
 	bist-map-lowpower scan-map-lowpower

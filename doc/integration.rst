@@ -663,6 +663,12 @@ beside them (section Revision B).
      - ``lemvig_sector_max.spef``, ``_nom.spef``, ``_min.spef``
      - ``lemvig_tf_max.spef``, ``_nom.spef``, ``_min.spef``
      - extraction of the finished layout
+   * - SDF
+     - ``lemvig_sector_ss_100C_1v60.sdf``, ``_ff_n40C_1v95.sdf``
+     - ``lemvig_tf_ss_100C_1v60.sdf``, ``_ff_n40C_1v95.sdf``, with the
+       partition's cells
+     - the sign-off command's export of the finished layout, linked flat
+       (see below)
    * - SDC
      - ``constraints/lemvig_sector_MODE_CORNER.sdc``, modes ``func`` and
        ``shift``
@@ -688,6 +694,39 @@ corners: ``max`` goes with ``ss_100C_1v60``, ``nom`` with ``tt_025C_1v80``
 and ``min`` with ``ff_n40C_1v95``. The top's SPEF holds the top's own nets
 only, so flat timing reads it together with the partition's SPEF for each
 of the four instances.
+
+The SDF files hold the delays and timing checks for a timed simulation of
+the folder's netlist, at ss_100C_1v60 for the longest delays and
+ff_n40C_1v95 for the shortest. Every folder has them, revision B's and the
+clock-gated block's included, and ``make sdf`` writes them first to
+``build/timed/CONFIG/CORNER.sdf`` for each sign-off configuration. They are
+written from the netlist and the SPEF of the corner that the sign-off
+command exports from the finished layout, the same files that the flat
+timing check reads, and not from the flow's SPEF in the folder. A top is
+linked flat, with the partition's netlist and SPEF read under each of
+``u_sector0`` to ``u_sector3``, so its SDF covers both levels and names a
+partition's cells by their path, as in ``u_sector0/_11683_``. The
+partition's own SDF comes from the partition linked alone. The delays are
+those of the corner's cell library with the ``max`` or ``min`` extraction,
+timed under the functional constraints with propagated clocks, a
+``sky130_fd_sc_hd__buf_4`` at every input and 10 fF at every output. They
+carry no OCV derate. The checks are those of the corner's Liberty. The table
+macros have their typical view only, which gives their arcs and checks at
+both corners, so whatever a timed simulation shows through a macro is an
+estimate. Cells without arcs (fill, taps, diodes and tie cells) have no
+entry. On the build of commit 403ec4c, every instance that the ten files
+name was found in the netlist of its folder.
+
+The sign-off command extracts with the same rule files as the flow but sets
+via resistances of its own. With its parasitics the core clock reaches the
+top's registers later than in the table under Clock arrivals at the port
+registers, on the build of commit 403ec4c by 0.19 to 0.25 ns at
+ss_100C_1v60 and 0.12 to 0.16 ns at ff_n40C_1v95 over the three tops. The
+session that writes a top's SDF therefore also measures the mean arrival at
+the cluster input registers, at the muon output registers and at all of
+the top's registers (``scan_clk`` in mode ``shift`` as well), in the same
+way as that table, and writes them to ``build/timed/CONFIG/CORNER.arrivals``.
+A timed testbench counts the port budgets from these.
 
 Both abstracts close every routing layer that the level uses over its whole
 outline and leave the pins open at the edges. The partition's supply pins are
