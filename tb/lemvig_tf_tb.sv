@@ -39,6 +39,9 @@ module lemvig_tf_tb;
   real period_ns = 12.5;
   real half_ns = 6.25;
   logic clk = 0;
+`ifdef LEMVIG_TIMED
+  logic clock_pin = 0;
+`endif
   // Both resets start high so that start_up gives them a falling edge at
   // time 0: the asynchronous resets then act on netlists that start from a
   // random state before the first clock edge.
@@ -75,7 +78,11 @@ module lemvig_tf_tb;
   wire [24:0] scan_out;
 
   lemvig_tf dut (
+`ifdef LEMVIG_TIMED
+    .clk(clock_pin),
+`else
     .clk(clk),
+`endif
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
     .axi_clk_out(axi_clk_out),
@@ -116,11 +123,85 @@ module lemvig_tf_tb;
   lemvig_random drive_random;
   lemvig_random axi_random;
 
+`ifdef LEMVIG_TIMED
+  //-------------------------------------------------------------------------------------------------
+  // Timed netlist runs
+  //   +corner=ss_100C_1v60 or ff_n40C_1v95   inputs change at the late (ss) or early (ff) end of their budgets
+  //   +cluster_arrival_ns=F, +muon_arrival_ns=F   mean clk arrival at the cluster and muon port registers
+  //   +scan_arrival_ns=F, +scan_map=FILE   mean scan_clk arrival and the chain table (test scan only)
+  //   +settle_ns=F   time before the first clock edge, default 100
+  //
+  // The bench keeps its own clk, 1 ns ahead of the cluster registers' clock, and the chip's clk pin
+  // runs ahead of it by the rest of the arrival. The bench's mid-cycle events thus keep their place in
+  // the registers' cycle and stay clear of their edges.
+  string corner = "";
+  real cluster_arrival_ns = -1.0;
+  real muon_arrival_ns = -1.0;
+  real settle_ns = 100.0;
+  localparam real BENCH_LEAD_NS = 1.0;
+  real cluster_input_ns;
+  real axi_input_ns;
+  real scan_input_ns;
+  bit core_clock_on = 1;
+  bit scan_running = 0;
+  bit core_side_on = 1;
+  bit outputs_defined = 0;
+  bit reset_since_drive = 0;
+  real core_reset_fall_ns = 0.0;
+  real axi_reset_fall_ns = 0.0;
+
+  always @(negedge rst_n) begin
+    core_reset_fall_ns = $realtime;
+    reset_since_drive = 1;
+  end
+  always @(negedge axi_rst_n) axi_reset_fall_ns = $realtime;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = period_ns / 2.0;
+    void'($value$plusargs("corner=%s", corner));
+    void'($value$plusargs("cluster_arrival_ns=%f", cluster_arrival_ns));
+    void'($value$plusargs("muon_arrival_ns=%f", muon_arrival_ns));
+    void'($value$plusargs("settle_ns=%f", settle_ns));
+    case (corner)
+      "ss_100C_1v60": begin
+        cluster_input_ns = 5.0;
+        axi_input_ns = 11.3;
+        scan_input_ns = 10.0;
+      end
+      "ff_n40C_1v95": begin
+        cluster_input_ns = 0.0;
+        axi_input_ns = 0.0;
+        scan_input_ns = 0.0;
+      end
+      default: begin
+        $display("BENCH FAIL: timed run without +corner=ss_100C_1v60 or +corner=ff_n40C_1v95 (got '%s')", corner);
+        $finish;
+      end
+    endcase
+    if (cluster_arrival_ns < BENCH_LEAD_NS || muon_arrival_ns < 0.0) begin
+      $display("BENCH FAIL: timed run without +cluster_arrival_ns and +muon_arrival_ns");
+      $finish;
+    end
+    $display("timed run at %s: clusters change %0.3f ns and muons are sampled %0.3f ns after the registers' edge",
+             corner, cluster_input_ns, period_ns - 5.6 + muon_arrival_ns - cluster_arrival_ns);
+
+    // Registers start from random values, which must settle through the logic before the first edge.
+    #(settle_ns);
+    forever begin
+      #(half_ns);
+      if (core_clock_on || clock_pin) clock_pin = ~clock_pin;
+    end
+  end
+
+  always @(clock_pin) clk <= #(cluster_arrival_ns - BENCH_LEAD_NS) clock_pin;
+`else
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     half_ns = period_ns / 2.0;
     forever #(half_ns) clk = ~clk;
   end
+`endif
 
   longint core_cycle = 0;
   always @(posedge clk) core_cycle <= core_cycle + 1;
@@ -295,11 +376,23 @@ module lemvig_tf_tb;
   function automatic void check_muons();
     // Data flops may start random in a netlist, so muon_data is held to zero while not valid only once a
     // crossing has passed the output since the last core reset.
+`ifdef LEMVIG_TIMED
+    // A fall reaches the flops within the reset pins' 10 ns and a cleared muon register reaches the
+    // port within its output window, so the port is judged in reset only from then on. A reset that
+    // fell since the beat was driven makes the sample undecided.
+    if (!rst_n || reset_since_drive) begin
+      if (!rst_n && $realtime - core_reset_fall_ns >= 10.0 + period_ns - 5.6 && (muon_valid !== 1'b0 || muon_first !== 1'b0)) begin
+        fail($sformatf("muon port active in core reset: valid %b first %b", muon_valid, muon_first));
+      end
+      return;
+    end
+`else
     if (!rst_n) begin
       if (muon_valid !== 1'b0 || muon_first !== 1'b0) fail($sformatf("muon port active in core reset: valid %b first %b",
                                                                       muon_valid, muon_first));
       return;
     end
+`endif
     if (expecting_beat1) begin
       expecting_beat1 = 0;
       if (!muon_valid || muon_first || muon_data != beat1_expected) begin
@@ -526,6 +619,32 @@ module lemvig_tf_tb;
 
   always @(negedge rst_n) core_reset_pulse = 1;
 
+`ifdef LEMVIG_TIMED
+  // Each cycle the next beat goes out at the clusters' input budget and the muon port is sampled at its
+  // output budget, later in the same cycle at both corners. The beat taken on this cycle's edge is
+  // tracked before the muons are checked, which changes nothing, since no crossing leaves within
+  // 26 cycles.
+  always @(posedge clk) begin
+    bit reset_now;
+    if (core_side_on) begin
+      #(BENCH_LEAD_NS + cluster_input_ns);
+      reset_now = !rst_n || core_reset_pulse;
+      core_reset_pulse = 0;
+      reset_since_drive = 0;
+      if (reset_now) core_reset_seen();
+      if (driven && !reset_now) track_beat(driven_valid, driven_first, driven_data, driven_cycle);
+      drive_beat();
+      #(period_ns - 5.6 + muon_arrival_ns - cluster_arrival_ns - cluster_input_ns);
+      if (core_side_on) begin
+        if (outputs_defined && $isunknown({muon_valid, muon_first, muon_data, scan_out, axi_clk_out})) begin
+          fail($sformatf("X at an output: muon_valid %b muon_first %b muon_data %h scan_out %h axi_clk_out %b", muon_valid,
+                         muon_first, muon_data, scan_out, axi_clk_out));
+        end
+        if (core_cycle >= 2) check_muons();
+      end
+    end
+  end
+`else
   // The reset takes effect at the first rising edge, and nothing is judged before that.
   always @(negedge clk) begin
     bit reset_now;
@@ -536,6 +655,7 @@ module lemvig_tf_tb;
     if (driven && !reset_now) track_beat(driven_valid, driven_first, driven_data, driven_cycle);
     drive_beat();
   end
+`endif
 
   //-------------------------------------------------------------------------------------------------
   // AXI4-Lite master on axi_clk_out. Inputs change 1 ns after the middle of the core cycle that
@@ -611,10 +731,23 @@ module lemvig_tf_tb;
   // Every AXI clock phase lasts one core cycle, so a hold or release never leaves a short pulse.
   real axi_rise_ns = -1.0;
   real axi_fall_ns = -1.0;
+`ifdef LEMVIG_TIMED
+  // The forwarded clock rises and falls through the divider flop and the pin's driver at different
+  // speeds, which moves each edge on the pin by up to 0.1 ns against the phase of clk. Each phase may
+  // then differ from the core period by the setup uncertainty (0.375 ns), while a runt from a hold or
+  // release would still be a whole core period off.
+  real axi_phase_tolerance_ns = 0.375;
+`else
+  real axi_phase_tolerance_ns = 0.01;
+`endif
 
   always @(posedge axi_clk_out) begin
+`ifdef LEMVIG_TIMED
+    if (core_cycle >= 1 && !scan_running) begin
+`else
     if (core_cycle >= 1) begin
-      if (axi_fall_ns >= 0.0 && $realtime - axi_fall_ns < period_ns - 0.01) begin
+`endif
+      if (axi_fall_ns >= 0.0 && $realtime - axi_fall_ns < period_ns - axi_phase_tolerance_ns) begin
         fail($sformatf("axi_clk_out low for only %0.2f ns", $realtime - axi_fall_ns));
       end
       axi_rise_ns = $realtime;
@@ -622,29 +755,77 @@ module lemvig_tf_tb;
   end
 
   always @(negedge axi_clk_out) begin
+`ifdef LEMVIG_TIMED
+    if (core_cycle >= 1 && !scan_running) begin
+`else
     if (core_cycle >= 1) begin
-      if (axi_rise_ns >= 0.0 && ($realtime - axi_rise_ns < period_ns - 0.01 ||
-                                 $realtime - axi_rise_ns > period_ns + 0.01)) begin
+`endif
+      if (axi_rise_ns >= 0.0 && ($realtime - axi_rise_ns < period_ns - axi_phase_tolerance_ns ||
+                                 $realtime - axi_rise_ns > period_ns + axi_phase_tolerance_ns)) begin
         fail($sformatf("axi_clk_out high for %0.2f ns", $realtime - axi_rise_ns));
       end
       axi_fall_ns = $realtime;
     end
   end
 
+`ifdef LEMVIG_TIMED
+  // Bus inputs change at their input budget after a rise of axi_clk_out at the pin, and bus outputs
+  // are sampled at their output budget before the next one.
+  real axi_pin_rise_ns = -1.0;
+
+  always @(posedge axi_clk_out) axi_pin_rise_ns = $realtime;
+
+  task automatic axi_to_drive();
+    real target;
+    target = axi_pin_rise_ns + axi_input_ns;
+    if (axi_pin_rise_ns < 0.0 || target < $realtime + 0.0005) begin
+      @(posedge axi_clk_out);
+      axi_pin_rise_ns = $realtime;
+      target = $realtime + axi_input_ns;
+    end
+    #(target - $realtime);
+    axi_drive_time = $realtime;
+  endtask
+`else
   task automatic axi_to_drive();
     do @(negedge clk); while (axi_clk_out !== 1'b1);
     #1;
     axi_drive_time = $realtime;
   endtask
+`endif
 
   task automatic axi_at_drive();
     if ($realtime != axi_drive_time) axi_to_drive();
   endtask
 
+`ifdef LEMVIG_TIMED
+  task automatic axi_to_sample();
+    real target;
+    target = axi_pin_rise_ns + 2.0 * period_ns - 11.3;
+    if (axi_pin_rise_ns < 0.0 || target < $realtime + 0.0005) begin
+      @(posedge axi_clk_out);
+      axi_pin_rise_ns = $realtime;
+      target = $realtime + 2.0 * period_ns - 11.3;
+    end
+    #(target - $realtime);
+  endtask
+`else
   task automatic axi_to_sample();
     do @(negedge clk); while (axi_clk_out !== 1'b0);
     #(half_ns - 1.0);
   endtask
+`endif
+
+`ifdef LEMVIG_TIMED
+`define LEMVIG_BUS_FIGURES
+`endif
+`ifdef LEMVIG_BUS_FIGURES
+  // Rises of axi_clk_out from the first plain write or read after the start-up to the sample that
+  // first sees BVALID or RVALID.
+  bit bus_figures_on = 0;
+  int bus_write_cycles = -1;
+  int bus_read_cycles = -1;
+`endif
 
   // One write, one read, or both presented in the same cycle. data_lag delays W after AW (negative: AW after W).
   task automatic axi_transfer(input bit do_write, input bit [15:0] write_address, input bit [31:0] write_data,
@@ -716,11 +897,22 @@ module lemvig_tf_tb;
                            time_ns: $realtime};
         b_open = 0;
       end
+`ifdef LEMVIG_TIMED
+      if (s_axi_rvalid && s_axi_rready && $isunknown({s_axi_rresp, s_axi_rdata})) begin
+        fail($sformatf("read of %h answered %b with data %h", read_address, s_axi_rresp, s_axi_rdata));
+      end
+`endif
       if (s_axi_rvalid && s_axi_rready) begin
         read_response = '{done: 1, aborted: 0, resp: s_axi_rresp, data: s_axi_rdata, edge_number: axi_edge,
                           cycle: core_cycle, time_ns: $realtime};
         r_open = 0;
       end
+`ifdef LEMVIG_BUS_FIGURES
+      if (bus_figures_on && do_write != do_read && data_lag == 0) begin
+        if (do_write && s_axi_bvalid && bus_write_cycles < 0) bus_write_cycles = cycles;
+        if (do_read && s_axi_rvalid && bus_read_cycles < 0) bus_read_cycles = cycles;
+      end
+`endif
       if (!b_open && !r_open) break;
       if (++cycles > 3000) begin
         fail($sformatf("AXI access hangs: write %b at %h, read %b at %h", do_write, write_address, do_read, read_address));
@@ -781,11 +973,32 @@ module lemvig_tf_tb;
   bit [1:0] held_rresp;
   bit [31:0] held_rdata;
 
+`ifdef LEMVIG_TIMED
+  // As on the muon port, a reset judges the bus outputs only once it has reached the flops (10 ns) and
+  // their outputs the pins (the AXI period less the output budget).
+  function automatic bit reset_settled(real fall_ns);
+    return $realtime - fall_ns >= 10.0 + 2.0 * period_ns - 11.3;
+  endfunction
+`endif
+
   initial forever begin
     axi_to_sample();
+`ifdef LEMVIG_TIMED
+    if (scan_running) continue;
+    if (outputs_defined && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                                       s_axi_rresp, s_axi_rdata})) begin
+      fail($sformatf("X at the bus outputs: awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b rdata %h",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
+                     s_axi_rdata));
+    end
+`endif
     if (!rst_n && !axi_rst_n) continue;
     if (!axi_rst_n) begin
+`ifdef LEMVIG_TIMED
+      if (reset_settled(axi_reset_fall_ns) && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+`else
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+`endif
         fail($sformatf("AXI port active in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
@@ -797,7 +1010,11 @@ module lemvig_tf_tb;
       r_held = 0;
       continue;
     end
+`ifdef LEMVIG_TIMED
+    if (!rst_n && reset_settled(core_reset_fall_ns) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+`else
     if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+`endif
       fail($sformatf("AXI ready in core reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready, s_axi_arready));
     end
     if (axi_expect_closed) begin
@@ -848,6 +1065,14 @@ module lemvig_tf_tb;
     axi_rst_n = 1;
     wait_cycles(12);
     read_expect(IDENTITY, IDENTITY_VALUE);
+`ifdef LEMVIG_TIMED
+    // Before the divider's hold, the AXI clock is unknown in simulation and leaves unknowns in bus flops
+    // that only an access loads, one of them at the end of a chain.
+    outputs_defined = 1;
+`endif
+`ifdef LEMVIG_BUS_FIGURES
+    bus_figures_on = 1;
+`endif
   endtask
 
   task automatic set_register(input bit [15:0] address, input bit [31:0] data);
@@ -2172,6 +2397,128 @@ module lemvig_tf_tb;
   endtask
 `endif
 
+`ifdef LEMVIG_TIMED
+  // Every chain is shifted at 25 MHz in test mode: random bits right through it, one capture edge, then
+  // the captured state out and random bits through again. Inputs change and scan_out is strobed at the
+  // shift mode's 10 ns budget from the mean scan_clk arrival. The chain lengths come from the scan map.
+  localparam int CHAINS = 25;
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam int SCAN_TAIL = 64;
+
+  task automatic test_scan();
+    string map_file;
+    string line;
+    real scan_arrival_ns;
+    int handle;
+    int chain_length[CHAINS];
+    int longest;
+    int total;
+    int capture;
+    bit [CHAINS-1:0] driven[];
+    int compared[CHAINS];
+    int wrong[CHAINS];
+    int unknown[CHAINS];
+    int ones[CHAINS];
+    int bad_chains;
+    chain_length = '{default: 0};
+    if (!$value$plusargs("scan_arrival_ns=%f", scan_arrival_ns) || !$value$plusargs("scan_map=%s", map_file)) begin
+      fail("test scan needs +scan_arrival_ns and +scan_map");
+      return;
+    end
+
+    // chain lengths
+    handle = $fopen(map_file, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read the scan map %s", map_file));
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      int chain;
+      int in_bit;
+      int out_bit;
+      int flops;
+      if (line.substr(0, 4) == "chain") continue;
+      if ($sscanf(line, "%d,scan_in[%d],scan_out[%d],%d,", chain, in_bit, out_bit, flops) != 4 || chain < 0 ||
+          chain >= CHAINS || in_bit != chain || out_bit != chain) begin
+        fail($sformatf("scan map line not understood: %s", line));
+        continue;
+      end
+      chain_length[chain] = flops;
+    end
+    $fclose(handle);
+    longest = 0;
+    foreach (chain_length[c]) begin
+      if (chain_length[c] < 1 || chain_length[c] > 1000) fail($sformatf("scan map gives chain %0d %0d flops", c, chain_length[c]));
+      if (chain_length[c] > longest) longest = chain_length[c];
+    end
+    if (errors > 0) return;
+
+    // test mode, entered with clk stopped low
+    core_side_on = 0;
+    scan_running = 1;
+    wait_cycles(4);
+    core_clock_on = 0;
+    #(4.0 * period_ns);
+    cluster_valid = '0;
+    cluster_first = 0;
+    cluster_data = '0;
+    test_mode = 1;
+    scan_en = 1;
+    #(4.0 * period_ns);
+
+    total = 2 * (longest + SCAN_TAIL) + 1;
+    capture = longest + SCAN_TAIL + 1;
+    driven = new[total + 2];
+    foreach (compared[c]) begin
+      compared[c] = 0;
+      wrong[c] = 0;
+      unknown[c] = 0;
+      ones[c] = 0;
+    end
+    driven[1] = CHAINS'({drive_random.next(), drive_random.next()});
+    scan_in = driven[1];
+    fork
+      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    join_none
+
+    // Edge e shifts in driven[e], except the capture edge, and a bit shifted in on edge e leaves a chain
+    // of length L after edge e + L - 1.
+    for (int e = 1; e <= total; e++) begin
+      real rise_ns;
+      @(posedge scan_clk);
+      rise_ns = $realtime;
+      #(scan_arrival_ns + scan_input_ns);
+      driven[e + 1] = CHAINS'({drive_random.next(), drive_random.next()});
+      scan_in = driven[e + 1];
+      scan_en = e + 1 != capture;
+      #(rise_ns + SCAN_PERIOD_NS + scan_arrival_ns - 10.0 - $realtime);
+      for (int c = 0; c < CHAINS; c++) begin
+        int length;
+        length = chain_length[c];
+        if (e >= capture && e < capture + length) begin
+          if (scan_out[c] === 1'b1) ones[c]++;
+          else if (scan_out[c] !== 1'b0) unknown[c]++;
+        end else if (e >= length) begin
+          compared[c]++;
+          if (scan_out[c] !== driven[e - length + 1][c]) wrong[c]++;
+        end
+      end
+    end
+
+    bad_chains = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (wrong[c] > 0 || unknown[c] > 0) begin
+        bad_chains++;
+        fail($sformatf("scan chain %0d (%0d flops): %0d of %0d bits shifted through wrong, %0d captured bits unknown", c,
+                       chain_length[c], wrong[c], compared[c], unknown[c]));
+      end
+      $display("scan chain %0d: %0d flops, %0d bits shifted through, %0d wrong, captured %0d ones, %0d unknown", c,
+               chain_length[c], compared[c], wrong[c], ones[c], unknown[c]);
+    end
+    $display("scan: %0d chains shifted and captured at %0.0f MHz, %0d failed", CHAINS, 1000.0 / SCAN_PERIOD_NS, bad_chains);
+  endtask
+`endif
+
   //-------------------------------------------------------------------------------------------------
 
   initial begin
@@ -2196,7 +2543,11 @@ module lemvig_tf_tb;
     join_none
 
     start_up();
+`ifdef LEMVIG_TIMED
+    if (test_name != "registers" && test_name != "scan") run_mbist();
+`else
     if (test_name != "registers") run_mbist();
+`endif
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -2212,9 +2563,16 @@ module lemvig_tf_tb;
 `ifdef LEMVIG_REVB
       "quality": test_quality();
 `endif
+`ifdef LEMVIG_TIMED
+      "scan": test_scan();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (mbist_cycles >= 0 && test_name != "mbist") $display("FIGURE mbist_cycles %0d", mbist_cycles);
+`ifdef LEMVIG_BUS_FIGURES
+    if (bus_write_cycles >= 0) $display("FIGURE bus_write_cycles %0d", bus_write_cycles);
+    if (bus_read_cycles >= 0) $display("FIGURE bus_read_cycles %0d", bus_read_cycles);
+`endif
     print_counts();
     $display("test %s: %0d crossings matched, %0d muons, %0d realignments, %0d errors", test_name, checked_crossings,
              checked_muons, realign_events, errors);
