@@ -127,6 +127,19 @@ A write is taken when both its address and its data have arrived, in either
 order. Responses come in the order of the accesses. So two accesses never
 meet on one register, one table word or one macro port.
 
+A register access that finds the interface idle is answered on the fourth
+rising edge of ``axi_clk_out`` after the edge that takes it. A master that
+presents ``awvalid`` and ``wvalid`` together, or ``arvalid``, after one
+rising edge thus sees ``bvalid`` or ``rvalid`` after the fifth rising edge
+from there. A table access takes longer, because it waits for its macro. In
+a simulation without delays the answer comes one edge earlier, because the
+bus interface's registers there already take the core's answer on the edge
+that makes it (*Lemvig-TF specification*, section "When a write takes
+effect"). The testbench reports the count as ``bus_write_cycles`` and
+``bus_read_cycles``. The timed simulation of the release 1.2 layout gave 5
+and 5 at ss_100C_1v60 and at ff_n40C_1v95 (test ``registers``), and the RTL
+gives 4 and 4.
+
 Table ownership
 ---------------
 
