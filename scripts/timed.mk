@@ -7,6 +7,8 @@ BUILD ?= build
 TIMED_DIR ?= $(BUILD)/timed
 TIMED_CONFIGS := lemvig_tf lemvig_tf-revb lemvig_tf-lowpower
 TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# The scan test also reads the chain table of the configuration's hand-off
+# (scan_map_chains.csv), which make handoff writes.
 TIMED_TESTS := core_reset axi_reset registers workload mbist scan
 TIMED_TESTS_lemvig_tf-revb := quality
 TIMED_TESTS_lemvig_tf-lowpower := quality
@@ -50,7 +52,8 @@ timed-sims:
 	for run in $(TIMED_RUNS); do \
 	  ( $(MAKE) --no-print-directory $$run > $(TIMED_DIR)/$$run.log 2>&1 || touch $(TIMED_DIR)/$$run.failed ) & \
 	done; wait; \
-	for run in $(TIMED_RUNS); do tail -n 1 $(TIMED_DIR)/$$run.log; test -e $(TIMED_DIR)/$$run.failed && failed="$$failed $$run"; \
+	for run in $(TIMED_RUNS); do grep '^\(PASS\|FAIL\) timed_sim [^ ]* [^ ]*: ' $(TIMED_DIR)/$$run.log || echo "FAIL $$run: no result"; \
+	  test -e $(TIMED_DIR)/$$run.failed && failed="$$failed $$run"; \
 	  rm -f $(TIMED_DIR)/$$run.failed; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

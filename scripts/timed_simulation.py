@@ -16,15 +16,19 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "sig
 import netlist  # noqa: E402
 
 BUILD = "build"
+# The scan test also reads the chain table of the configuration's hand-off.
 CONFIGURATIONS = {
     "lemvig_tf": {"top": f"{BUILD}/lemvig_tf/final/lemvig_tf.v", "partition": f"{BUILD}/lemvig_sector/final/lemvig_sector.v",
-                  "signoff": f"{BUILD}/signoff/lemvig_tf", "defines": []},
+                  "signoff": f"{BUILD}/signoff/lemvig_tf", "defines": [],
+                  "scan_map": f"{BUILD}/handoff/lemvig_tf/scan_map_chains.csv"},
     "lemvig_tf-revb": {"top": f"{BUILD}/lemvig_tf_revb/final/lemvig_tf.v",
                        "partition": f"{BUILD}/lemvig_sector/final/lemvig_sector.v",
-                       "signoff": f"{BUILD}/signoff/lemvig_tf-revb", "defines": ["LEMVIG_REVB"]},
+                       "signoff": f"{BUILD}/signoff/lemvig_tf-revb", "defines": ["LEMVIG_REVB"],
+                       "scan_map": f"{BUILD}/handoff/lemvig_tf_revb/scan_map_chains.csv"},
     "lemvig_tf-lowpower": {"top": f"{BUILD}/lemvig_tf_lowpower/final/lemvig_tf.v",
                            "partition": f"{BUILD}/lemvig_sector_lowpower/final/lemvig_sector.v",
-                           "signoff": f"{BUILD}/signoff/lemvig_tf-lowpower", "defines": ["LEMVIG_REVB"]},
+                           "signoff": f"{BUILD}/signoff/lemvig_tf-lowpower", "defines": ["LEMVIG_REVB"],
+                           "scan_map": f"{BUILD}/handoff/lemvig_tf_lowpower/scan_map_chains.csv"},
 }
 CORNER_DELAYS = {"ss_100C_1v60": "max", "ff_n40C_1v95": "min"}
 TOP = "lemvig_tf"
@@ -396,6 +400,8 @@ def main():
     top_path = args.top_netlist or config["top"]
     partition_path = args.partition_netlist or config["partition"]
     inputs = [top_path, partition_path, args.sdf, args.arrivals, args.exclusions] + args.cells + args.macro_model + args.bench
+    if "scan" in args.test:
+        inputs.append(config["scan_map"])
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         print(f"FAIL {label}: inputs missing: {', '.join(missing)}")
@@ -482,7 +488,7 @@ def main():
             setup_reasons.append(f"watched instance {name} is not in the netlist")
 
     arrivals = read_arrivals(args.arrivals)
-    for key in ("cluster_mean", "muon_mean"):
+    for key in ("cluster_mean", "muon_mean") + (("scan_mean",) if "scan" in args.test else ()):
         if key not in arrivals:
             setup_reasons.append(f"arrivals: {key} missing in {args.arrivals}")
 
@@ -542,6 +548,8 @@ def main():
         if args.time_limit_ns:
             command += ["--time-limit-ns", str(args.time_limit_ns)]
         command += ["--"] + plusargs + [f"+test={test}"]
+        if test == "scan":
+            command += [f"+scan_arrival_ns={arrivals['scan_mean']}", f"+scan_map={os.path.abspath(config['scan_map'])}"]
         started = time.monotonic()
         status = subprocess.run(command).returncode
         summary_path = os.path.join(folder, "simulator_summary.json")
