@@ -39,7 +39,7 @@ timed-sim-$(1)-$(2): $(call timed_sdf,$(1),$(2)) $(call timed_arrivals,$(1),$(2)
 	  $$(foreach test,$$(TIMED_TESTS) $$(TIMED_TESTS_$(1)),--test $$(test)) --out $$(TIMED_DIR)/$(1)/$(2)
 
 timed-sim-excerpt-$(1)-$(2):
-	@head -n 8 $$(TIMED_DIR)/$(1)/$(2)/summary.txt
+	@head -n 16 $$(TIMED_DIR)/$(1)/$(2)/summary.txt
 	@for test in $$(TIMED_TESTS) $$(TIMED_TESTS_$(1)); do head -n 4 $$(TIMED_DIR)/$(1)/$(2)/$$$$test/summary.txt; done
 endef
 $(foreach config,$(TIMED_CONFIGS),$(foreach corner,$(TIMED_CORNERS),$(eval $(call timed_rules,$(config),$(corner)))))

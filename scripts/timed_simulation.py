@@ -419,6 +419,13 @@ def main():
     setup_reasons = []
     if sdf["header"].get("DESIGN") != f'"{TOP}"':
         setup_reasons.append(f"SDF of design {sdf['header'].get('DESIGN')}, {TOP} expected")
+    corner = re.fullmatch(r"[a-z]+_(n?)(\d+)C_(\d)v(\d+)", args.corner)
+    temperature = float(corner.group(2)) * (-1 if corner.group(1) else 1)
+    voltage = float(f"{corner.group(3)}.{corner.group(4)}")
+    for key, want in (("TEMPERATURE", temperature), ("VOLTAGE", voltage)):
+        have = sdf["header"].get(key, "").strip('"').split(":")[0]
+        if not have or abs(float(have) - want) > 1e-6:
+            setup_reasons.append(f"SDF {key.lower()} {have or 'missing'}, {want:g} at {args.corner}")
     if sdf["divider"] != "/":
         setup_reasons.append(f"SDF divider {sdf['divider']}, / expected")
     if unmatched:
