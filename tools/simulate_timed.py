@@ -18,7 +18,10 @@ KNOWN_COMPILE = {
     "limit without parentheses": re.compile(r"^\S+:\d+: warning: min:typ:max without parentheses as a limit \[row 1173\]$"),
     "port without net type": re.compile(r"^\S+:\d+: warning: a port without net type under default_nettype none \[row 933\]$"),
     "model without time unit": re.compile(r"^\S+:\d+: warning: \S+ has no time unit, while other elements have one \[row 10\]$"),
-    "more like a known row": re.compile(r"^poppy: warning: \d+ more like \[row (1173|933|10)\]$"),
+    "more like a known row": re.compile(r"^poppy: warning: \d+ more like \[row (1173|933|10|171)\]$"),
+    # revision B's bench clears its quality record in a function written above the declarations
+    "bench name ahead of its declaration": re.compile(
+        r"^\S+/lemvig_tf_tb\.sv:\d+: warning: (quality_changes|quality_held) is used ahead of its declaration \[row 171\]$"),
 }
 SIMULATOR_MESSAGE = re.compile(r"^(\S+:\d+: (warning|error|note|fatal)\b|\[\w+\]|poppy: |\*\*\* )")
 NOT_APPLIED = re.compile(r"^poppy: warning: (?P<file>\S+): (?P<entries>\d+) entries were not applied$")
