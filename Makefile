@@ -433,7 +433,9 @@ check:
 # partitions side by side, the released one and the clock-gated one, and
 # after them on the released top, revision B and the clock-gated top side by
 # side, since each top reads its partition's run. The project's own checks
-# follow. Every step runs, and the target fails if any of them failed or a
+# follow, with the hand-off first, since the timed simulations read its
+# chain tables, and the timed simulations of the three tops run beside the
+# checks. Every step runs, and the target fails if any of them failed or a
 # verdict is other than SIGNOFF PASS.
 SIGNOFF ?= signoff
 SIGNOFF_SECTORS := $(SECTOR) $(SECTOR)_lowpower
@@ -463,8 +465,13 @@ signoff:
 	  tail -n 1 $(BUILD)/signoff-logs/$$config.log; \
 	  tail -n 1 $(BUILD)/signoff-logs/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
+	$(MAKE) --no-print-directory handoff handoff-revb handoff-lowpower || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory timed-sims > $(BUILD)/signoff-logs/timed.log 2>&1 & timed=$$!; \
 	$(MAKE) --no-print-directory --keep-going signoff-checks signoff-checks-revb signoff-checks-lowpower || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory --keep-going signoff-check-cases bist-map-case scan-map-case xcheck-lowpower-case || failed="$$failed cases"; \
+	$(MAKE) --no-print-directory --keep-going signoff-check-cases bist-map-case scan-map-case xcheck-lowpower-case \
+	  test-sdf-hierarchy timed-sim-cases || failed="$$failed cases"; \
+	wait $$timed || failed="$$failed timed"; \
+	grep '^\(PASS\|FAIL\) timed_sim \|^failed:' $(BUILD)/signoff-logs/timed.log; \
 	if [ -n "$$failed" ]; then echo "sign-off not passed:$$failed"; exit 1; fi; echo "sign-off passed at every level"
 
 # Delays for timed simulation

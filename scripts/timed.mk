@@ -15,6 +15,8 @@ TIMED_TESTS_lemvig_tf-lowpower := quality
 # Six runs go side by side in timed-sims, each on this many threads.
 TIMED_SIM_THREADS ?= 2
 TIMED_EXCLUSIONS ?= tests/timed/exclusions.txt
+# violations diagnosed as artifacts of the simulation, by rule
+TIMED_DIAGNOSED ?= tests/timed/diagnosed.txt
 TIMED_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 TIMED_MACROS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v
@@ -35,7 +37,7 @@ define timed_rules
 .PHONY: timed-sim-$(1)-$(2) timed-sim-excerpt-$(1)-$(2)
 timed-sim-$(1)-$(2): $(call timed_sdf,$(1),$(2)) $(call timed_arrivals,$(1),$(2))
 	$$(TIMED_SIMULATION) --config $(1) --corner $(2) --sdf $(call timed_sdf,$(1),$(2)) \
-	  --arrivals $(call timed_arrivals,$(1),$(2)) --exclusions $$(TIMED_EXCLUSIONS) \
+	  --arrivals $(call timed_arrivals,$(1),$(2)) --exclusions $$(TIMED_EXCLUSIONS) --diagnosed $$(TIMED_DIAGNOSED) \
 	  $$(foreach test,$$(TIMED_TESTS) $$(TIMED_TESTS_$(1)),--test $$(test)) --out $$(TIMED_DIR)/$(1)/$(2)
 
 timed-sim-excerpt-$(1)-$(2):
@@ -68,7 +70,7 @@ TIMED_CASE_SDF = $(call timed_sdf,$(TIMED_CASE_CONFIG),$(TIMED_CASE_CORNER))
 TIMED_CASE_ARRIVALS = $(call timed_arrivals,$(TIMED_CASE_CONFIG),$(TIMED_CASE_CORNER))
 TIMED_CASE_LIMIT_NS ?= 2000
 TIMED_CASE_RUN = $(TIMED_SIMULATION) --config $(TIMED_CASE_CONFIG) --corner $(TIMED_CASE_CORNER) \
-	--arrivals $(TIMED_CASE_ARRIVALS) --test registers --time-limit-ns $(TIMED_CASE_LIMIT_NS)
+	--arrivals $(TIMED_CASE_ARRIVALS) --diagnosed $(TIMED_DIAGNOSED) --test registers --time-limit-ns $(TIMED_CASE_LIMIT_NS)
 TIMED_CASES := partition slow_path exclusion
 
 .PHONY: timed-sim-cases $(addprefix timed-sim-case-,$(TIMED_CASES))

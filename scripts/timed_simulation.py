@@ -57,6 +57,7 @@ def arguments():
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--test", action="append", required=True)
     parser.add_argument("--exclusions", required=True)
+    parser.add_argument("--diagnosed", required=True, help="rules of violations diagnosed as artifacts")
     parser.add_argument("--cells", action="append", required=True, help="cell models with their timing")
     parser.add_argument("--macro-model", action="append", default=[], help="SRAM model, timed at its pins")
     parser.add_argument("--bench", action="append", required=True, help="testbench file, packages first")
@@ -274,6 +275,47 @@ def read_exclusions(path):
     return entries
 
 
+# Diagnosed violations
+RULES = ("power_up", "reset_assertion")
+
+
+def read_diagnosed(path):
+    rules = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split(None, 3)
+        if len(words) < 4 or words[0] not in RULES:
+            raise ValueError(f"{path}:{number}: a rule needs one of {', '.join(RULES)}, its checks, a window in ns "
+                             f"and a reason")
+        rules[words[0]] = {"checks": set(words[1].split(",")), "window_ns": float(words[2]), "reason": words[3]}
+    return rules
+
+
+def reset_falls(output):
+    """Times in ns at which the bench drove rst_n or axi_rst_n low."""
+    falls = []
+    for line in output:
+        found = re.match(r"^(rst_n|axi_rst_n) 0 at ([\d.]+) ns", line)
+        if found:
+            falls.append(float(found.group(2)))
+    return falls
+
+
+def diagnosis(row, rules, falls):
+    """Name of the rule that covers a violation, or None."""
+    at_ns = int(row["time_ps"]) / 1000
+    rule = rules.get("power_up")
+    if rule and row["check"] in rule["checks"] and at_ns < rule["window_ns"]:
+        return "power_up"
+    rule = rules.get("reset_assertion")
+    if rule and row["check"] in rule["checks"]:
+        if any(fall <= at_ns <= fall + rule["window_ns"] for fall in falls):
+            return "reset_assertion"
+    return None
+
+
 def verilog_path(name, level):
     """Hierarchical reference of an instance under the DUT, escaping each level."""
     parts = [level, name[len(level) + 1:]] if level.startswith("u_sector") else [name]
@@ -309,7 +351,7 @@ def read_arrivals(path):
 
 
 # One test
-def judge(test, summary, output, violations, entries, expected, annotatable, limit_ns):
+def judge(test, summary, output, violations, entries, rules, expected, annotatable, limit_ns):
     """Reasons of failure, counts and figures of one run."""
     reasons = []
     for message in summary["unknown_messages"]:
@@ -341,6 +383,7 @@ def judge(test, summary, output, violations, entries, expected, annotatable, lim
     checks = summary["checks"]
     excluded = []
     kept = []
+    diagnosed = []
     if not checks:
         reasons.append("no timing check report")
     else:
@@ -351,7 +394,11 @@ def judge(test, summary, output, violations, entries, expected, annotatable, lim
         for row in violations:
             entry = next((entry for entry in entries if row["instance"] in entry["instances"]
                           and row["check"] in entry["checks"]), None)
-            (excluded if entry else kept).append(row)
+            if entry:
+                excluded.append(row)
+                continue
+            row["rule"] = diagnosis(row, rules, reset_falls(output))
+            (diagnosed if row["rule"] else kept).append(row)
         if kept:
             first = kept[0]
             reasons.append(f"{len(kept)} timing violations, first {first['check']} on {first['instance']} at "
@@ -378,7 +425,7 @@ def judge(test, summary, output, violations, entries, expected, annotatable, lim
     for line in output:
         if line.startswith("WATCH "):
             reasons.append(line[len("WATCH "):])
-    return reasons, kept, excluded, found, bench
+    return reasons, kept, excluded, diagnosed, found, bench
 
 
 def read_violations(path):
@@ -399,7 +446,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     top_path = args.top_netlist or config["top"]
     partition_path = args.partition_netlist or config["partition"]
-    inputs = [top_path, partition_path, args.sdf, args.arrivals, args.exclusions] + args.cells + args.macro_model + args.bench
+    inputs = [top_path, partition_path, args.sdf, args.arrivals, args.exclusions, args.diagnosed] + args.cells + args.macro_model + args.bench
     if "scan" in args.test:
         inputs.append(config["scan_map"])
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -473,9 +520,10 @@ def main():
                 "infeasible_negative_limits": sum(sdf["no_window"].values()),
                 "negative_delays_clamped": len(sdf["negative"])}
 
-    # exclusions
+    # exclusions and diagnosed violations
     try:
         entries = read_exclusions(args.exclusions)
+        rules = read_diagnosed(args.diagnosed)
     except ValueError as error:
         print(f"FAIL {label}: {error}")
         return 1
@@ -537,6 +585,8 @@ def main():
             handle.write(os.path.abspath(path) + "\n")
     plusargs = [f"+corner={args.corner}", f"+cluster_arrival_ns={arrivals['cluster_mean']}",
                 f"+muon_arrival_ns={arrivals['muon_mean']}"]
+    if "power_up" in rules:
+        plusargs.append(f"+settle_ns={rules['power_up']['window_ns']:g}")
 
     # tests
     results = []
@@ -570,18 +620,22 @@ def main():
         summary = json.load(open(summary_path))
         output = open(os.path.join(folder, "output.txt"), errors="replace").read().splitlines()
         violations = read_violations(os.path.join(folder, "violations.tsv"))
-        reasons, kept, excluded, figures, bench = judge(test, summary, output, violations, entries, expected,
+        reasons, kept, excluded, diagnosed, figures, bench = judge(test, summary, output, violations, entries, rules, expected,
                                                         annotatable_total, args.time_limit_ns)
         annotation = summary["annotation"][0] if summary["annotation"] else {}
         infeasible = annotation.get("infeasible_negative_limits", "?")
         macro_checks = summary["checks"]["report_only_macro_checks"] if summary["checks"] else "?"
         sram_violations = sum(1 for row in violations if row["instance"] in levels["sram"])
         verdict = "FAIL" if reasons else "PASS"
+        by_rule = ", ".join(f"{sum(1 for row in diagnosed if row['rule'] == name)} {name.replace('_', ' ')}"
+                            for name in RULES if name in rules)
         line = (f"{verdict} {label} {test}: annotated {annotated_text}; violations {len(kept)} not excluded, "
-                f"{len(excluded)} excluded ({sram_violations} at SRAMs); bench {bench}; "
+                f"{len(excluded)} excluded, {len(diagnosed)} diagnosed ({by_rule}; {sram_violations} at SRAMs); "
+                f"bench {bench}; "
                 f"{summary['wall_s']:.0f} s, {summary['peak_memory_mb'] / 1024:.1f} GB peak at {summary['threads']} threads")
         details = [line] + [f"  FIGURE {name} {value}" for name, value in sorted(figures.items())]
         details += [f"  reason: {reason}" for reason in reasons]
+        details += [f"  {line}" for line in output if line.startswith("NOTE ")]
         details += [f"  simulated to {summary.get('end_ns', 0):.1f} ns, ended at {summary['ended']}; "
                     f"{infeasible} instances with negative limits checked at zero; "
                     f"{macro_checks} SRAM checks report only",
@@ -589,10 +643,19 @@ def main():
         for row in excluded[:5]:
             details.append(f"  excluded: {row['check']} on {row['instance']} at {int(row['time_ps']) / 1000:.3f} ns, "
                            f"short by {row['short_ps']} ps")
+        for row in diagnosed[:5]:
+            details.append(f"  diagnosed ({row['rule'].replace('_', ' ')}): {row['check']} on {row['instance']} at "
+                           f"{int(row['time_ps']) / 1000:.3f} ns, short by {row['short_ps']} ps")
         for row in kept[:10]:
             details.append(f"  violation: {row['check']} on {row['instance']} ({row['cell']}) at "
                            f"{int(row['time_ps']) / 1000:.3f} ns, limit {row['limit_ps']} ps, short by {row['short_ps']} ps")
         write_summary(folder, details + header)
+        with open(os.path.join(folder, "classified.tsv"), "w") as handle:
+            handle.write("time_ns\tinstance\tcell\tcheck\tlimit_ps\tshort_ps\tclass\n")
+            for row in sorted(kept + excluded + diagnosed, key=lambda row: int(row["time_ps"])):
+                kind = row.get("rule") or ("excluded" if row in excluded else "not diagnosed")
+                handle.write(f"{int(row['time_ps']) / 1000:.3f}\t{row['instance']}\t{row['cell']}\t{row['check']}\t"
+                             f"{row['limit_ps']}\t{row['short_ps']}\t{kind}\n")
         print("\n".join(details), flush=True)
         results.append(line)
         if reasons:
