@@ -59,8 +59,7 @@ endef
 # has changed.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(2) > $(1).$$$$.new && if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 endef
 
 # $(1) level, $(2) stage folder, $(3) netlist, $(4) constraints, $(5) other inputs of the floorplan

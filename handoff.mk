@@ -75,8 +75,7 @@ HANDOFF_RUN_STAMP := $(HANDOFF_WORK)/stamps/run
 
 define handoff_run_stamp
 	@mkdir -p $(@D)
-	@echo "$(HANDOFF_RUN)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(HANDOFF_RUN)" > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(HANDOFF_RUN_STAMP): FORCE
