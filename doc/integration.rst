@@ -1054,6 +1054,89 @@ The open items, each with its figure and the run that measured it, are
 listed in the sign-off pending list, and in the README, section "Open
 items".
 
+Timed simulation
+----------------
+
+Each top's hand-off SDF has been simulated with the top's final netlist, the
+partition's netlist at the four instances and the testbench, at
+ss_100C_1v60 with the SDF's maximum delays and at ff_n40C_1v95 with its
+minimum ones (``make timed-sims``, record 22 in the runs). A run of your own
+should do the same in these respects:
+
+* Annotate the SDF at the top instance. Every cell with a timing model then
+  gets its delays (17,840 of the released top's own cells, 17,004 in each
+  partition copy, and the eight macros, which are timed at their pins).
+  Fill, tap, diode and tie cells have none.
+* Keep every timing check on, with negative limits active and notifiers
+  that make the flop unknown.
+* Start the registers from random values, as at power-up, not from X. The
+  AXI clock divider has no reset and would otherwise stay unknown.
+* Let 100 ns pass before the first edge of ``clk``, so that the start
+  values have settled through the logic.
+* Drive and sample the ports at their budgets from the mean clock arrival
+  that goes with the SDF (``build/timed/CONFIG/CORNER.arrivals``, see
+  Hand-off). The bus counts from ``axi_clk_out`` at the pin.
+
+Four checks stay off, each by instance, with the notifier of that flop held,
+so that a violation is still reported but makes nothing unknown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - instance
+     - checks
+     - reason
+   * - ``u_clock_reset.u_core_reset_sync.first_stage``
+     - recovery, removal
+     - its reset pin is ``rst_n``, asynchronous to ``clk``, and its D is tied
+       high, so a release inside the window only moves the end of the
+       synchronized reset by one cycle
+   * - ``u_clock_reset.u_axi_reset_sync.first_stage``
+     - recovery, removal
+     - the same for ``axi_rst_n`` on the AXI clock
+   * - ``u_clock_reset.u_core_reset_axi_sync.first_stage``
+     - recovery, removal
+     - the same for ``rst_n`` brought into the AXI domain
+   * - ``u_clock_reset.u_core_reset_sync.second_stage``
+     - recovery, removal
+     - it shares ``rst_n`` with the first stage, whose output that reset
+       still holds at 0, so the flop stays 0 whether or not the edge takes
+       the release
+
+The sign-off timer bounds ``rst_n`` and ``axi_rst_n`` to those pins by the
+10 ns from the pin (section Resets and their order) and makes no recovery
+check against a clock there. The list is in ``tests/timed/exclusions.txt``.
+
+Two kinds of violation are artifacts of the simulation and are expected in
+your runs too. Before the first clock edge the clock nets and, in the
+clock-gated block, the table clock gates' outputs go from unknown to their
+start values, and the macro models check those as edges. Within two core
+cycles after either reset is asserted, flops without reset can see a change
+from a register that the reset has just cleared inside their setup window,
+since an asynchronous assertion comes at any phase. The cell model makes such
+a flop unknown where the chip takes 0 or 1. Its data are marked empty by the
+cleared valid registers, and in our runs no unknown reached a muon or bus
+output. It can show for a cycle at ``scan_out`` in ``func``, which carries the
+last flop of each chain.
+
+A register access that finds the bus interface idle is answered on the fourth
+rising edge of ``axi_clk_out`` after the edge that takes it, one edge later
+than in a simulation without delays (*Lemvig-TF interface*, section "Access
+order"). The timed runs gave 5 edges from the request to ``bvalid`` and to
+``rvalid`` on all three tops at both corners.
+
+A core reset asserted while a bus access is being taken can make the chip
+lose that access. The bus interface's ready outputs are cleared through
+their asynchronous reset, 7.13 ns after ``rst_n`` falls at ss_100C_1v60 on
+the released top, and can so change inside the 11.3 ns before an
+``axi_clk_out`` edge in which the master samples them. The master then
+counts a handshake that the interface did not take and waits for its
+response forever. The timed runs showed it at ss_100C_1v60 on all three
+tops. It is an open item of the design (README, section Open items), and
+until it is mended a master should not start a bus access while ``rst_n``
+can fall, or should time it out.
+
 Memory BIST map
 ---------------
 

@@ -179,6 +179,12 @@ setting that their record names, and were judged in the same way; 18c was
 also taken through the detailed route. None did better than run 17, which
 the flow still builds.
 
+Run 22 is the timed netlist simulation of the layouts of runs 17, 20 and 21
+at ss_100C_1v60 and ff_n40C_1v95. It builds no layout and has no row in the
+table; its record gives each test's result, and
+``22_lemvig_tf_timed_violations.csv`` every timing-check violation with its
+class.
+
 Pictures are in ``pictures/``: the routed clock-gated top and partition of
 run 21, ``lemvig_tf_run21_route.png`` and ``lemvig_sector_run21_route.png``,
 and the congestion map of run 21's placement,

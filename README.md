@@ -68,9 +68,11 @@ and are estimates.
 | core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.197 ns tt, 0.146 ns ff (15,729 sinks) | 0.490 ns ss, 0.320 ns tt, 0.217 ns ff | own check |
 | one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 621 ps) | every pin inside | own check |
 | functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | 1.863 ns (estimate) | own check |
-| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing | 26 cycles | 26 cycles | bench `test=workload` |
-| seeds resolved per crossing and sector | 4 | 4.00 | 4.00 | 4.00 | bench `test=workload` |
-| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists | 10,250 cycles on RTL and on the final netlist | 10,250 cycles on RTL and on the final netlists | bench `test=mbist`, own check |
+| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing, also timed at ss and ff | 26 cycles, also timed | 26 cycles, also timed | bench `test=workload`, timed run 22 |
+| seeds resolved per crossing and sector | 4 | 4.00, also timed at ss and ff | 4.00, also timed | 4.00, also timed | bench `test=workload`, timed run 22 |
+| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists, 10,248 timed at ss and ff | 10,250 cycles, 10,248 timed | 10,250 cycles, 10,248 timed | bench `test=mbist`, own check, timed run 22 |
+| timed netlist simulation, ss_100C_1v60 and ff_n40C_1v95, every cell annotated, every check on | every test passes | 11 of 12 (`core_reset` at ss fails, Open items) | 13 of 14 (the same) | 13 of 14 (the same) | own check, run 22 |
+| bus answer, `axi_clk_out` edges from request to `bvalid` and `rvalid` | none (the interface gives it) | 5 and 5 timed at both corners, 4 and 4 without delays | the same | the same | own check, run 22 |
 | partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | 12,686 synthesized, 16,117 placed | release run |
 | top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,407 placed (457 added by the ECO) | 8,340 synthesized, 18,381 placed | release run |
 | partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | 49.7% at the floorplan (missed, Open items), 56.0% routed | release run |
@@ -132,11 +134,28 @@ reasoning and a simulation of the mutant, not on a proof.
 * Revision B's ECO also moves 222 nets over or beside a new cell's pin (30
   clock leaf nets, run 20), because with every other wire held 165 of those
   pins had no way in.
-* In simulation without delays the bench sees every bus response (BVALID,
-  RVALID) one AXI cycle earlier than the chip gives it, because the AXI
-  clock comes from a register on the core clock. Every bus rule of the
-  specification holds in both cases, and no timed netlist simulation was
-  run to show the difference.
+* A core reset asserted while a bus access is being taken can lose that
+  access (`signoff/pending`, row `timed_sim_core_reset`). The timed
+  simulation's test `core_reset` hangs a read at ss_100C_1v60 on all three
+  tops (run 22). The bus interface's ready outputs are cleared through their
+  asynchronous reset, 7.13 ns after `rst_n` at ss, so `arready` can fall
+  inside the 11.3 ns before an `axi_clk_out` edge in which the master
+  samples it, and the master counts a handshake that the interface did not
+  take. The sign-off timer does not time that path, since the registers'
+  clear arcs carry no data path. The cure is in the RTL, locked since
+  release 1.2. The test passes at ff_n40C_1v95.
+* In simulation without delays the bench sees every bus answer one
+  `axi_clk_out` edge earlier than the chip gives it (4 edges against 5),
+  because the AXI clock comes from a register on the core clock. Every bus
+  rule of the specification holds in both cases, and the interface now gives
+  the chip's count.
+* The timed simulations take the SDF without OCV derates, and the table
+  macros' arcs and checks come from their typical-only Liberty, so what
+  rests on them is an estimate. Two kinds of timing-check violation are
+  diagnosed as artifacts of the simulation and counted, not failed: those
+  before the first clock edge and those within two core cycles after a
+  reset is asserted (record 22 lists each). Four recovery and removal checks
+  of the reset synchronizers' first stages stay off by instance.
 
 ## Building and testing
 
@@ -163,10 +182,21 @@ times").
 `make signoff` builds every level to GDS (revision B's ECO on the released
 top included), runs the sign-off command whole on both partitions and then
 on the three tops, each reading its partition's run, and runs the project's
-own checks on all of them with their bad cases. `make handoff` collects
-each level's hand-off views in `build/handoff/LEVEL/` (GDS, LEF, Liberty at
-three corners, netlist, SPEF, SDC, the scan map and at the top the BIST
-map), which the integration notes describe.
+own checks on all of them with their bad cases, the timed simulations of
+the three tops beside them. `make handoff` collects each level's hand-off
+views in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners,
+netlist, SPEF, SDF at two corners, SDC, the scan map and at the top the
+BIST map), which the integration notes describe.
+
+`make sdf` writes the SDF of every sign-off configuration at ss_100C_1v60
+and ff_n40C_1v95 from the sign-off command's export of its layout (`make
+sdf-CONFIG-CORNER` for one). `make timed-sims` runs the testbench on the
+final netlists of the three tops with those delays at both corners, six
+runs side by side on two threads each, in 18 min (run 22), and
+`timed-sim-CONFIG-CORNER` one of them. `make timed-sim-cases` and
+`test-sdf-hierarchy` run their bad cases. CI runs neither the timed
+simulations nor their bad cases, because both need a routed top and the
+sign-off command's extraction of it, which take over an hour to build.
 
 Other targets: `make synth`, `place`, `route-global`, `final`,
 `views-lemvig_sector`, `signoff-checks`, `pictures` and `check-floorplan`;
@@ -221,10 +251,10 @@ build afterwards. [Lemvig-TF release notes](doc/release_notes.rst), section
 | `eco/` | revision B: its changed modules, whole files (`revb/rtl/`), and its patch module (`revb/patch/`) |
 | `designs/` | design descriptions of the partition and of revision B |
 | `tb/` | reference model, top-level testbench, SRAM simulation models |
-| `tests/` | test inputs the project writes (`cases/`), the reset check (`xcheck/`) |
+| `tests/` | test inputs the project writes (`cases/`), the reset check (`xcheck/`), the timed simulations' exclusions, diagnosis rules and bad cases (`timed/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages of both levels, with the clock-gated block's settings |
-| `scripts/` | floorplan check, CI, SRAM view copies, the project's own sign-off checks (`signoff/`), BIST map, revision B's patch cells and held-route DEF converter, the table clock gates and the power breakdown, with their tests |
+| `scripts/` | floorplan check, CI, SRAM view copies, the project's own sign-off checks (`signoff/`), BIST map, revision B's patch cells and held-route DEF converter, the table clock gates, the power breakdown, the SDF rules and the timed simulations, with their tests |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records, layout pictures |
