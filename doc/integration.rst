@@ -887,7 +887,7 @@ Revision B's hand-off sits beside release 1.2's, in
 ``build/handoff/lemvig_tf/``. It holds the top's GDS, its netlist, one
 standalone SDC file for each mode (``func``, ``mbist``, ``shift``) and
 corner, and its scan and BIST maps, in the forms described under Hand-off,
-with its parasitics and clock arrivals. It has no abstract or timing views
+with its parasitics, its SDF at both corners and its clock arrivals. It has no abstract or timing views
 of the top of its own: its pins and outline are release 1.2's, and a chip
 that needs timing views of the top takes release 1.2's as an estimate
 only. The partition's folder, ``build/handoff/lemvig_sector/``, serves both
@@ -967,8 +967,9 @@ clock arrivals at its port registers are measured again, and stand in
 ``make handoff-lowpower`` writes both levels' hand-off into
 ``build/handoff/lemvig_sector_lowpower/`` and
 ``build/handoff/lemvig_tf_lowpower/``, with the files and forms described
-under Hand-off: GDS, LEF, Liberty for each corner, netlist, SPEF, one
-standalone SDC file for each mode and corner, and the scan and BIST maps.
+under Hand-off: GDS, LEF, Liberty for each corner, netlist, SPEF, SDF at
+ss_100C_1v60 and ff_n40C_1v95, one standalone SDC file for each mode and
+corner, and the scan and BIST maps.
 The top's folder also holds its own abstract and timing views, written from
 its layout as release 1.2's are.
 
