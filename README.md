@@ -28,12 +28,14 @@ partition (23.77 to 21.09 mW) and 5.8% at the top (about 199.2 to 187.5 mW,
 on run 21e's layout). The saving at the tables rests on their typical-only
 Liberty and is an estimate.
 
-Release 1.5 builds all three tops and both partitions from a clean
+Release 1.6 builds all three tops and both partitions from a clean
 checkout, and `make signoff` gives SIGNOFF PASS for every configuration,
-with every project check passing (section Release 1.5). One rule of the
-flow is not met: the global route ahead of the detailed route overflows,
-by 15 tracks on the released top and 11 on the clock-gated top. It stands
-under Open items and in `signoff/pending`.
+with every project check passing (section Release 1.6). Two items stay
+open. The timed netlist simulation loses a bus read when a core reset is
+asserted during the access at ss_100C_1v60 on all three tops, a fault of
+the RTL. And the global route ahead of the detailed route overflows, by 15
+tracks on the released top and 11 on the clock-gated top. Both stand under
+Open items and in `signoff/pending`.
 
 The design is described in [Lemvig-TF specification](doc/specification.rst),
 its ports and registers in [Lemvig-TF interface](doc/interface.rst), the
@@ -46,8 +48,9 @@ that decided something has a record in [Runs](runs/README.rst).
 
 Release 1.2's and revision B's columns come from the release 1.4 run on
 the layouts of runs 15, 17 and 20 (release notes, section "Release 1.4"),
-and the clock-gated block's from run 21, whose layouts release 1.5 rebuilt
-byte for byte. Each is the sign-off command's whole run of the
+and the clock-gated block's from run 21, whose layouts releases 1.5 and 1.6
+rebuilt byte for byte. The timed rows come from run 22, which release 1.6
+repeated with the same results. Each is the sign-off command's whole run of the
 configuration, the project's own checks on the same layouts
 ([Project sign-off checks](scripts/signoff/README.rst)) or the bench test
 named. Figures on paths through the SRAMs rest on their typical-only model
@@ -176,7 +179,8 @@ clock-gated top's function checks are revision B's, and the clock-gated
 partition's run in every whole sign-off but not in CI, to keep CI within 20
 minutes. The steps run in lanes side by side, every step runs even when
 another has failed, and CI fails if any step fails. A clean clone of commit
-`ec00ffa` passed all 21 steps in 781 s (release notes, section "CI run
+`853d68a` passed all 21 steps in 966 s, at a lower priority beside the
+release run (release notes, section "CI run
 times").
 
 `make signoff` builds every level to GDS (revision B's ECO on the released
@@ -218,16 +222,14 @@ and equivalence tools. [Tools](tools/README.rst) gives their versions and
 the step each one runs, and everything that names them stands in `tools/`.
 Build output goes to `build/`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit `403ec4c`. It keeps release 1.2's and revision B's
-RTL, flow results and layouts, and adds the clock-gated block (run 21). A
-clean checkout of it, with `build/` empty, ran `make signoff` once on the
-machine's 15 cores. It built every level to GDS (every DEF and GDS equal to
-the working build's, byte for byte), ran the sign-off command whole on both
-partitions and then on the three tops, and ran every project check and bad
-case. It took 1 h 12 min, with 6.1 GB in its largest process, and ended with
-"sign-off passed at every level":
+Release 1.6 is commit `853d68a`. It keeps every layout of release 1.5 and
+adds the SDF of every configuration to the hand-off and the timed netlist
+simulation of the three tops (run 22). A clean checkout of it, with
+`build/` empty, ran `make signoff` once on the machine's 15 cores in
+1 h 34 min, with 6.0 GB in its largest process. Every DEF and GDS came out
+equal, byte for byte, to release 1.5's and the working build's:
 
 | configuration | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
 |---|---|---|
@@ -238,10 +240,19 @@ case. It took 1 h 12 min, with 6.1 GB in its largest process, and ended with
 | `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 
 Every project check passed on the three tops and both partitions, and each
-check's bad case was refused. The `--release` runs were made on the same
-build afterwards. [Lemvig-TF release notes](doc/release_notes.rst), section
-"Release 1.5", give the whole account, and the same document holds releases
-1.0 to 1.4 and the RTL freeze.
+bad case was refused, the timed simulation's and the SDF script's among
+them. The timed simulations annotated every cell with a timing model on
+all three tops and passed 41 of 44 tests. Test `core_reset` fails at
+ss_100C_1v60 on all three tops, where a core reset loses a bus read (Open
+items, `signoff/pending` row `timed_sim_core_reset`), so `make signoff`
+ended with "sign-off not passed: timed", and the design is not signed off
+as a whole until that is mended in the RTL. Every figure and every one of
+the 336 timing-check violations with its class equals run 22's.
+The `--release` runs were made on the same build once the tops' sign-off
+runs had ended, the five side by side beside the project checks, each in a
+folder of its own, and all five gave SIGNOFF PASS.
+[Lemvig-TF release notes](doc/release_notes.rst) hold
+releases 1.0 to 1.6 and the RTL freeze.
 
 ## Repository
 
