@@ -251,10 +251,13 @@ module lemvig_axi_interface (
     end
   end
 
-  // The readies drop as rst_n falls, through their asynchronous reset, and
-  // stay low from then on through bus_open. The valids keep only the AXI
-  // reset, so a response already presented stays until its handshake.
-  assign ready_reset_n = axi_reset_n && core_reset_axi_n;
+  // The master samples the readies on axi_clk_out edges, so a core reset
+  // takes them low on an AXI clock edge, through bus_open, once the
+  // synchronizer above has seen it; an access taken before that ends in
+  // SLVERR. Only the AXI reset, under which the master is reset too, clears
+  // them asynchronously. The valids keep only the AXI reset, so a response
+  // already presented stays until its handshake.
+  assign ready_reset_n = axi_reset_n;
 
   always_ff @(posedge axi_clock or negedge ready_reset_n) begin
     if (!ready_reset_n) begin

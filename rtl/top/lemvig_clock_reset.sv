@@ -103,8 +103,10 @@ module lemvig_clock_reset (
     .data_out(axi_clear_n)
   );
 
-  // Core reset for the bus interface's readies, so that they fall with rst_n
-  // rather than after the core's clear has crossed over.
+  // Core reset brought to the AXI clock, so that the bus interface sees a core
+  // reset without waiting for the core's clear to cross over. The interface
+  // takes it through a synchronizer of its own and acts on it only on AXI
+  // clock edges.
   lemvig_reset_sync u_core_reset_axi_sync (
     .clk(axi_clock),
     .rst_n_in(rst_n),

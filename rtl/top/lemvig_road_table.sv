@@ -76,27 +76,19 @@ module lemvig_road_table (
 
   // BIST inputs, registered beside the macro
   // The sequencer sits in the west block, several millimetres away, so every BIST signal
-  // takes one register stage here and the macro pins see only local paths.
-  always_ff @(posedge clock or negedge rst_n) begin
-    if (!rst_n) begin
-      local_active <= 1'b0;
-      local_select <= 1'b0;
-      local_write <= 1'b0;
-      local_address <= 10'd0;
-      local_data <= 1'b0;
-      local_compare <= 1'b0;
-      local_expected <= 1'b0;
-      local_clear <= 1'b0;
-    end else begin
-      local_active <= bist_active;
-      local_select <= bist_select;
-      local_write <= bist_write;
-      local_address <= bist_address;
-      local_data <= bist_data;
-      local_compare <= bist_compare;
-      local_expected <= bist_expected;
-      local_clear <= bist_clear;
-    end
+  // takes one register stage here and the macro pins see only local paths. These registers
+  // drive the macro's inputs through the multiplexer below, so they have no reset, and follow
+  // the sequencer, which the reset clears, one edge later: a clear arriving with rst_n could
+  // change a macro input inside its setup time.
+  always_ff @(posedge clock) begin
+    local_active <= bist_active;
+    local_select <= bist_select;
+    local_write <= bist_write;
+    local_address <= bist_address;
+    local_data <= bist_data;
+    local_compare <= bist_compare;
+    local_expected <= bist_expected;
+    local_clear <= bist_clear;
   end
 
   // port 0 owner

@@ -4,7 +4,8 @@
 // that cycle; a table access drives port 0 of the macro and answers four
 // cycles later with the word that the collars chain back, one road word and
 // one pT word for all sectors. Until the core is open the request toggle is
-// followed without being acted on.
+// followed without being acted on, and from the fall of core_rst_n until its
+// synchronous clear has ended no command is carried out.
 //
 // Revision B: the register QUALITY_MIN at 0x001C, whose value goes to the
 // candidate stage, and IDENTITY 0x4C54_4602.
@@ -68,6 +69,7 @@ module lemvig_command_engine (
   logic         domains_running;
   logic [1:0]   edge_count;
   logic         open_now;
+  logic         core_running;
 
   logic         request_seen;
   logic         take;
@@ -133,6 +135,18 @@ module lemvig_command_engine (
   end
 
   assign open_now = core_open && core_clear_n && axi_clear_n;
+
+  // core_rst_n is released two edges before core_clear_n, so a command taken
+  // just before the clear would otherwise write a register that has already
+  // left its reset. This flag falls with core_rst_n and rises only after the
+  // clear, and every write and table access waits for it.
+  always_ff @(posedge core_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= core_clear_n;
+    end
+  end
 
   // request intake
   assign take = open_now
@@ -200,7 +214,7 @@ module lemvig_command_engine (
   end
 
   assign table_free = sector_idle[table_sector] && !sector_enable[table_sector] && !mbist_busy;
-  assign table_start = command_valid && (hit_road || hit_pt) && table_free;
+  assign table_start = command_valid && (hit_road || hit_pt) && table_free && core_running;
   assign all_sectors_free = sector_idle == 4'b1111 && sector_enable == 4'b0000;
 
   // refused writes
@@ -208,7 +222,7 @@ module lemvig_command_engine (
   assign start_requested = hit_mbist_control && command_data[0];
   assign start_refused = start_requested && (mbist_busy || !all_sectors_free);
 
-  assign register_write = command_valid && command_write;
+  assign register_write = command_valid && command_write && core_running;
   assign mbist_start = register_write && start_requested && !start_refused;
 
   // configuration registers
@@ -284,9 +298,14 @@ module lemvig_command_engine (
     end
   end
 
-  // table port 0
-  always_ff @(posedge core_clock or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Table port 0. These registers drive the macros' port-0 inputs through the
+  // collars' multiplexers alone, so they take only the synchronous clear: a
+  // clear arriving with rst_n could change an address or data bit inside the
+  // macro's setup time. The address, mask and data follow the command every
+  // cycle, so that only the select and the owner depend on the start, which
+  // a reset can change at any phase.
+  always_ff @(posedge core_clock) begin
+    if (!core_clear_n) begin
       table_select_road <= 4'b0000;
       table_select_pt <= 4'b0000;
       table_owner_bus <= 4'b0000;
@@ -297,16 +316,16 @@ module lemvig_command_engine (
     end else begin
       table_select_road <= (table_start && hit_road) ? table_sector_one_hot : 4'b0000;
       table_select_pt <= (table_start && hit_pt) ? table_sector_one_hot : 4'b0000;
+      table_write <= command_write;
+      table_mask <= command_strobe;
+      table_write_data <= command_data;
+      if (hit_road) begin
+        table_address <= {1'b0, command_address[10:2]};
+      end else begin
+        table_address <= command_address[11:2];
+      end
       if (table_start) begin
         table_owner_bus <= table_sector_one_hot;
-        table_write <= command_write;
-        table_mask <= command_strobe;
-        table_write_data <= command_data;
-        if (hit_road) begin
-          table_address <= {1'b0, command_address[10:2]};
-        end else begin
-          table_address <= command_address[11:2];
-        end
       end else if (table_phase[2]) begin
         table_owner_bus <= 4'b0000;
       end
