@@ -210,13 +210,14 @@ module lemvig_tf_tb;
   always @(rst_n) $display("rst_n %b at %0.1f ns, cycle %0d", rst_n, $realtime, core_cycle);
   always @(axi_rst_n) $display("axi_rst_n %b at %0.1f ns, cycle %0d", axi_rst_n, $realtime, core_cycle);
 
-  // errors
+  // errors, ten by default before the run stops (+error_limit=N)
   int errors = 0;
+  int error_limit = 10;
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, core_cycle, message);
-    if (errors >= 10) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish;
     end
@@ -678,6 +679,7 @@ module lemvig_tf_tb;
     longint edge_number;
     longint cycle;
     real time_ns;
+    real handshake_ns;
   } axi_response_t;
 
   real axi_drive_time = -1.0;
@@ -688,6 +690,11 @@ module lemvig_tf_tb;
   bit axi_ar_accepted = 0;
   bit axi_expect_closed = 0;
   bit background_done = 1;
+  // The master is reset with the bus interface, so an AXI reset pulse that falls between two samples
+  // ends its transfer too.
+  bit master_reset_pulse = 0;
+
+  always @(negedge axi_rst_n) master_reset_pulse = 1;
 
   always @(posedge axi_clk_out) axi_edge <= axi_edge + 1;
 
@@ -850,8 +857,12 @@ module lemvig_tf_tb;
     int w_wait;
     int cycles;
     bit write_taken;
+    real write_handshake_ns;
+    real read_handshake_ns;
     write_response = '{default: '0};
     write_taken = 0;
+    write_handshake_ns = -1.0;
+    read_handshake_ns = -1.0;
     read_response = '{default: '0};
     aw_open = do_write;
     w_open = do_write;
@@ -865,6 +876,7 @@ module lemvig_tf_tb;
     axi_ar_accepted = 0;
     cycles = 0;
     axi_at_drive();
+    master_reset_pulse = 0;
     forever begin
       s_axi_awvalid = aw_open && aw_wait == 0;
       s_axi_awaddr = s_axi_awvalid ? write_address : 16'(axi_random.next());
@@ -878,7 +890,7 @@ module lemvig_tf_tb;
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
       axi_to_sample();
-      if (!axi_rst_n) begin
+      if (!axi_rst_n || master_reset_pulse) begin
         write_response.aborted = b_open;
         read_response.aborted = r_open;
         break;
@@ -894,16 +906,18 @@ module lemvig_tf_tb;
       if (s_axi_arvalid && s_axi_arready) begin
         ar_open = 0;
         axi_ar_accepted = 1;
+        read_handshake_ns = $realtime;
       end
       if (do_write && !aw_open && !w_open && !write_taken) begin
         write_taken = 1;
+        write_handshake_ns = $realtime;
 `ifdef LEMVIG_REVB
         if (write_address == QUALITY_MIN) note_quality_write(core_cycle + 1, write_data[2:0]);
 `endif
       end
       if (s_axi_bvalid && s_axi_bready) begin
         write_response = '{done: 1, aborted: 0, resp: s_axi_bresp, data: '0, edge_number: axi_edge, cycle: core_cycle,
-                           time_ns: $realtime};
+                           time_ns: $realtime, handshake_ns: write_handshake_ns};
         b_open = 0;
       end
 `ifdef LEMVIG_TIMED
@@ -913,7 +927,7 @@ module lemvig_tf_tb;
 `endif
       if (s_axi_rvalid && s_axi_rready) begin
         read_response = '{done: 1, aborted: 0, resp: s_axi_rresp, data: s_axi_rdata, edge_number: axi_edge,
-                          cycle: core_cycle, time_ns: $realtime};
+                          cycle: core_cycle, time_ns: $realtime, handshake_ns: read_handshake_ns};
         r_open = 0;
       end
 `ifdef LEMVIG_BUS_FIGURES
@@ -982,6 +996,52 @@ module lemvig_tf_tb;
   bit [1:0] held_rresp;
   bit [31:0] held_rdata;
 
+  // Core reset as the bus sees it. The interface takes the fall through a synchronizer on the AXI
+  // clock, so its readies may still be high at the first three rising edges of axi_clk_out after the
+  // fall, and must be low from the fourth on while rst_n is low, at the first sample after its rise,
+  // and until the bus opens again. Every access taken in that window ends in SLVERR. The window ends
+  // at the first sample from edge 5 on, with rst_n high since the sample before, that shows a ready.
+  bit core_reset_window = 0;
+  int core_fall_edges = 0;
+  int core_rise_samples = 0;
+  bit monitor_axi_pulse = 0;
+  // by either reset, until a ready is seen again
+  bit bus_closed = 0;
+  bit write_in_reset[$];
+  bit read_in_reset[$];
+  bit last_write_in_reset = 0;
+  bit last_read_in_reset = 0;
+  // figures: falls watched, falls with a ready high at edge 1, 2 and 3, accesses taken in the window
+  int core_falls = 0;
+  int ready_high_falls[1:3] = '{default: 0};
+  bit [1:3] ready_high_this_fall = '0;
+  int writes_taken_in_reset = 0;
+  int reads_taken_in_reset = 0;
+
+  always @(negedge rst_n) begin
+    core_reset_window = 1;
+    core_fall_edges = 0;
+    core_rise_samples = 0;
+    bus_closed = 1;
+    core_falls++;
+    ready_high_this_fall = '0;
+  end
+
+  always @(negedge axi_rst_n) begin
+    monitor_axi_pulse = 1;
+    bus_closed = 1;
+  end
+
+`ifdef LEMVIG_TIMED
+  // The fall reaches the synchronizer within the reset pins' 10 ns, and the synchronizer's clock edge
+  // may come before the pin's, so edges count only from a core period after that.
+  always @(posedge axi_clk_out) begin
+    if (core_reset_window && $realtime - core_reset_fall_ns >= 10.0 + period_ns && core_fall_edges < 1000) core_fall_edges++;
+  end
+`else
+  always @(posedge axi_clk_out) if (core_reset_window && core_fall_edges < 1000) core_fall_edges++;
+`endif
+
 `ifdef LEMVIG_TIMED
   // As on the muon port, a reset judges the bus outputs only once it has reached the flops (10 ns) and
   // their outputs the pins (the AXI period less the output budget).
@@ -991,6 +1051,10 @@ module lemvig_tf_tb;
 `endif
 
   initial forever begin
+    bit axi_reset_now;
+    bit any_ready;
+    bit in_window;
+    int coming_edge;
     axi_to_sample();
 `ifdef LEMVIG_TIMED
     if (scan_running) continue;
@@ -1001,12 +1065,16 @@ module lemvig_tf_tb;
                      s_axi_rdata));
     end
 `endif
-    if (!rst_n && !axi_rst_n) continue;
-    if (!axi_rst_n) begin
+    if (rst_n && core_rise_samples < 1000) core_rise_samples++;
+    axi_reset_now = !axi_rst_n || monitor_axi_pulse;
+    monitor_axi_pulse = 0;
+    if (axi_reset_now) begin
+      // With both resets low the AXI clock is held and the outputs are not judged.
 `ifdef LEMVIG_TIMED
-      if (reset_settled(axi_reset_fall_ns) && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+      if ((rst_n || axi_rst_n) && reset_settled(axi_reset_fall_ns) &&
+          (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
 `else
-      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      if ((rst_n || axi_rst_n) && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
 `endif
         fail($sformatf("AXI port active in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -1017,15 +1085,32 @@ module lemvig_tf_tb;
       w_count = 0;
       b_held = 0;
       r_held = 0;
+      write_in_reset.delete();
+      read_in_reset.delete();
       continue;
     end
-`ifdef LEMVIG_TIMED
-    if (!rst_n && reset_settled(core_reset_fall_ns) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-`else
-    if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-`endif
-      fail($sformatf("AXI ready in core reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready, s_axi_arready));
+
+    // core reset window
+    any_ready = s_axi_awready || s_axi_wready || s_axi_arready;
+    in_window = 0;
+    if (core_reset_window) begin
+      coming_edge = core_fall_edges + 1;
+      if (any_ready && rst_n && coming_edge >= 5 && core_rise_samples >= 2) begin
+        core_reset_window = 0;
+      end else begin
+        in_window = 1;
+        if (any_ready && coming_edge >= 4) begin
+          fail($sformatf("AXI ready at rising edge %0d of axi_clk_out after a core reset fell%s: awready %b wready %b arready %b",
+                         coming_edge, rst_n ? $sformatf(", %0d samples after rst_n rose", core_rise_samples) : "",
+                         s_axi_awready, s_axi_wready, s_axi_arready));
+        end else if (any_ready && !ready_high_this_fall[coming_edge]) begin
+          ready_high_this_fall[coming_edge] = 1;
+          ready_high_falls[coming_edge]++;
+        end
+      end
     end
+    if (any_ready && !core_reset_window) bus_closed = 0;
+
     if (axi_expect_closed) begin
       axi_expect_closed = 0;
       if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI interface open in the first cycle after a reset");
@@ -1042,17 +1127,71 @@ module lemvig_tf_tb;
     held_bresp = s_axi_bresp;
     held_rresp = s_axi_rresp;
     held_rdata = s_axi_rdata;
-    if (s_axi_bvalid && s_axi_bready) writes_waiting--;
-    if (s_axi_rvalid && s_axi_rready) reads_waiting--;
+    if (s_axi_bvalid && s_axi_bready) begin
+      writes_waiting--;
+      last_write_in_reset = write_in_reset.size() > 0 ? write_in_reset.pop_front() : 0;
+      if (last_write_in_reset && s_axi_bresp != SLVERR) fail($sformatf("write taken after a core reset fell answered %0d", s_axi_bresp));
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      reads_waiting--;
+      last_read_in_reset = read_in_reset.size() > 0 ? read_in_reset.pop_front() : 0;
+      if (last_read_in_reset && s_axi_rresp != SLVERR) fail($sformatf("read taken after a core reset fell answered %0d with %h",
+                                                                      s_axi_rresp, s_axi_rdata));
+    end
     if (s_axi_awvalid && s_axi_awready) aw_count++;
     if (s_axi_wvalid && s_axi_wready) w_count++;
-    if (s_axi_arvalid && s_axi_arready) reads_waiting++;
+    if (s_axi_arvalid && s_axi_arready) begin
+      reads_waiting++;
+      read_in_reset.push_back(in_window);
+      if (in_window) reads_taken_in_reset++;
+    end
     while (aw_count > 0 && w_count > 0) begin
       aw_count--;
       w_count--;
       writes_waiting++;
+      write_in_reset.push_back(in_window);
+      if (in_window) writes_taken_in_reset++;
     end
   end
+
+`ifndef LEMVIG_TIMED
+  // Bus outputs change only in the time step of a rising axi_clk_out edge, unless axi_rst_n is low or
+  // falls in that step. Each change is judged 1 ps later, so that the edge and the reset fall of its
+  // step are seen whatever the order of events within the step.
+  real axi_rise_step_ns = -1.0;
+  real axi_reset_fall_step_ns = -1.0;
+  logic [40:0] bus_outputs_judged = '0;
+
+  always @(posedge axi_clk_out) axi_rise_step_ns = $realtime;
+  always @(negedge axi_rst_n) axi_reset_fall_step_ns = $realtime;
+
+  always @(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata) begin
+    real change_ns;
+    bit reset_low;
+    logic [40:0] outputs;
+    logic [40:0] changed;
+    string names;
+    change_ns = $realtime;
+    reset_low = !axi_rst_n;
+    #0.001;
+    outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+    changed = outputs ^ bus_outputs_judged;
+    bus_outputs_judged = outputs;
+    if (!reset_low && axi_reset_fall_step_ns != change_ns && axi_rise_step_ns != change_ns) begin
+      names = "";
+      if (changed[40]) names = {names, " awready"};
+      if (changed[39]) names = {names, " wready"};
+      if (changed[38]) names = {names, " bvalid"};
+      if (changed[37:36] != 0) names = {names, " bresp"};
+      if (changed[35]) names = {names, " arready"};
+      if (changed[34]) names = {names, " rvalid"};
+      if (changed[33:32] != 0) names = {names, " rresp"};
+      if (changed[31:0] != 0) names = {names, " rdata"};
+      fail($sformatf("bus outputs%s changed at %0.3f ns, off a rising axi_clk_out edge (last at %0.3f ns)", names, change_ns,
+                     axi_rise_step_ns));
+    end
+  end
+`endif
 
   //-------------------------------------------------------------------------------------------------
   // Sequences
@@ -1806,19 +1945,27 @@ module lemvig_tf_tb;
     rst_n = 1;
   endtask
 
-  // Core reset pulses at every cycle of a table access, from its handshake edge H to past its response.
-  // The reset falls 1 ns after the middle of cycle H+offset and lasts pulse cycles, or a fraction of
-  // one cycle for pulse 0. The core answers one or two cycles before the response edge, which lies
-  // reference cycles after H when undisturbed, so the answer is more than two cycles after the fall
-  // when reference >= offset + 5 and within two cycles when reference <= offset + 3.
+  // Core reset pulses at every cycle of a table access, from the cycle before its handshake edge H to
+  // past its response. The reset falls 1 ns after the middle of cycle H+offset and lasts pulse cycles,
+  // or a fraction of one cycle for pulse 0. The core answers one or two cycles before the response
+  // edge, which lies reference cycles after H when undisturbed, so the answer is more than two cycles
+  // after the fall when reference >= offset + 5 and within two cycles when reference <= offset + 3.
+  // At offset -1 the bus takes the access after the fall, which then ends in SLVERR and is not carried
+  // out. The words whose addresses a partly cleared address of word 12 would give (0, 4 and 8) hold
+  // known values, so a cut write is seen to change no word but its own.
   task automatic sweep_table_resets();
     int reference[2];
     int counts[2][2];
     int pulses[3];
+    int follow_ups_in_reset;
+    int other_words[3];
     string access_name[2];
     pulses = '{0, 1, 3};
+    other_words = '{0, 4, 8};
     access_name = '{"read", "write"};
+    follow_ups_in_reset = 0;
     foreach (counts[write, outcome]) counts[write][outcome] = 0;
+    foreach (other_words[i]) load_road(3, other_words[i], 32'h0DD0_0000 + 32'(other_words[i]));
     for (int write = 0; write < 2; write++) begin
       real handshake_ns;
       axi_response_t response;
@@ -1874,8 +2021,8 @@ module lemvig_tf_tb;
           response = write ? background_write : background_read;
           if (!response.done) fail($sformatf("%s: no response", where));
           else if (offset < 0) begin
-            if (response.resp != OKAY || response.data != (write ? 32'h0 : old_word)) begin
-              fail($sformatf("%s, taken after it: response %0d with %h", where, response.resp, response.data));
+            if (response.resp != SLVERR || response.data != 32'h0) begin
+              fail($sformatf("%s, taken after it: response %0d with %h, expected SLVERR", where, response.resp, response.data));
             end
           end else if (response.resp == OKAY) begin
             counts[write][0]++;
@@ -1888,24 +2035,164 @@ module lemvig_tf_tb;
             fail($sformatf("%s: response %0d", where, response.resp));
           end
 
-          // the next access is served
+          // The next access, if the bus takes it before it closes, ends in SLVERR as well (the monitor
+          // checks that), and the one after it is served.
           axi_read(road_address(3, index), word, resp);
-          if (resp != OKAY || !(word == new_word || (response.resp != OKAY && word == old_word))) begin
+          if (last_read_in_reset) begin
+            follow_ups_in_reset++;
+            axi_read(road_address(3, index), word, resp);
+          end
+          if (resp != OKAY || !(word == (offset < 0 ? old_word : new_word) || (offset >= 0 && response.resp != OKAY &&
+                                                                            word == old_word))) begin
             fail($sformatf("%s: word then reads %h response %0d (old %h, new %h)", where, word, resp, old_word,
                            new_word));
           end
-          chip.sector[3].road[index] = word;
-          outcomes = {outcomes, offset < 0 ? "w" : (response.resp == OKAY ? "o" : "e")};
+          if (resp == OKAY) chip.sector[3].road[index] = word;
+          if (write) begin
+            foreach (other_words[i]) begin
+              axi_read(road_address(3, other_words[i]), word, resp);
+              if (resp != OKAY || word != chip.sector[3].road[other_words[i]]) begin
+                fail($sformatf("%s: word %0d then reads %h response %0d, not %h", where, other_words[i], word, resp,
+                               chip.sector[3].road[other_words[i]]));
+              end
+            end
+          end
+          outcomes = {outcomes, !response.done ? "-" : (response.resp == OKAY ? "o" : "e")};
         end
-        $display("core reset of %0d cycles in a table %s at offsets -1 to %0d: %s (w waited, o normal, e SLVERR)",
+        $display("core reset of %0d cycles in a table %s at offsets -1 to %0d: %s (o normal, e SLVERR)",
                  pulses[p], access_name[write], reference[write] + 1, outcomes);
       end
     end
-    $display("core reset in a table read: %0d normal, %0d SLVERR; in a table write: %0d normal, %0d SLVERR",
-             counts[0][0], counts[0][1], counts[1][0], counts[1][1]);
+    $display("core reset in a table read: %0d normal, %0d SLVERR; in a table write: %0d normal, %0d SLVERR; %0d next reads taken as the bus closed",
+             counts[0][0], counts[0][1], counts[1][0], counts[1][1], follow_ups_in_reset);
     foreach (counts[write, outcome]) if (counts[write][outcome] == 0) fail("the reset sweep missed one outcome");
     read_expect(IDENTITY, IDENTITY_VALUE);
   endtask
+
+  task automatic wait_bus_open();
+    longint start;
+    start = core_cycle;
+    while (bus_closed) begin
+      @(negedge clk);
+      if (core_cycle - start > 200) begin
+        fail("the bus does not open again within 200 cycles of a reset");
+        break;
+      end
+    end
+  endtask
+
+`ifndef LEMVIG_TIMED
+  // A register write with a pulse of 0.5 ns on rst_n, and on axi_rst_n too when both is set. The pulse
+  // falls 3 ns after a rising clk edge, so that no clk edge lies inside it, in cycle H+offset of the
+  // write's handshake edge H. The bus is idle, so H is the second rising clk edge after the drive.
+  bit register_pulse_done = 1;
+
+  task automatic write_with_reset_pulse(bit [15:0] address, bit [31:0] data, int offset, bit both,
+                                        output axi_response_t response);
+    axi_response_t unused;
+    axi_to_drive();
+    register_pulse_done = 0;
+    fork
+      begin
+        repeat (offset + 2) @(posedge clk);
+        #3.0;
+        rst_n = 0;
+        if (both) axi_rst_n = 0;
+        #0.5;
+        rst_n = 1;
+        if (both) axi_rst_n = 1;
+        register_pulse_done = 1;
+      end
+    join_none
+    axi_transfer(1, address, data, 4'hF, 0, 16'h0, response, unused);
+    while (!register_pulse_done) @(negedge clk);
+  endtask
+
+  // Register writes cut by a short core reset, alone or with an AXI reset: whatever their response,
+  // nothing that they wrote outlasts the reset, and no MBIST run starts. A write taken after the fall
+  // ends in SLVERR, one that the core answers more than two cycles after the fall too (offset at most
+  // reference - 5), and one answered within two cycles or before the fall (offset at least
+  // reference - 3) is answered OKAY. With the AXI reset the master's own transfer ends, unless its
+  // response came before the pulse. Road word 500 of sector 3 lies beyond what a cut MBIST run reaches.
+  task automatic sweep_register_resets();
+    axi_response_t response;
+    axi_response_t unused;
+    bit [15:0] addresses[$];
+    bit [31:0] values[$];
+    string names[$];
+    int reference;
+    int counts[2][3];
+    bit [31:0] sentinel;
+    addresses = '{EDGE_WIDTH, SECTOR_ENABLE, MBIST_CONTROL};
+    values = '{32'h0000_002A, 32'h0000_000F, 32'h0000_0001};
+    names = '{"EDGE_WIDTH", "SECTOR_ENABLE", "MBIST_CONTROL"};
+`ifdef LEMVIG_REVB
+    addresses.push_back(QUALITY_MIN);
+    values.push_back(32'h0000_0006);
+    names.push_back("QUALITY_MIN");
+`endif
+    foreach (counts[both, outcome]) counts[both][outcome] = 0;
+    sentinel = 32'h5EED_01F4;
+    load_road(3, 500, sentinel);
+
+    // undisturbed
+    axi_transfer(1, EDGE_WIDTH, 32'h0000_0005, 4'hF, 0, 16'h0, response, unused);
+    if (response.resp != OKAY) fail($sformatf("undisturbed EDGE_WIDTH write answered %0d", response.resp));
+    reference = int'((response.time_ns - response.handshake_ns) / period_ns);
+    $display("register write: response %0d cycles after the handshake edge", reference);
+
+    foreach (addresses[r]) begin
+      for (int both = 0; both < 2; both++) begin
+        string outcomes;
+        string pins;
+        outcomes = "";
+        if (both) pins = "rst_n and axi_rst_n";
+        else pins = "rst_n";
+        for (int offset = -1; offset <= reference + 1; offset++) begin
+          string where;
+          bit [31:0] data;
+          bit [1:0] resp;
+          where = $sformatf("%s write of %h with a 0.5 ns reset pulse on %s at offset %0d", names[r], values[r], pins, offset);
+          if (addresses[r] == EDGE_WIDTH) write_expect(EDGE_WIDTH, 32'h0000_0005, OKAY);
+`ifdef LEMVIG_REVB
+          if (addresses[r] == QUALITY_MIN) write_expect(QUALITY_MIN, 32'h0000_0003, OKAY);
+`endif
+          write_with_reset_pulse(addresses[r], values[r], offset, both, response);
+          if (!response.done) begin
+            counts[both][2]++;
+            if (!both) fail($sformatf("%s: no response", where));
+            else if (offset >= reference) fail($sformatf("%s: the response before the pulse was lost", where));
+          end else if (response.resp == OKAY) begin
+            counts[both][0]++;
+            if (offset < 0 || (!both && offset <= reference - 5)) fail($sformatf("%s: answered OKAY", where));
+          end else begin
+            counts[both][1]++;
+            if (response.resp != SLVERR || (offset >= reference - 3)) fail($sformatf("%s: answered %0d", where, response.resp));
+          end
+          outcomes = {outcomes, !response.done ? "-" : (response.resp == OKAY ? "o" : "e")};
+
+          wait_bus_open();
+          clear_shadows();
+`ifdef LEMVIG_REVB
+          quality_changes.delete();
+          quality_held = 0;
+`endif
+          axi_read(addresses[r], data, resp);
+          if (resp != OKAY || data != 0) fail($sformatf("%s: %s then reads %h response %0d", where, names[r], data, resp));
+          axi_read(STATUS, data, resp);
+          if (resp != OKAY || data != 32'h0000_000F) fail($sformatf("%s: STATUS then reads %h response %0d", where, data, resp));
+          axi_read(road_address(3, 500), data, resp);
+          if (resp != OKAY || data != sentinel) fail($sformatf("%s: road word 500 then reads %h response %0d", where, data, resp));
+        end
+        $display("0.5 ns reset pulse on %s in a %s write at offsets -1 to %0d: %s (o OKAY, e SLVERR, - ended by the AXI reset)",
+                 pins, names[r], reference + 1, outcomes);
+      end
+    end
+    $display("0.5 ns core reset in register writes: %0d OKAY, %0d SLVERR; with the AXI reset: %0d OKAY, %0d SLVERR, %0d ended",
+             counts[0][0], counts[0][1], counts[1][0], counts[1][1], counts[1][2]);
+    if (counts[0][0] == 0 || counts[0][1] == 0) fail("the register reset sweep missed one outcome");
+  endtask
+`endif
 
   task automatic test_core_reset();
     axi_response_t write_response;
@@ -1913,6 +2200,10 @@ module lemvig_tf_tb;
     bit read_before_reset;
     bit [31:0] word;
     bit [1:0] resp;
+`ifndef LEMVIG_TIMED
+    // A timed netlist may swallow a 0.5 ns pulse in its input buffers, and then rightly keeps the write.
+    sweep_register_resets();
+`endif
     traffic.plan_random_roads(24);
     void'(traffic.add_crossings(900));
     traffic.fill_random(0, 900, 70, 70, 100, 100);
@@ -1942,11 +2233,12 @@ module lemvig_tf_tb;
     if (write_response.resp != SLVERR) fail($sformatf("table write cut by a core reset answered %0d", write_response.resp));
     if (read_before_reset && read_response.resp != SLVERR) fail($sformatf("table read cut by a core reset answered %0d with %h",
                                                                           read_response.resp, read_response.data));
-    if (!read_before_reset && (read_response.resp != OKAY || read_response.data != 32'h2468_ACE0)) begin
+    // A read taken after the fall ends in SLVERR, which the monitor checks.
+    if (!read_before_reset && !last_read_in_reset && (read_response.resp != OKAY || read_response.data != 32'h2468_ACE0)) begin
       fail($sformatf("table read waiting over a core reset gave %h response %0d", read_response.data, read_response.resp));
     end
-    $display("core reset: read accepted before the reset: %b, at edge %0d, write answered at edge %0d", read_before_reset,
-             read_response.edge_number, write_response.edge_number);
+    $display("core reset: read accepted before the reset: %b, after it as the bus closed: %b, at edge %0d, write answered at edge %0d",
+             read_before_reset, last_read_in_reset, read_response.edge_number, write_response.edge_number);
     clear_shadows();
 
     // core reset alone in traffic, and a write in the first cycle after it
@@ -2534,6 +2826,7 @@ module lemvig_tf_tb;
     real limit_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", test_seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     chip = new();
     traffic = new(64'(test_seed) * 64'h1_0001 + 64'(test_name.len()));
     drive_random = new(64'(test_seed) + 64'h77);
@@ -2587,6 +2880,12 @@ module lemvig_tf_tb;
       $display("NOTE scan_out unknown in func mode at %0d muon samples", scan_out_unknown_samples);
     end
 `endif
+    if (core_falls > 1) begin
+      $display("core resets after the start-up: %0d; a ready was high at rising edge 1, 2 and 3 of axi_clk_out after the fall in %0d, %0d and %0d of them",
+               core_falls - 1, ready_high_falls[1], ready_high_falls[2], ready_high_falls[3]);
+      $display("accesses taken after a core reset fell, before the bus closed: %0d writes, %0d reads", writes_taken_in_reset,
+               reads_taken_in_reset);
+    end
     print_counts();
     $display("test %s: %0d crossings matched, %0d muons, %0d realignments, %0d errors", test_name, checked_crossings,
              checked_muons, realign_events, errors);

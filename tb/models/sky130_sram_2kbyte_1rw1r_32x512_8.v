@@ -79,4 +79,107 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
     end
   end
 
+`ifndef LEMVIG_TIMED
+  // Port-0 inputs between rising clk0 edges one core period apart. A snapshot is taken 1 ps after
+  // each edge (the bench runs at 1ns/1ps). While it shows a write set up (csb0 and web0 low), no other
+  // port-0 input may change before the next edge, and csb0 must not fall between edges in any case.
+  // Each time step is judged by the value that closes it, so neither the order of events within a
+  // step nor a glitch inside one counts. Pairs of edges further apart than the least interval seen
+  // are skipped, because the clock-gated top stops clk0.
+  localparam DIN_LOW = 0;
+  localparam ADDR_LOW = DATA_WIDTH;
+  localparam MASK_LOW = DATA_WIDTH + ADDR_WIDTH;
+  localparam WEB_BIT = DATA_WIDTH + ADDR_WIDTH + NUM_WMASKS;
+  localparam CSB_BIT = WEB_BIT + 1;
+
+  wire [CSB_BIT:0] port0_inputs = {csb0, web0, wmask0, addr0, din0};
+  reg  [CSB_BIT:0] port0_latest;
+  reg  [CSB_BIT:0] port0_snapshot;
+  real             port0_step_ns = -1.0;
+  reg              port0_step_closed = 1'b1;
+  real             snapshot_ns = -1.0;
+  reg              snapshot_valid = 1'b0;
+  reg              write_set_up = 1'b0;
+  reg              csb0_was_high = 1'b0;
+  real             change_ns [0:4];
+  real             previous_edge_ns = -1.0;
+  real             least_interval_ns = -1.0;
+  real             interval_ns;
+  integer          pin;
+  integer          reported = 0;
+
+  task judge_step;
+    input [CSB_BIT:0] value;
+    input real        step_ns;
+    begin
+      if (snapshot_valid && step_ns > snapshot_ns) begin
+        if (value[CSB_BIT] === 1'b0 && csb0_was_high && change_ns[0] < 0.0)
+          change_ns[0] = step_ns;
+        if (value[CSB_BIT] === 1'b1)
+          csb0_was_high = 1'b1;
+        if (write_set_up) begin
+          if (value[WEB_BIT] !== port0_snapshot[WEB_BIT] && change_ns[1] < 0.0)
+            change_ns[1] = step_ns;
+          if (value[MASK_LOW +: NUM_WMASKS] !== port0_snapshot[MASK_LOW +: NUM_WMASKS] && change_ns[2] < 0.0)
+            change_ns[2] = step_ns;
+          if (value[ADDR_LOW +: ADDR_WIDTH] !== port0_snapshot[ADDR_LOW +: ADDR_WIDTH] && change_ns[3] < 0.0)
+            change_ns[3] = step_ns;
+          if (value[DIN_LOW +: DATA_WIDTH] !== port0_snapshot[DIN_LOW +: DATA_WIDTH] && change_ns[4] < 0.0)
+            change_ns[4] = step_ns;
+        end
+      end
+    end
+  endtask
+
+  // a new time step closes the one before it
+  always @(port0_inputs) begin
+    if ($realtime != port0_step_ns) begin
+      if (!port0_step_closed)
+        judge_step(port0_latest, port0_step_ns);
+      port0_step_ns = $realtime;
+      port0_step_closed = 1'b0;
+    end
+    port0_latest = port0_inputs;
+  end
+
+  always @(posedge clk0) begin
+    if (!port0_step_closed && port0_step_ns < $realtime) begin
+      judge_step(port0_latest, port0_step_ns);
+      port0_step_closed = 1'b1;
+    end
+    interval_ns = $realtime - previous_edge_ns;
+    if (snapshot_valid && least_interval_ns > 0.0 && interval_ns <= least_interval_ns + 0.001) begin
+      for (pin = 0; pin < 5; pin = pin + 1) begin
+        if (change_ns[pin] >= 0.0 && reported < 10) begin
+          reported = reported + 1;
+          case (pin)
+            0: $error("%m: csb0 fell at %0.3f ns, between the clk0 edges at %0.3f and %0.3f ns",
+                      change_ns[pin], previous_edge_ns, $realtime);
+            1: $error("%m: web0 changed at %0.3f ns, between the clk0 edges at %0.3f and %0.3f ns, with a write set up",
+                      change_ns[pin], previous_edge_ns, $realtime);
+            2: $error("%m: wmask0 changed at %0.3f ns, between the clk0 edges at %0.3f and %0.3f ns, with a write set up",
+                      change_ns[pin], previous_edge_ns, $realtime);
+            3: $error("%m: addr0 changed at %0.3f ns, between the clk0 edges at %0.3f and %0.3f ns, with a write set up",
+                      change_ns[pin], previous_edge_ns, $realtime);
+            default: $error("%m: din0 changed at %0.3f ns, between the clk0 edges at %0.3f and %0.3f ns, with a write set up",
+                            change_ns[pin], previous_edge_ns, $realtime);
+          endcase
+        end
+      end
+    end
+    if (previous_edge_ns >= 0.0 && (least_interval_ns < 0.0 || interval_ns < least_interval_ns))
+      least_interval_ns = interval_ns;
+    previous_edge_ns = $realtime;
+    snapshot_valid = 1'b0;
+    #0.001;
+    port0_snapshot = port0_inputs;
+    snapshot_ns = $realtime;
+    write_set_up = csb0 === 1'b0 && web0 === 1'b0;
+    csb0_was_high = csb0 === 1'b1;
+    for (pin = 0; pin < 5; pin = pin + 1)
+      change_ns[pin] = -1.0;
+    snapshot_valid = 1'b1;
+  end
+`endif
+
 endmodule
