@@ -285,11 +285,12 @@ def read_diagnosed(path):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
-        words = line.split(None, 3)
-        if len(words) < 4 or words[0] not in RULES:
-            raise ValueError(f"{path}:{number}: a rule needs one of {', '.join(RULES)}, its checks, a window in ns "
-                             f"and a reason")
-        rules[words[0]] = {"checks": set(words[1].split(",")), "window_ns": float(words[2]), "reason": words[3]}
+        words = line.split(None, 4)
+        if len(words) < 5 or words[0] not in RULES:
+            raise ValueError(f"{path}:{number}: a rule needs one of {', '.join(RULES)}, its checks, a window in ns, "
+                             f"the cells it covers and a reason")
+        rules[words[0]] = {"checks": set(words[1].split(",")), "window_ns": float(words[2]),
+                           "cells": words[3].split(","), "reason": words[4]}
     return rules
 
 
@@ -303,14 +304,18 @@ def reset_falls(output):
     return falls
 
 
+def covers(rule, row):
+    return row["check"] in rule["checks"] and any(fnmatch.fnmatchcase(row["cell"], cell) for cell in rule["cells"])
+
+
 def diagnosis(row, rules, falls):
     """Name of the rule that covers a violation, or None."""
     at_ns = int(row["time_ps"]) / 1000
     rule = rules.get("power_up")
-    if rule and row["check"] in rule["checks"] and at_ns < rule["window_ns"]:
+    if rule and covers(rule, row) and at_ns < rule["window_ns"]:
         return "power_up"
     rule = rules.get("reset_assertion")
-    if rule and row["check"] in rule["checks"]:
+    if rule and covers(rule, row):
         if any(fall <= at_ns <= fall + rule["window_ns"] for fall in falls):
             return "reset_assertion"
     return None
