@@ -335,12 +335,21 @@ check-floorplan: $(SECTOR_DIR)/6_place.odb $(TOP_DIR)/6_place.odb
 	$(call run_check,$(TOP),$(TOP_DIR),$(TOP_DIR)/6_place.odb,scripts/check_floorplan.tcl,check_floorplan)
 
 # The bad case must be refused: this target passes only when the check fails.
-check-floorplan-case:
+check-floorplan-case: $(TOP_DIR)/6_place.odb
 	@mkdir -p $(BUILD)/check_case
 	@if DESIGN_NAME=$(SECTOR) BUILD_DIR=$(CURDIR)/$(BUILD)/check_case CHECK_DATABASE=$(CURDIR)/tests/cases/floorplan_bad/$(SECTOR).def \
 	  $(PNR) scripts/check_floorplan.tcl </dev/null >$(BUILD)/check_case/check_floorplan.log 2>&1; then \
 	  echo "floorplan check passed a bad case"; exit 1; \
 	else grep -E '^FAIL' $(BUILD)/check_case/check_floorplan.log; echo "floorplan check refused the bad case, as it must"; fi
+	@DESIGN_NAME=$(TOP) BUILD_DIR=$(CURDIR)/$(BUILD)/check_case PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) SDC_FILE=$(CURDIR)/$(TOP_SDC) CHECK_CASE=test_pin_south \
+	  CHECK_DATABASE=$(CURDIR)/$(TOP_DIR)/6_place.odb $(PNR) flow/common/check_case.tcl </dev/null >$(BUILD)/check_case/case_test_pin_south.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/check_case/case_test_pin_south.log; echo "case test_pin_south could not be made"; exit 1; }
+	@if DESIGN_NAME=$(TOP) BUILD_DIR=$(CURDIR)/$(BUILD)/check_case PARTITION_DIR=$(CURDIR)/$(SECTOR_DIR) CHECK_DATABASE=$(CURDIR)/$(BUILD)/check_case/case_test_pin_south.odb \
+	  $(PNR) scripts/check_floorplan.tcl </dev/null >$(BUILD)/check_case/check_floorplan_top.log 2>&1; then \
+	  echo "floorplan check passed the top with a test pin on the south edge"; exit 1; fi
+	@grep -q '^FAIL pin_sides: .*scan_in\[0\] (south, not west)' $(BUILD)/check_case/check_floorplan_top.log \
+	  || { grep '^FAIL' $(BUILD)/check_case/check_floorplan_top.log; echo "floorplan check failed the top case, but not on scan_in[0]'s edge"; exit 1; }
+	@grep -E '^FAIL' $(BUILD)/check_case/check_floorplan_top.log; echo "floorplan check refused the top case, as it must"
 
 # Bad cases of the flow check, each made from the CI database by one edit.
 # Every case must fail the check on its own item, so this target passes only

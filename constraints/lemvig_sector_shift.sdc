@@ -35,7 +35,7 @@ set_output_delay {*}$scan -min -0.2 $scan_outputs
 # reset
 # The top bypasses its reset synchronizers in test mode, so rst_n comes
 # straight from the chip pin, asynchronous to scan_clk. Its route and tree
-# inside the partition are bounded to 6 ns of the 10 ns that the top allows,
+# inside the partition are bounded to 6 ns of the 20 ns that the top allows,
 # and the hold check goes, because the tester holds rst_n steady around
 # scan_clk edges.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]

@@ -28,13 +28,6 @@ set target_sides [dict create \
     south {candidate_*}} \
   lemvig_tf {north {cluster_*} south {muon_*}
     west {s_axi_* clk axi_clk_out rst_n axi_rst_n scan_clk test_mode scan_en scan_in* scan_out*}}]
-# The partitions' chain ports stand on the south edge, the top's own on the west.
-set partition_chain_ports {}
-for {set bit 0} {$bit < 20} {incr bit} {
-  lappend partition_chain_ports "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
-}
-dict set target_sides lemvig_tf [list north {cluster_*} south [concat {muon_*} $partition_chain_ports] \
-  west {s_axi_* clk axi_clk_out rst_n axi_rst_n scan_clk test_mode scan_en scan_in* scan_out*}]
 set sram_edge_offset {0.8 1.5}
 
 set failures 0
@@ -212,6 +205,25 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $wrong] == 0 && [llength $unplaced] == 0 && [llength $unlisted] == 0}] \
   "$checked pins, [llength $wrong] on a wrong edge [lrange $wrong 0 3], [llength $unplaced] unplaced [lrange $unplaced 0 3], [llength $unlisted] of no interface [lrange $unlisted 0 3]"
+
+# Test pins at the south end of the west edge, below the bus and reset pins
+if {$design eq "lemvig_tf"} {
+  set test_high ""
+  set bus_low ""
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0 || [pin_side $bterm] ne "west"} {
+      continue
+    }
+    set y [lindex [pin_center $bterm] 1]
+    if {[string match {scan_*} [$bterm getName]] || [$bterm getName] eq "test_mode"} {
+      if {$test_high eq "" || $y > $test_high} { set test_high $y }
+    } elseif {[$bterm getName] ne "clk"} {
+      if {$bus_low eq "" || $y < $bus_low} { set bus_low $y }
+    }
+  }
+  verdict pins_test [expr {$test_high ne "" && $bus_low ne "" && $test_high < $bus_low}] \
+    "test pins up to $test_high um on the west edge, bus and reset pins from $bus_low um"
+}
 
 proc pin_range {names axis} {
   set low ""

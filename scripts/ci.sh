@@ -67,12 +67,14 @@ signoff_step sector-function 4 signoff/lemvig_sector.toml --only lock,design,ben
 lanes+=($!)
 
 # the held route's DEF converter, synthesis, the partition's flow and its
-# checks, early sign-off, reset check
+# checks, the top through placement for the floorplan check, early sign-off,
+# reset check
 {
   step held-wires make test-held-wires
   step synth make synth
   step ci-flow make ci-flow
   step flow-check-cases make check-flow-cases
+  step floorplan-check make check-floorplan
   step floorplan-check-case make check-floorplan-case
 
   # equivalence of the last netlist of that flow with the RTL
@@ -90,8 +92,8 @@ lanes+=($!)
 
 # the clock-gated block: synthesis with its netlist step and their bad
 # cases, equivalence, the partition's flow with its flow check and the
-# equivalence of its last netlist, early sign-off of both levels, and the
-# power breakdown's bad cases
+# equivalence of its last netlist, early sign-off of both levels, the
+# power breakdown's bad cases and the timed simulation's diagnosis rules
 {
   step gate-table-clocks make test-gate-table-clocks
   step lowpower-synth make synth-lowpower
@@ -101,6 +103,7 @@ lanes+=($!)
   signoff_step sector-lowpower-early 4 signoff/lemvig_sector_lowpower.toml --early build/lemvig_sector_lowpower/5_scan_stitch.def
   signoff_step tf-lowpower-early 4 signoff/lemvig_tf_lowpower.toml --early build/lemvig_tf_lowpower/synth/lemvig_tf.v
   step power-breakdown make test-power-breakdown
+  step timed-diagnosis make test-timed-diagnosis
 } &
 lanes+=($!)
 

@@ -49,6 +49,20 @@ switch $case {
     }
     set sdc_file $::env(SDC_FILE)
   }
+  test_pin_south {
+    # a chain port of the top moved from the west edge to the south edge
+    set bterm [$block findBTerm {scan_in[0]}]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set die [$block getDieArea]
+    set x [expr {([$die xMin] + [$die xMax]) / 4}]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $height}] [expr {[$die yMin] + $width}]
+    set sdc_file $::env(SDC_FILE)
+  }
   default {
     error "unknown case $case"
   }

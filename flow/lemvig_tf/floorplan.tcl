@@ -211,7 +211,7 @@ place_pin_row $muon_pins south [expr {$middle - $half_span}] [expr {$middle + $h
 # the middle of the die begins.
 set clock_y [expr {$die_height - $margin_y - $north_strip / 2.0}]
 place_pin_row [bus_bits clk] west $clock_y $clock_y $IO_PLACER_H
-set west_pins [concat [bus_bits scan_clk] [bus_bits test_mode] [bus_bits rst_n] [bus_bits axi_rst_n] [bus_bits axi_clk_out]]
+set west_pins [concat [bus_bits rst_n] [bus_bits axi_rst_n] [bus_bits axi_clk_out]]
 set axi_pins {}
 foreach prefix {s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
     s_axi_bresp s_axi_bvalid s_axi_bready s_axi_araddr s_axi_arvalid s_axi_arready
@@ -222,26 +222,27 @@ set west_pins [concat $west_pins $axi_pins]
 set top [expr {$clock_y - 4 * $WEST_PIN_PITCH}]
 place_pin_row [lreverse $west_pins] west [expr {$top - ([llength $west_pins] - 1) * $WEST_PIN_PITCH}] $top $IO_PLACER_H
 
-# Pins: scan
-# Each partition's chain ports stand on the south edge, in the mouth of the
-# gap east of it and below its own scan pins, so that their wires cross the
-# south strip instead of running along it, which the candidates' transport
-# to the sorter fills (run 14 and its rebuild). The top's own chains and
-# scan_en stay at the south end of the west edge, where the first chain
-# starts beside the bus interface. The scan clock and test_mode stay by the
-# clock pin, next to the clock multiplexers.
-for {set sector 0} {$sector < $SECTORS} {incr sector} {
-  set chain_pins {}
-  for {set chain 0} {$chain < $SECTOR_SCAN_CHAINS} {incr chain} {
-    set bit [expr {$SECTOR_SCAN_CHAINS * $sector + $chain}]
-    lappend chain_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  set from [expr {[lindex $column_x $sector] + $partition_width + $PIN_CORNER_CLEARANCE}]
-  place_pin_row $chain_pins south $from [expr {$from + ([llength $chain_pins] - 1) * $MUON_PIN_PITCH}] $IO_PLACER_V
+# Pins: test
+# Every test pin stands at the south end of the west edge, one row from the
+# edge of the south strip upward: the chain ports of the partitions, each
+# scan_in beside its scan_out, then the top's own chains, scan_en,
+# test_mode and scan_clk. The partitions' chain wires run east along the
+# south strip to the scan pins at the south end of each partition.
+set test_pins {}
+for {set bit 0} {$bit < $SECTORS * $SECTOR_SCAN_CHAINS} {incr bit} {
+  lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set test_pins [concat [bus_bits scan_en] $SCAN_IN_PORTS $SCAN_OUT_PORTS]
+foreach in_port $SCAN_IN_PORTS out_port $SCAN_OUT_PORTS {
+  lappend test_pins $in_port $out_port
+}
+lappend test_pins {*}[bus_bits scan_en] {*}[bus_bits test_mode] {*}[bus_bits scan_clk]
 set bottom [expr {$margin_y + $south_strip / 2.0}]
-place_pin_row $test_pins west $bottom [expr {$bottom + ([llength $test_pins] - 1) * $WEST_PIN_PITCH}] $IO_PLACER_H
+set test_top [expr {$bottom + ([llength $test_pins] - 1) * $WEST_PIN_PITCH}]
+set bus_bottom [expr {$top - ([llength $west_pins] - 1) * $WEST_PIN_PITCH}]
+if {$test_top + $WEST_PIN_PITCH > $bus_bottom} {
+  error [format "test pins up to %.2f um meet the bus pins from %.2f um" $test_top $bus_bottom]
+}
+place_pin_row $test_pins west $bottom $test_top $IO_PLACER_H
 
 check_pins_placed
 
