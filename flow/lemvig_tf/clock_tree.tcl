@@ -595,12 +595,28 @@ proc clock_limit_misses {} {
 # A new buffer takes over every load of a net. It stands halfway between
 # the driver and the loads, and joins their group if they share one. Held
 # loads are freed while it goes in, which the buffer insertion requires.
+# Where the net also feeds repeaters, the buffer takes over only the clock
+# pins of registers and gates and stands among them: the run to the
+# repeaters then keeps the looser bound of a net without sinks. A gate that
+# shared a leaf with the branches to the west block had otherwise given
+# each new buffer the same long run around sector 0 (the clock-gated top).
 proc split_clock_net {net} {
   set loads [clock_loads $net]
-  lassign [load_center $loads] load_x load_y
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set x [expr {([ord::dbu_to_microns $driver_x] + $load_x) / 2.0}]
-  set y [expr {([ord::dbu_to_microns $driver_y] + $load_y) / 2.0}]
+  set sinks {}
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] > 0 && [llength $sinks] < [llength $loads]} {
+    set loads $sinks
+    lassign [load_center $loads] x y
+  } else {
+    lassign [load_center $loads] load_x load_y
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set x [expr {([ord::dbu_to_microns $driver_x] + $load_x) / 2.0}]
+    set y [expr {([ord::dbu_to_microns $driver_y] + $load_y) / 2.0}]
+  }
   set group [common_group $loads]
   set held {}
   foreach iterm $loads {

@@ -140,5 +140,18 @@ foreach blockage $room_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# Core clock multiplexer
+# It joins clk and scan_clk, whose pins stand at the two ends of the west
+# edge, so the placer puts it halfway between them, some 450 um below the
+# trunk's row, and its output, which drives the unloaded trunk from there,
+# missed the clock slew bound after the tree. It goes to the top of the west
+# block's region, under the clock pin, where the trunk turns east, and the
+# detailed placement legalizes it there.
+set clock_pin_box [[[ord::get_db_block] findBTerm clk] getBBox]
+set mux_x [expr {[ord::dbu_to_microns [$clock_pin_box xMax]] + $CORE_MARGIN}]
+set mux_y [expr {min([ord::dbu_to_microns [$clock_pin_box yMin]], $sector_y1 - $WEST_BLOCK_TOP_ROOM - 10.0)}]
+place_inst -name $CORE_CLOCK_MUX -location [list $mux_x $mux_y] -status PLACED
+puts [format "clock multiplexer at (%.1f, %.1f) um" $mux_x $mux_y]
+
 save_stage 4_place_global
 report_stage 4_place_global

@@ -83,9 +83,12 @@ puts "antenna violations after the round $violations, router markers [router_mar
 save_stage $slew_to
 write_extracted_wires $build_dir/spef_$slew_to
 read_extracted_wires $build_dir/spef_$slew_to
-# A clock net over its bound stops the flow here. The layout is taken away
-# again, so that no later stage starts from it.
-if {[report_clock_limits $slew_to] > 0} {
+# A clock net over its bound after the second round stops the flow here.
+# The layout is taken away again, so that no later stage starts from it.
+# After the first round the second one repairs it: a clock net split on
+# routed wires gets its new wire only from this round's router, so its
+# slew is first judged here.
+if {[report_clock_limits $slew_to] > 0 && $slew_to ne "10_slew"} {
   file delete $build_dir/$slew_to.odb $build_dir/$slew_to.def
   error "clock nets over their slew bounds on the routed wires, see $build_dir/reports/${slew_to}_clock_nets.txt"
 }
