@@ -84,8 +84,10 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 #(
   // each edge (the bench runs at 1ns/1ps). While it shows a write set up (csb0 and web0 low), no other
   // port-0 input may change before the next edge, and csb0 must not fall between edges in any case.
   // Each time step is judged by the value that closes it, so neither the order of events within a
-  // step nor a glitch inside one counts. Pairs of edges further apart than the least interval seen
-  // are skipped, because the clock-gated top stops clk0.
+  // step nor a glitch inside one counts. Only pairs of edges one core period (12.5 ns) apart are
+  // judged, because the clock-gated top stops clk0, and in a run with few table accesses even its
+  // least interval between edges can span cycles in which the inputs move with the core clock.
+  localparam real CORE_PERIOD_NS = 12.5;
   localparam DIN_LOW = 0;
   localparam ADDR_LOW = DATA_WIDTH;
   localparam MASK_LOW = DATA_WIDTH + ADDR_WIDTH;
@@ -103,7 +105,6 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 #(
   reg              csb0_was_high = 1'b0;
   real             change_ns [0:4];
   real             previous_edge_ns = -1.0;
-  real             least_interval_ns = -1.0;
   real             interval_ns;
   integer          pin;
   integer          reported = 0;
@@ -148,7 +149,7 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 #(
       port0_step_closed = 1'b1;
     end
     interval_ns = $realtime - previous_edge_ns;
-    if (snapshot_valid && least_interval_ns > 0.0 && interval_ns <= least_interval_ns + 0.001) begin
+    if (snapshot_valid && interval_ns <= CORE_PERIOD_NS + 0.001) begin
       for (pin = 0; pin < 5; pin = pin + 1) begin
         if (change_ns[pin] >= 0.0 && reported < 10) begin
           reported = reported + 1;
@@ -167,8 +168,6 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 #(
         end
       end
     end
-    if (previous_edge_ns >= 0.0 && (least_interval_ns < 0.0 || interval_ns < least_interval_ns))
-      least_interval_ns = interval_ns;
     previous_edge_ns = $realtime;
     snapshot_valid = 1'b0;
     #0.001;
