@@ -118,15 +118,15 @@ except = ["u_control.u_command_engine.quality_min[*]$_DFFE_PN0P_", "u_candidate_
 reason = "revision B's QUALITY_MIN and crossing threshold registers are new flops, added as clock sinks on existing leaves of the tree; the ECO removes no cell"
 
 # The ECO's size
-# Synthesis of the patch module gives 342 cells: 264 gates that zero the
-# candidates' bits and valids, 33 comparator cells, the decode, read-back
-# and response gates of QUALITY_MIN and IDENTITY (39), and its six
-# registers. Repair may add at most one buffer, hold buffer or diode for
+# Synthesis of the patch module gives 343 cells: 264 gates that zero the
+# candidates' bits and valids, 33 comparator cells, the decode, write
+# enable, read-back and response gates of QUALITY_MIN and IDENTITY (40),
+# and its six registers. Repair may add at most one buffer, hold buffer or diode for
 # each of them.
 [[goal]]
 figure = "cells_added"
-min = 342
-max = 684
+min = 343
+max = 686
 
 [[goal]]
 figure = "cells_removed"
@@ -140,14 +140,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of its own 342 nets (73 inside it and the 269
-# new data-pin nets) and of 301 start nets (the 269 nets it cuts from the
-# data pins, 24 register outputs it reads, two clock leaves, two reset nets,
-# and the chain and scan-enable nets at its two chain places): 643. Each
-# repair cell changes two nets at most, 684 for the bound on added cells.
+# The patch changes the pins of its own 343 nets (74 inside it and the 269
+# new data-pin nets) and of 302 start nets (the 269 nets it cuts from the
+# data pins, 25 register outputs it reads, two clock leaves, two reset nets,
+# and the chain and scan-enable nets at its two chain places): 645. Each
+# repair cell changes two nets at most, 686 for the bound on added cells.
 # Besides the nets whose pins change, the router may move only nets whose
 # wires lie over or beside a new cell's pin; counting at most one such net
-# for each net it lays again, at most 2 x (643 + 684) nets are rerouted.
+# for each net it lays again, at most 2 x (645 + 686) nets are rerouted.
 [[goal]]
 figure = "nets_rerouted"
-max = 2654
+max = 2662

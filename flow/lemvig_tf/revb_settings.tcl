@@ -37,6 +37,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 lappend REVB_BINDINGS table_phase_last source "$command_engine.table_phase\[3\]\$_SDFF_PP0_" Q
 lappend REVB_BINDINGS core_clear_n source {u_clock_reset.u_core_clear_sync.data_out$_DFF_P_} Q
+lappend REVB_BINDINGS core_running source "$command_engine.core_running\$_DFF_PN0_" Q
 for {set bit 0} {$bit < 3} {incr bit} {
   lappend REVB_BINDINGS "response_data\[$bit\]" cut "$command_engine.response_data\[$bit\]\$_SDFFE_PP0P_" D
 }

@@ -14,6 +14,7 @@ module lemvig_tf_revb_patch (
   input  logic [2:0]   command_data,
   input  logic         table_phase_last,
   input  logic         core_clear_n,
+  input  logic         core_running,
   input  logic [2:0]   response_data_in,
   input  logic [1:0]   response_code_in,
   output logic [2:0]   response_data_out,
@@ -44,7 +45,7 @@ module lemvig_tf_revb_patch (
   always_ff @(posedge command_clock or negedge command_reset_n) begin
     if (!command_reset_n) begin
       quality_min <= 3'd0;
-    end else if (command_valid && command_write && hit_quality_min) begin
+    end else if (command_valid && command_write && core_running && hit_quality_min) begin
       quality_min <= command_data;
     end
   end
