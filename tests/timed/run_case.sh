@@ -54,12 +54,20 @@ if ! grep -q "$expected" "$log"; then
   echo "$case_name: not refused for its fault ($expected)"
   exit 1
 fi
-# The captured value must turn unknown within a cycle of the violation.
+# The captured value must turn unknown within a cycle of a setup violation.
+# The first violation can come while the output is still unknown from the
+# start, which shows no new change, so any of them counts.
 if [ "$case_name" = slow_path ]; then
-  behind=$(awk -F'\t' -v flop="$capture" '$2 == flop && $4 == "setup" {print $1 / 1000.0; exit}' "$out/registers/violations.tsv")
-  if ! awk -v flop="$capture" -v at="${behind:-0}" '$1 == "WATCH" && $2 == flop && $4 == "unknown" \
-      && $6 >= at && $6 <= at + 12.5 {found = 1} END {exit !found}' "$out/registers/output.txt"; then
-    echo "$case_name: no unknown value at $capture within a cycle of its setup violation at ${behind:-no time} ns"
+  behind=""
+  for at in $(awk -F'\t' -v flop="$capture" '$2 == flop && $4 == "setup" {print $1 / 1000.0}' "$out/registers/violations.tsv"); do
+    if awk -v flop="$capture" -v at="$at" '$1 == "WATCH" && $2 == flop && $4 == "unknown" \
+        && $6 >= at && $6 <= at + 12.5 {found = 1} END {exit !found}' "$out/registers/output.txt"; then
+      behind=$at
+      break
+    fi
+  done
+  if [ -z "$behind" ]; then
+    echo "$case_name: no unknown value at $capture within a cycle of any of its setup violations"
     exit 1
   fi
   echo "$case_name: setup violation on $capture at $behind ns, unknown output behind it"
