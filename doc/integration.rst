@@ -23,7 +23,9 @@ Top level
 The top's pins stand on three edges. The north and south pins are on met4,
 and the west pins on met3, 5.44 um apart. On the west edge the clock,
 resets and bus stand in a row that starts level with the north strip, and
-the test pins in a row that starts level with the south strip.
+every test pin in a row that starts level with the south strip. From the
+bottom up that row holds ``scan_in[k]`` and ``scan_out[k]`` side by side for
+k from 0 to 24, then ``scan_en``, ``test_mode`` and ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +388,9 @@ them.
 The divider that makes the AXI clock has no reset. It is held only while
 both resets are asserted, so the AXI clock keeps running through either
 reset alone. The hold is taken through a synchronizer on ``clk``, ten core
-cycles after both resets go low, and released two cycles after either goes
-high (*Lemvig-TF specification*, section "Clocks and resets"). At
+cycles after both resets go low. When the first of them rises, the first
+rising edge of ``axi_clk_out`` comes on the fourth rising edge of ``clk``
+after it (*Lemvig-TF specification*, section "Clocks and resets"). At
 power-up both resets must be asserted together, with ``clk`` running, for
 at least those ten cycles, so that the divider starts from the hold.
 
@@ -1061,11 +1064,11 @@ Timed simulation
 Each top's hand-off SDF has been simulated with the top's final netlist, the
 partition's netlist at the four instances and the testbench, at
 ss_100C_1v60 with the SDF's maximum delays and at ff_n40C_1v95 with its
-minimum ones (``make timed-sims``, record 22 in the runs). A run of your own
+minimum ones (``make timed-sims``, record 23 in the runs). A run of your own
 should do the same in these respects:
 
 * Annotate the SDF at the top instance. Every cell with a timing model then
-  gets its delays (17,840 of the released top's own cells, 17,004 in each
+  gets its delays (18,047 of the released top's own cells, 17,004 in each
   partition copy, and the eight macros, which are timed at their pins).
   Fill, tap, diode and tie cells have none.
 * Keep every timing check on, with negative limits active and notifiers
@@ -1119,7 +1122,15 @@ since an asynchronous assertion comes at any phase. The cell model makes such
 a flop unknown where the chip takes 0 or 1. Its data are marked empty by the
 cleared valid registers, and in our runs no unknown reached a muon or bus
 output. It can show for a cycle at ``scan_out`` in ``func``, which carries the
-last flop of each chain.
+last flop of each chain. This holds for flip-flops alone. The table macros
+keep their contents through a reset, so a check violation at a macro's pins
+after a reset can leave a wrong word and must fail the run. Our runs of the
+test ``axi_reset`` fail so, with setup violations at the tables of columns 2
+and 3 some 6 to 19 ns after ``rst_n`` falls while lookups run (record 23).
+By reasoning they come from the partitions' lanes, whose selects and
+addresses the partitions' reset clears during a read, with the port's write
+enable held high, so no word can change. That rests on reasoning, since the
+simulator names no pin.
 
 A register access that finds the bus interface idle is answered on the fourth
 rising edge of ``axi_clk_out`` after the edge that takes it, one edge later
@@ -1127,16 +1138,12 @@ than in a simulation without delays (*Lemvig-TF interface*, section "Access
 order"). The timed runs gave 5 edges from the request to ``bvalid`` and to
 ``rvalid`` on all three tops at both corners.
 
-A core reset asserted while a bus access is being taken can make the chip
-lose that access. The bus interface's ready outputs are cleared through
-their asynchronous reset, 7.13 ns after ``rst_n`` falls at ss_100C_1v60 on
-the released top, and can so change inside the 11.3 ns before an
-``axi_clk_out`` edge in which the master samples them. The master then
-counts a handshake that the interface did not take and waits for its
-response forever. The timed runs showed it at ss_100C_1v60 on all three
-tops. It is an open item of the design (README, section Open items), and
-until it is mended a master should not start a bus access while ``rst_n``
-can fall, or should time it out.
+A core reset takes the bus interface's readies low on a rising edge of
+``axi_clk_out``, so they never change inside the master's sampling window,
+and an access that the interface takes on one of the first three edges after
+``rst_n`` falls ends in SLVERR (*Lemvig-TF interface*, section "Resets").
+The timed test ``core_reset`` passes on all three tops at both corners
+(record 23).
 
 Memory BIST map
 ---------------

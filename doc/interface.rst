@@ -104,6 +104,33 @@ data zero. In release 1.2 that includes 0x001C, which revision B answers OKAY
 like any register. All registers, the realign count and the MBIST result are
 cleared by a core reset and are not touched by an AXI reset.
 
+A write of ``SECTOR_ENABLE``, ``TIME_OF_FLIGHT`` or ``EDGE_WIDTH`` takes
+effect at a fixed point of the cluster stream. Let B be the rising edge of
+``axi_clk_out`` on which BVALID of the write is first asserted, and number
+the core cycles so that the one that B starts is cycle 0. The new value then
+applies from cycle n below, given for the chip and for a simulation without
+delays, and everything before it keeps the old value.
+
+===================  ===============================================  ======  ==============
+register             the new value applies to                         chip    without delays
+===================  ===============================================  ======  ==============
+``SECTOR_ENABLE``    every beat at the cluster port in cycle n or     -3      -1
+                     later, in all four sectors
+``TIME_OF_FLIGHT``   every seed of sector s whose beat is at the      -10     -8
+                     cluster port in cycle n or later
+``EDGE_WIDTH``       every crossing whose beat 0 is at the cluster    -23     -21
+                     port in cycle n or later
+===================  ===============================================  ======  ==============
+
+One ``SECTOR_ENABLE`` write thus acts on all four sectors from the same beat.
+The enable acts on single beats, so the first beat to take a new value can be
+beat 1 of a crossing whose beat 0 was taken under the old one. A crossing
+judged with a new ``EDGE_WIDTH`` sends its first muon beat in cycle 2 or
+later (4 without delays), and every crossing whose first muon beat leaves
+before that is judged with the old value. The columns differ because the
+chip asserts BVALID one AXI clock cycle later than a simulation without
+delays, as it does for the bus answer (section "Access order").
+
 In revision B, a candidate whose quality is below ``QUALITY_MIN`` never
 appears in ``muon_data``. The top takes ``QUALITY_MIN`` once for each
 crossing, on the edge on which it captures the crossing's candidates, so a
@@ -120,12 +147,15 @@ is set.
 Access order
 ------------
 
-The bus interface serves one access at a time, read or write, and completes
-it in the core before it takes the next. When a read address and a write
-(address and data) are both waiting in the same cycle, the write goes first.
-A write is taken when both its address and its data have arrived, in either
-order. Responses come in the order of the accesses. So two accesses never
-meet on one register, one table word or one macro port.
+The bus interface serves one access at a time, read or write. An access ends
+with its response handshake, and the interface takes the next one only after
+the master has taken the response (``bready`` or ``rready``). A master that
+holds ``bready`` low until a later read has returned therefore waits forever.
+When a read address and a write (address and data) are both waiting in the
+same cycle, the write goes first. A write is taken when both its address and
+its data have arrived, in either order. Responses come in the order of the
+accesses. So two accesses never meet on one register, one table word or one
+macro port.
 
 A register access that finds the interface idle is answered on the fourth
 rising edge of ``axi_clk_out`` after the edge that takes it. A master that
@@ -149,7 +179,9 @@ its sector, the bus, or the BIST.
 * A sector is idle when it is disabled and its last lookup has returned.
   ``STATUS[s]`` shows it. After ``SECTOR_ENABLE[s]`` is cleared, the sector
   stops taking crossings (each new beat is taken as empty) and sends empty
-  candidates, and it sets idle only once no lookup is in flight.
+  candidates, and it sets idle only once no lookup is in flight. It does so
+  8 to 20 core cycles after the handshake that completes the write clearing
+  the enable.
 * A table access (read or write, road or pT table of sector ``s``) is served
   only while sector ``s`` is idle and no MBIST runs. Otherwise it ends in
   SLVERR, a read with data zero, and the table is not touched.
@@ -177,39 +209,69 @@ table read and enable write in the same cycle          write first; the read the
 MBIST
 -----
 
-Writing 1 to ``MBIST_CONTROL[0]`` starts a run. ``STATUS[4]`` is high while
-it runs, and when it ends ``STATUS[5]`` is set and ``MBIST_RESULT`` holds a
-sticky fail bit for each port of each macro (zero when all passed). A new
-start clears ``STATUS[5]`` and the result. A run takes about 10,300 core
-cycles, under the limit of 25,000.
+Writing 1 to ``MBIST_CONTROL[0]`` starts a run. A write with bit 0 clear is
+answered OKAY and does nothing, also while a run is in progress or a sector
+is enabled. ``STATUS[4]`` is high while a run is in progress, and when it
+ends ``STATUS[5]`` is set and ``MBIST_RESULT`` holds a sticky fail bit for
+each port of each macro (zero when all passed). A new start clears
+``STATUS[5]`` and the result. A run takes about 10,300 core cycles, under the
+limit of 25,000. A run writes every word of every table, so the tables must
+be loaded again after it. A core reset ends a run at once and leaves the
+tables as far as the run had written them.
 
 Resets
 ------
 
-=============================  =========================================================
+=============================  ==================================================================
 event                          outcome
-=============================  =========================================================
-``rst_n`` low (core reset)     pipeline, configuration, realign count, MBIST and table
-                               access cleared. The bus interface holds ``awready``,
-                               ``wready`` and ``arready`` low, and an access that it had
-                               already taken ends in SLVERR. The AXI clock keeps running.
-``axi_rst_n`` low              only the bus interface is cleared: no valid responses,
-                               ready low. Tracks keep flowing, configuration stays.
-                               A register write that the core had taken completes in the
-                               core; one that it had not taken is lost whole.
+=============================  ==================================================================
+``rst_n`` low (core reset)     pipeline, configuration, realign count, MBIST and table access
+                               cleared, table words kept. The bus interface takes ``awready``,
+                               ``wready`` and ``arready`` low on a rising edge of
+                               ``axi_clk_out``, once its synchronizer has seen the reset, so they
+                               can still be high on the first three rising edges after the fall.
+                               They are low from the fourth until the bus opens again. An access
+                               that the interface takes on one of those three edges ends in
+                               SLVERR. The AXI clock keeps running.
+``axi_rst_n`` low              only the bus interface is cleared: no valid responses, ready low.
+                               Tracks keep flowing, configuration stays. A register write that
+                               the core had taken completes in the core; one that it had not
+                               taken is lost whole.
 both low                       as both, and the divider is held, so the AXI clock stops
-``rst_n`` falls during an       an access that the core answers within two cycles of the
-access                         fall completes with its normal response, because the
-                               synchronous clear arrives two cycles later. What it wrote
-                               is still cleared by the reset. A table write cut by the
-                               reset ends in SLVERR, and its word may hold the old or the
-                               new value. A write of which only the address or only the
-                               data had arrived is not yet taken: it waits and is served
-                               after the reset.
-after either reset ends        the bus interface opens after two AXI clock edges with both
-                               domains out of reset. An access in the first cycle after a
-                               reset ends waits with ready low until then, and is served.
-=============================  =========================================================
+``rst_n`` falls during an      the core takes an access on the fifth rising edge of ``clk`` after
+access                         the handshake that completes it, or later for a read that waits
+                               behind a write. An access that the core takes before the fall, or
+                               on the first rising edge of ``clk`` after it, ends with its normal
+                               response. The data of a register read that the core answers after
+                               the fall are free, each bit holding the register's value from
+                               before or after the reset (after it, in a simulation without
+                               delays). From the fall until the core's synchronous clear has ended
+                               the core carries out no register write, MBIST start or table
+                               access, so whatever a register write changed is cleared by the
+                               reset, and nothing that reaches the core during a reset is carried
+                               out after it, however short the pulse. An access that the core
+                               takes later, and a table access that it has not answered, ends in
+                               SLVERR, a read with data zero. A table write cut by the reset
+                               changes only its own word, which may hold the old value, the new
+                               one or a mix of both. A write of which only the address or only
+                               the data had arrived is not yet taken. It waits and is served
+                               after the reset, unless its other half arrives on one of the first
+                               three edges after the fall, which ends it in SLVERR.
+after either reset ends        the first access is taken on rising edge 8 or 9 of ``axi_clk_out``
+                               after ``rst_n`` rises, on edge 11 after ``axi_rst_n`` rises and on
+                               edge 11 after both rise together. A simulation without delays
+                               takes it one edge earlier (7 or 8, 10 and 10), because the bus
+                               interface there sees the core open on the edge that opens it.
+                               After a short pulse on ``rst_n``, an access presented right after
+                               the rise can still be taken on one of the first three edges after
+                               the fall, and it then ends in SLVERR (row ``rst_n`` low). Any
+                               other access presented earlier waits with ready low and is served.
+=============================  ==================================================================
+
+Counts of edges from a reset pin assume that the pin's change is seen on the
+first rising edge after it. In the chip it can be seen one edge later, and the
+count is then one higher (*Lemvig-TF specification*, section "Clocks and
+resets").
 
 The muon output carries no crossing (``muon_valid`` low) from a core reset
 until the first crossing after the frame has aligned has passed through the

@@ -45,7 +45,7 @@ Beat
 Each sector receives a 128-bit beat in every core cycle. A beat holds two
 cluster slots for each of stations 1 to 4. Station ``s`` (1 to 4), slot ``k``
 (0 or 1) sits at bits ``16*(2*(s-1)+k) +: 16``. A beat whose
-``cluster_valid`` is low is taken as sixteen empty slots.
+``cluster_valid`` is low is taken as eight empty slots.
 
 A crossing is two beats. Its cluster index ``j`` (0 to 3) for a station is
 ``2*beat + k``, so beat 0 carries clusters 0 and 1 and beat 1 carries clusters
@@ -76,9 +76,11 @@ One ``cluster_first`` input marks beat 0 of a crossing for the whole chip.
 The top registers it with the clusters and keeps a crossing phase that
 toggles every cycle. Until the first ``cluster_first`` after a core reset the
 frame is not aligned and no beat is part of a crossing. The first
-``cluster_first`` aligns the frame. After that a beat is beat 0 when
-``cluster_first`` is high or the previous beat was beat 1, and beat 1
-otherwise.
+``cluster_first`` aligns the frame. After ``rst_n`` rises, a ``cluster_first``
+counts from the third rising edge of ``clk`` on. The first two edges ignore
+it, because the input registers are still held in reset. Once the frame is
+aligned, a beat is beat 0 when ``cluster_first`` is high or the previous beat
+was beat 1, and beat 1 otherwise.
 
 A ``cluster_first`` that arrives when the previous beat was beat 0 realigns
 the frame: this beat becomes beat 0, and the crossing that began one cycle
@@ -463,9 +465,18 @@ resets are asserted, and that hold is taken and released through a
 synchronizer on ``clk``, so the AXI clock never glitches and keeps running
 through either reset alone. The hold is taken ten core cycles after both
 resets go low, so that the bus interface sees its own clear on a running
-clock before the clock stops. It is released two cycles after either reset
-goes high. At power-up both resets must be asserted together, because the
-divider has no reset of its own.
+clock before the clock stops. When the first of them rises, the first rising
+edge of ``axi_clk_out`` comes on the fourth rising edge of ``clk`` after it.
+At power-up both resets must be asserted together, because the divider has no
+reset of its own.
+
+Counts of clock edges from a reset pin, here and in *Lemvig-TF interface*,
+assume that the pin's change is seen on the first rising edge after it, as in
+a simulation without delays. In the chip a reset pin reaches its
+synchronizers up to 10 ns after it changes (*Lemvig-TF integration notes*,
+section "Resets and their order"). A change less than about 10 ns before a
+rising edge can then be seen one edge later, and the count from the pin is
+one higher.
 
 The synchronized core reset reaches each partition through a release stage
 of its own, one register per column next to the partition's reset pin. It
@@ -500,7 +511,37 @@ beside them.
 The core opens to bus requests only after two rising edges of the AXI clock
 with both domains out of reset. Before that, and while either reset is
 active, the core follows the request toggle without acting on it, so a
-random value left from power-up is never taken as a request.
+random value left from power-up is never taken as a request. From the fall
+of the synchronized core reset until the synchronous clear has ended, the
+command engine carries out no register write, MBIST start or table access.
+That reset falls with ``rst_n`` but is released two edges before the clear,
+so without this a command taken in between could write a register that has
+already left its reset. Nothing that reaches the core during a reset is
+carried out after it, however short the pulse on ``rst_n``.
+
+The bus interface's ``awready``, ``wready`` and ``arready`` take no
+asynchronous clear from ``rst_n``, because the master samples them on edges
+of ``axi_clk_out``. A clear at any other moment could change them inside the
+master's setup time, and the master would then count a handshake that the
+interface did not take. A core reset reaches them through a synchronizer on the AXI clock and
+takes them low on a rising edge. They can therefore still be high on the
+first three rising edges of ``axi_clk_out`` after ``rst_n`` falls, and they
+are low from the fourth. An access that the interface takes on those edges
+ends in SLVERR. Only ``axi_rst_n``, under which the master is reset as well,
+clears them asynchronously.
+
+A core reset keeps the table words. The registers that drive the macros'
+port-0 inputs take no asynchronous clear, so a reset never changes a macro
+input between clock edges. Those of the bus access take only the synchronous
+clear, and their address, mask and data follow the command every cycle, so
+only the select and the owner depend on whether a table access starts. The
+collars' BIST input registers have no reset, since they follow the sequencer
+one edge later. When a core reset cuts a table write, the write can change
+only its own word. That word may hold the old value, the new one or a mix of
+both, since a reset that falls close to an edge can leave the start of the
+access undecided at that edge. Every other word is kept through a core
+reset. An MBIST run writes every word anyway, and a reset that ends a run
+leaves the words as far as the run had written them.
 
 Modes
 -----
@@ -735,6 +776,19 @@ and hold the port-0 collars and the lane-0 wires. The last road table
 stands one column gap from the core's east edge, so that its port-1 pins on
 that edge get a channel like the other tables'. Flush with the edge, their
 wires came down on met5 with no row near for a diode (run 12).
+
+The west edge holds two rows of pins on met3, 5.44 um apart. The first
+starts at the clock pin, level with the north strip, and holds ``rst_n``,
+``axi_rst_n``, ``axi_clk_out`` and the bus below it. The second starts level
+with the south strip and holds every test pin, from the bottom up: the
+partitions' chain ports, each ``scan_in[k]`` beside its ``scan_out[k]`` in
+the order of k, the top's own chains (``scan_in[24:20]``, ``scan_out[24:20]``),
+``scan_en``, ``test_mode`` and ``scan_clk``. The partitions' chain wires run
+east from there to the scan pins at the south end of each partition. The
+core clock multiplexer, which joins ``clk`` and ``scan_clk``, is placed at
+the top of the west block under the clock pin, where the trunk turns east.
+Left to the placer, it stood halfway between the two pins and its output
+missed the clock slew bound after the tree (run 23).
 
 Wire count
 ~~~~~~~~~~
@@ -983,8 +1037,8 @@ Since run 15 the count takes a net as scan only when it loads nothing but
 scan inputs, and it counts the bus interface's nets (``s_axi_*``,
 ``u_control.u_axi_interface``) as a group of their own. Of run 11's 157
 scan nets at ``P0w.M`` most were that link, whose flops also feed the next
-scan input. The partitions' chain ports stand on the south edge beside
-their scan pins, and candidate_first lands in one register per column.
+scan input. In run 17 the partitions' chain ports stood on the south edge
+beside their scan pins, and candidate_first lands in one register per column.
 Since run 17 the command engine's region ends at road table 0's top edge,
 and the first global placement keeps cells sparse in the north strip's
 corner at each partition gap and in the south strip where the candidates of
