@@ -84,6 +84,15 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 21d       lemvig_tf      11_finish       +1.789    0.000     +0.077   452         0        216,290 um2, 9.5%
 21e       lemvig_tf      11_finish       +1.518    0.000     +0.085   452         0        216,144 um2, 9.5%
 21        lemvig_tf      11_finish       +1.861    0.000     +0.075   452         0        216,200 um2, 9.5%
+23a       lemvig_tf      11_finish       +1.711    0.000     +0.046   1,304       not run  217,163 um2, 9.6%
+23b       lemvig_tf      9_route         +0.865    0.000     not run  177         not run  212,445 um2, 9.4%
+23c       lemvig_tf      9_route         +1.341    0.000     not run  432         not run  215,101 um2, 9.5%
+23d       lemvig_tf      8_cts           not run   not run   not run  not run     not run  not run
+23e       lemvig_tf      8_cts           not run   not run   not run  not run     not run  not run
+23f       lemvig_tf      8_cts           not run   not run   not run  not run     not run  not run
+23        lemvig_tf      11_finish       +1.397    0.000     +0.050   425         0        214,791 um2, 9.5%
+23        lemvig_tf      13_revb_finish  +0.861    0.000     +0.063   425         0        218,181 um2, 9.6%
+23        lemvig_tf      11_finish       +1.692    0.000     +0.017   254         0        213,955 um2, 9.4%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -185,7 +194,19 @@ table; its record gives each test's result, and
 ``22_lemvig_tf_timed_violations.csv`` every timing-check violation with its
 class.
 
-Pictures are in ``pictures/``: the routed clock-gated top and partition of
+Run 23 lays out the three tops again with the repaired RTL of the core
+reset and every test pin on the west edge: release 1.2's top, revision B as
+the ECO on it (its overflow is the start's), and the clock-gated top, in
+that order in the table. Runs 23a to 23f are its variants, each named in
+the record: 23b and 23c were made only to tell the RTL's and the pins'
+share of the overflow apart, and 23d to 23f stopped at the clock tree.
+Their overflow is that ahead of the detailed route. The record's
+``23_lemvig_tf_timed_violations.csv`` lists every timing-check violation of
+run 23's timed simulations.
+
+Pictures are in ``pictures/``: the routed top of run 23 and its congestion
+map ahead of the detailed route, ``lemvig_tf_run23_route.png`` and
+``lemvig_tf_run23_congestion.png``, the routed clock-gated top and partition of
 run 21, ``lemvig_tf_run21_route.png`` and ``lemvig_sector_run21_route.png``,
 and the congestion map of run 21's placement,
 ``lemvig_tf_run21_congestion.png``, the congestion map of run 18c's placement,

@@ -12,7 +12,7 @@ lemvig_sector,exceptions,3
 lemvig_sector,hold_slack_ns,0.05481
 lemvig_sector,max_delays_ns,6
 lemvig_sector,period_ns,12.5
-lemvig_sector,power_mw,15.3999
+lemvig_sector,power_mw,15.4085
 lemvig_sector,setup_slack_ns,0.205194
 lemvig_sector,synth_cells,13936
 lemvig_sector,timed_endpoints,18733
@@ -30,7 +30,7 @@ lemvig_sector-lowpower,exceptions,3
 lemvig_sector-lowpower,hold_slack_ns,0.032196
 lemvig_sector-lowpower,max_delays_ns,6
 lemvig_sector-lowpower,period_ns,12.5
-lemvig_sector-lowpower,power_mw,12.7854
+lemvig_sector-lowpower,power_mw,12.7934
 lemvig_sector-lowpower,setup_slack_ns,0.217132
 lemvig_sector-lowpower,synth_cells,12686
 lemvig_sector-lowpower,timed_endpoints,18940
@@ -40,52 +40,52 @@ lemvig_tf,bench_mbist_cycles,10250
 lemvig_tf,bench_seeds_per_crossing,4
 lemvig_tf,bench_workload_end_ns,248550
 lemvig_tf,bench_workload_start_ns,227550
-lemvig_tf,cell_area_um2,211814
+lemvig_tf,cell_area_um2,214791
 lemvig_tf,core_area_um2,5.70234e+06
 lemvig_tf,die_area_um2,5.77155e+06
-lemvig_tf,excepted_endpoints,4538
+lemvig_tf,excepted_endpoints,4150
 lemvig_tf,exceptions,8
-lemvig_tf,hold_slack_ns,0.059074
+lemvig_tf,hold_slack_ns,0.050289
 lemvig_tf,max_delays_ns,30
 lemvig_tf,period_ns,12.5
-lemvig_tf,power_mw,157.799
-lemvig_tf,setup_slack_ns,1.92841
-lemvig_tf,synth_cells,8009
-lemvig_tf,timed_endpoints,33362
-lemvig_tf,wire_length_um,2.60084e+06
+lemvig_tf,power_mw,157.953
+lemvig_tf,setup_slack_ns,1.39688
+lemvig_tf,synth_cells,8074
+lemvig_tf,timed_endpoints,32787
+lemvig_tf,wire_length_um,2.76785e+06
 lemvig_tf-lowpower,bench_latency_cycles,26
 lemvig_tf-lowpower,bench_mbist_cycles,10250
 lemvig_tf-lowpower,bench_seeds_per_crossing,4
 lemvig_tf-lowpower,bench_workload_end_ns,248550
 lemvig_tf-lowpower,bench_workload_start_ns,227550
-lemvig_tf-lowpower,cell_area_um2,216200
+lemvig_tf-lowpower,cell_area_um2,213955
 lemvig_tf-lowpower,core_area_um2,5.70234e+06
 lemvig_tf-lowpower,die_area_um2,5.77155e+06
-lemvig_tf-lowpower,excepted_endpoints,4550
+lemvig_tf-lowpower,excepted_endpoints,4212
 lemvig_tf-lowpower,exceptions,8
-lemvig_tf-lowpower,hold_slack_ns,0.074814
+lemvig_tf-lowpower,hold_slack_ns,0.017465
 lemvig_tf-lowpower,max_delays_ns,30
 lemvig_tf-lowpower,period_ns,12.5
-lemvig_tf-lowpower,power_mw,129.011
-lemvig_tf-lowpower,setup_slack_ns,1.86122
-lemvig_tf-lowpower,synth_cells,8340
-lemvig_tf-lowpower,timed_endpoints,33486
-lemvig_tf-lowpower,wire_length_um,2.59961e+06
+lemvig_tf-lowpower,power_mw,128.162
+lemvig_tf-lowpower,setup_slack_ns,1.69161
+lemvig_tf-lowpower,synth_cells,8437
+lemvig_tf-lowpower,timed_endpoints,32056
+lemvig_tf-lowpower,wire_length_um,2.75762e+06
 lemvig_tf-revb,bench_latency_cycles,26
 lemvig_tf-revb,bench_mbist_cycles,10250
 lemvig_tf-revb,bench_seeds_per_crossing,4
 lemvig_tf-revb,bench_workload_end_ns,248550
 lemvig_tf-revb,bench_workload_start_ns,227550
-lemvig_tf-revb,cell_area_um2,214974
+lemvig_tf-revb,cell_area_um2,218181
 lemvig_tf-revb,core_area_um2,5.70234e+06
 lemvig_tf-revb,die_area_um2,5.77155e+06
-lemvig_tf-revb,excepted_endpoints,4550
+lemvig_tf-revb,excepted_endpoints,4162
 lemvig_tf-revb,exceptions,8
-lemvig_tf-revb,hold_slack_ns,0.069492
+lemvig_tf-revb,hold_slack_ns,0.062793
 lemvig_tf-revb,max_delays_ns,30
 lemvig_tf-revb,period_ns,12.5
-lemvig_tf-revb,power_mw,157.948
-lemvig_tf-revb,setup_slack_ns,1.90601
-lemvig_tf-revb,synth_cells,8470
-lemvig_tf-revb,timed_endpoints,33422
-lemvig_tf-revb,wire_length_um,2.6465e+06
+lemvig_tf-revb,power_mw,158.097
+lemvig_tf-revb,setup_slack_ns,0.861437
+lemvig_tf-revb,synth_cells,8414
+lemvig_tf-revb,timed_endpoints,32847
+lemvig_tf-revb,wire_length_um,2.81688e+06

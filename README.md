@@ -9,33 +9,43 @@ table and a pT table per sector) and its own logic, with an AXI4-Lite
 interface, scan and memory BIST. It is built in sky130 with the sky130hd
 cells at 80 MHz.
 
-![Top level of release 1.2, routed (run 17)](runs/pictures/lemvig_tf_run17_route.png)
+![Top level of release 1.2, routed (run 23)](runs/pictures/lemvig_tf_run23_route.png)
 
 The block is handed off as three tops with one outline and one set of pins.
 Release 1.2 is the signed-off design. Revision B adds a programmable least
 track quality (`QUALITY_MIN` at 0x001C, `IDENTITY` reads 0x4C54_4602) as a
 functional ECO on release 1.2's routed top, with the partitions, macros,
-outline and pins as released (run 20). The clock-gated block implements
-revision B again at both levels with clock gates, as a pin-compatible
-replacement with release 1.2's outline, pins and macro places (run 21).
+outline and pins as released. The clock-gated block implements revision B
+again at both levels with clock gates, as a pin-compatible replacement with
+release 1.2's outline, pins and macro places (run 21).
 
-The clock-gated block draws 17 to 18% less power than release 1.4 (12.785
-against 15.400 mW in the partition, 129.01 against 157.948 mW at the top,
-run 21). That saving was counted over the bench's whole workload run (0 to
+Run 23 laid out all three tops again, with three repairs of the top's RTL
+around the core reset and every test pin on the west edge. A short pulse on
+`rst_n` can no longer let a register write or an MBIST start land after
+it, no asynchronous clear reaches a macro's inputs, so a cut table write
+can change only its own word, and the bus interface's readies change only
+on AXI clock edges. Revision B's ECO ran again on the new top. The
+partitions keep their RTL and layouts.
+
+The clock-gated block draws 17 to 19% less power than release 1.2's (12.793
+against 15.409 mW in the partition, 128.16 against 157.95 mW at the top,
+run 23). That saving was counted over the bench's whole workload run (0 to
 248,550 ns), most of which is the loading of the tables over the bus. Over
-the traffic window alone (227,550 to 248,550 ns) the saving is 11.3% at the
-partition (23.77 to 21.09 mW) and 5.8% at the top (about 199.2 to 187.5 mW,
-on run 21e's layout). The saving at the tables rests on their typical-only
-Liberty and is an estimate.
+the traffic window alone (227,550 to 248,550 ns) run 21 measured 11.3% at
+the partition (23.77 to 21.09 mW) and 5.8% at the top (about 199.2 to 187.5
+mW, on run 21e's layout). The saving at the tables rests on their
+typical-only Liberty and is an estimate.
 
-Release 1.6 builds all three tops and both partitions from a clean
-checkout, and `make signoff` gives SIGNOFF PASS for every configuration,
-with every project check passing (section Release 1.6). Two items stay
-open. The timed netlist simulation loses a bus read when a core reset is
-asserted during the access at ss_100C_1v60 on all three tops, a fault of
-the RTL. And the global route ahead of the detailed route overflows, by 15
-tracks on the released top and 11 on the clock-gated top. Both stand under
-Open items and in `signoff/pending`.
+The sign-off command gives SIGNOFF PASS for every configuration on run 23's
+layouts (section Sign-off of run 23). Four of the project's own targets are
+missed there and stand under Open items and in `signoff/pending`: the
+global route still overflows ahead of the detailed route, sector 3's
+`status_idle` misses its port budget by 0.25 ns on release 1.2's top and
+revision B, the clock-gated top's clock spread is 0.887 ns at ss against
+0.5 ns, and the timed test `axi_reset` fails on setup violations at the
+tables while the partitions' lanes are reset. The timed test `core_reset`,
+which lost a bus read at ss in run 22, passes on all three tops at both
+corners.
 
 The design is described in [Lemvig-TF specification](doc/specification.rst),
 its ports and registers in [Lemvig-TF interface](doc/interface.rst), the
@@ -46,50 +56,49 @@ that decided something has a record in [Runs](runs/README.rst).
 
 ## Targets and results
 
-Release 1.2's and revision B's columns come from the release 1.4 run on
-the layouts of runs 15, 17 and 20 (release notes, section "Release 1.4"),
-and the clock-gated block's from run 21, whose layouts releases 1.5 and 1.6
-rebuilt byte for byte. The timed rows come from run 22, which release 1.6
-repeated with the same results. Each is the sign-off command's whole run of the
-configuration, the project's own checks on the same layouts
-([Project sign-off checks](scripts/signoff/README.rst)) or the bench test
-named. Figures on paths through the SRAMs rest on their typical-only model
-and are estimates.
+Every column comes from run 23's layouts, in the working build of commit
+`75d1392`: the sign-off command's whole run of each configuration, the
+project's own checks on the same layouts
+([Project sign-off checks](scripts/signoff/README.rst)), the timed
+simulations or the bench test named. The partitions' layouts are those of
+release 1.6. Figures on paths through the SRAMs rest on their typical-only
+model and are estimates.
 
 | target | limit | release 1.2 | revision B | clock-gated block | source |
 |---|---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | same run (the partition is not run again) | PASS, 28 checks (`lemvig_sector-lowpower`) | release run |
-| sign-off, top | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table) | PASS, 30 checks (`lemvig_tf-lowpower`) | release run |
-| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | +0.217 ns | release run |
-| partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | +0.032 ns | release run |
-| top setup, ss, by the partition's views | 0 ns | +1.928 ns | +1.906 ns | +1.861 ns | release run |
-| top hold, all corners and modes | 0 ns | +0.059 ns | +0.069 ns | +0.075 ns | release run |
-| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.428 ns (func, mbist), +4.209 ns (shift) | +0.483 ns (func, mbist), +6.443 ns (shift) | own check |
-| flat hold across both levels, ss and ff | 0 ns | +0.022 ns (ff, at `muon_data[55]`) | +0.043 ns (ff) | +0.075 ns (ff) | own check |
-| slew, capacitance | Liberty and SDC limits | pass at both levels | pass | pass | release run |
-| clock slew at registers, tt | 150 ps | 79 ps at the top | 79 ps | 82 ps | release run |
-| core clock spread over both levels and the SRAMs | 0.5 ns | 0.308 ns ss, 0.199 ns tt, 0.146 ns ff (AXI divider set aside, as the source of its clock) | 0.308 ns ss, 0.197 ns tt, 0.146 ns ff (15,729 sinks) | 0.490 ns ss, 0.320 ns tt, 0.217 ns ff | own check |
-| one set of partition port budgets in all four contexts | every pin inside | every pin inside, least margin 132 ps | every pin inside, least margin 132 ps (`status_idle` of sector 3: 621 ps) | every pin inside | own check |
-| functional macro paths with BIST in | 1.0 ns setup slack | 1.972 ns (estimate, typical-only SRAM views) | 1.972 ns (estimate) | 1.863 ns (estimate) | own check |
-| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing, also timed at ss and ff | 26 cycles, also timed | 26 cycles, also timed | bench `test=workload`, timed run 22 |
-| seeds resolved per crossing and sector | 4 | 4.00, also timed at ss and ff | 4.00, also timed | 4.00, also timed | bench `test=workload`, timed run 22 |
-| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists, 10,248 timed at ss and ff | 10,250 cycles, 10,248 timed | 10,250 cycles, 10,248 timed | bench `test=mbist`, own check, timed run 22 |
-| timed netlist simulation, ss_100C_1v60 and ff_n40C_1v95, every cell annotated, every check on | every test passes | 11 of 12 (`core_reset` at ss fails, Open items) | 13 of 14 (the same) | 13 of 14 (the same) | own check, run 22 |
-| bus answer, `axi_clk_out` edges from request to `bvalid` and `rvalid` | none (the interface gives it) | 5 and 5 timed at both corners, 4 and 4 without delays | the same | the same | own check, run 22 |
-| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | 12,686 synthesized, 16,117 placed | release run |
-| top's own cells | estimate 14,000 | 8,009 synthesized, 17,942 placed | 8,470 synthesized, 18,407 placed (457 added by the ECO) | 8,340 synthesized, 18,381 placed | release run |
-| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | 49.7% at the floorplan (missed, Open items), 56.0% routed | release run |
-| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | unchanged | release run |
-| plain channels | at most 30 um | pass | unchanged | pass (partition) | floorplan check |
-| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own, 20 through the partitions), 6.5% apart; every chain shifts | 25 chains of 602 to 644 (own 602 to 606, with the six new registers), 6.5% apart; every chain shifts | partition 5 of 644; at the top 25 chains of 603 to 644, 6.4% apart; every chain shifts | own checks |
-| routing layers | partition met1-met4, top met1-met5 | pass | pass | pass | floorplan check, sign-off |
-| static IR drop, ss | 1% partition, 2% top | partition 0.0094% (VGND), 0.0073% (VPWR); top 0.060% (VGND), 0.050% (VPWR) | top 0.060% (VGND), 0.050% (VPWR) | partition 0.0055% (VGND), 0.0068% (VPWR); top 0.039% (VGND), 0.040% (VPWR) | release run |
-| power, ss_100C_1v60, bench `test=workload`, the whole run (0 to 248,550 ns) | none | partition 15.4 mW; top 157.8 mW (5 mW for each SRAM) | top 157.9 mW | partition 12.785 mW; top 129.01 mW | release run |
-| hold buffers | under 8% of cell area | partition 1.29%; top 6.46% of its own cells | 6.36% of its own cells | partition 1.38%; top 6.69% of its own cells | own check |
-| DRC, LVS | clean | pass at both levels | pass | pass | release run |
+| sign-off, partition | SIGNOFF PASS | PASS, 28 checks, figures recorded | same run (the partition is not run again) | PASS, 28 checks, figures recorded (`lemvig_sector-lowpower`) | sign-off run |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks, figures recorded | PASS, 31 checks (`lemvig_tf-revb`, with its frozen table) | PASS, 30 checks (`lemvig_tf-lowpower`) | sign-off run |
+| partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | +0.217 ns | sign-off run |
+| partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | +0.032 ns | sign-off run |
+| top setup, ss, by the partition's views | 0 ns | +1.397 ns | +0.861 ns | +1.692 ns | sign-off run |
+| top hold, all corners and modes | 0 ns | +0.050 ns | +0.063 ns | +0.017 ns | sign-off run |
+| flat setup across both levels, ss, func, mbist and shift | 0 ns | +0.428 ns (func, mbist), +4.495 ns (shift) | +0.428 ns (func, mbist), +4.495 ns (shift) | +0.483 ns (func, mbist), +3.959 ns (shift) | own check |
+| flat hold across both levels, ss and ff | 0 ns | +0.028 ns (ff) | +0.027 ns (ff) | +0.018 ns (ff) | own check |
+| slew, capacitance | Liberty and SDC limits | pass at both levels | pass | pass | sign-off run |
+| clock slew at registers, tt | 150 ps | 73 ps at the top | 114 ps | 80 ps | sign-off run |
+| core clock spread over both levels and the SRAMs | 0.5 ns | 0.391 ns ss, 0.241 ns tt, 0.177 ns ff (AXI divider set aside, as the source of its clock) | 0.459 ns ss, 0.249 ns tt, 0.176 ns ff | missed: 0.887 ns ss, 0.498 ns tt, 0.344 ns ff (Open items) | own check |
+| one set of partition port budgets in all four contexts | every pin inside | missed: sector 3's `status_idle` needs 8.254 ns at ss against 8.0 ns (Open items), every other pin inside | missed: the same pin, 8.260 ns | every pin inside | own check |
+| functional macro paths with BIST in | 1.0 ns setup slack | 1.818 ns (estimate, typical-only SRAM views) | 1.602 ns (estimate) | 1.695 ns (estimate) | own check |
+| latency, cluster port to muon port | at most 32 cycles | 26 cycles, the same for every crossing, also timed at ss and ff | 26 cycles, also timed | 26 cycles, also timed | bench `test=workload`, timed run 23 |
+| seeds resolved per crossing and sector | 4 | 4.00, also timed at ss and ff | 4.00, also timed | 4.00, also timed | bench `test=workload`, timed run 23 |
+| MBIST, March C- on all macros in parallel | at most 25,000 cycles | 10,250 cycles on RTL and on the final netlists, 10,248 timed at ss and ff | 10,250 cycles, 10,248 timed | 10,250 cycles, 10,248 timed | bench `test=mbist`, own check, timed run 23 |
+| timed netlist simulation, ss_100C_1v60 and ff_n40C_1v95, every cell annotated, every check on | every test passes | 11 of 12 (`axi_reset` at ss fails, Open items) | 13 of 14 (`axi_reset` at ss) | 13 of 14 (`axi_reset` at ff) | own check, run 23 |
+| bus answer, `axi_clk_out` edges from request to `bvalid` and `rvalid` | none (the interface gives it) | 5 and 5 timed at both corners, 4 and 4 without delays | the same | the same | own check, run 23 |
+| partition cells | estimate 17,000 | 13,936 synthesized, 17,254 placed | same partition | 12,686 synthesized, 16,117 placed | sign-off run |
+| top's own cells | estimate 14,000 | 8,074 synthesized, 18,532 placed | 8,414 synthesized, 19,029 placed (494 added by the ECO) | 8,437 synthesized, 18,678 placed | sign-off run |
+| partition utilization at start | 52% | 52.0% at the floorplan, 58.0% routed | same partition | 49.7% at the floorplan (missed, Open items), 56.0% routed | floorplan check, sign-off run |
+| outline | top 5:1, partition 352,000 um2, top 5,800,000 um2 | partition 368.00 x 936.36 um (344,580 um2); top 5371.88 x 1074.40 um (5,771,548 um2) | unchanged (frozen) | unchanged | sign-off run |
+| pin edges | clusters north, muons south; AXI4-Lite, clocks, reset and test pins west | pass, 754 pins, every test pin at the south end of the west edge, below the bus and reset pins | unchanged (frozen) | pass | floorplan check |
+| plain channels | at most 30 um | pass | unchanged | pass | floorplan check |
+| scan chains | at most 1,000 flops, within 10% per level | partition 5 of 644; at the top's ports 25 chains of 602 to 644 (5 own of 602 to 603, 20 through the partitions), 6.5% apart; every chain shifts | 25 chains of 602 to 644 (own 602 to 606, with the six new registers), 6.5% apart; every chain shifts | partition 5 of 644; at the top 25 chains of 604 to 644, 6.2% apart; every chain shifts | own checks |
+| routing layers | partition met1-met4, top met1-met5 | pass | pass | pass | floorplan check, sign-off run |
+| static IR drop, ss, worst rail | 1% partition, 2% top | partition 0.0095%; top 0.060% | top 0.060% | partition 0.0068%; top 0.040% | sign-off run |
+| power, ss_100C_1v60, bench `test=workload`, the whole run (0 to 248,550 ns) | none | partition 15.409 mW; top 157.95 mW (5 mW for each SRAM) | top 158.10 mW | partition 12.793 mW; top 128.16 mW | sign-off run |
+| hold buffers | under 8% of cell area | partition 1.29%; top 6.35% of its own cells | 6.26% of its own cells | partition 1.38%; top 6.08% of its own cells | own check |
+| DRC, LVS | clean | pass at both levels | pass | pass | sign-off run |
 | hand-off constraints read alone | no error, unknown object or sourced file | 6 partition and 9 top SDC files pass | 9 SDC files pass | 6 partition and 9 top SDC files pass | own check |
-| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines (984) and 98.0% of branches (287 of 293) | 100% of lines and branches in the partition; the top as revision B (same design and bench) | release run |
-| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | partition 29 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | release run |
+| line and branch coverage | 90% | 100% of lines and branches in the partition; at the top 100% of lines and 97.9% of branches | 100% of lines and 97.9% of branches | 100% of lines and branches in the partition; the top as revision B (same design and bench) | sign-off run |
+| mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | 28 of 30 and 19 of 20 | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | sign-off run |
 
 The partition's surviving mutant saturates lane 1's crossing time, which
 the fit cannot reach (the specification's section "Crossing fit"). The
@@ -99,26 +108,61 @@ a reset pulse between two scan clock edges in test mode shows it, and the
 specification defines no test-mode reset. Revision B's second survivor
 holds sector 0's slot 0 valid, an all-zero candidate of quality 0 that the
 threshold drops or the sort leaves as an empty slot. That rests on
-reasoning and a simulation of the mutant, not on a proof.
+reasoning and a simulation of the mutant, not on a proof. The top's
+surviving control mutant never clears the command engine's command valid
+flag and table phase on the synchronous clear. Since run 23 no command is
+carried out and no table access starts until that clear has ended, and a
+table access started before the reset gives its answer by the fourth edge
+after the fall, with or without the mutant, either before the clear or on
+an edge on which the clear takes the answer register. By reasoning the
+mutant changes no port, and no test was found that tells it apart.
 
 ## Open items
 
 * The global route ahead of the detailed route overflows, against the
   flow's rule of none (`signoff/pending`, row `layout-flow:route-overflow`).
-  The released top overflows by 15 tracks on 15 gcell edges (run 17; 78 at
-  placement, against 613 and 798 in run 16), 10 of them in table gap 0's
-  west mouth (225 nets on 227 adjusted tracks). One more 6.9 um step of
-  table gap would make the die about 5.85 mm2, over the 5.80 mm2 outline
-  goal, and that step inside the outline gave 162 to 241 tracks (runs 18a to
-  18c). The detailed route ends clean and sign-off passes. Revision B keeps
-  that route, with one gcell edge one track over after its ECO (run 20).
-* The clock-gated top, placed again, overflows by 11 tracks on 11 gcell
-  edges ahead of its detailed route (run 21; 452 at placement). Runs 21a,
-  21c, 21d and 21e left 581, 1, 26 and 27 tracks. Small changes of placement
-  move this overflow widely (15 to 2,067 tracks over runs 17 and 18 and
-  their variants), so a later change to the RTL or the flow can bring it
-  back up. The specification's section "Wire count" and the records of runs
-  17, 18 and 21 give the count and the attempts.
+  Release 1.2's top overflows by 425 tracks on 244 gcell edges (run 23,
+  against 15 in run 17). 235 of them lie in the south strip at sector 1's
+  east corner, where the chain wires from the test pins at the south end of
+  the west edge now run along the strip to sectors 1 to 3 beside the
+  candidates of columns 0 and 1, and 103 in table gap 0's west mouth, as
+  before. The clock-gated top overflows by 254 tracks on 199 edges, and
+  revision B keeps the released top's route. Each detailed route ends
+  without violations and sign-off passes. Small changes of placement move
+  this overflow widely (15 to 2,067 tracks over runs 17 and 18, 177 to
+  1,304 over run 23's variants), and more room in the strips needs a die
+  over the 5.80 mm2 outline goal (runs 18 and 23).
+* Sector 3's `status_idle` misses its port budget on release 1.2's top and
+  revision B (`signoff/pending`, row `port_budgets_status_idle`): the top
+  takes 8.254 and 8.260 ns at ss from that pin to the command engine's
+  registers, against the partition's output budget of 8.0 ns. The flat
+  timing across both levels meets setup on that path (+1.884 ns). The
+  longest paths from the pin end at the MBIST sequencer's address registers,
+  since a start depends on every sector's idle status, and in run 23's
+  placement the sequencer stands about 1.2 mm east of the command engine.
+* The clock-gated top's core clock spread over both levels and the SRAMs is
+  0.887 ns at ss, against the 0.5 ns limit (`signoff/pending`, row
+  `clock_spread_lowpower`; 0.498 ns at tt and 0.344 ns at ff). Its earliest
+  sinks are the gated bus read registers of road table 1's collar. The
+  block's trees were not built for power either, and the partition's tree
+  builder balances its gated branches coarsely (skew 183 ps against 56 ps in
+  release 1.2's partition, run 23).
+* The timed test `axi_reset` fails on release 1.2's top and revision B at
+  ss_100C_1v60 and on the clock-gated top at ff_n40C_1v95 (run 23,
+  `signoff/pending` row `timed_sim_axi_reset_lanes`), with 9 setup
+  violations at the table macros of columns 2 and 3, 6.2 to 18.7 ns after
+  `rst_n` falls while lookups run. The rule that diagnoses violations after
+  a reset now covers flip-flops alone, because the macros keep their
+  contents. By reasoning these are the partitions' lane selects and
+  addresses, which the partitions' own reset clears during a read, with port
+  0's write enable held high by the collar, so no word can be written. The
+  simulator reports no pin, and the partition RTL is locked.
+* A core reset leaves three things to the user, all in the interface
+  document: the readies can still be high on the first three rising edges
+  of `axi_clk_out` after `rst_n` falls, and an access taken there ends in
+  SLVERR; a table write cut by the reset can leave its own word with a mix
+  of old and new bits (reasoned, not simulated); and a reset that cuts an
+  MBIST run leaves the tables as far as the run had written them.
 * Synthesis leaves the top's own register banks ungated and reports 53
   enables as late or untimed, because each register there with a load
   enable is cleared through a reset synchronizer with a test-mode bypass.
@@ -128,37 +172,28 @@ reasoning and a simulation of the mutant, not on a proof.
   outline, against the specification's 52%, because it keeps that outline
   to replace the released partition pin for pin (`signoff/pending`, row
   `partition_start_utilization_lowpower`).
-* The clock-gated block's trees were not built for power and no gate was
-  sized for power. Its top's clock power rose by 1.27 mW with the gates'
-  branches and pads, and the partition's tree builder balances its gated
-  branches coarsely (skew 141 ps against 21 ps in release 1.2's partition).
-  The top's clock spread over both levels and the SRAMs is 0.490 ns at ss
-  against the 0.5 ns limit (run 21).
-* Revision B's ECO also moves 222 nets over or beside a new cell's pin (30
-  clock leaf nets, run 20), because with every other wire held 165 of those
-  pins had no way in.
-* A core reset asserted while a bus access is being taken can lose that
-  access (`signoff/pending`, row `timed_sim_core_reset`). The timed
-  simulation's test `core_reset` hangs a read at ss_100C_1v60 on all three
-  tops (run 22). The bus interface's ready outputs are cleared through their
-  asynchronous reset, 7.13 ns after `rst_n` at ss, so `arready` can fall
-  inside the 11.3 ns before an `axi_clk_out` edge in which the master
-  samples it, and the master counts a handshake that the interface did not
-  take. The sign-off timer does not time that path, since the registers'
-  clear arcs carry no data path. The cure is in the RTL, locked since
-  release 1.2. The test passes at ff_n40C_1v95.
+* Revision B's ECO reroutes 1,121 nets (run 23; 984 in run 20), among them
+  nets over or beside a new cell's pin that had no other way in with every
+  other wire held.
 * In simulation without delays the bench sees every bus answer one
   `axi_clk_out` edge earlier than the chip gives it (4 edges against 5),
   because the AXI clock comes from a register on the core clock. Every bus
-  rule of the specification holds in both cases, and the interface now gives
-  the chip's count.
+  rule of the specification holds in both cases, and the interface gives
+  the chip's count. In a four-state simulation of a final netlist without
+  delays the bench sees the answers one edge later, like the chip, and the
+  core-reset sweeps' windows, written for the RTL's timing, then judge ten
+  accesses wrongly (seen on the clock-gated top); the sign-off command's
+  netlist runs and the timed runs pass them.
 * The timed simulations take the SDF without OCV derates, and the table
   macros' arcs and checks come from their typical-only Liberty, so what
   rests on them is an estimate. Two kinds of timing-check violation are
   diagnosed as artifacts of the simulation and counted, not failed: those
-  before the first clock edge and those within two core cycles after a
-  reset is asserted (record 22 lists each). Four recovery and removal checks
-  of the reset synchronizers' first stages stay off by instance.
+  before the first clock edge, and those at flip-flops within 25 ns after a
+  reset is asserted (record 23 lists each). Four recovery and removal
+  checks of the reset synchronizers' first stages stay off by instance.
+* The bench's register sweep with short reset pulses is not run in the
+  timed simulations, where a 0.5 ns pulse can be swallowed by the pin's
+  input path.
 
 ## Building and testing
 
@@ -170,8 +205,9 @@ It runs, each step also on its bad cases, the sign-off command's function
 checks (lock, design, bench, coverage and mutants) of the partition, the
 top and revision B, synthesis of both levels, the partition through global
 placement and stitching with the flow's own checks, equivalence of that
-netlist with the RTL, the early sign-off of both levels, the floorplan
-check, the four-state reset check and the tests of the project's scripts.
+netlist with the RTL, the early sign-off of both levels, both levels through
+placement with the floorplan check, the four-state reset check and the tests
+of the project's scripts, the timed simulation's diagnosis rules among them.
 For the clock-gated block it adds synthesis of both levels with their
 equivalence to revision B's RTL, the partition through stitching with the
 flow check and equivalence, and the early sign-off of both levels. The
@@ -222,43 +258,39 @@ and equivalence tools. [Tools](tools/README.rst) gives their versions and
 the step each one runs, and everything that names them stands in `tools/`.
 Build output goes to `build/`.
 
-## Release 1.6
+## Sign-off of run 23
 
-Release 1.6 is commit `853d68a`. It keeps every layout of release 1.5 and
-adds the SDF of every configuration to the hand-off and the timed netlist
-simulation of the three tops (run 22). A clean checkout of it, with
-`build/` empty, ran `make signoff` once on the machine's 15 cores in
-1 h 34 min, with 6.0 GB in its largest process. Every DEF and GDS came out
-equal, byte for byte, to release 1.5's and the working build's:
+Run 23's layouts were built and signed off in the working build of commit
+`75d1392` with `make signoff SIGNOFF_FLAGS=--record`, which also wrote the
+new figures to `runs/signoff.csv`. No clean checkout has rebuilt them yet,
+so they are not a release. Release 1.6 (commit `853d68a`) is the last
+release; [Lemvig-TF release notes](doc/release_notes.rst) hold releases
+1.0 to 1.6 and the RTL freeze.
 
-| configuration | `make signoff` (sign-off run, recorded figures compared) | `signoff run ... --release` |
-|---|---|---|
-| `lemvig_sector` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| `lemvig_sector-lowpower` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
-| `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| configuration | `make signoff` (sign-off run, figures recorded) |
+|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 28 checks |
+| `lemvig_sector-lowpower` | SIGNOFF PASS, 28 checks |
+| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 30 checks |
+| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 31 checks |
+| `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 30 checks |
 
 Every project check passed on the three tops and both partitions, and each
-bad case was refused, the timed simulation's and the SDF script's among
-them. The timed simulations annotated every cell with a timing model on
-all three tops and passed 41 of 44 tests. Test `core_reset` fails at
-ss_100C_1v60 on all three tops, where a core reset loses a bus read (Open
-items, `signoff/pending` row `timed_sim_core_reset`), so `make signoff`
-ended with "sign-off not passed: timed", and the design is not signed off
-as a whole until that is mended in the RTL. Every figure and every one of
-the 336 timing-check violations with its class equals run 22's.
-The `--release` runs were made on the same build once the tops' sign-off
-runs had ended, the five side by side beside the project checks, each in a
-folder of its own, and all five gave SIGNOFF PASS.
-[Lemvig-TF release notes](doc/release_notes.rst) hold
-releases 1.0 to 1.6 and the RTL freeze.
+bad case was refused, except the three missed targets under Open items
+(sector 3's port budget on release 1.2's top and revision B, the
+clock-gated top's clock spread, and the timed test `axi_reset`), and the
+timed simulation's bad case `slow_path`, whose own test of the unknown
+output was tuned to run 22's delays. So `make signoff` ended with "sign-off
+not passed: checks cases timed". The case, mended, refused its fault when
+run again on its own (`make timed-sim-case-slow_path`). The timed
+simulations passed 41 of 44 tests, `core_reset` on every top at both
+corners among them (run 23's record).
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` (package, wrappers), `sector/` (partition), `top/` (top level), locked as of release 1.2 |
+| `rtl/` | SystemVerilog: `common/` (package, wrappers), `sector/` (partition), `top/` (top level), locked as of release 1.2 except the top's bus interface, command engine, clock and reset unit, control block, top and table collars, which run 23 repaired |
 | `eco/` | revision B: its changed modules, whole files (`revb/rtl/`), and its patch module (`revb/patch/`) |
 | `designs/` | design descriptions of the partition and of revision B |
 | `tb/` | reference model, top-level testbench, SRAM simulation models |
