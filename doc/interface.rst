@@ -129,7 +129,10 @@ judged with a new ``EDGE_WIDTH`` sends its first muon beat in cycle 2 or
 later (4 without delays), and every crossing whose first muon beat leaves
 before that is judged with the old value. The columns differ because the
 chip asserts BVALID one AXI clock cycle later than a simulation without
-delays, as it does for the bus answer (section "Access order").
+delays, as it does for the bus answer (section "Access order"). The chip's
+figures here and in section "Resets" come from simulations of the RTL with
+that one edge of delay on the core's registers that the bus interface
+reads. The timed netlist simulations measure the bus answer alone.
 
 In revision B, a candidate whose quality is below ``QUALITY_MIN`` never
 appears in ``muon_data``. The top takes ``QUALITY_MIN`` once for each
