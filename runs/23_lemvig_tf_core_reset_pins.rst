@@ -146,6 +146,10 @@ configuration                 checks passed   setup, ss    hold         cells pl
 ``lemvig_tf-lowpower``        30              +1.692 ns    +0.017 ns    18,678
 ============================  ==============  ===========  ===========  ==================
 
+The five ``signoff run ... --release`` runs on the same build, each in a
+folder of its own, then compared those figures and gave SIGNOFF PASS with
+29, 29, 31, 32 and 31 checks.
+
 Revision B's ECO kept its frozen table (ports, pins, pin order, outline,
 every start cell's place and the clock tree) and rerouted 1,121 nets. Its
 first build on this top failed ``equiv``, ``rtl`` and a gate-level test,

@@ -66,8 +66,8 @@ model and are estimates.
 
 | target | limit | release 1.2 | revision B | clock-gated block | source |
 |---|---|---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 28 checks, figures recorded | same run (the partition is not run again) | PASS, 28 checks, figures recorded (`lemvig_sector-lowpower`) | sign-off run |
-| sign-off, top | SIGNOFF PASS | PASS, 30 checks, figures recorded | PASS, 31 checks (`lemvig_tf-revb`, with its frozen table) | PASS, 30 checks (`lemvig_tf-lowpower`) | sign-off run |
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks (`--release`) | same run (the partition is not run again) | PASS, 29 checks (`lemvig_sector-lowpower`, `--release`) | sign-off run |
+| sign-off, top | SIGNOFF PASS | PASS, 31 checks (`--release`) | PASS, 32 checks (`lemvig_tf-revb`, with its frozen table, `--release`) | PASS, 31 checks (`lemvig_tf-lowpower`, `--release`) | sign-off run |
 | partition setup, ss_100C_1v60 | 0 ns slack at 12.5 ns | +0.205 ns | same partition | +0.217 ns | sign-off run |
 | partition hold, all corners and modes | 0 ns | +0.055 ns | same partition | +0.032 ns | sign-off run |
 | top setup, ss, by the partition's views | 0 ns | +1.397 ns | +0.861 ns | +1.692 ns | sign-off run |
@@ -267,13 +267,17 @@ so they are not a release. Release 1.6 (commit `853d68a`) is the last
 release; [Lemvig-TF release notes](doc/release_notes.rst) hold releases
 1.0 to 1.6 and the RTL freeze.
 
-| configuration | `make signoff` (sign-off run, figures recorded) |
-|---|---|
-| `lemvig_sector` | SIGNOFF PASS, 28 checks |
-| `lemvig_sector-lowpower` | SIGNOFF PASS, 28 checks |
-| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 30 checks |
-| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 31 checks |
-| `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 30 checks |
+| configuration | `make signoff` (sign-off run, figures recorded) | `signoff run ... --release` |
+|---|---|---|
+| `lemvig_sector` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_sector-lowpower` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `lemvig_tf` (release 1.2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `lemvig_tf-revb` (revision B) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+| `lemvig_tf-lowpower` (clock-gated block) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The `--release` runs were made on the same build once the tops' sign-off
+runs had ended, the five side by side at three jobs each beside the project
+checks, each in a folder of its own, and compared the recorded figures.
 
 Every project check passed on the three tops and both partitions, and each
 bad case was refused, except the three missed targets under Open items
