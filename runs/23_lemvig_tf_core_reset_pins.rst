@@ -4,8 +4,9 @@ Run 23: core reset repairs and the test pins on the west edge
 Run 23 lays out the three tops again, release 1.2's, revision B (again as
 the ECO on release 1.2's new routed top) and the clock-gated top, with three
 repairs of the top's RTL around the core reset and every test pin on the
-west edge. The partitions keep their RTL and flow; built again, their
-slack, cell and area figures equal release 1.6's. Every level was then
+west edge. The partitions keep their RTL and flow; built again, their DEF,
+GDS and netlist equal release 1.6's byte for byte (both partitions were also
+rebuilt from commit ``853d68a`` and compared). Every level was then
 signed off again and the timed simulations were repeated.
 
 The faults

@@ -25,8 +25,9 @@ around the core reset and every test pin on the west edge. A short pulse on
 it, no asynchronous clear reaches a macro's inputs, so a cut table write
 can change only its own word, and the bus interface's readies change only
 on AXI clock edges. Revision B's ECO ran again on the new top. The
-partitions keep their RTL and flow. Built again, their slack, cell and area
-figures equal release 1.6's.
+partitions keep their RTL and flow. Built again, their DEF, GDS and netlist
+equal release 1.6's byte for byte (both rebuilt from commit `853d68a` on
+this machine and compared).
 
 The clock-gated block draws 17 to 19% less power than release 1.2's (12.793
 against 15.409 mW in the partition, 128.16 against 157.95 mW at the top,
@@ -61,8 +62,8 @@ Every column comes from run 23's layouts, in the working build of commit
 `75d1392`: the sign-off command's whole run of each configuration, the
 project's own checks on the same layouts
 ([Project sign-off checks](scripts/signoff/README.rst)), the timed
-simulations or the bench test named. The partitions' slack, cell and area
-figures equal release 1.6's. Figures on paths through the SRAMs rest on their typical-only
+simulations or the bench test named. The partitions' layouts are release
+1.6's, byte for byte. Figures on paths through the SRAMs rest on their typical-only
 model and are estimates.
 
 | target | limit | release 1.2 | revision B | clock-gated block | source |
