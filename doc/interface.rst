@@ -255,8 +255,8 @@ access                         the handshake that completes it, or later for a r
                                out after it, however short the pulse. An access that the core
                                takes later, and a table access that it has not answered, ends in
                                SLVERR, a read with data zero. A table write cut by the reset
-                               changes only its own word, which may hold the old value, the new
-                               one or a mix of both. A write of which only the address or only
+                               changes only its own word, which holds the old value or the new
+                               one. A write of which only the address or only
                                the data had arrived is not yet taken. It waits and is served
                                after the reset, unless its other half arrives on one of the first
                                three edges after the fall, which ends it in SLVERR.

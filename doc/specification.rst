@@ -530,16 +530,16 @@ are low from the fourth. An access that the interface takes on those edges
 ends in SLVERR. Only ``axi_rst_n``, under which the master is reset as well,
 clears them asynchronously.
 
-A core reset keeps the table words. The registers that drive the macros'
-port-0 inputs take no asynchronous clear, so a reset never changes a macro
-input between clock edges. Those of the bus access take only the synchronous
+A core reset keeps the table words. The registers of the bus access and of
+the BIST, which drive the macros' write inputs, take no asynchronous clear,
+so a reset never changes a write input between clock edges. The lanes'
+selects and addresses are cleared with the partition and can cut a read,
+never change a word. The registers of the bus access take only the synchronous
 clear, and their address, mask and data follow the command every cycle, so
 only the select and the owner depend on whether a table access starts. The
 collars' BIST input registers have no reset, since they follow the sequencer
 one edge later. When a core reset cuts a table write, the write can change
-only its own word. That word may hold the old value, the new one or a mix of
-both, since a reset that falls close to an edge can leave the start of the
-access undecided at that edge. Every other word is kept through a core
+only its own word, and that word holds the old value or the new one. Every other word is kept through a core
 reset. An MBIST run writes every word anyway, and a reset that ends a run
 leaves the words as far as the run had written them.
 

@@ -22,7 +22,7 @@ release 1.2's outline, pins and macro places (run 21).
 Run 23 laid out all three tops again, with three repairs of the top's RTL
 around the core reset and every test pin on the west edge. A short pulse on
 `rst_n` can no longer let a register write or an MBIST start land after
-it, no asynchronous clear reaches a macro's inputs, so a cut table write
+it, no asynchronous clear reaches a macro's write inputs, so a cut table write
 can change only its own word, and the bus interface's readies change only
 on AXI clock edges. Revision B's ECO ran again on the new top. The
 partitions keep their RTL and flow. Built again, their DEF, GDS and netlist
@@ -162,8 +162,8 @@ mutant changes no port, and no test was found that tells it apart.
 * A core reset leaves three things to the user, all in the interface
   document: the readies can still be high on the first three rising edges
   of `axi_clk_out` after `rst_n` falls, and an access taken there ends in
-  SLVERR; a table write cut by the reset can leave its own word with a mix
-  of old and new bits (reasoned, not simulated); and a reset that cuts an
+  SLVERR; a table write cut by the reset leaves its own word with the old
+  or the new value; and a reset that cuts an
   MBIST run leaves the tables as far as the run had written them.
 * Synthesis leaves the top's own register banks ungated and reports 53
   enables as late or untimed, because each register there with a load
