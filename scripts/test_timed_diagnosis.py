@@ -3,9 +3,13 @@
 
   test_timed_diagnosis.py RULES
 
-A setup violation at a table macro's pin shortly after a reset must fail the
-run, while the same violation at a flip-flop is diagnosed. A rule file whose
-reset rule covers every cell, or that leaves out the cells, must be refused.
+A setup violation at a table macro shortly after a reset is diagnosed only
+when the SRAM models' pin report puts it at a select or address of a port
+that reads through the edge, and it must fail the run at a write input, with
+a write set up, outside the reset window or at a pin that the report does
+not identify. The same violation at a flip-flop is diagnosed. A rule file
+whose reset rule covers every cell, or that leaves out the cells or the
+pins, must be refused.
 """
 import os
 import sys
@@ -19,6 +23,31 @@ FALLS = [1000.0]
 
 def row(cell, at_ns, check="setup"):
     return {"time_ps": str(int(at_ns * 1000)), "instance": "u_case", "cell": cell, "check": check}
+
+
+# A made-up violation at a road table: a pin changed 80 ps before the clock
+# edge, given as the models print it.
+MACRO = "u_road_table3.u_sram"
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+LIMITS = {"SETUP": [0.103], "HOLD": [-0.056], "WIDTH": [0.9405], "PERIOD": [1.881]}
+
+
+def macro_case(rules, edge_ns, pins, web0="1/1", port=0, matched=True, moved=()):
+    """Rule, pin text and reasons of one setup violation at the road table, with the pins that changed there
+    and those that changed 20 ps later."""
+    windows, shift, problems = timed_simulation.macro_windows(LIMITS)
+    edge_ps = int(round(edge_ns * 1000))
+    event_ps = edge_ps - 80
+    violation = {"time_ps": str(event_ps), "instance": MACRO, "cell": SRAM, "check": "setup",
+                 "reference_ps": str(edge_ps), "event_ps": str(event_ps), "limit_ps": "103", "short_ps": "23"}
+    output = [f"MACRO_WINDOW {timed_simulation.SCOPE}.{MACRO} setup {windows['setup']} hold {windows['hold']} "
+              f"pulse {windows['pulse']}"]
+    for pin, changed_ps in [(pin, event_ps + shift + (0 if matched else 1)) for pin in pins] + \
+            [(pin, event_ps + shift + 20) for pin in moved]:
+        output.append(f"MACRO_EDGE {timed_simulation.SCOPE}.{MACRO} port{port} edge {edge_ps} pin {pin} "
+                      f"changed {changed_ps} web0 {web0 if port == 0 else 'none'}")
+    reasons = problems + timed_simulation.macro_pins(output, [violation], {MACRO: SRAM}, windows, shift)
+    return timed_simulation.diagnosis(violation, rules, FALLS), timed_simulation.pin_text(violation), reasons
 
 
 def main():
@@ -41,6 +70,52 @@ def main():
     expect("macro recovery after a reset", timed_simulation.diagnosis(row(sram, 1010.0, "recovery"), rules, FALLS),
            None)
 
+    # pins of macro violations after a reset
+    cases = [
+        ("write data with a write set up", (1010.0, ["din0[5]"], "1/0"), "pin din0[5] (port 0, web0 1/0, may write)", None),
+        ("write enable after a reset", (1010.0, ["web0"], "1/0"), "pin web0 (port 0, web0 1/0, may write)", None),
+        ("port-0 select with a write set up", (1010.0, ["csb0"], "0/0"), "pin csb0 (port 0, web0 0/0, may write)", None),
+        ("write data while port 0 reads", (1010.0, ["din0[5]"], "1/1"), "pin din0[5] (port 0, web0 1/1)", None),
+        ("port-1 select after a reset", (1010.0, ["csb1"], "1/1", 1), "pin csb1 (port 1, read only)", "reset_read"),
+        ("port-1 address after a reset", (1010.0, ["addr1[4]"], "1/1", 1), "pin addr1[4] (port 1, read only)",
+         "reset_read"),
+        ("port-0 select with web0 high", (1010.0, ["csb0"], "1/1"), "pin csb0 (port 0, web0 1/1)", "reset_read"),
+        ("port-0 address with web0 high", (1010.0, ["addr0[8]"], "1/1"), "pin addr0[8] (port 0, web0 1/1)",
+         "reset_read"),
+        ("port-0 address with web0 moving", (1010.0, ["addr0[8]"], "1/1", 0, True, ["web0"]),
+         "pin addr0[8] (port 0, web0 1/1, may write)", None),
+        ("port-1 select after the window", (1040.0, ["csb1"], "1/1", 1), "pin csb1 (port 1, read only)", None),
+        ("two candidates, one a write input", (1010.0, ["csb0", "din0[1]"], "1/1"),
+         "pin csb0 (port 0, web0 1/1) or din0[1] (port 0, web0 1/1)", None),
+    ]
+    for name, arguments, want_pin, want_rule in cases:
+        try:
+            rule, pin, reasons = macro_case(rules, *arguments)
+        except Exception as error:
+            rule, pin, reasons = f"error {type(error).__name__}: {error}", None, []
+        expect(f"macro {name}: rule", rule, want_rule)
+        if want_pin:
+            expect(f"macro {name}: pin", pin, want_pin)
+        expect(f"macro {name}: pin report", reasons, [])
+    try:
+        rule, pin, reasons = macro_case(rules, 1010.0, ["csb1"], "1/1", 1, matched=False)
+        failed = bool(reasons) and all("no pin of the macro changed there" in reason for reason in reasons)
+    except Exception as error:
+        rule, pin, failed = f"error {type(error).__name__}: {error}", None, False
+    expect("macro pin not identified: rule", rule, None)
+    expect("macro pin not identified: pin", pin, "pin not identified")
+    expect("macro pin not identified: the run fails", failed, True)
+    for name, lines in (("without its window line", []), ("with an edge it did not cover", ["window", "uncovered"])):
+        try:
+            windows, shift, _ = timed_simulation.macro_windows(LIMITS)
+            texts = {"window": f"MACRO_WINDOW {timed_simulation.SCOPE}.{MACRO} setup {windows['setup']} "
+                               f"hold {windows['hold']} pulse {windows['pulse']}",
+                     "uncovered": f"MACRO_EDGE {timed_simulation.SCOPE}.{MACRO} port0 edge 1010000 window not covered"}
+            failed = bool(timed_simulation.macro_pins([texts[line] for line in lines], [], {MACRO: SRAM}, windows, shift))
+        except Exception as error:
+            failed = f"error {type(error).__name__}: {error}"
+        expect(f"a pin report {name} fails the run", failed, True)
+
     # bad rule files
     with tempfile.TemporaryDirectory() as folder:
         wide = os.path.join(folder, "wide.txt")
@@ -58,6 +133,18 @@ def main():
         except ValueError:
             refused = True
         expect("a rule without cells is refused", refused, True)
+        for name, text in (("reset_read without pins", "reset_read setup,hold 25 sky130_sram_* the reads are cut\n"),
+                           ("pins at the flip-flops", "reset_assertion setup,hold 25 sky130_fd_sc_hd__*df* pins=D the flops\n"),
+                           ("pins without a reason", "reset_read setup,hold 25 sky130_sram_* pins=csb1\n")):
+            bad = os.path.join(folder, "bad.txt")
+            with open(bad, "w") as handle:
+                handle.write(text)
+            try:
+                timed_simulation.read_diagnosed(bad)
+                refused = False
+            except ValueError:
+                refused = True
+            expect(f"a rule of {name} is refused", refused, True)
 
     if failures:
         print(f"test_timed_diagnosis: {len(failures)} failed")

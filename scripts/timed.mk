@@ -82,7 +82,8 @@ timed-sim-cases:
 $(addprefix timed-sim-case-,$(TIMED_CASES)): timed-sim-case-%: $(TIMED_CASE_SDF) $(TIMED_CASE_ARRIVALS)
 	PYTHON=$(PYTHON) tests/timed/run_case.sh $* $(TIMED_CASE_SDF) $(TIMED_DIR)/cases/$* $(TIMED_CASE_RUN)
 
-# The diagnosis rules refuse a check violation at a table macro after a reset
+# The diagnosis rules on made-up violations: at a table macro after a reset
+# only a read pin that the SRAM models' pin report names is diagnosed
 .PHONY: test-timed-diagnosis
 test-timed-diagnosis:
 	$(PYTHON) scripts/test_timed_diagnosis.py tests/timed/diagnosed.txt

@@ -158,8 +158,8 @@ def ticks(value):
     return math.copysign(math.floor(abs(value) * 1000.0 + 0.5), value)
 
 
-def read_sdf(path, delays):
-    """Counts of an SDF file, and the instances whose limit pairs leave no window.
+def read_sdf(path, delays, macros=()):
+    """Counts of an SDF file, the instances whose limit pairs leave no window, and the macros' largest limits.
 
     A setup and hold pair (or recovery and removal) whose sum is negative at
     the 1 ps resolution of the cell models has no window that delayed
@@ -167,13 +167,14 @@ def read_sdf(path, delays):
     limit taken as zero, which can add a violation and never hides one."""
     figures = {"cells": {}, "design_cells": 0, "iopaths": 0, "interconnects": 0, "port_interconnects": [],
                "timing_checks": 0, "empty": {}, "divider": None, "header": {}, "no_window": {}, "negative": [],
-               "repeated_rows": [], "port_delay": 0.0}
+               "repeated_rows": [], "port_delay": 0.0, "macro_limits": {}}
     cell_type = None
     instance_line = re.compile(r"^\s*\(INSTANCE\s*(.*?)\s*\)\s*$")
     header = re.compile(r"^\s*\((DIVIDER|TIMESCALE|VOLTAGE|TEMPERATURE|PROCESS|DESIGN)\s+(.*?)\)\s*$")
     check = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW|NOCHANGE)\s")
     pair = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL) (\(\w+ \S+?\)|\S+) (\(\w+ \S+?\)|\S+) "
                       r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)\)")
+    last_value = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)\)\s*$")
     selected = {"min": 4, "typ": 5, "max": 6}[delays]
     limits = {}
 
@@ -227,6 +228,10 @@ def read_sdf(path, delays):
                     figures["port_delay"] = max([figures["port_delay"]] + values)
             elif check.match(line):
                 figures["timing_checks"] += 1
+                if cell_type in macros:
+                    value = last_value.search(line)
+                    value = float(value.group(selected - 3)) if value and value.group(selected - 3) else None
+                    figures["macro_limits"].setdefault(check.match(line).group(1), []).append(value)
                 found = pair.match(line)
                 if found and found.group(selected):
                     limits.setdefault((found.group(2), found.group(3)), {})[found.group(1)] = float(found.group(selected))
@@ -276,7 +281,9 @@ def read_exclusions(path):
 
 
 # Diagnosed violations
-RULES = ("power_up", "reset_assertion")
+RULES = ("power_up", "reset_assertion", "reset_read")
+# rules that need the pins they cover, given as pins=NAME,NAME before the reason
+PIN_RULES = ("reset_read",)
 
 
 def read_diagnosed(path):
@@ -289,8 +296,15 @@ def read_diagnosed(path):
         if len(words) < 5 or words[0] not in RULES:
             raise ValueError(f"{path}:{number}: a rule needs one of {', '.join(RULES)}, its checks, a window in ns, "
                              f"the cells it covers and a reason")
-        rules[words[0]] = {"checks": set(words[1].split(",")), "window_ns": float(words[2]),
-                           "cells": words[3].split(","), "reason": words[4]}
+        rule = {"checks": set(words[1].split(",")), "window_ns": float(words[2]), "cells": words[3].split(","),
+                "reason": words[4]}
+        if words[4].startswith("pins="):
+            pins, _, rule["reason"] = words[4].partition(" ")
+            rule["pins"] = set(pins[len("pins="):].split(","))
+        if (words[0] in PIN_RULES) != ("pins" in rule) or not rule["reason"].strip() or "" in rule.get("pins", ()):
+            raise ValueError(f"{path}:{number}: pins=NAME,... and then a reason are needed by {', '.join(PIN_RULES)} "
+                             f"and refused by the other rules")
+        rules[words[0]] = rule
     return rules
 
 
@@ -308,17 +322,151 @@ def covers(rule, row):
     return row["check"] in rule["checks"] and any(fnmatch.fnmatchcase(row["cell"], cell) for cell in rule["cells"])
 
 
+def read_verdicts(rule, row):
+    """For each pin that a macro violation may be at, whether it is a listed pin of a port that only reads."""
+    return [pin["name"].split("[")[0] in rule["pins"] and pin["reads"] for pin in row.get("pins", [])]
+
+
 def diagnosis(row, rules, falls):
     """Name of the rule that covers a violation, or None."""
     at_ns = int(row["time_ps"]) / 1000
+    after_reset = lambda rule: any(fall <= at_ns <= fall + rule["window_ns"] for fall in falls)  # noqa: E731
     rule = rules.get("power_up")
     if rule and covers(rule, row) and at_ns < rule["window_ns"]:
         return "power_up"
     rule = rules.get("reset_assertion")
-    if rule and covers(rule, row):
-        if any(fall <= at_ns <= fall + rule["window_ns"] for fall in falls):
-            return "reset_assertion"
+    if rule and covers(rule, row) and after_reset(rule):
+        return "reset_assertion"
+    rule = rules.get("reset_read")
+    if rule and covers(rule, row) and after_reset(rule):
+        verdicts = read_verdicts(rule, row)
+        if verdicts and all(verdicts):
+            return "reset_read"
     return None
+
+
+# Pins of macro violations
+# The SRAM models print every input change inside a window around each
+# rising clock edge (MACRO_EDGE) and every short clock pulse (MACRO_PULSE),
+# and a violation row is matched to the lines of its instance by its times.
+# The simulator realizes the macros' negative hold limit by delaying the
+# data that the model sees by that limit and one tick more (IEEE 1800
+# section 31.9), and reports the times at the pin. The model therefore sees
+# the clock edge at the row's reference time exactly and a data change
+# exactly that shift after the row's event time, and the rows are matched
+# on these exact times (57 ps after the event for the -56 ps hold limit of
+# the SRAM views). A shift that the SDF leaves open, or a row matched by no
+# line, fails the run. Each window is the largest limit of its kind plus the
+# shift and a few ticks, so that the lines stay few.
+MACRO_WINDOW_MARGIN_PS = 5
+MACRO_WINDOW_LINE = re.compile(r"^MACRO_WINDOW\s+(?P<instance>.+?)\s+setup (?P<setup>-?\d+) hold (?P<hold>-?\d+) "
+                               r"pulse (?P<pulse>-?\d+)$")
+MACRO_EDGE_LINE = re.compile(r"^MACRO_EDGE\s+(?P<instance>.+?)\s+port(?P<port>[01]) edge (?P<edge>\d+) pin (?P<pin>\S+) "
+                             r"changed (?P<changed>\d+) web0 (?P<web0>\S+)$")
+MACRO_UNCOVERED_LINE = re.compile(r"^MACRO_EDGE\s+(?P<instance>.+?)\s+port(?P<port>[01]) edge (?P<edge>\d+) "
+                                  r"window not covered$")
+MACRO_PULSE_LINE = re.compile(r"^MACRO_PULSE\s+(?P<instance>.+?)\s+(?P<clock>clk[01]) from (?P<start>\d+) to (?P<end>\d+)$")
+EDGE_CHECKS = ("setup", "hold")
+PULSE_CHECKS = ("width", "period")
+
+
+def macro_windows(limits):
+    """Windows in ps of the models' pin report, the data shift in ps, and what keeps them from covering the limits."""
+    problems = [f"{count} {kind} checks at the macros, which the pin report does not cover"
+                for kind, count in sorted((kind, len(values)) for kind, values in limits.items()
+                                          if kind not in ("SETUP", "HOLD", "WIDTH", "PERIOD"))]
+    if any(None in found for found in limits.values()):
+        problems.append("macro timing checks without a limit at this corner")
+    values = {kind: [ticks(value) for value in found if value is not None] for kind, found in limits.items()}
+    holds = set(values.get("HOLD", []))
+    if len(holds) > 1:
+        problems.append(f"macro hold limits of {len(holds)} values, which leave the data shift in the models open")
+    hold = min(holds) if holds else 0.0
+    shift = int(-hold) + 1 if hold < 0 else 0
+    largest = lambda *kinds: int(max([0.0] + [value for kind in kinds for value in values.get(kind, [])]))  # noqa: E731
+    windows = {"setup": largest("SETUP") + MACRO_WINDOW_MARGIN_PS,
+               "hold": largest("HOLD") + shift + MACRO_WINDOW_MARGIN_PS,
+               "pulse": largest("WIDTH", "PERIOD") + MACRO_WINDOW_MARGIN_PS}
+    return windows, shift, problems
+
+
+def macro_pins(output, violations, macros, windows, shift):
+    """Reasons of failure of the pin report, and each macro violation's candidate pins in row["pins"].
+
+    A pin of port 0 reads through the edge when web0 was 1 at both ends of
+    the window and did not change inside it. Port 1 only reads."""
+    scope = SCOPE + "."
+    reasons = []
+    reported = {}
+    edges = {}
+    pulses = {}
+    for line in output:
+        for pattern in (MACRO_WINDOW_LINE, MACRO_EDGE_LINE, MACRO_UNCOVERED_LINE, MACRO_PULSE_LINE):
+            found = pattern.match(line)
+            if found:
+                break
+        else:
+            if line.startswith("MACRO_"):
+                reasons.append(f"pin report line not understood: {line[:200]}")
+            continue
+        instance = found["instance"].replace("\\", "").replace(" ", "")
+        instance = instance[len(scope):] if instance.startswith(scope) else instance
+        if pattern is MACRO_WINDOW_LINE:
+            reported[instance] = {name: int(found[name]) for name in ("setup", "hold", "pulse")}
+        elif pattern is MACRO_UNCOVERED_LINE:
+            reasons.append(f"pin report of {instance} port {found['port']}: the window of the edge at "
+                           f"{int(found['edge']) / 1000:.3f} ns is not covered")
+        elif pattern is MACRO_EDGE_LINE:
+            edges.setdefault(instance, []).append({
+                "name": found["pin"], "port": int(found["port"]), "edge_ps": int(found["edge"]),
+                "changed_ps": int(found["changed"]), "web0": found["web0"]})
+        else:
+            pulses.setdefault(instance, []).append({
+                "name": found["clock"], "port": int(found["clock"][-1]), "start_ps": int(found["start"]),
+                "end_ps": int(found["end"]), "reads": False})
+    for instance in sorted(macros):
+        if reported.get(instance) != windows:
+            reasons.append(f"pin report of {instance}: windows {reported.get(instance, 'missing')}, {windows} given")
+
+    for row in violations:
+        if row["instance"] not in macros:
+            continue
+        reference, event = int(row["reference_ps"]), int(row["event_ps"])
+        candidates = []
+        if row["check"] in EDGE_CHECKS:
+            lines = edges.get(row["instance"], [])
+            web0_moved = any(line["name"] == "web0" and line["edge_ps"] == reference for line in lines)
+            for line in lines:
+                if line["edge_ps"] == reference and line["changed_ps"] == event + shift and line not in candidates:
+                    candidates.append(line)
+            candidates = [dict(line, reads=line["port"] == 1 or (line["web0"] == "1/1" and not web0_moved))
+                          for line in candidates]
+        elif row["check"] in PULSE_CHECKS:
+            for line in pulses.get(row["instance"], []):
+                if line["start_ps"] == reference and line["end_ps"] == event and line not in candidates:
+                    candidates.append(line)
+        row["pins"] = candidates
+        if not candidates:
+            reasons.append(f"{row['check']} on {row['instance']} at {event / 1000:.3f} ns (reference at "
+                           f"{reference / 1000:.3f} ns): no pin of the macro changed there")
+    return reasons
+
+
+def pin_text(row):
+    """The candidate pins of a macro violation, with the state of their port."""
+    if "pins" not in row:
+        return ""
+    if not row["pins"]:
+        return "pin not identified"
+    texts = []
+    for pin in row["pins"]:
+        if pin["name"].startswith("clk"):
+            texts.append(f"{pin['name']}")
+        elif pin["port"] == 1:
+            texts.append(f"{pin['name']} (port 1, read only)")
+        else:
+            texts.append(f"{pin['name']} (port 0, web0 {pin['web0']}{'' if pin['reads'] else ', may write'})")
+    return "pin " + " or ".join(texts)
 
 
 def verilog_path(name, level):
@@ -356,7 +504,7 @@ def read_arrivals(path):
 
 
 # One test
-def judge(test, summary, output, violations, entries, rules, expected, annotatable, limit_ns):
+def judge(test, summary, output, violations, entries, rules, expected, annotatable, limit_ns, macros, windows, shift):
     """Reasons of failure, counts and figures of one run."""
     reasons = []
     for message in summary["unknown_messages"]:
@@ -396,17 +544,24 @@ def judge(test, summary, output, violations, entries, rules, expected, annotatab
             reasons.append("notifiers do not drive X")
         if summary["reported_violations"] != checks["violations"]:
             reasons.append(f"{checks['violations']} violations counted, {summary['reported_violations']} reported")
+        reasons += macro_pins(output, violations, macros, windows, shift)
+        falls = reset_falls(output)
         for row in violations:
             entry = next((entry for entry in entries if row["instance"] in entry["instances"]
                           and row["check"] in entry["checks"]), None)
             if entry:
                 excluded.append(row)
                 continue
-            row["rule"] = diagnosis(row, rules, reset_falls(output))
+            row["rule"] = diagnosis(row, rules, falls)
             (diagnosed if row["rule"] else kept).append(row)
+            rule = rules.get("reset_read")
+            if rule and not row["rule"] and len(set(read_verdicts(rule, row))) > 1:
+                reasons.append(f"{row['check']} on {row['instance']} at {int(row['time_ps']) / 1000:.3f} ns: the "
+                               f"candidates of {pin_text(row)} differ in whether reset_read covers them")
         if kept:
             first = kept[0]
-            reasons.append(f"{len(kept)} timing violations, first {first['check']} on {first['instance']} at "
+            pins = f", {pin_text(first)}" if "pins" in first else ""
+            reasons.append(f"{len(kept)} timing violations, first {first['check']} on {first['instance']}{pins} at "
                            f"{int(first['time_ps']) / 1000:.3f} ns, short by {first['short_ps']} ps")
 
     # testbench
@@ -466,7 +621,7 @@ def main():
     if unknown:
         print(f"FAIL {label}: {len(unknown)} instances of no known cell, first {unknown[0]}")
         return 1
-    sdf = read_sdf(args.sdf, delays)
+    sdf = read_sdf(args.sdf, delays, macros)
     per_level, unmatched, mismatched = annotation_census(sdf, levels, annotatable)
     setup_reasons = []
     if sdf["header"].get("DESIGN") != f'"{TOP}"':
@@ -524,6 +679,10 @@ def main():
                 "macros": sram_count, "macros_matched": sram_count,
                 "infeasible_negative_limits": sum(sdf["no_window"].values()),
                 "negative_delays_clamped": len(sdf["negative"])}
+
+    # windows of the SRAM models' pin report
+    windows, shift, window_problems = macro_windows(sdf["macro_limits"])
+    setup_reasons += window_problems
 
     # exclusions and diagnosed violations
     try:
@@ -592,6 +751,7 @@ def main():
                 f"+muon_arrival_ns={arrivals['muon_mean']}"]
     if "power_up" in rules:
         plusargs.append(f"+settle_ns={rules['power_up']['window_ns']:g}")
+    plusargs += [f"+macro_{name}_window_ps={value}" for name, value in windows.items()]
 
     # tests
     results = []
@@ -626,7 +786,8 @@ def main():
         output = open(os.path.join(folder, "output.txt"), errors="replace").read().splitlines()
         violations = read_violations(os.path.join(folder, "violations.tsv"))
         reasons, kept, excluded, diagnosed, figures, bench = judge(test, summary, output, violations, entries, rules, expected,
-                                                        annotatable_total, args.time_limit_ns)
+                                                                   annotatable_total, args.time_limit_ns, levels["sram"],
+                                                                   windows, shift)
         annotation = summary["annotation"][0] if summary["annotation"] else {}
         infeasible = annotation.get("infeasible_negative_limits", "?")
         macro_checks = summary["checks"]["report_only_macro_checks"] if summary["checks"] else "?"
@@ -654,13 +815,17 @@ def main():
         for row in kept[:10]:
             details.append(f"  violation: {row['check']} on {row['instance']} ({row['cell']}) at "
                            f"{int(row['time_ps']) / 1000:.3f} ns, limit {row['limit_ps']} ps, short by {row['short_ps']} ps")
+        for row in sorted((row for row in kept + diagnosed if "pins" in row), key=lambda row: int(row["time_ps"])):
+            details.append(f"  at an SRAM ({(row['rule'] or 'not diagnosed').replace('_', ' ')}): {row['check']} on "
+                           f"{row['instance']} at {int(row['time_ps']) / 1000:.3f} ns, clock edge at "
+                           f"{int(row['reference_ps']) / 1000:.3f} ns, short by {row['short_ps']} ps, {pin_text(row)}")
         write_summary(folder, details + header)
         with open(os.path.join(folder, "classified.tsv"), "w") as handle:
-            handle.write("time_ns\tinstance\tcell\tcheck\tlimit_ps\tshort_ps\tclass\n")
+            handle.write("time_ns\tinstance\tcell\tcheck\tlimit_ps\tshort_ps\tclass\tpin\n")
             for row in sorted(kept + excluded + diagnosed, key=lambda row: int(row["time_ps"])):
                 kind = row.get("rule") or ("excluded" if row in excluded else "not diagnosed")
                 handle.write(f"{int(row['time_ps']) / 1000:.3f}\t{row['instance']}\t{row['cell']}\t{row['check']}\t"
-                             f"{row['limit_ps']}\t{row['short_ps']}\t{kind}\n")
+                             f"{row['limit_ps']}\t{row['short_ps']}\t{kind}\t{pin_text(row)}\n")
         print("\n".join(details), flush=True)
         results.append(line)
         if reasons:

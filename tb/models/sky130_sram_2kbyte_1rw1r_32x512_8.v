@@ -79,6 +79,17 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
     end
   end
 
+  // input pins, port 0 then port 1
+  localparam DIN_LOW = 0;
+  localparam ADDR_LOW = DATA_WIDTH;
+  localparam MASK_LOW = DATA_WIDTH + ADDR_WIDTH;
+  localparam WEB_BIT = DATA_WIDTH + ADDR_WIDTH + NUM_WMASKS;
+  localparam CSB_BIT = WEB_BIT + 1;
+  localparam ADDR1_LOW = CSB_BIT + 1;
+  localparam CSB1_BIT = ADDR1_LOW + ADDR_WIDTH;
+
+  wire [CSB_BIT:0] port0_inputs = {csb0, web0, wmask0, addr0, din0};
+
 `ifndef LEMVIG_TIMED
   // Port-0 inputs between rising clk0 edges one core period apart. A snapshot is taken 1 ps after
   // each edge (the bench runs at 1ns/1ps). While it shows a write set up (csb0 and web0 low), no other
@@ -88,13 +99,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
   // judged, because the clock-gated top stops clk0, and in a run with few table accesses even its
   // least interval between edges can span cycles in which the inputs move with the core clock.
   localparam real CORE_PERIOD_NS = 12.5;
-  localparam DIN_LOW = 0;
-  localparam ADDR_LOW = DATA_WIDTH;
-  localparam MASK_LOW = DATA_WIDTH + ADDR_WIDTH;
-  localparam WEB_BIT = DATA_WIDTH + ADDR_WIDTH + NUM_WMASKS;
-  localparam CSB_BIT = WEB_BIT + 1;
 
-  wire [CSB_BIT:0] port0_inputs = {csb0, web0, wmask0, addr0, din0};
   reg  [CSB_BIT:0] port0_latest;
   reg  [CSB_BIT:0] port0_snapshot;
   real             port0_step_ns = -1.0;
@@ -178,6 +183,180 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
     for (pin = 0; pin < 5; pin = pin + 1)
       change_ns[pin] = -1.0;
     snapshot_valid = 1'b1;
+  end
+`else
+  // Pin report for the timed simulation, whose violation report names the macro but not the pin.
+  // Every input change is kept in a ring, and one time unit after each rising clock edge every
+  // change inside the edge's window is printed as a MACRO_EDGE line, with web0 at both ends of the
+  // window. Clock pulses and periods shorter than their window are printed as MACRO_PULSE lines.
+  // The windows come in ps by plusarg, from the SDF's limits and the delay by which the simulator
+  // shifts the data seen here for a negative hold limit. A missing plusarg is printed as -1, and an
+  // edge whose window the ring or the wait does not cover is printed as such, which fails the run.
+  localparam PIN_COUNT = CSB1_BIT + 1;
+  localparam RING = 256;
+
+  wire [PIN_COUNT-1:0] pins = {csb1, addr1, port0_inputs};
+  reg  [PIN_COUNT-1:0] pins_before;
+  integer              ring_pin [0:RING-1];
+  real                 ring_ns [0:RING-1];
+  reg                  ring_old [0:RING-1];
+  integer              changes = 0;
+  integer              setup_window_ps;
+  integer              hold_window_ps;
+  integer              pulse_window_ps;
+  real                 setup_window_ns;
+  real                 hold_window_ns;
+  real                 pulse_window_ns;
+  reg [8*160:1]        instance_name;
+  real                 clk0_edge_ns = -1.0;
+  real                 clk1_edge_ns = -1.0;
+  real                 rose_ns [0:1];
+  real                 fell_ns [0:1];
+
+  initial begin
+    $sformat(instance_name, "%m");
+    if (!$value$plusargs("macro_setup_window_ps=%d", setup_window_ps))
+      setup_window_ps = -1;
+    if (!$value$plusargs("macro_hold_window_ps=%d", hold_window_ps))
+      hold_window_ps = -1;
+    if (!$value$plusargs("macro_pulse_window_ps=%d", pulse_window_ps))
+      pulse_window_ps = -1;
+    setup_window_ns = setup_window_ps / 1000.0;
+    hold_window_ns = hold_window_ps / 1000.0;
+    pulse_window_ns = pulse_window_ps / 1000.0;
+    rose_ns[0] = 0.0;
+    rose_ns[1] = 0.0;
+    fell_ns[0] = 0.0;
+    fell_ns[1] = 0.0;
+    $display("MACRO_WINDOW %0s setup %0d hold %0d pulse %0d", instance_name, setup_window_ps, hold_window_ps,
+             pulse_window_ps);
+  end
+
+  // input changes, bus by bus, since din0 seldom moves
+  task automatic record;
+    input integer low;
+    input integer high;
+    integer       pin;
+    begin
+      for (pin = low; pin <= high; pin = pin + 1) begin
+        if (pins[pin] !== pins_before[pin]) begin
+          ring_pin[changes % RING] = pin;
+          ring_ns[changes % RING] = $realtime;
+          ring_old[changes % RING] = pins_before[pin];
+          changes = changes + 1;
+        end
+      end
+    end
+  endtask
+
+  always @(pins) begin
+    if (pins[ADDR_LOW-1:DIN_LOW] !== pins_before[ADDR_LOW-1:DIN_LOW])
+      record(DIN_LOW, ADDR_LOW - 1);
+    if (pins[CSB_BIT:ADDR_LOW] !== pins_before[CSB_BIT:ADDR_LOW])
+      record(ADDR_LOW, CSB_BIT);
+    if (pins[CSB1_BIT:ADDR1_LOW] !== pins_before[CSB1_BIT:ADDR1_LOW])
+      record(ADDR1_LOW, CSB1_BIT);
+    pins_before = pins;
+  end
+
+  task automatic report_edge;
+    input integer port;
+    input real    edge_ns;
+    integer       first;
+    integer       last;
+    integer       entry;
+    integer       pin;
+    reg           web0_before;
+    reg           web0_after;
+    reg [8*16:1]  pin_name;
+    reg [8*8:1]   web0_state;
+    begin
+      // window in the ring, and web0 at its ends
+      web0_after = web0;
+      last = changes;
+      while (last > 0 && last > changes - RING && ring_ns[(last - 1) % RING] > edge_ns + hold_window_ns + 0.0005) begin
+        last = last - 1;
+        if (ring_pin[last % RING] == WEB_BIT)
+          web0_after = ring_old[last % RING];
+      end
+      web0_before = web0_after;
+      first = last;
+      while (first > 0 && first > changes - RING && ring_ns[(first - 1) % RING] > edge_ns - setup_window_ns - 0.0005) begin
+        first = first - 1;
+        if (ring_pin[first % RING] == WEB_BIT)
+          web0_before = ring_old[first % RING];
+      end
+      if ((first > 0 && first == changes - RING) || $realtime < edge_ns + hold_window_ns)
+        $display("MACRO_EDGE %0s port%0d edge %0.0f window not covered", instance_name, port, edge_ns * 1000.0);
+      if (port == 0)
+        $sformat(web0_state, "%b/%b", web0_before, web0_after);
+      else
+        web0_state = "none";
+
+      for (entry = first; entry < last; entry = entry + 1) begin
+        pin = ring_pin[entry % RING];
+        if ((pin > CSB_BIT) == (port == 1)) begin
+          if (pin < ADDR_LOW)
+            $sformat(pin_name, "din0[%0d]", pin - DIN_LOW);
+          else if (pin < MASK_LOW)
+            $sformat(pin_name, "addr0[%0d]", pin - ADDR_LOW);
+          else if (pin < WEB_BIT)
+            $sformat(pin_name, "wmask0[%0d]", pin - MASK_LOW);
+          else if (pin == WEB_BIT)
+            pin_name = "web0";
+          else if (pin == CSB_BIT)
+            pin_name = "csb0";
+          else if (pin < CSB1_BIT)
+            $sformat(pin_name, "addr1[%0d]", pin - ADDR1_LOW);
+          else
+            pin_name = "csb1";
+          $display("MACRO_EDGE %0s port%0d edge %0.0f pin %0s changed %0.0f web0 %0s", instance_name, port,
+                   edge_ns * 1000.0, pin_name, ring_ns[entry % RING] * 1000.0, web0_state);
+        end
+      end
+    end
+  endtask
+
+  // The report waits one time unit, since a fraction of one rounds to the model's precision. The
+  // edge time reaches it by a delayed nonblocking assignment, so that a second edge inside the wait
+  // is not lost.
+  always @(posedge clk0)
+    clk0_edge_ns <= #1 $realtime;
+  always @(clk0_edge_ns)
+    report_edge(0, clk0_edge_ns);
+  always @(posedge clk1)
+    clk1_edge_ns <= #1 $realtime;
+  always @(clk1_edge_ns)
+    report_edge(1, clk1_edge_ns);
+
+  // short clock pulses and periods
+  task automatic report_pulse;
+    input integer clock;
+    input real    from_ns;
+    begin
+      if ($realtime - from_ns < pulse_window_ns)
+        $display("MACRO_PULSE %0s clk%0d from %0.0f to %0.0f", instance_name, clock, from_ns * 1000.0,
+                 $realtime * 1000.0);
+    end
+  endtask
+
+  always @(posedge clk0) begin
+    report_pulse(0, fell_ns[0]);
+    report_pulse(0, rose_ns[0]);
+    rose_ns[0] = $realtime;
+  end
+  always @(negedge clk0) begin
+    report_pulse(0, rose_ns[0]);
+    fell_ns[0] = $realtime;
+  end
+  always @(posedge clk1) begin
+    report_pulse(1, fell_ns[1]);
+    report_pulse(1, rose_ns[1]);
+    rose_ns[1] = $realtime;
+  end
+  always @(negedge clk1) begin
+    report_pulse(1, rose_ns[1]);
+    fell_ns[1] = $realtime;
   end
 `endif
 
