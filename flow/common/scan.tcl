@@ -694,3 +694,31 @@ proc settle_chain_end {chain patterns} {
   set flop [lindex $chain $index]
   return [concat [lreplace $chain $index $index] [list $flop]]
 }
+
+# Repeaters of the partitions' chain wires at the top, by name, and the
+# nets on both sides of them
+proc chain_wire_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::SCAN_TRUNK_INSTANCES {
+      if {[string match $pattern [$inst getName]]} {
+        foreach pin {A X} {
+          lappend nets [[$inst findITerm $pin] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# The chain wires are held as built through every repair, which also keeps
+# antenna repair off them, so they are freed for the passes with diodes.
+proc set_chain_nets_free {free} {
+  foreach net [chain_wire_nets] {
+    if {$free} {
+      unset_dont_touch [$net getName]
+    } else {
+      set_dont_touch [$net getName]
+    }
+  }
+}

@@ -316,6 +316,10 @@ proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
       continue
     }
     set inst [$driver getInst]
+    # A cell's own output would close a loop through its clock input.
+    if {$inst eq $gate} {
+      continue
+    }
     if {$net ne $allowed && (![is_repeater [$inst getMaster]] || [is_designed_clock_cell $inst] || [net_root $net $roots] ne $root)} {
       continue
     }
@@ -362,8 +366,27 @@ proc retap_clock_input {gate input pins target root roots} {
     $clock_pin disconnect
     $clock_pin connect $net
     set how moved
-  } elseif {$net eq "NULL" && [mean_arrival $pins] - $target > $::CLOCK_PAD_TOLERANCE} {
-    set net [tree_net_for $gate [expr {$wanted - $::CLOCK_BRANCH_DELAY}] $root $roots $::CLOCK_BRANCH_REACH $root]
+    # A net of the tree's upper levels can be long. Taken there, the pin
+    # missed its slew bound, and the buffer that repair then put in made the
+    # gate's registers 0.4 ns late (run 23), so such a net is refused.
+    estimate_parasitics -placement
+    if {[net_load_slew $net] > $::CLOCK_SINK_MAX_SLEW - $::CLOCK_RETAP_SLEW_MARGIN} {
+      $clock_pin disconnect
+      $clock_pin connect $old
+      set how kept
+      set net NULL
+      estimate_parasitics -placement
+    }
+  }
+  # Where no tree net within the branch reach is early enough, one within
+  # twice that reach is taken.
+  set net_found $net
+  foreach reach [list $::CLOCK_BRANCH_REACH [expr {2 * $::CLOCK_BRANCH_REACH}]] {
+    if {$net_found ne "NULL" || [mean_arrival $pins] - $target <= $::CLOCK_PAD_TOLERANCE} {
+      break
+    }
+    set net [tree_net_for $gate [expr {$wanted - $::CLOCK_BRANCH_DELAY}] $root $roots $reach $root]
+    set net_found $net
     if {$net ne "NULL"} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
       $clock_pin disconnect
@@ -371,6 +394,14 @@ proc retap_clock_input {gate input pins target root roots} {
       set buffer [insert_buffer -buffer_cell $::CLOCK_PAD_CELL -load_pins [pin_name $clock_pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_branch -net_name ${name}_branch]
       [[$buffer findITerm X] getNet] setSigType CLOCK
+      # It stays beside the tree net's driver, in that driver's region if it
+      # has one: joined to the region of its load, a branch to the west
+      # block was legalized 475 um from its source, and its registers came
+      # 0.39 ns late (run 24).
+      set source_group [[[$net getFirstOutput] getInst] getGroup]
+      if {$source_group ne "NULL"} {
+        $source_group addInst [[ord::get_db_block] findInst [$buffer getName]]
+      }
       set how branched
     }
   }
@@ -380,6 +411,8 @@ proc retap_clock_input {gate input pins target root roots} {
       break
     }
     set upstream [[$driver findITerm A] getNet]
+    unset_dont_touch [$driver getName]
+    unset_dont_touch [$old getName]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
     set old $upstream
@@ -435,12 +468,37 @@ proc mend_clock_leaves {root roots} {
         lappend pins $iterm
       }
     }
-    if {abs([mean_arrival $pins] - $target) > $::CLOCK_LEAF_TOLERANCE} {
-      retap_clock_input $driver A $pins $target $root $roots
+    set arrival [mean_arrival $pins]
+    if {abs($arrival - $target) > $::CLOCK_LEAF_TOLERANCE} {
+      lassign [retap_clock_input $driver A $pins $target $root $roots] how added
+      puts [format "clock: leaf %s at %.3f ns against %.3f ns, %s, padded with %d, now %.3f ns" \
+        [$net getName] $arrival $target $how $added [mean_arrival $pins]]
       incr mended
     }
   }
   return $mended
+}
+
+# Gates whose registers arrive more than twice the pad tolerance off their
+# root's mean, as a buffer that repair puts ahead of them leaves them, are
+# taken again. Returns the gates taken.
+proc rebalance_clock_gates {roots} {
+  set taken 0
+  foreach gate [clock_gates] {
+    set root [net_root [[$gate findITerm CLK] getNet] $roots]
+    if {$root eq "NULL"} {
+      error "clock gate [$gate getName] hangs on none of the trees below the taps and the AXI root"
+    }
+    set target [mean_arrival [register_pins_below $root]]
+    set arrival [mean_arrival [gated_pins $gate]]
+    if {abs($arrival - $target) > 2 * $::CLOCK_PAD_TOLERANCE} {
+      lassign [retap_clock_gate $gate $target $root $roots] how added
+      puts [format "clock: gate %s at %.3f ns against %.3f ns, %s, padded with %d, now %.3f ns" \
+        [$gate getName] $arrival $target $how $added [mean_arrival [gated_pins $gate]]]
+      incr taken
+    }
+  }
+  return $taken
 }
 
 # Cells of the designed structure: trunk, branches, taps, roots and their pads
@@ -491,8 +549,8 @@ proc common_group {loads} {
 # divider's buffer went 244 um, and the AXI tree's leaves drove 400 um
 # each). So a clock buffer whose loads all belong to one group joins it,
 # leaves first, and with move it is also put in the middle of its loads.
-# The designed cells keep their places, and locked cells are left as they
-# are.
+# The designed cells keep their places, locked cells are left as they are,
+# and a gate's or leaf's branch buffer stays beside its source.
 proc settle_clock_groups {move} {
   set block [ord::get_db_block]
   set joined 0
@@ -507,7 +565,7 @@ proc settle_clock_groups {move} {
       set inst [$driver getInst]
       set loads [clock_loads $net]
       if {[$inst getGroup] ne "NULL" || ![is_repeater [$inst getMaster]] || [llength $loads] == 0
-          || [$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER}} {
+          || [$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER} || [string match *_branch* [$inst getName]]} {
         continue
       }
       set group [common_group $loads]

@@ -324,8 +324,22 @@ detailed_placement
 check_placement
 
 # Clock nets over their slew bounds
+# A buffer that splits a net ahead of clock gates makes their registers
+# late, so the gates are balanced again after each round, with the tree
+# freed while they are.
 estimate_parasitics -placement
 repair_clock_limits $CLOCK_REPAIR_ROUNDS 1
+for {set round 1} {$round <= $CLOCK_REPAIR_ROUNDS} {incr round} {
+  set_clock_nets_free 1
+  set taken [rebalance_clock_gates $gate_roots]
+  hold_clock_tree
+  if {$taken == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  repair_clock_limits $CLOCK_REPAIR_ROUNDS 1
+}
 if {[report_clock_limits 8_cts] > 0} {
   error "clock nets over their slew bounds after the tree, see $build_dir/reports/8_cts_clock_nets.txt"
 }

@@ -91,6 +91,60 @@ set divider_net [[[$block findInst clock_divider] findITerm X] getNet]
 set arrival [mean_arrival $axi_pins]
 set added [pad_routed_branch $divider_net [list mean_arrival $axi_pins] $target clock_divider_eco]
 puts [format "ECO: divider branch, AXI registers %.3f ns, %d buffers, %.3f ns" $arrival $added [mean_arrival $axi_pins]]
+
+# Early leaves
+# On the routed wires a few leaves still came far ahead of the rest, a pT
+# table's port-1 clock pin 0.38 ns before the mean at ss, and the spread
+# over both levels and the tables passed its limit (run 24). Each leaf whose
+# registers' and tables' clock pins all arrive more than CLOCK_LEAF_EARLY
+# before the mean of every such pin is padded up to that bound.
+proc leaf_sinks {net} {
+  set pins {}
+  foreach iterm [clock_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && (([$master isSequential] && ![is_clock_gate $master])
+        || ([$master isBlock] && [$master getName] ne $::PARTITION_MASTER))} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc earliest_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap iterm $pins {clock_arrival $iterm}]]
+}
+
+set leaves {}
+set sum 0.0
+set count 0
+foreach net [clock_nets] {
+  set pins [leaf_sinks $net]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set arrivals [lmap iterm $pins {clock_arrival $iterm}]
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  incr count [llength $arrivals]
+  set driver [[$net getFirstOutput] getInst]
+  if {[is_repeater [$driver getMaster]] && ![is_designed_clock_cell $driver]} {
+    lappend leaves [list $net $pins [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+set target [expr {$sum / $count - $CLOCK_LEAF_EARLY}]
+set padded 0
+foreach leaf $leaves {
+  lassign $leaf net pins last
+  if {$last < $target} {
+    set earliest [earliest_arrival $pins]
+    set added [pad_routed_branch $net [list earliest_arrival $pins] $target clock_leaf${padded}_eco]
+    puts [format "ECO: leaf %s from %.3f ns, %d buffers, %.3f ns, bound %.3f ns" \
+      [$net getName] $earliest $added [earliest_arrival $pins] $target]
+    incr padded
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[string match clock_*_eco_pad* [$inst getName]]} {
     set_dont_touch [$inst getName]
@@ -129,8 +183,10 @@ set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rp
 for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
   repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
   set_clock_nets_free 1
+  set_chain_nets_free 1
   repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN -diode_only
   set_clock_nets_free 0
+  set_chain_nets_free 0
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/10_eco_antenna.rpt]
 }

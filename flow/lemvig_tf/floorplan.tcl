@@ -226,8 +226,9 @@ place_pin_row [lreverse $west_pins] west [expr {$top - ([llength $west_pins] - 1
 # Every test pin stands at the south end of the west edge, one row from the
 # edge of the south strip upward: the chain ports of the partitions, each
 # scan_in beside its scan_out, then the top's own chains, scan_en,
-# test_mode and scan_clk. The partitions' chain wires run east along the
-# south strip to the scan pins at the south end of each partition.
+# test_mode and scan_clk. The partitions' chain wires cross the columns on
+# met5 to the scan pins at the south end of each partition's east edge
+# (placement's chain port repeaters).
 set test_pins {}
 for {set bit 0} {$bit < $SECTORS * $SECTOR_SCAN_CHAINS} {incr bit} {
   lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]"

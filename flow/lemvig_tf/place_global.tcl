@@ -18,8 +18,8 @@ open_stage 3_scan_swap
 # the west block, it sent its table buses, the partitions' configuration and
 # the read chain across sector 0, whose crossing then ran short of tracks,
 # and the block itself ran short of vertical tracks. The room left by the tables' west edges keeps column 0's
-# port-0 collars outside the engine's region. The MBIST sequencer stays free,
-# in the middle of the eight collars that it drives.
+# port-0 collars outside the engine's region. The MBIST sequencer shares the
+# region, since the engine starts it from the partitions' idle flags.
 #
 # The netlist is flat, so a region takes its modules' registers and the logic
 # cones that feed them, up to the next register. A gate that also reads a
@@ -126,6 +126,16 @@ lassign [instance_box u_road_table1.u_sram] - - entry_x0 -
 lassign [instance_box u_sector2] entry_x1 entry_y1 - -
 lappend room_blockages [create_blockage -region [list [expr {$entry_x0 - $SORTER_ENTRY_WEST}] $core_y0 \
   [expr {$entry_x1 + $SORTER_ENTRY_EAST}] [expr {$entry_y1 - $MACRO_HALO}]] -max_density $ROOM_MAX_DENSITY]
+
+# Column 1's candidates leave sector 1 along its south edge and meet column
+# 0's at its east corner, beside the sorter's logic under pT table 1, and
+# the strip there ran a track short on some 40 gcell edges (run 24). Cells
+# are kept sparse there as well.
+if {$CAPTURE_ROOM_WEST > 0 || $CAPTURE_ROOM_EAST > 0} {
+  lassign [instance_box u_sector1] - strip_top corner_x -
+  lappend room_blockages [create_blockage -region [list [expr {$corner_x - $CAPTURE_ROOM_WEST}] $core_y0 \
+    [expr {$corner_x + $CAPTURE_ROOM_EAST}] [expr {$strip_top - $MACRO_HALO}]] -max_density $ROOM_MAX_DENSITY]
+}
 
 set_placement_padding -masters $TIE_CELL_NAME -left $CELL_PAD_TIE -right $CELL_PAD_TIE
 set options [list -density $PLACE_DENSITY]

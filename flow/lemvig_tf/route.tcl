@@ -16,7 +16,8 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
 # a closer pitch and count the overflow against that larger capacity. The
 # tool settings' GLOBAL_ROUTE_OPTIONS keep the wires on the tracks, so that
 # the overflow is counted against the tracks themselves.
-global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS -verbose -congestion_report_file $build_dir/reports/9_route_congestion.rpt
+global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS -verbose -congestion_iterations $GLOBAL_ROUTE_ITERATIONS \
+  -congestion_report_file $build_dir/reports/9_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_route_global
 report_corner_slack 9_route_global
@@ -32,7 +33,8 @@ repair_design -slew_margin $GR_SLEW_MARGIN -cap_margin $GR_CAP_MARGIN
 repair_timing -setup -setup_margin $CTS_SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $CTS_SETUP_SLACK_MARGIN -hold_missed_only
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_route_congestion_repaired.rpt
+global_route -end_incremental -congestion_iterations $GLOBAL_ROUTE_ITERATIONS \
+  -congestion_report_file $build_dir/reports/9_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage 9_route_repaired
 report_corner_slack 9_route_repaired
@@ -42,8 +44,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # Antennas
 # Diodes go in with a margin below the allowed ratios, because the
 # detailed route may lay a net longer, or on other layers, than the global
-# route that the ratios are taken from.
+# route that the ratios are taken from. The chain wires, held as built
+# through repair, are freed for it.
+set_chain_nets_free 1
 repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN
+set_chain_nets_free 0
 check_antennas -report_file $build_dir/reports/9_route_antenna_global.rpt
 
 # Detailed route

@@ -10,7 +10,7 @@ foreach {layer adjustment} $LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS -verbose \
+global_route -allow_congestion {*}$GLOBAL_ROUTE_OPTIONS -verbose -congestion_iterations $GLOBAL_ROUTE_ITERATIONS \
   -congestion_report_file $build_dir/reports/7_route_global_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -68,7 +68,6 @@ set PDN_MACRO_HALO 2.0
 # scan
 set SCAN_ENABLE_PORT scan_en
 set SECTOR_SCAN_CHAINS 5
-set SCAN_PORT_DELAY_CELL sky130_fd_sc_hd__dlygate4sd3_1
 set SCAN_IN_PORTS {scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]}
 set SCAN_OUT_PORTS {scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}
 set SCAN_MAX_LENGTH 1000
@@ -86,38 +85,61 @@ set WEST_BLOCK_MODULES {u_control.u_axi_interface u_clock_reset}
 set WEST_BLOCK_EDGE u_sector0
 # the west block's region ends this far below sector 0's top edge
 set WEST_BLOCK_TOP_ROOM 60.0
-set ENGINE_MODULES {u_control.u_command_engine}
+# The MBIST sequencer shares the engine's region. Placed in the middle of
+# the eight collars that it drives, 1.2 mm east of the engine, it made the
+# engine's path from the partitions' idle flags to the sequencer's start
+# miss sector 3's port budget (run 23).
+set ENGINE_MODULES {u_control.u_command_engine u_control.u_mbist}
 set ENGINE_ROAD_TABLE u_road_table0.u_sram
 set ENGINE_PT_TABLE u_pt_table0.u_sram
 # room along the tables' west edges for column 0's port-0 collars; at 40 um
-# they spilled into the table gap, whose mouth then overflowed
-set ENGINE_COLLAR_ROOM 80.0
+# they spilled into the table gap, whose mouth then overflowed, and at 80 um
+# it overflowed again once the MBIST sequencer joined the engine (run 24)
+set ENGINE_COLLAR_ROOM 120.0
 # The core is about 8% full, so the placer packs each group of cells up to
 # this density. At 0.5 the strips' middle and column 0's table gap mouth ran
 # over their tracks in the global route; at 0.25 the sorter spread along the
 # south strip and overflowed it.
 set PLACE_DENSITY 0.35
 # cell density, in percent, over the north strip's corner at each partition
-# gap, which reaches this far over the road table
+# gap, which reaches this far over the road table. At 150 um the strip
+# overflowed further over road tables 0 and 1 (runs 21a and 24).
 set ROOM_MAX_DENSITY 15
-set ROOM_TABLE_REACH 150.0
+set ROOM_TABLE_REACH 300.0
 # and over the south strip from this far west of the column gap east of
 # road table 1 to this far east of it
 set SORTER_ENTRY_WEST 60.0
 set SORTER_ENTRY_EAST 90.0
+# and over the south strip from this far west of sector 1's east edge to
+# this far east of it
+set CAPTURE_ROOM_WEST 60.0
+set CAPTURE_ROOM_EAST 480.0
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 0
 
 # placement and repair
 set CELL_PAD_TIE 1
+# Repeaters of the partitions' chain wires stand this far beside each
+# partition gap's west edge and each pT table's east edge, and the wires'
+# levels start at this height over the partitions' bottom edge (um).
+set SCAN_TRUNK_CELL sky130_fd_sc_hd__buf_16
+set SCAN_TRUNK_GAP_OFFSET 15.0
+set SCAN_TRUNK_LEVEL_START 40.0
+set SCAN_TRUNK_INSTANCES {*_chain*_in_* *_chain*_out_*}
 set SETUP_SLACK_MARGIN 0.0
 set UTILIZATION_CEILING 70
 
 # global route
 # met5 carries long straight runs with vias only at their ends, and its
-# straps are already taken off as blockages, so it keeps more of its tracks.
+# straps are already taken off as blockages, so it keeps all of its tracks.
+# A gcell holds two met5 tracks, and the router rounds a reduced capacity
+# down, so an adjustment of 0.1 had left one track in each gcell over the
+# partitions and tables, half of what the detailed route can use (run 24).
 set ROUTING_LAYER_ADJUSTMENT 0.2
-set LAYER_ADJUSTMENTS {met5 0.1}
+set LAYER_ADJUSTMENTS {met5 0.0}
+# Rounds of every global route that removes overflow. At the default of 50
+# the overflow was still falling by some 30 tracks in ten rounds (run 24).
+set GLOBAL_ROUTE_ITERATIONS 200
 # options of every full global route, from the tool settings
 set GLOBAL_ROUTE_OPTIONS [expr {[info exists ::env(GLOBAL_ROUTE_OPTIONS)] ? $::env(GLOBAL_ROUTE_OPTIONS) : {}}]
 
@@ -157,9 +179,17 @@ set CLOCK_PAD_MAX 40
 set CLOCK_GATE_REACH 100.0
 set CLOCK_BRANCH_REACH 700.0
 set CLOCK_BRANCH_DELAY 0.25
+# A tree net that a gate's clock pin would leave this much (ns) short of the
+# sink bound below, on the placement's estimate, is not taken for it.
+set CLOCK_RETAP_SLEW_MARGIN 0.03
 # Leaves whose registers arrive further than this (ns) from their column's
-# mean are brought to it in the same way; 0 leaves them as built.
-set CLOCK_LEAF_TOLERANCE 0.0
+# mean are brought to it in the same way; 0 leaves them as built. Left as
+# built, a leaf in the west block and one in column 0's strip spread the
+# released top's clock over 0.586 ns at ss (run 24, limit 0.5 ns). On the
+# clock-gated top, leaves held to 0.12 ns left 0.651 ns (run 21b), since the
+# routed wires move some leaves later than the placement's estimate shows,
+# and to 0.06 ns, 0.490 ns (run 21).
+set CLOCK_LEAF_TOLERANCE 0.06
 # Every clock net is held to these slews (ns) at the slow corner once the
 # tree is built, in the ECO and after the last electrical round: a net into
 # clock pins of registers, tables or partitions to the first (sign-off allows
@@ -205,6 +235,15 @@ set CORNER_RC {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 # their estimate.
 set ECO_SLEW_MARGIN 20
 set ECO_CAP_MARGIN 20
+# The electrical rounds after the ECO repair what their routes leave over
+# the limits, and only their own nets are routed again, so they aim at the
+# limits themselves. At 20% inside, they rebuffered a net of the reset's
+# tree that was within its limit, and the clock-gated top then missed
+# recovery by 0.42 ns at ss (run 24).
+set SLEW_ROUND_MARGIN 0
+# Leaves whose clock pins all arrive more than this (ns) ahead of the mean
+# are padded on the extracted wires; the spread's limit is 0.5 ns.
+set CLOCK_LEAF_EARLY 0.2
 # Setup is repaired to this slack (ns) on the extracted wires, where the
 # reset's 10 ns bound in mode mbist missed by 0.27 ns at sign-off (run 09).
 set ECO_SETUP_MARGIN 0.1

@@ -28,7 +28,14 @@ set before [net_signatures]
 set placed [lock_placed]
 global_route -start_incremental
 set clock_touched [repair_clock_limits 1 0]
-repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+# With no limit broken the round repairs nothing: repair also buffers nets
+# into reset pins against their neighbours' switching, and rerouted, five
+# such nets made the clock-gated top miss recovery by 0.37 ns (run 24).
+if {[file size $build_dir/reports/${slew_to}_routed_limits.txt] > 0} {
+  repair_design -slew_margin $SLEW_ROUND_MARGIN -cap_margin $SLEW_ROUND_MARGIN
+} else {
+  puts "slew: no slew, capacitance or fanout limit broken"
+}
 puts "slew: [unlock_resized $placed] cells resized"
 detailed_placement
 unlock_all $placed
@@ -40,14 +47,17 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/${slew_
 # Detailed route of the changed nets, then antennas with diodes alone
 detailed_route -output_drc $build_dir/reports/${slew_to}_drc.rpt -verbose 1
 set violations [check_antennas -report_file $build_dir/reports/${slew_to}_antenna.rpt]
-# The clock nets, held as built, are freed for the diodes alone.
+# The clock nets and the chain wires, held as built, are freed for the
+# diodes alone.
 set_clock_nets_free 1
+set_chain_nets_free 1
 for {set round 1} {$round <= $ECO_ANTENNA_ROUNDS && $violations > 0} {incr round} {
   repair_antennas $DIODE_CELL_NAME -ratio_margin $ANTENNA_RATIO_MARGIN -diode_only
   detailed_route -output_drc $build_dir/reports/${slew_to}_drc.rpt -verbose 1
   set violations [check_antennas -report_file $build_dir/reports/${slew_to}_antenna.rpt]
 }
 set_clock_nets_free 0
+set_chain_nets_free 0
 # A long met5 wire over a partition into one small gate stays over its
 # side-area ratio however many diodes fit beside the gate (run 15: 370 um
 # over sector 0 into a hold buffer's 0.126 um2 of gate, 2.4 times the
