@@ -304,9 +304,7 @@ fan-out to every capture enable took 1.23 ns more than the budget left the
 top (it now lands in one register per column), ``pt_data[0]`` 9 ps before
 a least delay that asked more than the partition's capture register needs,
 and ``cluster_data[92]`` under a picosecond early. Those two least budgets
-were derived again (the port constraints' comments give the derivations),
-and the partitions' chain
-inputs, whose ports now stand beside them, enter through delay cells.
+were derived again (the port constraints' comments give the derivations).
 
 Clocks of the ports
 -------------------
@@ -499,7 +497,8 @@ output. The scan map under Hand-off lists every chain in shift order.
 All 25 chains at the top's pins, each counted through the partition chain
 that it passes, must lie within 10% of each other, and none may be longer
 than 1,000 flops. The partition's chains are stitched inside it and run
-straight from the top's pins to the partition's pins on its east edge. The
+from the top's pins on the west edge to the partition's pins on its east
+edge over the columns on met5, through repeaters in the partition gaps. The
 top's own flops are stitched by location after the first global
 placement. Because the partitions and tables close met1 to met4, the order
 walks the free regions of the floor, so that no chain wire has to cross a
@@ -1112,7 +1111,7 @@ The sign-off timer bounds ``rst_n`` and ``axi_rst_n`` to those pins by the
 10 ns from the pin (section Resets and their order) and makes no recovery
 check against a clock there. The list is in ``tests/timed/exclusions.txt``.
 
-Two kinds of violation are artifacts of the simulation and are expected in
+Three kinds of violation are artifacts of the simulation and are expected in
 your runs too. Before the first clock edge the clock nets and, in the
 clock-gated block, the table clock gates' outputs go from unknown to their
 start values, and the macro models check those as edges. Within two core
@@ -1122,15 +1121,33 @@ since an asynchronous assertion comes at any phase. The cell model makes such
 a flop unknown where the chip takes 0 or 1. Its data are marked empty by the
 cleared valid registers, and in our runs no unknown reached a muon or bus
 output. It can show for a cycle at ``scan_out`` in ``func``, which carries the
-last flop of each chain. This holds for flip-flops alone. The table macros
-keep their contents through a reset, so a check violation at a macro's pins
-after a reset can leave a wrong word and must fail the run. Our runs of the
-test ``axi_reset`` fail so, with setup violations at the tables of columns 2
-and 3 some 6 to 19 ns after ``rst_n`` falls while lookups run (record 23).
-By reasoning they come from the partitions' lanes, whose selects and
-addresses the partitions' reset clears during a read, with the port's write
-enable held high, so no word can change. That rests on reasoning, since the
-simulator names no pin.
+last flop of each chain. This holds for flip-flops alone.
+
+The table macros keep their contents through a reset, so a violation at a
+macro's pins is taken as an artifact only where the pin shows that no word
+can change. The simulator's report names the macro but not the pin. In timed
+runs the SRAM models therefore print every input change inside a window
+around each rising clock edge, with ``web0`` at both ends of the window, and
+``scripts/timed_simulation.py`` matches each macro violation to those lines
+by its clock edge and its event time. The simulator applies the macros'
+negative hold limit (-56 ps) by delaying the data that the model sees by
+57 ps, so the clock edge matches exactly and the change 57 ps after the
+reported event. A violation after a reset is accepted when it lies within
+25 ns after a fall of ``rst_n`` or ``axi_rst_n`` and every pin that matches it
+is ``csb1`` or ``addr1``, or ``csb0`` or ``addr0`` with ``web0`` high at both
+ends of the window and steady in between. While a lane owns a table these
+pins are driven by the lane registers ``road_select``, ``road_address``,
+``pt_select`` and ``pt_address``, which the reset clears at any phase. The
+read at that edge can be cut, but the port takes no write, and the same
+reset clears the lanes' valid registers, so the read data is discarded.
+Every other violation at a macro fails the run: one at ``din0``, ``wmask0``
+or ``web0``, one at ``csb0`` or ``addr0`` with a write set up, one outside
+the window, and one that matches no line or matches pins with different
+verdicts. Outside a reset a cut read is a functional fault, which the
+report-only macro checks do not turn into an unknown. The summary of each
+test names the pin of every macro violation. ``make test-timed-diagnosis`` holds
+the rule to made-up violations, among them one at ``din0`` with a write set
+up and one whose pin is not identified, which must both fail.
 
 A register access that finds the bus interface idle is answered on the fourth
 rising edge of ``axi_clk_out`` after the edge that takes it, one edge later

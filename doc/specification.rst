@@ -737,7 +737,7 @@ at the table gap, its read data near the strips). The clock, configuration,
 status and reset pins stand on the east edge above the road-table requests,
 because the column's clock tap and the command engine's wires come down the
 gap east of the partition. The scan pins stand on the east edge at its south
-end, where the chain ports arrive along the south strip. On the west edge, as
+end, where the chain wires drop to them inside the gap. On the west edge, as
 first planned, the scan, configuration and clock nets of run 11 crossed the
 partition on met5 to reach logic east of it, and broke the antenna rule at
 its pins.
@@ -757,16 +757,18 @@ times as wide, 5371.88 um, or 5.77 mm2 against the 5.8 mm2 that the outline
 allows. The strips come out at 67.46 um (north) and 59.70 um (south).
 
 From west to east the core holds a block of about 180 um for the bus
-interface, MBIST sequencer, divider, resets and test control, then four
-columns. The bus interface and the clock unit are held in that block by a
+interface, divider, resets and test control, then four columns. The bus interface and the clock unit are held in that block by a
 placement region, which ends 60 um below the north strip so that the bus
 interface's link to the command engine runs over sector 0 on met5 and not
 through the strip's corner. The command engine, which drives the table buses of all
 eight collars and takes the end of the read chain, has a region of its own in
 the gap between sector 0 and its tables, from the road table's bottom edge to
-the north strip, with 80 um left along the tables for column 0's collars.
-Reaching down beside the table gap, or with 40 um for the collars, it took
-the tracks of the gap's west mouth. The column gaps are 29.9 um (65 sites)
+the north strip, with 120 um left along the tables for column 0's collars.
+The MBIST sequencer shares it, since the engine starts a run from the
+partitions' idle flags. Placed among the collars it drives, 1.2 mm east of
+the engine, it made sector 3's ``status_idle`` miss its port budget (run 23).
+Reaching down beside the table gap, or with 40 or 80 um for the collars, the
+region took the tracks of the gap's west mouth. The column gaps are 29.9 um (65 sites)
 wide and have no rows, so they are plain channels that carry wires only.
 With soft blockages over them, repair filled them with the buffers of nets
 that cross the columns on met5, and the wires that dropped to those buffers
@@ -783,8 +785,13 @@ starts at the clock pin, level with the north strip, and holds ``rst_n``,
 with the south strip and holds every test pin, from the bottom up: the
 partitions' chain ports, each ``scan_in[k]`` beside its ``scan_out[k]`` in
 the order of k, the top's own chains (``scan_in[24:20]``, ``scan_out[24:20]``),
-``scan_en``, ``test_mode`` and ``scan_clk``. The partitions' chain wires run
-east from there to the scan pins at the south end of each partition. The
+``scan_en``, ``test_mode`` and ``scan_clk``. The partitions' chain wires
+cross the columns on met5, each at a level of its own between 107 and 461 um
+up, below the table gaps and off the supply straps, with a repeater in every
+partition gap and beside every pT table on the way, and drop to the scan
+pins at the south end of each partition's east edge. Left to repair, their
+buffers went into the south strip and the wires ran along it beside the
+candidates, which overflowed it (run 23). The
 core clock multiplexer, which joins ``clk`` and ``scan_clk``, is placed at
 the top of the west block under the clock pin, where the trunk turns east.
 Left to the placer, it stood halfway between the two pins and its output
@@ -900,8 +907,8 @@ NW.block   3        18       0        0        0        0        0        0     
 
 The tracks are those of the track grid that cross the cut, less those inside
 a partition or table (met1 to met4) and those within a wire's spacing of a
-power strap or rail. *Adjusted* applies the flow's adjustments (0.2 on met1
-to met4, 0.1 on met5). *Ratio* is the demand over the adjusted tracks. The
+power strap or rail. *Adjusted* applies the adjustments of run 11's flow
+(0.2 on met1 to met4, 0.1 on met5; the flow now keeps every met5 track). *Ratio* is the demand over the adjusted tracks. The
 last four columns are the global route's own use of the gcell edges along
 the cut: *GR 6* is a global route of ``6_place.odb`` with the flow's
 adjustments (17 s), and *GR 11* is the route guides stored in run 11's
