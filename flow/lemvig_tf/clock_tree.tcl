@@ -306,8 +306,9 @@ proc net_root {net roots} {
 # Tree net of a root, driven within reach of a gate by a buffer that is not
 # a designed cell (but for the root's own driver where allowed is the root),
 # whose driver's arrival is the latest at or before the wanted one; or NULL
-proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
+proc tree_net_for {gate wanted root roots reach {allowed NULL} {open_only 0}} {
   lassign [$gate getLocation] gate_x gate_y
+  set boxes [lmap box [block_boxes] {lrange $box 0 3}]
   set best NULL
   set best_arrival ""
   foreach net [clock_nets] {
@@ -325,6 +326,9 @@ proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
     }
     lassign [$inst getLocation] x y
     if {[ord::dbu_to_microns [expr {abs($gate_x - $x) + abs($gate_y - $y)}]] > $reach} {
+      continue
+    }
+    if {$open_only && ![vertical_leg_clear $x $y $gate_x $gate_y $boxes]} {
       continue
     }
     set arrival [clock_arrival $driver]
@@ -349,19 +353,41 @@ proc tree_net_for {gate wanted root roots reach {allowed NULL}} {
 # clock pin once repair splits that net. The pin is then padded until the registers meet the target. A
 # tree buffer left without loads goes. Returns how the pin was taken and the
 # pads added.
+# A gate's clock pin is taken only from a tree net that an L-shaped wire
+# can reach with its north-south leg clear of the partitions and tables,
+# over which met4 is closed and met5 runs east and west. Taken from the
+# table gap for a gate in the north strip, a branch ran 997 um round road
+# table 1, missed its slew bound, and its split left the gate's registers
+# 0.44 ns late (run 24).
 proc retap_clock_gate {gate target root roots} {
-  return [retap_clock_input $gate CLK [gated_pins $gate] $target $root $roots]
+  return [retap_clock_input $gate CLK [gated_pins $gate] $target $root $roots 1]
+}
+
+proc vertical_leg_clear {x0 y0 x1 y1 boxes} {
+  foreach x [list $x0 $x1] {
+    set clear 1
+    foreach box $boxes {
+      if {[line_crosses $x $y0 $x $y1 $box]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The same for any cell of the tree: its clock input, and the pins whose
 # mean arrival is to meet the target
-proc retap_clock_input {gate input pins target root roots} {
+proc retap_clock_input {gate input pins target root roots {open_only 0}} {
   set clock_pin [$gate findITerm $input]
   set wanted [expr {$target - ([mean_arrival $pins] - [clock_arrival $clock_pin])}]
   set old [$clock_pin getNet]
   set name [string map {. _ / _ [ _ ] _ $ _} [$gate getName]]
   set how kept
-  set net [tree_net_for $gate $wanted $root $roots $::CLOCK_GATE_REACH]
+  set net [tree_net_for $gate $wanted $root $roots $::CLOCK_GATE_REACH NULL $open_only]
   if {$net ne "NULL" && $net ne $old} {
     $clock_pin disconnect
     $clock_pin connect $net
@@ -385,7 +411,7 @@ proc retap_clock_input {gate input pins target root roots} {
     if {$net_found ne "NULL" || [mean_arrival $pins] - $target <= $::CLOCK_PAD_TOLERANCE} {
       break
     }
-    set net [tree_net_for $gate [expr {$wanted - $::CLOCK_BRANCH_DELAY}] $root $roots $reach $root]
+    set net [tree_net_for $gate [expr {$wanted - $::CLOCK_BRANCH_DELAY}] $root $roots $reach $root $open_only]
     set net_found $net
     if {$net ne "NULL"} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
