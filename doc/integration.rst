@@ -1063,11 +1063,11 @@ Timed simulation
 Each top's hand-off SDF has been simulated with the top's final netlist, the
 partition's netlist at the four instances and the testbench, at
 ss_100C_1v60 with the SDF's maximum delays and at ff_n40C_1v95 with its
-minimum ones (``make timed-sims``, record 23 in the runs). A run of your own
+minimum ones (``make timed-sims``, record 24 in the runs). A run of your own
 should do the same in these respects:
 
 * Annotate the SDF at the top instance. Every cell with a timing model then
-  gets its delays (18,047 of the released top's own cells, 17,004 in each
+  gets its delays (17,675 of the released top's own cells, 17,004 in each
   partition copy, and the eight macros, which are timed at their pins).
   Fill, tap, diode and tie cells have none.
 * Keep every timing check on, with negative limits active and notifiers
@@ -1159,8 +1159,13 @@ A core reset takes the bus interface's readies low on a rising edge of
 ``axi_clk_out``, so they never change inside the master's sampling window,
 and an access that the interface takes on one of the first three edges after
 ``rst_n`` falls ends in SLVERR (*Lemvig-TF interface*, section "Resets").
-The timed test ``core_reset`` passes on all three tops at both corners
-(record 23).
+The timed test ``core_reset`` passes on all three tops at ff_n40C_1v95 and
+fails at ss_100C_1v60 (record 24): there a table access cut by a core reset
+8 cycles after its handshake, 5 cycles before its answer, is answered
+normally, where the bench requires SLVERR. On the clock-gated top at
+ss_100C_1v60 the tests ``core_reset`` and ``quality`` also meet setup
+violations at three of sector 1's clock gates 12 ns after ``rst_n`` falls,
+which no diagnosis rule covers.
 
 Memory BIST map
 ---------------

@@ -93,6 +93,27 @@ run       level          stage reached   WNS (ns)  TNS (ns)  hold     overflow  
 23        lemvig_tf      11_finish       +1.397    0.000     +0.050   425         0        214,791 um2, 9.5%
 23        lemvig_tf      13_revb_finish  +0.861    0.000     +0.063   425         0        218,181 um2, 9.6%
 23        lemvig_tf      11_finish       +1.692    0.000     +0.017   254         0        213,955 um2, 9.4%
+24a       lemvig_tf      9_route         -1.836    not read  not run  6,376       3,115    not read
+24b       lemvig_tf      9_route         +0.428    0.000     not run  212         0        not read
+24c       lemvig_tf      9_route         +1.096    0.000     not run  465         0        not read
+24c       lemvig_tf      9_route         +0.233    0.000     not run  190         0        not read
+24d       lemvig_tf      9_route         +0.704    0.000     not run  301         0        not read
+24d       lemvig_tf      9_route         +0.306    0.000     not run  194         0        not read
+24e       lemvig_tf      9_route         +0.698    0.000     not run  156         0        not read
+24e       lemvig_tf      9_route         +0.330    0.000     not run  250         0        not read
+24f       lemvig_tf      9_route         -1.785    -11.542   not run  1,188       0        not read
+24g       lemvig_tf      9_route         +0.545    0.000     not run  253         0        not read
+24g       lemvig_tf      9_route         +1.317    0.000     not run  246         0        not read
+24h       lemvig_tf      9_route         +0.231    0.000     not run  274         0        not read
+24i       lemvig_tf      9_route         +0.217    0.000     not run  38          0        not read
+24i       lemvig_tf      9_route         +0.276    0.000     not run  10          0        not read
+24j       lemvig_tf      9_route         +0.075    0.000     not run  5           0        not read
+24j       lemvig_tf      9_route         +1.381    0.000     not run  40          0        not read
+24k       lemvig_tf      11_finish       +1.890    0.000     +0.077   11          0        216,732 um2, 9.6%
+24n       lemvig_tf      9_route         not read  not read  not run  41, 45, 5   0        not read
+24        lemvig_tf      11_finish       +1.208    0.000     +0.070    13          0        216,531 um2, 9.6%
+24        lemvig_tf      13_revb_finish  +1.160    0.000     +0.070    13          0        220,076 um2, 9.7%
+24        lemvig_tf      11_finish       +1.724    0.000     +0.040    8           0        215,679 um2, 9.5%
 ========  =============  ==============  ========  ========  =======  ==========  =======  ==========================
 
 A layout that reached ``10_finish`` is given with the figures of the whole
@@ -204,7 +225,21 @@ Their overflow is that ahead of the detailed route. The record's
 ``23_lemvig_tf_timed_violations.csv`` lists every timing-check violation of
 run 23's timed simulations.
 
-Pictures are in ``pictures/``: the routed top of run 23 and its congestion
+Run 24 lays out the three tops again with the partitions' chain wires on
+met5 levels over the columns, the MBIST sequencer in the command engine's
+region, all of met5's tracks in the global route and the clock tree's late
+gates and leaves mended: release 1.2's top, revision B as the ECO on it and
+the clock-gated top, in that order in the table. Runs 24a to 24n are its
+variants, named in the record, with the clock-gated top's row below the
+released one's where both were run, and 24n the clock-gated top alone at
+three widths of the room at sector 1's corner. Runs 24l, 24m and 24o,
+which changed only the clock tree and the electrical rounds after the ECO,
+have no row. Their figures are those of
+the route stage's repaired global route, ahead of the detailed route.
+
+Pictures are in ``pictures/``: the routed top of run 24 and its congestion
+map ahead of the detailed route, ``lemvig_tf_run24_route.png`` and
+``lemvig_tf_run24_congestion.png``, the routed top of run 23 and its congestion
 map ahead of the detailed route, ``lemvig_tf_run23_route.png`` and
 ``lemvig_tf_run23_congestion.png``, the routed clock-gated top and partition of
 run 21, ``lemvig_tf_run21_route.png`` and ``lemvig_sector_run21_route.png``,

@@ -40,52 +40,52 @@ lemvig_tf,bench_mbist_cycles,10250
 lemvig_tf,bench_seeds_per_crossing,4
 lemvig_tf,bench_workload_end_ns,248550
 lemvig_tf,bench_workload_start_ns,227550
-lemvig_tf,cell_area_um2,214791
+lemvig_tf,cell_area_um2,216531
 lemvig_tf,core_area_um2,5.70234e+06
 lemvig_tf,die_area_um2,5.77155e+06
 lemvig_tf,excepted_endpoints,4150
 lemvig_tf,exceptions,8
-lemvig_tf,hold_slack_ns,0.050289
+lemvig_tf,hold_slack_ns,0.06982
 lemvig_tf,max_delays_ns,30
 lemvig_tf,period_ns,12.5
-lemvig_tf,power_mw,157.953
-lemvig_tf,setup_slack_ns,1.39688
+lemvig_tf,power_mw,158.868
+lemvig_tf,setup_slack_ns,1.2084
 lemvig_tf,synth_cells,8074
 lemvig_tf,timed_endpoints,32787
-lemvig_tf,wire_length_um,2.76785e+06
+lemvig_tf,wire_length_um,2.70035e+06
 lemvig_tf-lowpower,bench_latency_cycles,26
 lemvig_tf-lowpower,bench_mbist_cycles,10250
 lemvig_tf-lowpower,bench_seeds_per_crossing,4
 lemvig_tf-lowpower,bench_workload_end_ns,248550
 lemvig_tf-lowpower,bench_workload_start_ns,227550
-lemvig_tf-lowpower,cell_area_um2,213955
+lemvig_tf-lowpower,cell_area_um2,215679
 lemvig_tf-lowpower,core_area_um2,5.70234e+06
 lemvig_tf-lowpower,die_area_um2,5.77155e+06
-lemvig_tf-lowpower,excepted_endpoints,4212
+lemvig_tf-lowpower,excepted_endpoints,4162
 lemvig_tf-lowpower,exceptions,8
-lemvig_tf-lowpower,hold_slack_ns,0.017465
+lemvig_tf-lowpower,hold_slack_ns,0.040393
 lemvig_tf-lowpower,max_delays_ns,30
 lemvig_tf-lowpower,period_ns,12.5
-lemvig_tf-lowpower,power_mw,128.162
-lemvig_tf-lowpower,setup_slack_ns,1.69161
+lemvig_tf-lowpower,power_mw,127.928
+lemvig_tf-lowpower,setup_slack_ns,1.72372
 lemvig_tf-lowpower,synth_cells,8437
-lemvig_tf-lowpower,timed_endpoints,32056
-lemvig_tf-lowpower,wire_length_um,2.75762e+06
+lemvig_tf-lowpower,timed_endpoints,32031
+lemvig_tf-lowpower,wire_length_um,2.76261e+06
 lemvig_tf-revb,bench_latency_cycles,26
 lemvig_tf-revb,bench_mbist_cycles,10250
 lemvig_tf-revb,bench_seeds_per_crossing,4
 lemvig_tf-revb,bench_workload_end_ns,248550
 lemvig_tf-revb,bench_workload_start_ns,227550
-lemvig_tf-revb,cell_area_um2,218181
+lemvig_tf-revb,cell_area_um2,220076
 lemvig_tf-revb,core_area_um2,5.70234e+06
 lemvig_tf-revb,die_area_um2,5.77155e+06
 lemvig_tf-revb,excepted_endpoints,4162
 lemvig_tf-revb,exceptions,8
-lemvig_tf-revb,hold_slack_ns,0.062793
+lemvig_tf-revb,hold_slack_ns,0.069777
 lemvig_tf-revb,max_delays_ns,30
 lemvig_tf-revb,period_ns,12.5
-lemvig_tf-revb,power_mw,158.097
-lemvig_tf-revb,setup_slack_ns,0.861437
+lemvig_tf-revb,power_mw,159.022
+lemvig_tf-revb,setup_slack_ns,1.16016
 lemvig_tf-revb,synth_cells,8414
 lemvig_tf-revb,timed_endpoints,32847
-lemvig_tf-revb,wire_length_um,2.81688e+06
+lemvig_tf-revb,wire_length_um,2.74472e+06
