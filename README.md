@@ -223,8 +223,8 @@ clock-gated top's function checks are revision B's, and the clock-gated
 partition's run in every whole sign-off but not in CI, to keep CI within 20
 minutes. The steps run in lanes side by side, every step runs even when
 another has failed, and CI fails if any step fails. A clean clone of commit
-`0c60e11`, run by `.ci/run` with an empty HOME on this machine alone,
-passed all 23 steps in 797 s.
+`8fce6ad`, run by `.ci/run` with an empty HOME on this machine alone,
+passed all 23 steps in 808 s.
 
 `make signoff` builds every level to GDS (revision B's ECO on the released
 top included), runs the sign-off command whole on both partitions and then
