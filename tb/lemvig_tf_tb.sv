@@ -1947,12 +1947,23 @@ module lemvig_tf_tb;
 
   // Core reset pulses at every cycle of a table access, from the cycle before its handshake edge H to
   // past its response. The reset falls 1 ns after the middle of cycle H+offset and lasts pulse cycles,
-  // or a fraction of one cycle for pulse 0. The core answers one or two cycles before the response
-  // edge, which lies reference cycles after H when undisturbed, so the answer is more than two cycles
-  // after the fall when reference >= offset + 5 and within two cycles when reference <= offset + 3.
+  // or a fraction of one cycle for pulse 0. The response edge lies reference cycles after H when
+  // undisturbed, and the core answers on a rising edge of the AXI clock TABLE_ANSWER_LEAD cycles before
+  // it: two in a simulation without delays, where the bus interface takes the answer on that edge, and
+  // three with delays, where it takes it on the next edge of the AXI clock (Lemvig-TF specification,
+  // section "When a write takes effect") and this task's sample of the response, later in the cycle,
+  // counts one cycle fewer. So the answer is more than two cycles after the fall when
+  // reference >= offset + TABLE_ANSWER_LEAD + 3, and on the first rising edge after the fall or before it
+  // when reference <= offset + TABLE_ANSWER_LEAD + 1.
   // At offset -1 the bus takes the access after the fall, which then ends in SLVERR and is not carried
   // out. The words whose addresses a partly cleared address of word 12 would give (0, 4 and 8) hold
   // known values, so a cut write is seen to change no word but its own.
+`ifdef LEMVIG_TIMED
+  localparam int TABLE_ANSWER_LEAD = 3;
+`else
+  localparam int TABLE_ANSWER_LEAD = 2;
+`endif
+
   task automatic sweep_table_resets();
     int reference[2];
     int counts[2][2];
@@ -2026,11 +2037,15 @@ module lemvig_tf_tb;
             end
           end else if (response.resp == OKAY) begin
             counts[write][0]++;
-            if (reference[write] >= offset + 5) fail($sformatf("%s: normal response to a cut access", where));
+            if (reference[write] >= offset + TABLE_ANSWER_LEAD + 3) begin
+              fail($sformatf("%s: normal response to a cut access", where));
+            end
             if (!write && response.data != old_word) fail($sformatf("%s: read %h, not %h", where, response.data, old_word));
           end else if (response.resp == SLVERR) begin
             counts[write][1]++;
-            if (reference[write] <= offset + 3) fail($sformatf("%s: SLVERR for an access answered in time", where));
+            if (reference[write] <= offset + TABLE_ANSWER_LEAD + 1) begin
+              fail($sformatf("%s: SLVERR for an access answered in time", where));
+            end
           end else begin
             fail($sformatf("%s: response %0d", where, response.resp));
           end
