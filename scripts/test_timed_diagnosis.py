@@ -7,8 +7,12 @@ A setup violation at a table macro shortly after a reset is diagnosed only
 when the SRAM models' pin report puts it at a select or address of a port
 that reads through the edge, and it must fail the run at a write input, with
 a write set up, outside the reset window or at a pin that the report does
-not identify. The same violation at a flip-flop is diagnosed. A rule file
-whose reset rule covers every cell, or that leaves out the cells or the
+not identify. The same violation at a flip-flop is diagnosed. At a clock
+gate it is diagnosed only when a made-up netlist shows every register behind
+the gate cleared by the reset of the registers in its enable cone, and it
+fails the run behind a register without that reset, with an enable of
+another reset, of no reset or from a port, and outside the window. A rule
+file whose reset rule covers every cell, or that leaves out the cells or the
 pins, must be refused.
 """
 import os
@@ -48,6 +52,59 @@ def macro_case(rules, edge_ns, pins, web0="1/1", port=0, matched=True, moved=())
                       f"changed {changed_ps} web0 {web0 if port == 0 else 'none'}")
     reasons = problems + timed_simulation.macro_pins(output, [violation], {MACRO: SRAM}, windows, shift)
     return timed_simulation.diagnosis(violation, rules, FALLS), timed_simulation.pin_text(violation), reasons
+
+
+# A made-up partition with one clock gate for each case. The gated registers
+# are reset from rst_n through a buffer; valid is too, other_valid from
+# other_rst_n, plain has no reset.
+GATE_NETLIST = """
+module lemvig_sector (clk, rst_n, other_rst_n, d, port_enable);
+  input clk, rst_n, other_rst_n, d, port_enable;
+  wire reset_buffered, valid, other_valid, plain, enable, other_enable, plain_enable, gated_held, gated_plain,
+       gated_other, gated_port, gated_none, gated_leaf,
+       q_held_a, q_held_b, q_plain_a, q_plain_b, q_other_a, q_port_a, q_none_a;
+  sky130_fd_sc_hd__buf_4 reset_buffer (.A(rst_n), .X(reset_buffered));
+  sky130_fd_sc_hd__sdfrtp_1 valid_reg (.CLK(clk), .D(d), .Q(valid), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 other_reg (.CLK(clk), .D(d), .Q(other_valid), .RESET_B(other_rst_n), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdfxtp_1 plain_reg (.CLK(clk), .D(d), .Q(plain), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__and2_1 enable_and (.A(valid), .B(plain), .X(enable));
+  sky130_fd_sc_hd__and2_1 other_and (.A(valid), .B(other_valid), .X(other_enable));
+  sky130_fd_sc_hd__inv_1 plain_inv (.A(plain), .Y(plain_enable));
+  sky130_fd_sc_hd__sdlclkp_2 gate_held (.CLK(clk), .GATE(enable), .GCLK(gated_held), .SCE(d));
+  sky130_fd_sc_hd__clkbuf_4 leaf_buffer (.A(gated_held), .X(gated_leaf));
+  sky130_fd_sc_hd__sdfrtp_1 held_a (.CLK(gated_leaf), .D(d), .Q(q_held_a), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 held_b (.CLK(gated_held), .D(d), .Q(q_held_b), .RESET_B(rst_n), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdlclkp_2 gate_plain_sink (.CLK(clk), .GATE(enable), .GCLK(gated_plain), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 plain_a (.CLK(gated_plain), .D(d), .Q(q_plain_a), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdfxtp_1 plain_b (.CLK(gated_plain), .D(d), .Q(q_plain_b), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdlclkp_2 gate_other_reset (.CLK(clk), .GATE(other_enable), .GCLK(gated_other), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 other_a (.CLK(gated_other), .D(d), .Q(q_other_a), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdlclkp_2 gate_port (.CLK(clk), .GATE(port_enable), .GCLK(gated_port), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 port_a (.CLK(gated_port), .D(d), .Q(q_port_a), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+  sky130_fd_sc_hd__sdlclkp_2 gate_no_reset (.CLK(clk), .GATE(plain_enable), .GCLK(gated_none), .SCE(d));
+  sky130_fd_sc_hd__sdfrtp_1 none_a (.CLK(gated_none), .D(d), .Q(q_none_a), .RESET_B(reset_buffered), .SCD(d), .SCE(d));
+endmodule
+"""
+
+
+def gate_cases(rules, folder):
+    """Rule of a setup violation at each made-up clock gate, 10 ns after the reset and 40 ns after it."""
+    path = os.path.join(folder, "gates.v")
+    with open(path, "w") as handle:
+        handle.write(GATE_NETLIST)
+    partition = timed_simulation.netlist.read_netlist(path)["lemvig_sector"]
+    names = [f"u_sector2.{name}" for name in ("gate_held", "gate_plain_sink", "gate_other_reset", "gate_port",
+                                              "gate_no_reset")]
+    verdicts = timed_simulation.gate_verdicts({"top": timed_simulation.netlist.Module("lemvig_tf"),
+                                               "partition": partition}, names)
+    found = {}
+    for name in names:
+        for at_ns in (1010.0, 1040.0):
+            violation = row("sky130_fd_sc_hd__sdlclkp_2", at_ns)
+            violation["instance"] = name
+            violation["gate"] = verdicts[name]
+            found[(name.split(".")[1], at_ns)] = timed_simulation.diagnosis(violation, rules, FALLS)
+    return found, verdicts
 
 
 def main():
@@ -115,6 +172,23 @@ def main():
         except Exception as error:
             failed = f"error {type(error).__name__}: {error}"
         expect(f"a pin report {name} fails the run", failed, True)
+
+    # clock gates after a reset
+    with tempfile.TemporaryDirectory() as folder:
+        try:
+            found, verdicts = gate_cases(rules, folder)
+        except Exception as error:
+            found, verdicts = {}, {}
+            expect("clock gate cases run", f"error {type(error).__name__}: {error}", None)
+        for name in sorted(verdicts):
+            print(f"  {name}: {verdicts[name][1]}")
+        for (name, at_ns), want in ((("gate_held", 1010.0), "reset_gate"), (("gate_held", 1040.0), None),
+                                    (("gate_plain_sink", 1010.0), None), (("gate_other_reset", 1010.0), None),
+                                    (("gate_port", 1010.0), None), (("gate_no_reset", 1010.0), None)):
+            expect(f"clock gate {name} at {at_ns:g} ns", found.get((name, at_ns), "not run"), want)
+    expect("gate held by its reset, at a flip-flop rule's cells",
+           timed_simulation.diagnosis(dict(row("sky130_fd_sc_hd__sdlclkp_2", 1010.0), gate=(True, "")),
+                                      {name: rule for name, rule in rules.items() if name != "reset_gate"}, FALLS), None)
 
     # bad rule files
     with tempfile.TemporaryDirectory() as folder:

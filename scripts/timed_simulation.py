@@ -143,7 +143,7 @@ def census(top_path, partition_path, models, macros):
                 base = re.sub(r"_\d+$", "", master.split("__")[-1])
                 untimed[base] = untimed.get(base, 0) + 1
     outputs = {port for port, kind in top.ports.items() if kind == "output"}
-    return levels, annotatable, untimed, unknown, outputs
+    return levels, annotatable, untimed, unknown, outputs, {"top": top, "partition": partition}
 
 
 # SDF
@@ -281,7 +281,7 @@ def read_exclusions(path):
 
 
 # Diagnosed violations
-RULES = ("power_up", "reset_assertion", "reset_read")
+RULES = ("power_up", "reset_assertion", "reset_read", "reset_gate")
 # rules that need the pins they cover, given as pins=NAME,NAME before the reason
 PIN_RULES = ("reset_read",)
 
@@ -342,7 +342,149 @@ def diagnosis(row, rules, falls):
         verdicts = read_verdicts(rule, row)
         if verdicts and all(verdicts):
             return "reset_read"
+    rule = rules.get("reset_gate")
+    if rule and covers(rule, row) and after_reset(rule) and row.get("gate", (False, ""))[0]:
+        return "reset_gate"
     return None
+
+
+# Clock gates after a reset
+# A clock gate's violation after a reset is accepted (rule reset_gate) only
+# where the netlist shows that the reset that can change the gate's enable
+# also clears every register behind the gate. Its enable cone is traced back
+# through logic to registers, and its gated clock forward through the clock
+# tree's repeaters to the registers' clock pins.
+ASYNC_PINS = ("RESET_B", "SET_B")
+CONE_LIMIT = 20000
+
+
+class GateNetlist:
+    """Drivers and loads of one netlist level, for the clock gates' verdicts."""
+
+    def __init__(self, module):
+        self.module = module
+        self.drivers = {}
+        self.loads = {}
+        for name, (master, pins) in module.instances.items():
+            for pin, nets in pins.items():
+                for net in nets:
+                    net = self.canonical(net)
+                    if pin in netlist.OUTPUT_PINS:
+                        self.drivers[net] = (name, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin))
+
+    def canonical(self, net):
+        seen = set()
+        while net in self.module.aliases and net not in seen:
+            seen.add(net)
+            net = self.module.aliases[net]
+        return net
+
+    def pin_net(self, name, pin):
+        nets = self.module.instances[name][1].get(pin) or [None]
+        return self.canonical(nets[0]) if nets[0] is not None else None
+
+    def is_register(self, name):
+        pins = self.module.instances[name][1]
+        return "CLK" in pins and ("Q" in pins or "Q_N" in pins)
+
+    def is_latch(self, name):
+        pins = self.module.instances[name][1]
+        return "GATE" in pins and "D" in pins
+
+    def reset_root(self, net):
+        """The net's source through repeaters: a cell's output or an undriven net (a port)."""
+        while net in self.drivers:
+            name, _ = self.drivers[net]
+            master, pins = self.module.instances[name]
+            if not netlist.REPEATER.search(master):
+                return f"{name} ({master})"
+            net = self.pin_net(name, "A")
+        return f"net {net}"
+
+    def verdict(self, gate):
+        """Whether the reset that can change the gate's enable clears every register behind it, and why."""
+        if gate not in self.module.instances:
+            return False, f"{gate} is not in the netlist"
+        master, pins = self.module.instances[gate]
+        if "GATE" not in pins or "GCLK" not in pins:
+            return False, f"{gate} ({master}) has no GATE and GCLK pins"
+        # registers behind the gate
+        sinks = []
+        pending = [self.pin_net(gate, "GCLK")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                load_master = self.module.instances[name][0]
+                if netlist.REPEATER.search(load_master) and pin == "A":
+                    pending += [self.pin_net(name, out) for out in ("X", "Y") if self.pin_net(name, out)]
+                elif pin == "CLK" and self.is_register(name):
+                    sinks.append(name)
+                else:
+                    return False, f"the gated clock reaches {name} ({load_master}) pin {pin}, not a register's clock"
+        if not sinks:
+            return False, "the gated clock reaches no register"
+        roots = set()
+        for name in sinks:
+            reset = next((pin for pin in ASYNC_PINS if pin in self.module.instances[name][1]), None)
+            if reset is None:
+                return False, f"{name} ({self.module.instances[name][0]}) behind the gate has no asynchronous reset"
+            roots.add(self.reset_root(self.pin_net(name, reset)))
+        if len(roots) != 1:
+            return False, f"the registers behind the gate are reset from {len(roots)} sources"
+        root = roots.pop()
+        # registers of the enable cone
+        cleared = 0
+        pending = [self.pin_net(gate, "GATE")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if len(seen) > CONE_LIMIT:
+                return False, f"the enable cone has more than {CONE_LIMIT} nets"
+            if net not in self.drivers:
+                return False, f"the enable comes from net {net}, which no cell of this level drives"
+            name, _ = self.drivers[net]
+            driver_master, driver_pins = self.module.instances[name]
+            if self.is_register(name) or self.is_latch(name):
+                reset = next((pin for pin in ASYNC_PINS if pin in driver_pins), None)
+                if reset is not None:
+                    source = self.reset_root(self.pin_net(name, reset))
+                    if source != root:
+                        return False, (f"{name} in the enable cone is reset from {source}, the registers behind the "
+                                       f"gate from {root}")
+                    cleared += 1
+                continue
+            pending += [self.canonical(each) for pin, nets in driver_pins.items() if pin not in netlist.OUTPUT_PINS
+                        for each in nets]
+        if not cleared:
+            return False, "no register of the enable cone has an asynchronous reset"
+        return True, (f"{len(sinks)} registers behind the gate and {cleared} of its enable cone, all reset from "
+                      f"{root}")
+
+
+def gate_verdicts(modules, names):
+    """Verdict of each named clock gate (level.instance for a partition's) from the netlists by level."""
+    found = {}
+    levels = {}
+    for name in names:
+        level, _, local = name.partition(".")
+        if level.startswith("u_sector") and local:
+            module = modules["partition"]
+        else:
+            module, local = modules["top"], name
+        key = id(module)
+        if key not in levels:
+            levels[key] = GateNetlist(module)
+        found[name] = levels[key].verdict(local)
+    return found
 
 
 # Pins of macro violations
@@ -504,7 +646,8 @@ def read_arrivals(path):
 
 
 # One test
-def judge(test, summary, output, violations, entries, rules, expected, annotatable, limit_ns, macros, windows, shift):
+def judge(test, summary, output, violations, entries, rules, expected, annotatable, limit_ns, macros, windows, shift,
+          gates=lambda names: {}):
     """Reasons of failure, counts and figures of one run."""
     reasons = []
     for message in summary["unknown_messages"]:
@@ -546,7 +689,11 @@ def judge(test, summary, output, violations, entries, rules, expected, annotatab
             reasons.append(f"{checks['violations']} violations counted, {summary['reported_violations']} reported")
         reasons += macro_pins(output, violations, macros, windows, shift)
         falls = reset_falls(output)
+        rule = rules.get("reset_gate")
+        verdicts = gates(sorted({row["instance"] for row in violations if rule and covers(rule, row)}))
         for row in violations:
+            if row["instance"] in verdicts:
+                row["gate"] = verdicts[row["instance"]]
             entry = next((entry for entry in entries if row["instance"] in entry["instances"]
                           and row["check"] in entry["checks"]), None)
             if entry:
@@ -617,7 +764,7 @@ def main():
     # what should be annotated
     models = read_models(args.cells)
     macros = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_model}
-    levels, annotatable, untimed, unknown, outputs = census(top_path, partition_path, models, macros)
+    levels, annotatable, untimed, unknown, outputs, modules = census(top_path, partition_path, models, macros)
     if unknown:
         print(f"FAIL {label}: {len(unknown)} instances of no known cell, first {unknown[0]}")
         return 1
@@ -787,7 +934,7 @@ def main():
         violations = read_violations(os.path.join(folder, "violations.tsv"))
         reasons, kept, excluded, diagnosed, figures, bench = judge(test, summary, output, violations, entries, rules, expected,
                                                                    annotatable_total, args.time_limit_ns, levels["sram"],
-                                                                   windows, shift)
+                                                                   windows, shift, lambda names: gate_verdicts(modules, names))
         annotation = summary["annotation"][0] if summary["annotation"] else {}
         infeasible = annotation.get("infeasible_negative_limits", "?")
         macro_checks = summary["checks"]["report_only_macro_checks"] if summary["checks"] else "?"
@@ -815,6 +962,10 @@ def main():
         for row in kept[:10]:
             details.append(f"  violation: {row['check']} on {row['instance']} ({row['cell']}) at "
                            f"{int(row['time_ps']) / 1000:.3f} ns, limit {row['limit_ps']} ps, short by {row['short_ps']} ps")
+        for row in sorted((row for row in kept + diagnosed if "gate" in row), key=lambda row: int(row["time_ps"])):
+            details.append(f"  at a clock gate ({(row['rule'] or 'not diagnosed').replace('_', ' ')}): {row['check']} on "
+                           f"{row['instance']} at {int(row['time_ps']) / 1000:.3f} ns, short by {row['short_ps']} ps; "
+                           f"{row['gate'][1]}")
         for row in sorted((row for row in kept + diagnosed if "pins" in row), key=lambda row: int(row["time_ps"])):
             details.append(f"  at an SRAM ({(row['rule'] or 'not diagnosed').replace('_', ' ')}): {row['check']} on "
                            f"{row['instance']} at {int(row['time_ps']) / 1000:.3f} ns, clock edge at "
