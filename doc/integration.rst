@@ -1063,7 +1063,7 @@ Timed simulation
 Each top's hand-off SDF has been simulated with the top's final netlist, the
 partition's netlist at the four instances and the testbench, at
 ss_100C_1v60 with the SDF's maximum delays and at ff_n40C_1v95 with its
-minimum ones (``make timed-sims``, record 24 in the runs). A run of your own
+minimum ones (``make timed-sims``, record 25 in the runs). A run of your own
 should do the same in these respects:
 
 * Annotate the SDF at the top instance. Every cell with a timing model then
@@ -1111,7 +1111,7 @@ The sign-off timer bounds ``rst_n`` and ``axi_rst_n`` to those pins by the
 10 ns from the pin (section Resets and their order) and makes no recovery
 check against a clock there. The list is in ``tests/timed/exclusions.txt``.
 
-Three kinds of violation are artifacts of the simulation and are expected in
+Four kinds of violation are artifacts of the simulation and are expected in
 your runs too. Before the first clock edge the clock nets and, in the
 clock-gated block, the table clock gates' outputs go from unknown to their
 start values, and the macro models check those as edges. Within two core
@@ -1122,6 +1122,23 @@ a flop unknown where the chip takes 0 or 1. Its data are marked empty by the
 cleared valid registers, and in our runs no unknown reached a muon or bus
 output. It can show for a cycle at ``scan_out`` in ``func``, which carries the
 last flop of each chain. This holds for flip-flops alone.
+
+The clock-gated block's clock gates can see the same change at their enable
+within that window, since each gate's enable comes from registers that the
+reset clears. The cell model then makes the gated clock unknown, where the
+chip gives a whole pulse, none or a short one. ``scripts/timed_simulation.py``
+accepts such a violation only where the netlist shows that the reset that
+can change the enable also clears every register behind the gate: each
+register that the gated clock reaches through the clock tree's repeaters has
+an asynchronous reset pin, all of them fed from one source, and every
+asynchronously reset register in the gate's enable cone, of which there is
+at least one, is fed from the same source. Those registers are then cleared
+at that edge or right after it, and held until the reset's synchronous
+release, whatever the gated clock does. Every gate of the clock-gated
+partition passes that check, since each gates lane registers reset from the
+partition's ``rst_n``; the table clock gates and the capture gates of the top
+do not, so a violation at one of them fails the run. The summary of each test
+gives the check's verdict for every violation at a gate.
 
 The table macros keep their contents through a reset, so a violation at a
 macro's pins is taken as an artifact only where the pin shows that no word
@@ -1146,8 +1163,10 @@ the window, and one that matches no line or matches pins with different
 verdicts. Outside a reset a cut read is a functional fault, which the
 report-only macro checks do not turn into an unknown. The summary of each
 test names the pin of every macro violation. ``make test-timed-diagnosis`` holds
-the rule to made-up violations, among them one at ``din0`` with a write set
-up and one whose pin is not identified, which must both fail.
+the rules to made-up violations, among them one at ``din0`` with a write set
+up and one whose pin is not identified, which must both fail, and to a
+made-up netlist of clock gates, in which only the gate whose registers are
+all cleared by its enable's reset is accepted.
 
 A register access that finds the bus interface idle is answered on the fourth
 rising edge of ``axi_clk_out`` after the edge that takes it, one edge later
@@ -1159,13 +1178,22 @@ A core reset takes the bus interface's readies low on a rising edge of
 ``axi_clk_out``, so they never change inside the master's sampling window,
 and an access that the interface takes on one of the first three edges after
 ``rst_n`` falls ends in SLVERR (*Lemvig-TF interface*, section "Resets").
-The timed test ``core_reset`` passes on all three tops at ff_n40C_1v95 and
-fails at ss_100C_1v60 (record 24): there a table access cut by a core reset
-8 cycles after its handshake, 5 cycles before its answer, is answered
-normally, where the bench requires SLVERR. On the clock-gated top at
-ss_100C_1v60 the tests ``core_reset`` and ``quality`` also meet setup
-violations at three of sector 1's clock gates 12 ns after ``rst_n`` falls,
-which no diagnosis rule covers.
+The core answers a table access on the fifth rising edge of ``clk`` after the
+one that takes it (the tenth after the handshake when the interface is
+idle), which is an edge of the AXI clock, and the bus interface takes the
+answer on the next edge of the AXI clock, two core cycles later. A core
+reset ends the access in SLVERR when the core's synchronous clear, which
+acts on the second edge after the core sees the reset, reaches the answer
+register before the interface takes the answer. In the timed runs of the
+three tops a reset that falls 2.5 cycles or more before the answer ended the
+access in SLVERR at both corners. One that falls 1.5 cycles before it ended
+it normally on release 1.2's top and revision B at ss_100C_1v60, where the
+core sees the reset one edge later, and in SLVERR on the clock-gated top at
+ss and on every top at ff_n40C_1v95, both as the interface allows
+(*Lemvig-TF interface*, section "Resets"). On release 1.2's top the reset
+reached the core's clear synchronizer 7.5 ns after its fall at the pin at
+ss, past the next rising edge, and 2.5 ns after it at ff (record 25). The
+timed test ``core_reset`` passes on all three tops at both corners.
 
 Memory BIST map
 ---------------

@@ -253,8 +253,15 @@ access                         the handshake that completes it, or later for a r
                                access, so whatever a register write changed is cleared by the
                                reset, and nothing that reaches the core during a reset is carried
                                out after it, however short the pulse. An access that the core
-                               takes later, and a table access that it has not answered, ends in
-                               SLVERR, a read with data zero. A table write cut by the reset
+                               takes later ends in SLVERR, a read with data zero, and so does a
+                               table access that the core answers on the second rising edge of
+                               ``clk`` after the fall or later; one that it answers on the first
+                               edge after the fall or before ends with its normal response. The
+                               core answers a table access on the fifth rising edge of ``clk``
+                               after the one that takes it. In a simulation without
+                               delays a table access answered on the second edge after the fall
+                               ends normally, because the bus interface there takes the answer
+                               on the edge that makes it. A table write cut by the reset
                                changes only its own word, which holds the old value or the new
                                one. A write of which only the address or only
                                the data had arrived is not yet taken. It waits and is served
