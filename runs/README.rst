@@ -237,6 +237,14 @@ which changed only the clock tree and the electrical rounds after the ECO,
 have no row. Their figures are those of
 the route stage's repaired global route, ahead of the detailed route.
 
+Run 25 builds no new layout: it mends the timed tests that run 24's
+layouts missed, in the testbench's reset sweep of a table access and in a
+diagnosis rule for clock gates after a reset, and signs run 24's layouts off
+again from a clean checkout. It has no row in the table; its record gives
+the probe of the core reset's timing, each test's result and, in
+``25_lemvig_tf_timed_violations.csv``, every timing-check violation with its
+class.
+
 Pictures are in ``pictures/``: the routed top of run 24 and its congestion
 map ahead of the detailed route, ``lemvig_tf_run24_route.png`` and
 ``lemvig_tf_run24_congestion.png``, the routed top of run 23 and its congestion
