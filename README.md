@@ -134,7 +134,11 @@ mutant changes no port, and no test was found that tells it apart.
   east corner and 4 at the top of the gap east of sector 0, and by 8 tracks on 8
   edges on the clock-gated top (254). Revision B keeps the released top's
   route. Each detailed route ends without violations and sign-off passes.
-  Small changes of placement move this overflow widely (5 to 465 tracks
+  In run 24's routed top, 31 of the chain wires' segments between
+  repeaters (32 on the clock-gated top) leave their met5 level and pass
+  under a partition through the south strip on met1 to met4, among them
+  those in the overflowing edges at sector 1's corner; that was read from
+  the DEF and not mended. Small changes of placement move this overflow widely (5 to 465 tracks
   over run 24's variants 24b to 24n), and more room in the strips needs a die over the
   5.80 mm2 outline goal (runs 18 and 23).
 * A core reset leaves four things to the user, all in the interface
@@ -209,8 +213,8 @@ clock-gated top's function checks are revision B's, and the clock-gated
 partition's run in every whole sign-off but not in CI, to keep CI within 20
 minutes. The steps run in lanes side by side, every step runs even when
 another has failed, and CI fails if any step fails. A clean clone of commit
-`8fce6ad`, run by `.ci/run` with an empty HOME on this machine alone,
-passed all 23 steps in 808 s.
+`cb0bf4e`, run by `.ci/run` with an empty HOME on this machine alone,
+passed all 23 steps in 853 s.
 
 `make signoff` builds every level to GDS (revision B's ECO on the released
 top included), runs the sign-off command whole on both partitions and then
